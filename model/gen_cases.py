@@ -1,0 +1,404 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np
+
+from hornsea_model import (CHANNELS, COUNTER_NAMES, REG_CTRL, REG_MU, REG_PREAMBLE, REG_PROF_CMD, REG_PROF_NUM,
+                           REG_STAGE_DATA, REG_STAGE_PTR, REG_TRAIN_THRESH, SUPERSTRING_LENGTH, Descriptor, Profile,
+                           Receiver, constellation, identity_taps, read_hex, write_hex, writeback_line)
+
+# STIMULUS SETTINGS
+
+ROLLOFF = 0.5
+STEPS = 256                 # pulse table points per sample
+SPAN = 8                    # pulse length each side, samples
+Q14 = 1 << 14
+ROTATION = 2 * CHANNELS     # words per sample of every channel
+LEAD = 24                   # idle samples before the first frame
+TAIL = 16                   # idle samples after the last burst
+IDLE_NOISE = 2
+SILENT_NOISE = 40
+MU = 2
+SUPERSTRING_SEED = 0x5B
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# PULSE SHAPE
+
+def pulse_table():
+    time = np.arange(-SPAN * STEPS, SPAN * STEPS + 1) / (2 * STEPS)
+    denominator = 1 - (2 * ROLLOFF * time) ** 2
+    singular = np.abs(denominator) < 1e-9
+    value = np.sinc(time) * np.cos(np.pi * ROLLOFF * time) / np.where(singular, 1, denominator)
+    value = np.where(singular, np.pi / 4 * np.sinc(1 / (2 * ROLLOFF)), value)
+    return np.rint(Q14 * value).astype(np.int64)
+
+
+PULSE = pulse_table()
+
+
+def pulse(offset):
+    inside = np.abs(offset) <= SPAN * STEPS
+    return np.where(inside, PULSE[np.clip(offset + SPAN * STEPS, 0, 2 * SPAN * STEPS)], 0)
+
+
+def make_superstring():
+    codes = np.random.default_rng(SUPERSTRING_SEED).integers(0, 4, SUPERSTRING_LENGTH)
+    data = bytearray(SUPERSTRING_LENGTH // 4)
+    for k, code in enumerate(codes):
+        data[k // 4] |= int(code) << (2 * (k % 4))
+    return [int(code) for code in codes], bytes(data)
+
+
+SUPERSTRING, SUPERSTRING_BYTES = make_superstring()
+
+
+# SCENARIO
+
+@dataclass
+class Modem:
+    scale: int          # input LSBs per 1024 equalizer units
+    timing: int         # symbol 0 after the frame, 1/256 sample
+    echo_i: int         # echo one sample late, Q14
+    echo_q: int
+    profile: Profile
+
+
+@dataclass
+class Plan:
+    channel: int
+    frame: int
+    number: int
+    profile: int
+    modulation: int
+    offset: int
+    preamble: int
+    payload: int
+    kind: str
+    silent: bool
+
+    def symbols(self):
+        return self.preamble + self.payload
+
+    def word(self):
+        return ROTATION * self.frame + 2 * self.channel
+
+
+@dataclass
+class Case:
+    name: str
+    registers: list
+    words: list
+    descriptors: list
+    writeback: list
+    counters: dict = field(default_factory=dict)
+    untrained: set = field(default_factory=set)
+
+
+class Scenario:
+    def __init__(self, name, seed, train_thresh):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.train_thresh = train_thresh
+        self.modems = {}
+        self.plans = []
+        self.frame_count = [0] * CHANNELS
+
+    def modem(self, channel, number, skip, fraction):
+        scale = int(self.rng.integers(44, 51))
+        timing = 256 * skip + fraction + int(self.rng.integers(-10, 11))
+        echo_i = int(self.rng.integers(1638, 3277))
+        echo_q = -int(self.rng.integers(1638, 3277))
+        nominal = (1 << 20) // (6 * scale)
+        gain = min(4095, nominal + int(self.rng.integers(-nominal // 32, nominal // 32 + 1)))
+        taps_i, taps_q = identity_taps()
+        profile = Profile(taps_i, taps_q, skip, fraction, gain)
+        self.modems[(channel, number)] = Modem(scale, timing, echo_i, echo_q, profile)
+
+    def burst(self, channel, frame, profile, modulation, offset, preamble, payload, kind="normal", silent=False):
+        number = self.frame_count[channel]
+        self.frame_count[channel] += 1
+        self.plans.append(Plan(channel, frame, number, profile, modulation, offset, preamble, payload, kind, silent))
+        return frame + 2 * (preamble + payload)
+
+    def noise(self, shape, spread):
+        return self.rng.integers(-spread, spread + 1, (3,) + shape).sum(axis=0)
+
+    def burst_symbols(self, plan):
+        codes = SUPERSTRING[plan.offset:plan.offset + plan.preamble]
+        preamble = [(-4 if code & 1 else 4, -4 if code & 2 else 4) for code in codes]
+        points = constellation(plan.modulation)
+        choice = self.rng.integers(0, len(points), plan.payload)
+        payload = [(points[index][0] // 1024, points[index][1] // 1024) for index in choice]
+        return preamble + payload
+
+    @staticmethod
+    def transmit(total_i, total_q, plan, modem, symbols):
+        length = len(total_i)
+        for k, (symbol_i, symbol_q) in enumerate(symbols):
+            centre = (plan.frame + 2 * k) * STEPS + modem.timing
+            first = max(0, -(-(centre - SPAN * STEPS) // STEPS))
+            last = min(length - 1, (centre + (SPAN + 1) * STEPS) // STEPS)
+            index = np.arange(first, last + 1)
+            offset = index * STEPS - centre
+            main = pulse(offset)
+            echo = pulse(offset - STEPS)
+            response_i = main * Q14 + echo * modem.echo_i
+            response_q = echo * modem.echo_q
+            total_i[index] += (symbol_i * response_i - symbol_q * response_q) * modem.scale
+            total_q[index] += (symbol_i * response_q + symbol_q * response_i) * modem.scale
+
+    def build(self, writeback=(), counters=None, untrained=()):
+        length = max(plan.frame + 2 * plan.symbols() for plan in self.plans) + TAIL
+        total_i = np.zeros((CHANNELS, length), dtype=np.int64)
+        total_q = np.zeros((CHANNELS, length), dtype=np.int64)
+        noise_i = self.noise((CHANNELS, length), IDLE_NOISE)
+        noise_q = self.noise((CHANNELS, length), IDLE_NOISE)
+
+        # waveforms
+        for plan in self.plans:
+            if plan.silent:
+                span = slice(plan.frame, plan.frame + 2 * plan.symbols())
+                noise_i[plan.channel, span] += self.noise((2 * plan.symbols(),), SILENT_NOISE)
+                noise_q[plan.channel, span] += self.noise((2 * plan.symbols(),), SILENT_NOISE)
+                continue
+            modem = self.modems[(plan.channel, plan.profile)]
+            self.transmit(total_i[plan.channel], total_q[plan.channel], plan, modem, self.burst_symbols(plan))
+
+        rounding = 1 << (2 * 14 - 1)
+        samples_i = np.clip(((total_i + rounding) >> 28) + noise_i, -512, 511)
+        samples_q = np.clip(((total_q + rounding) >> 28) + noise_q, -512, 511)
+
+        # sample bus
+        framed = {(plan.channel, plan.frame) for plan in self.plans}
+        words = []
+        for sample in range(length):
+            for channel in range(CHANNELS):
+                frame_bit = 1 << 12 if (channel, sample) in framed else 0
+                words.append(frame_bit | (channel << 10) | (int(samples_i[channel, sample]) & 0x3FF))
+                words.append((channel << 10) | (int(samples_q[channel, sample]) & 0x3FF))
+
+        return Case(self.name, self.registers(), words, self.descriptors(), list(writeback),
+                    counters or {}, set(untrained))
+
+    def descriptors(self):
+        entries = []
+        for plan in self.plans:
+            if plan.kind == "missing":
+                continue
+            descriptor = Descriptor(plan.channel, plan.modulation, plan.number & 0xFF, plan.profile, plan.offset,
+                                    plan.preamble, plan.payload)
+            word = plan.word()
+            rank = 0
+            if plan.kind == "invalid":
+                # offset + length is 271, which an 8-bit sum would take for 15
+                descriptor.preamble_offset = 191
+                descriptor.preamble_length = 80
+            elif plan.kind == "late":
+                # Sent behind the next frame's descriptor, so it is overdue however early the bench sends it
+                later = [p for p in self.plans if p.channel == plan.channel and p.number == plan.number + 1]
+                word = later[0].word()
+                rank = 1
+            entries.append((word, rank, descriptor.encode()))
+        entries.sort(key=lambda entry: (entry[0], entry[1]))
+        return [(word, value) for word, _, value in entries]
+
+    def registers(self):
+        writes = [(REG_MU, MU), (REG_TRAIN_THRESH, self.train_thresh)]
+        writes += [(REG_PREAMBLE + index, data) for index, data in enumerate(SUPERSTRING_BYTES)]
+        for (channel, number), modem in sorted(self.modems.items()):
+            writes.append((REG_STAGE_PTR, 0))
+            writes += [(REG_STAGE_DATA, data) for data in modem.profile.staging()]
+            writes += [(REG_PROF_NUM, number), (REG_PROF_CMD, channel)]
+        writes.append((REG_CTRL, 0xF0))
+        return writes
+
+
+# CASES
+
+def workload():
+    scenario = Scenario("workload", seed=101, train_thresh=0x20)
+    profiles = ((3, 17), (40, 41), (77, 100), (126, 127))
+    timing = ((0, 40), (1, 100), (2, 170), (1, 230))
+    offsets = (0, 32, 64, 96)
+    for channel in range(CHANNELS):
+        first, second = profiles[channel]
+        skip, fraction = timing[channel]
+        scenario.modem(channel, first, skip, fraction)
+        scenario.modem(channel, second, skip, fraction - 24)
+
+        frame = LEAD + channel
+        for index, profile in enumerate((first, first, second, first, first, second)):
+            modulation = (index + channel) % 5
+            frame = scenario.burst(channel, frame, profile, modulation, offsets[channel], 96, 16)
+    return scenario.build(writeback=[(c, p) for c in range(CHANNELS) for p in profiles[c]])
+
+
+def strobes():
+    scenario = Scenario("strobes", seed=102, train_thresh=0x40)
+    timing = ((0, 0), (1, 64), (2, 128), (3, 200))
+    offsets = (0, 96, 0, 96)
+    second_profiles = (10, 21, 12, 23)
+    second_timing = ((0, 0), (1, 250), (2, 128), (3, 140))
+    for channel in range(CHANNELS):
+        scenario.modem(channel, 10 + channel, *timing[channel])
+        if second_profiles[channel] != 10 + channel:
+            scenario.modem(channel, second_profiles[channel], *second_timing[channel])
+
+    for channel in range(CHANNELS):
+        frame = scenario.burst(channel, LEAD, 10 + channel, channel, offsets[channel], 32, 24)
+        scenario.burst(channel, frame, second_profiles[channel], (4, 3, 4, 2)[channel], offsets[channel], 32, 24)
+    return scenario.build(writeback=sorted(scenario.modems))
+
+
+def profiles():
+    scenario = Scenario("profiles", seed=103, train_thresh=0x40)
+    scenario.modem(0, 5, 2, 90)
+    scenario.modem(0, 6, 2, 30)
+    offsets = {5: 16, 6: 140}
+
+    frame = LEAD
+    for index, profile in enumerate((5, 5, 5, 6, 5)):
+        frame = scenario.burst(0, frame, profile, index % 5, offsets[profile], 48, 16)
+    return scenario.build(writeback=[(0, 5), (0, 6)])
+
+
+def untrained():
+    scenario = Scenario("untrained", seed=104, train_thresh=0x40)
+    scenario.modem(1, 9, 1, 180)
+
+    frame = LEAD
+    frame = scenario.burst(1, frame, 9, 2, 40, 64, 16)
+    frame = scenario.burst(1, frame, 9, 0, 40, 64, 16, silent=True)
+    scenario.burst(1, frame, 9, 4, 40, 64, 16)
+    return scenario.build(writeback=[(1, 9)], counters={("UNTRAINED", 1): 1}, untrained={(1, 1)})
+
+
+def errors():
+    scenario = Scenario("errors", seed=105, train_thresh=0x40)
+    scenario.modem(2, 20, 0, 128)
+    scenario.modem(3, 21, 3, 60)
+
+    frame = LEAD
+    for index, kind in enumerate(("normal", "missing", "normal", "invalid", "normal", "normal")):
+        frame = scenario.burst(2, frame, 20, index % 5, 8, 32, 16, kind=kind)
+
+    frame = LEAD + 5
+    for index, kind in enumerate(("normal", "late", "normal", "normal")):
+        frame = scenario.burst(3, frame, 21, (index + 2) % 5, 100, 32, 16, kind=kind)
+
+    counters = {("NO_DESC", 2): 2, ("DESC_DROP", 2): 1, ("NO_DESC", 3): 1, ("OVERDUE", 3): 1}
+    return scenario.build(writeback=[(2, 20), (3, 21)], counters=counters)
+
+
+CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors}
+
+
+# EXPECTED RESULTS
+
+def receiver_for(registers):
+    receiver = Receiver()
+    for address, data in registers:
+        receiver.write_register(address, data)
+    return receiver
+
+
+def check_result(case, result):
+    failures = []
+    for name in COUNTER_NAMES:
+        if name == "FRAME_CNT":
+            continue
+        for channel in range(CHANNELS):
+            wanted = case.counters.get((name, channel), 0)
+            if result.counters[name][channel] != wanted:
+                failures.append(f"{name}[{channel}] is {result.counters[name][channel]}, wanted {wanted}")
+
+    for burst in result.bursts:
+        untrained = (burst.channel, burst.number) in case.untrained
+        if burst.trained == untrained:
+            failures.append(f"channel {burst.channel} frame {burst.number} trained={burst.trained} "
+                            f"(error {burst.window_error})")
+    return failures
+
+
+def compare_runs(late, early):
+    same = late.symbol_lines() == early.symbol_lines() and late.counters == early.counters
+    same = same and all(late.store[key].staging() == early.store[key].staging() for key in late.store)
+    return same
+
+
+def writeback_lines(case, result):
+    return [writeback_line(channel, number, result.store[(channel, number)]) for channel, number in case.writeback]
+
+
+def write_case(case, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    receiver = receiver_for(case.registers)
+    result = receiver.run(case.words, case.descriptors)
+
+    # Both delivery extremes must give the same outcome, or the case depends on the bench's timing
+    if not compare_runs(result, receiver.run(case.words, case.descriptors, early=True)):
+        raise SystemExit(f"{case.name}: early and late descriptor delivery differ")
+    failures = check_result(case, result)
+    if failures:
+        raise SystemExit(f"{case.name}: " + "; ".join(failures))
+
+    write_hex(directory / "regs.hex", [(address << 8) | data for address, data in case.registers], 4)
+    write_hex(directory / "words.hex", case.words, 4)
+    write_hex(directory / "descs.hex", [(word << 56) | value for word, value in case.descriptors], 22)
+    write_hex(directory / "expect.hex", result.symbol_lines(), 5)
+    if case.writeback:
+        write_hex(directory / "writeback.hex", writeback_lines(case, result), 132)
+    return result
+
+
+def reread_case(case, directory):
+    registers = [(value >> 8, value & 0xFF) for value in read_hex(directory / "regs.hex")]
+    descriptors = [(value >> 56, value & ((1 << 56) - 1)) for value in read_hex(directory / "descs.hex")]
+    again = receiver_for(registers).run(read_hex(directory / "words.hex"), descriptors)
+    if again.symbol_lines() != read_hex(directory / "expect.hex"):
+        raise SystemExit(f"{case.name}: expect.hex does not match a run from the written files")
+    if case.writeback and writeback_lines(case, again) != read_hex(directory / "writeback.hex"):
+        raise SystemExit(f"{case.name}: writeback.hex does not match a run from the written files")
+
+
+def summary(case, result, threshold):
+    processed = len(result.bursts)
+    symbols = len(result.symbol_lines())
+    trained = [burst.window_error for burst in result.bursts if burst.trained]
+    counters = ", ".join(f"{name}[{channel}]={value}" for name in COUNTER_NAMES if name != "FRAME_CNT"
+                         for channel, value in enumerate(result.counters[name]) if value)
+    return (f"{case.name:10s} {len(case.words):6d} words {len(case.descriptors):3d} descriptors "
+            f"{processed:3d} bursts {symbols:4d} symbols, worst trained error {max(trained)} "
+            f"(limit {32 * threshold}) {counters or 'no counts'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to generate, all by default")
+    parser.add_argument("--out", type=Path, default=CASES_DIRECTORY, help="cases directory")
+    arguments = parser.parse_args()
+
+    unknown = [name for name in arguments.names if name not in CASES]
+    if unknown:
+        parser.error("unknown case " + ", ".join(unknown))
+
+    for name in arguments.names or list(CASES):
+        case = CASES[name]()
+        directory = arguments.out / name
+        result = write_case(case, directory)
+        reread_case(case, directory)
+        threshold = dict(case.registers)[REG_TRAIN_THRESH]
+        print(summary(case, result, threshold))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
