@@ -1,0 +1,161 @@
+=========================
+Hornsea-UBR design review
+=========================
+
+The plan was read against the requirements before any design work, by working concrete cases
+through it and recomputing its budgets. Only faults that could be shown with a failing case were
+kept. Rows R1 to R14 come from that first reading. Rows S1 to S5 come from a second reading of the
+revised plan, again by reading alone with nothing run. Each case below held for the plan it was
+found in, and the fix is part of the design as the specification now states it.
+
+A covering item is a bench run, named by its test word, or a flow check. "Planned" means that
+the run or check does not exist yet or has not been run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The start-of-burst hold sat at the head of the shared 16-word sample FIFO. With two
+       channels framed two words apart, the second hold ended at cycle 28 with about 18 words
+       queued and no back-pressure, and that seed arrived 26 cycles after its frame.
+     - The FIFO is read whenever it holds a word, into an 8-word skid buffer per channel, holds
+       run side by side, and the strobe is the framed word leaving the FIFO.
+     - strobes (four bursts framed within eight words, seed latency of each channel), planned
+   * - R2
+     - serious
+     - Picking ``LANES`` by cell count chose three. A 96-symbol preamble then adds 916 cycles of
+       lag, and back-to-back 96 + 64-symbol bursts on four channels overrun the ring in the fifth
+       burst, which also broke the case for one seed bank.
+     - ``LANES`` is set by throughput (four), the sustained condition is stated, and the outcome
+       of overload is defined.
+     - workload (back-to-back 96 + 16-symbol bursts), overload, planned
+   * - R3
+     - serious
+     - Descriptors paired with bursts by order alone. One full queue blocked the shared
+       descriptor FIFO for all channels, and ``desc_ready`` stayed high through soft reset.
+     - A descriptor for a full queue is dropped and counted, a frame with no descriptor
+       discards its burst, untrained bursts are not written back, ``desc_ready`` is low in any
+       reset, and SPI can flush a queue.
+     - errors, resets, untrained, planned
+   * - R4
+     - serious
+     - Reset synchronizers and the soft-reset bit were on the scan chains with no bypass. A 0
+       shifted into a synchronizer's last stage reset its domain in mid-shift.
+     - In test mode all resets come from ``rst_n`` through a mux in the reset wrapper, and soft
+       reset is gated off.
+     - scan shift simulation through all eight chains, planned
+   * - R5
+     - serious
+     - The SPI reset synchronizer needed SCK edges, which come only inside a transfer, so the
+       first two bits after each reset were lost. A read left no time for the handshake between
+       its address and its data.
+     - The SPI logic resets asynchronously from ``rst_n`` or ``spi_cs_n`` high and leaves reset
+       at the fall of ``spi_cs_n``. Reads carry a turnaround byte.
+     - resets (first access after each reset), spi, planned
+   * - R6
+     - serious
+     - The cubic interpolator needs samples on both sides of each output and the equalizer a
+       tail after each symbol. Dropping the words outside the framed span left the last symbols
+       of each burst without input.
+     - The interpolator keeps each channel's last three samples, a burst's input runs past its
+       end by the tail, and overlapping words feed both bursts.
+     - workload (no gap between bursts), strobes (several timing offsets), planned
+   * - R7
+     - serious
+     - With the equalizer lagging, the host rewrote a profile for a new modem. The next burst on
+       it kept the old modem's adapted taps, and the late write-back then overwrote the new
+       seed.
+     - Profiles are written through a staging buffer committed in one 4-cycle slot. A commit to
+       a profile in flight cancels its write-back and the keep rule.
+     - profiles, planned
+   * - R8
+     - serious
+     - One fixed 96-symbol preamble cannot train burst types whose preambles start at different
+       points of the DOCSIS preamble superstring.
+     - A 192-symbol QPSK superstring in registers, with offset and length in each descriptor.
+       Longer superstrings are not supported.
+     - strobes (two preamble offsets), workload (four offsets), planned
+   * - R9
+     - serious
+     - A tap-store row with its A-B gap was 1,629 um wide, not 1,569 um, and the south rows left
+       1 um for halos beside the west strip and the keep-out.
+     - Rows of 1,719 um with 150 um gaps, the south pair ending 40 um west of the keep-out and
+       150 um above the south edge.
+     - floorplan check script, planned
+   * - R10
+     - serious
+     - No wire can cross a macro row north-south, and the 430 wires of each band had a 60 um gap
+       of about 150 usable tracks.
+     - 150 um gaps in the inner rows as vertical channels, with the side channels, and the wire
+       count of a band stated.
+     - global-route congestion map, planned
+   * - R11
+     - minor
+     - Utilization was taken over the core less the keep-out, while sign-off measures it over the
+       whole core (51.3% against 52% for the same design).
+     - Utilization is taken as sign-off measures it.
+     - floorplan check script, planned
+   * - R12
+     - minor
+     - A mode-0 master launches MOSI on the falling edge. Timing it from the rising edge gave a
+       30 ns window instead of about 3.5 ns.
+     - MOSI and ``spi_cs_n`` are timed from the falling edge.
+     - sign-off timing in func, planned
+   * - R13
+     - minor
+     - With ``mac_clk`` stopped the core went on writing the symbol FIFO and its pointers lapped.
+     - Full is checked on the write side, and the rest of the burst is dropped and counted.
+     - macstop, planned
+   * - R14
+     - minor
+     - A 256-word collar using address bits [7:0] re-read cells that the 512-word sweep had
+       already written and reported a false fail.
+     - The 256-word collars hold ``A_BIST_MEN`` low while address bit 8 is set.
+     - netlist BIST session on all twelve macros, bist, planned
+   * - S1
+     - serious
+     - One descriptor dropped at a full queue paired each later burst of its channel with the
+       next modem's descriptor, and nothing restored the pairing. A late descriptor, a soft reset
+       or a flush did the same.
+     - Descriptors carry the frame's sequence number, all frames are counted per channel (also
+       in soft reset and while disabled), overdue descriptors are discarded, and only the one
+       burst is lost.
+     - errors (overdue descriptor after a dropped one), planned
+   * - S2
+     - serious
+     - Raising ``spi_cs_n`` right after the last falling SCK edge of a write cleared the request,
+       address and data before the core had taken them, so the core could write cleared data or
+       a wrong address.
+     - ``spi_cs_n`` resets only the shift logic. The completed write and its request are held in
+       registers that only ``rst_n`` resets until the core acknowledges.
+     - spi (write ended by raising ``spi_cs_n`` at once), planned
+   * - S3
+     - serious
+     - Capture (``test_mode`` = 1, ``scan_en`` = 0) was timed in no mode. A hold race between
+       two domains' clock trees, or on a macro bypass path, would sign off clean and fail good
+       parts on the tester.
+     - The shift constraints leave ``scan_en`` without a case value, so shift and capture are
+       both timed on ``scan_clk`` across all domains, with hold fixed at both corners.
+     - sign-off timing in shift, planned
+   * - S4
+     - serious
+     - Soft reset in the middle of a write-back or commit left a profile with new and old taps,
+       or a mixed offset and gain, which later seeded a burst.
+     - Soft reset waits for a tap-store write in progress to finish its four cycles, no new write
+       starts while it is pending, and a pending commit runs after it.
+     - resets (soft reset written at the end of a trained burst), planned. The four-cycle window
+       cannot be aimed at from the pins, so this run hits it only by chance.
+   * - S5
+     - serious
+     - A burst cut by a full symbol FIFO, a buffer overrun or soft reset did not send
+       ``sym_last``, so the MAC joined it to the next burst of that channel.
+     - An open-burst flag per channel survives soft reset, and a cut burst is closed by one
+       filler symbol (16'h8080 with ``sym_last``) before the channel's next burst.
+     - macstop, overload, resets, planned

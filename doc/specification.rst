@@ -1,0 +1,794 @@
+=========================
+Hornsea-UBR specification
+=========================
+
+Hornsea-UBR is a four-channel DOCSIS 2.0 A-TDMA upstream burst receiver. It sits between a
+cable headend's upstream down-converter and its MAC. The down-converter sends the complex
+baseband of four channels, at two samples a symbol, on one 10-bit sample bus. For each burst
+the MAC sends a descriptor that names the modem's profile, the modulation and the preamble and
+payload lengths. The chip resamples each burst to the timing offset stored for that modem, seeds
+a 12-tap T/2-spaced equalizer with the modem's stored taps, trains it by LMS over the known
+preamble and returns the payload as 8-bit soft symbols to the MAC. The adapted taps are written
+back to the modem's profile at the end of a trained burst. A host configures the chip and reads
+its counters over SPI.
+
+The chip is one flat level, ``hornsea_ubr``, in IHP SG13G2. The core runs at 115 MHz at the slow
+corner. Each channel carries 5.12 Msym/s, so a channel delivers one symbol every 22.46 core
+cycles. The design holds about 33,000 cells with four lanes (estimate), twelve SRAM macros and
+71 pads in an 80-lead QFN.
+
+What is seen at the pins and registers is specified in the Interface specification.
+
+Overview
+========
+
+Samples enter on the west edge and equalized symbols leave on the east edge. Descriptors arrive
+on the north edge, and SPI, reset and test pins sit on the south edge.
+
+A burst takes this path through the chip:
+
+* The sample port captures the bus in the ``sample_clk`` domain and writes an asynchronous FIFO
+  into the core domain.
+* The channel split reads that FIFO whenever it holds a word and sorts the words into a skid
+  buffer per channel. A framed word leaving the FIFO is the start-of-burst strobe.
+* The scheduler pairs the strobe with the channel's queued descriptor and reads the modem's
+  profile from the tap store into the channel's tap registers.
+* The shared Farrow interpolator resamples the burst by the profile's timing offset, applies its
+  gain and writes the result into the channel's burst buffer.
+* The equalizer reads the burst buffer into a window file per channel and runs filter and update
+  jobs of all channels on four shared multiply-accumulate lanes. The slicer forms the training
+  error over the preamble and the soft symbols of the payload.
+* Payload symbols cross to the ``mac_clk`` domain through the symbol FIFO and leave on the
+  symbol port.
+* At the end of a trained burst the adapted taps go back to the tap store.
+
+The host reaches the register file through the SPI port. One BIST controller tests all twelve
+macros through a collar at each.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Unit
+     - Module
+     - Domain
+   * - Sample capture and sample FIFO write side
+     - ``ubr_sample_port``
+     - ``sample_clk``
+   * - Channel split, Farrow interpolator, gain
+     - ``ubr_farrow``
+     - core
+   * - Burst buffers (4 x 256x32 SRAM)
+     - ``ubr_burst_buffer``
+     - core
+   * - Scheduler and descriptor queues
+     - ``ubr_scheduler``
+     - core
+   * - Tap store (8 x 512x64 SRAM), staging buffer
+     - ``ubr_tap_store``
+     - core
+   * - Equalizer control, tap file, window file, lanes, slicer
+     - ``ubr_equalizer`` and the units inside it
+     - core
+   * - Descriptor receive and descriptor FIFO write side
+     - ``ubr_desc_port``
+     - ``mac_clk``
+   * - Symbol FIFO read side and output registers
+     - ``ubr_symbol_port``
+     - ``mac_clk``
+   * - SPI shift logic
+     - ``ubr_spi``
+     - ``spi_clk``
+   * - Register file and counters
+     - ``ubr_regs``
+     - core
+   * - BIST controller and collars
+     - ``ubr_bist_ctrl``, ``ubr_bist_collar``
+     - core
+
+Macros, clock gates, synchronizers, clock and reset muxes and pads stand behind wrappers
+(``ubr_sram_256x32``, ``ubr_sram_512x64``, ``ubr_clock_gate``, ``ubr_sync``,
+``ubr_async_fifo``, ``ubr_clock_mux``, ``ubr_reset_sync`` and the pad wrappers).
+
+Data path
+=========
+
+The arithmetic in this section is bit-exact. The reference model in ``model/`` implements it and
+generates the bench cases from it. The symbol ``>>>`` is an arithmetic right shift (floor
+division by a power of two), and ``sat16`` clamps to -32768..32767. Intermediate values are kept
+at full width, so nothing wraps before a saturation.
+
+Sample port
+-----------
+
+The sample domain registers the bus at the pads and writes each word, with its tag and frame bit,
+into an asynchronous FIFO of 16 words of 13 bits with Gray-coded pointers. The port has no
+back-pressure. Four channels at full rate fill each ``sample_clk`` cycle (81.92 M words/s), and
+the core reads up to 115 M words/s, so the FIFO stays nearly empty. The bus format is given in the
+Interface specification, section Sample bus.
+
+Channel split
+-------------
+
+The core reads the sample FIFO in each cycle that it holds a word. Each word goes into an 8-word
+skid buffer of its channel. A channel's words wait there while the interpolator waits for that
+channel's offset word from the tap store (at most about three words), and the other channels go
+on. The cycle in which a framed word is read from the FIFO is the strobe cycle (cycle 0) for the
+seed-latency budget.
+
+The frame counter ``F[c]`` of each channel counts framed words as they leave the FIFO. It counts
+during soft reset and while the channel is disabled, and only ``rst_n`` clears it.
+
+Interpolator
+------------
+
+One cubic Farrow interpolator serves all four channels. It produces one real output a cycle, so
+57.5 M complex samples/s against the 40.96 M that four channels need. For each channel it keeps
+the last three input samples at all times, so the first output of a burst has its history. The
+history is cleared to 0 by ``rst_n`` and by soft reset.
+
+The framed sample of a burst is ``x[0]``, earlier samples are ``x[-1]``, ``x[-2]`` and later
+ones ``x[1]``, ``x[2]`` and so on. Inputs are 10-bit signed. The profile gives the skip ``s``
+(0 to 3), the fraction ``m`` (0 to 255, mu = m/256) and the gain ``G`` (12-bit unsigned).
+Output ``n`` (n = 0, 1, 2, ...) uses ``a = x[n+s-1]``, ``b = x[n+s]``, ``c = x[n+s+1]`` and
+``d = x[n+s+2]``, on I and Q separately::
+
+    k3 = -a + 3b - 3c + d
+    k2 = 3a - 6b + 3c
+    k1 = -2a - 3b + 6c - d
+    k0 = 6b
+    t  = k3
+    t  = ((t * m) >>> 8) + k2
+    t  = ((t * m) >>> 8) + k1
+    t  = ((t * m) >>> 8) + k0
+    z  = sat16((t * G) >>> 10)
+
+The value ``t`` is about six times the interpolated sample. With ``G`` = 2731 a full-scale input
+of +-512 gives about +-8192 at ``z``.
+
+A burst of ``K = P + L`` symbols (preamble ``P``, payload ``L``) has outputs n = 0 to 2K+3, that
+is 2K samples and a tail of four for the equalizer. Its input therefore runs from its frame to
+``x[2K+5+s]``.
+
+A channel's next frame normally arrives while the previous burst still takes the input for its
+tail, because the down-converter frames bursts back to back. Input words then feed both bursts,
+the old one until its tail is complete and the new one from its frame. A frame that arrives
+before the newest burst of its channel has received its own 2K input samples (``x[0]`` to
+``x[2K-1]``) falls inside that burst and truncates it. The sample path feeds at most two bursts
+of a channel, and a frame that would make a third truncates the oldest. Both cases are described
+under Scheduler.
+
+Burst buffer
+------------
+
+Each channel has one RM_IHPSG13_1P_256x32 as a ring of 256 complex samples (128 symbols). Output
+``z[n]`` is stored as ``{Q[15:0], I[15:0]}``. The bursts of a channel are contiguous in the ring,
+so the next burst's base is ``base + 2K + 4`` (mod 256). The ring lets the equalizer fall behind
+during training and catch up on the payload (see Lane and buffer budget).
+
+The macro is single-ported, so interpolator writes and equalizer reads share it. Read data is
+registered at the macro pins and reaches the equalizer two cycles after the granted request.
+
+When the interpolator must write a sample and the ring is full, the burst is truncated. The
+interpolator stops writing it, ``OVERRUN[c]`` counts it, and the equalizer ends the burst after
+the last symbol whose samples are in the ring.
+
+Window and tap files
+--------------------
+
+The window file holds, per channel, the 12 most recent samples of the burst (12 x 32 bits). It
+shifts by two samples a symbol and is cleared at the start of a burst, so ``z[n]`` = 0 for
+n < 0.
+
+The tap file holds, per channel, a working bank and a seed bank of 12 complex taps of 16 + 16
+bits. Together they are the channel's tap registers. A seed goes into the working bank when the
+channel's equalizer is idle (no burst in progress, no write-back pending), and into the seed bank
+while the previous burst of that channel is still being equalized. The seed bank moves into the
+working bank when the equalizer reaches the new burst. The keep rule under Tap store decides
+whether the adapted working taps are kept instead. A strobe on a channel whose seed bank is full
+is dropped after pairing and counted in ``OVERRUN[c]``.
+
+The banks stand behind clock gates (``ubr_clock_gate``, test enable tied to ``test_mode``).
+Each lane reads any channel's taps and samples through a (channel x tap) mux tree on each operand
+port. We follow the reasoning of "A Design Study of a 0.25-um Video Signal Processor" (Dutta,
+O'Connor, Wolf and Wolfe, IEEE Transactions on Circuits and Systems for Video Technology, 1998),
+sections III-B and III-C, which prefers local registers read through multiplexer trees to a
+register file with many ports.
+
+Lanes
+-----
+
+``LANES`` complex multiply-accumulate lanes are shared by all channels. Four are built (see Lane
+and buffer budget). Lane ``l`` takes taps and samples ``l``, ``l+LANES``, ``l+2*LANES``. A job is
+one channel and one symbol and takes ceil(12/LANES) cycles, which is three with four lanes. During
+the preamble an update job of the same length follows each filter job. The same multipliers serve
+the filter product ``w*x`` and the update product ``e*conj(x)``. Jobs of different channels
+interleave, which hides the loop from filter through error to update (about 15 cycles). The
+update of symbol ``k`` completes before symbol ``k+1`` of the same channel is filtered.
+
+Taps ``w[j]``, j = 0 to 11, are complex 16-bit signed values with unity at 8192. Symbol ``k``
+(k = 0 to K-1) uses ``x[j] = z[2k + j - 6]``::
+
+    accI = sum_j (wI[j]*xI[j] - wQ[j]*xQ[j])
+    accQ = sum_j (wI[j]*xQ[j] + wQ[j]*xI[j])
+    yI   = sat16(accI >>> 13)
+    yQ   = sat16(accQ >>> 13)
+
+The sums are exact (at least 37 bits). Symbol ``k`` needs ``z[0]`` to ``z[2k+5]``, so the last
+symbol needs the four tail samples.
+
+Slicer
+------
+
+During the preamble (``k < P``) the known symbol is ``q = superstring[offset + k]``, a 2-bit value
+from the 192-symbol QPSK superstring held in the PREAMBLE registers. Bit 0 of ``q`` set means I is
+negative and bit 1 set means Q is negative, so the reference is ``d = (+-4096, +-4096)``. The
+error and the tap update are::
+
+    eI = sat16(dI - yI)
+    eQ = sat16(dQ - yQ)
+    for j = 0 to 11:
+        pI    = eI*xI[j] + eQ*xQ[j]
+        pQ    = eQ*xI[j] - eI*xQ[j]
+        wI[j] = sat16(wI[j] + (pI >>> (15 + MU)))
+        wQ[j] = sat16(wQ[j] + (pQ >>> (15 + MU)))
+
+``MU`` is the MU register. The burst is untrained if, over its last min(8, P) preamble symbols,
+``max(|eI|, |eQ|)`` exceeds 32 x TRAIN_THRESH for any symbol. An untrained burst is counted in
+``UNTRAINED[c]`` and is not written back. A burst with P = 0 is treated as untrained but is not
+counted. Preamble symbols are not output.
+
+During the payload (``k >= P``) the taps are held. The soft outputs are::
+
+    softI = clamp(yI >>> S, -127, 127)
+    softQ = clamp(yQ >>> S, -127, 127)
+
+with the shift ``S`` of the burst's modulation:
+
+.. list-table:: Soft-output shift and nominal levels
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Modulation
+     - S
+     - Nominal levels of y
+   * - QPSK
+     - 8
+     - +-4096
+   * - 8-QAM
+     - 7
+     - I in {+-2048, +-6144}, Q in {+-2048}
+   * - 16-QAM
+     - 7
+     - {+-2048, +-6144}
+   * - 32-QAM
+     - 6
+     - cross of {+-1024, +-3072, +-5120} without the four corners
+   * - 64-QAM
+     - 6
+     - {+-1024, +-3072, +-5120, +-7168}
+
+The code -128 never occurs in a payload symbol, which leaves it free for the filler symbol.
+
+Symbol port
+-----------
+
+Symbols are written in the core domain into an asynchronous FIFO of 16 words of 19 bits
+(``{last, tag[1:0], data[15:0]}``) and read in the ``mac_clk`` domain. The lanes produce at most
+115/3 = 38.3 M symbols/s against the port's 40.96 M, so the FIFO fills only when ``mac_clk``
+stops or slows. Full is checked on the write side, and the equalizer does not write a full FIFO.
+
+When a symbol of channel ``c`` meets a full FIFO, that symbol and the rest of its burst are
+dropped and ``SYM_DROP[c]`` counts the burst. The equalizer closes a burst cut in this way, or by
+a buffer overrun, a truncating frame or soft reset, with a filler symbol. The filler's format and
+its place in the symbol stream are given in the Interface specification, section Symbol port.
+
+Each channel has an open-burst flag, set by the burst's first output symbol and cleared by its
+last symbol or its filler. The equalizer keeps a pending filler per channel and writes it when the
+FIFO has room, ahead of that channel's next burst. The flags survive soft reset, so a filler for a
+burst cut by soft reset is sent after soft reset ends. Only ``rst_n`` clears them.
+
+Tap store
+---------
+
+Each channel has two RM_IHPSG13_1P_512x64 macros, A and B. Profile ``p`` occupies words 4p to
+4p+3 of each, which gives 128 profiles of eight words. The word layout is given in the Interface
+specification, section Profiles and staging.
+
+* **Seed read.** Words 0 to 3 of A and B are read in parallel, word 0 first, so the offset word
+  reaches the interpolator first.
+* **Write-back.** At the end of a trained burst the equalizer writes A words 0 to 3 and B words 1
+  to 3. B word 1, the status word, has adapted = 1, the write-back count incremented (it wraps)
+  and the valid bit copied from the seed's status word. The offset word is not written.
+* **Commit and fetch.** The host fills a 64-byte staging buffer over SPI. A commit writes its
+  eight words into one profile of one channel in a single slot of four consecutive cycles (A and
+  B in parallel), so a seed never mixes old and new words. A fetch reads a profile into the
+  staging buffer.
+
+The accesses to one channel's macros are ordered by priority: seed reads first, then
+write-backs, then commits and fetches. A write-back or commit slot is not interrupted once
+started. A commit waits for at most one write-back before it runs.
+
+A commit to a profile that is in flight on that channel (seeded and not yet written back)
+cancels that burst's write-back and the keep rule for it. The equalizer still completes the
+write-back handshake, and the tap store discards it.
+
+**Keep rule.** When the equalizer moves the seed bank into the working bank, the working taps are
+kept and the seed is discarded if all of these hold:
+
+* the new burst uses the same profile as the burst just finished,
+* that burst was written back,
+* no commit to that profile came after the new burst's seed read.
+
+The seed read of the new burst came before that write-back, so its seed is stale. Keeping the
+working taps gives the same result as seeding from the written-back profile.
+
+Soft reset waits for a tap-store write in progress, as described under Resets.
+
+Descriptor port
+---------------
+
+The ``mac_clk`` domain assembles descriptor bytes into 56-bit descriptors and writes them into an
+asynchronous FIFO to the core. ``desc_ready`` is low while that FIFO is full and while any domain
+behind the port is in reset, soft reset included. The format and the handshake are given in the
+Interface specification, section Descriptor port.
+
+Scheduler
+---------
+
+The scheduler checks each descriptor from the descriptor FIFO and places a valid one in its
+channel's four-deep queue. It drops and counts a descriptor that is invalid, that finds its queue
+full or whose channel is disabled. A full queue therefore does not hold up the other channels.
+The host can flush a channel's queue through the FLUSH register.
+
+Descriptors pair with frames by sequence number, by the rule in the Interface specification,
+section Descriptor pairing. On a strobe the scheduler compares the frame number with all four
+queue entries of the channel at once, so discarding overdue entries costs no cycles. It then
+starts the seed read (see Seed-latency budget), announces the burst to the equalizer and keeps
+the profile of each burst in flight for the commit rule. It records the largest seed latency of
+each channel in ``SEED_LAT[c]``.
+
+A burst is truncated, counted in ``OVERRUN[c]`` and closed with a filler where it had output
+symbols in three cases:
+
+* the ring is full when the interpolator must write one of its samples,
+* a frame arrives on its channel before the burst has received its own 2K input samples,
+* a frame arrives while this burst and a later one of its channel both still take input.
+
+A strobe that finds its channel's seed bank full pops its descriptor as usual and is then
+dropped and counted in ``OVERRUN[c]``. It produces no symbols.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - SDC name
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.696 ns
+     - everything not listed below
+   * - ``sample_clk``
+     - ``sample_clk``
+     - 12.207 ns
+     - pad capture and sample FIFO write side
+   * - ``mac_clk``
+     - ``mac_clk``
+     - 24.414 ns
+     - descriptor receive and symbol FIFO read side
+   * - ``spi_clk``
+     - ``spi_sclk``
+     - 50 ns
+     - SPI shift logic
+   * - ``scan_clk``
+     - ``core_clk``
+     - 40 ns
+     - every register, in shift mode only
+
+The four functional clocks are asynchronous to each other. Setup uncertainty is 3% of each
+period, hold uncertainty is 50 ps and on-chip variation is 5%. Crossings go through
+``ubr_sync`` (two stages) or an asynchronous FIFO with Gray pointers, and each crossing path
+keeps a bounded delay in the constraints.
+
+SPI register accesses reach the core through a four-phase request and acknowledge handshake.
+The SPI domain holds a completed write (address, data and request) in registers that only
+``rst_n`` resets, until the core acknowledges it. Raising ``spi_cs_n`` therefore resets the shift
+logic without touching a write that the core has not yet taken. The core needs about four cycles
+to take a request, so a write is complete long before the next byte can arrive. A new write that
+finds the previous one unacknowledged waits for it.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - Reset
+     - Source
+     - Resets
+     - Release
+   * - Chip reset
+     - ``rst_n`` low
+     - every domain
+     - asynchronous assert, synchronous release per domain through ``ubr_reset_sync``
+   * - SPI reset
+     - ``rst_n`` low or ``spi_cs_n`` high
+     - SPI shift logic (bit counter, shift register, MISO)
+     - at the fall of ``spi_cs_n`` with SCK low, so no SCK edge is needed to leave it
+   * - Soft reset
+     - CTRL[0]
+     - core data path (interpolator, skid buffers, burst buffer pointers, scheduler queues,
+       equalizer, slicer)
+     - when CTRL[0] is cleared, through a synchronizer
+
+Soft reset keeps the registers, counters, frame counters, open-burst flags, the held SPI write and
+the BIST controller. The asynchronous FIFOs are never reset from one side. The core side goes on
+reading the sample and descriptor FIFOs during soft reset and discards what it reads, counting the
+frames, and the symbol FIFO drains to the port.
+
+Soft reset does not cut a tap-store write. When CTRL[0] is set while a write-back or commit slot
+runs, soft reset takes effect after the slot's four cycles. No new write starts while it is
+pending. A commit that is requested before or during soft reset is kept and runs after soft reset
+ends. The data-path reset is asserted once soft reset is pending and no tap-store write runs, and
+it is held until CTRL[0] is cleared. STATUS[0] shows when it is in effect.
+
+With ``test_mode`` high all resets come straight from ``rst_n`` through a mux in
+``ubr_reset_sync``, and soft reset is gated off, so shifting never resets a register.
+
+The outcome of each reset at the ports is given in the Interface specification, section Resets.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - the four functional clocks
+   * - ``shift``
+     - 1
+     - 1 (shift), 0 (capture)
+     - ``scan_clk`` on ``core_clk``, and the other domains take it through ``ubr_clock_mux``
+   * - ``bist``
+     - 0
+     - 0
+     - as ``func``, with the macros' ``A_BIST_EN`` at 1
+
+In the ``shift`` constraints ``test_mode`` is set to 1 and ``scan_en`` has no case value. Timing
+therefore covers both the shift paths and the capture paths (``scan_en`` = 0), across all domains
+on ``scan_clk`` and through the macros' bypass paths. Hold is fixed in this mode at the slow and
+fast corners, because a capture race between two clock trees would fail good parts on the tester.
+The ``bist`` constraints time the BIST controller's paths at 115 MHz.
+
+Test
+====
+
+Scan
+----
+
+The design is fully scanned, with clock gates that have a test enable (``sg13g2_slgcp_1``).
+There are eight chains of about 1,100 flops each (estimate), within 1% of each other in length.
+The chains enter on ``sample_data[7:0]`` and leave on ``sym_data[7:0]`` while ``test_mode`` is 1
+(pin map in the Interface specification, section Test mode). Flops are swapped for scan flops
+after the floorplan, and the chains are stitched by location after global placement. A chain
+crosses from one clock domain to another only through a lockup latch, and no chain ends on the
+first stage of a synchronizer.
+
+Memory read registers
+---------------------
+
+The read data of each macro is registered at the macro pins in the cycle it appears. With
+``test_mode`` high these registers capture a bypass of the macro's inputs (the write data with the
+address folded in), and the macros are disabled, so no flop captures an unknown value.
+
+Memory BIST
+-----------
+
+One controller drives a 16-bit command bus (address, operation, data bit) to a collar at each of
+the twelve macros. The collar drives the macro's BIST pins and compares its read data locally,
+with a sticky fail bit. The controller runs March C- on all twelve macros at once::
+
+    up-or-down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up-or-down (r0)
+
+The 256-word collars hold ``A_BIST_MEN`` low while address bit 8 is set, so they do not revisit
+cells of the 512-word sweep. ``A_BIST_EN`` changes only with the macro idle in the cycle before
+and the cycle after, as the macro's datasheet requires. A session starts from SPI with all
+channels disabled. Results are read per macro over SPI and on the ``bist_done`` and ``bist_fail``
+pins, which are static after a session. A session leaves all words of all macros at 0, so the
+tap store must be reloaded after it.
+
+Floorplan
+=========
+
+The die is square and core-limited. The core is about 2,120 um square (see Core and die size).
+Pads are 80 x 180 um, with 70 um bond pads outside them and the seal ring beyond.
+
+Tap store rows
+--------------
+
+The eight 512x64 macros (784.48 x 191.34 um) stand in four rows, one channel a row, with A and B
+150 um apart. A row is therefore 1,719 um wide. The rows pair up facing each other:
+
+* channel 0 (R0, pins down) over channel 1 (MX, pins up) at the north edge,
+* channel 2 (R0, pins down) over channel 3 (MX, pins up), 150 um above the south edge and ending
+  40 um west of the keep-out.
+
+The north pair is placed in the same columns as the south pair. Each pair's pins face a 150 um band
+between its rows. The band holds the pair's read registers, staging buffer and write data,
+address registers and BIST collars. With the south pair ending at 2,120 - 250 - 40 = 1,830 um,
+the rows start 111 um from the west core edge.
+
+Routing channels
+----------------
+
+Metal2 and Metal4 are blocked over the macros and Metal5 runs east-west, so no wire crosses a row
+north-south. The 150 um A-B gaps of the inner rows (channels 1 and 2) are the vertical channels
+from each band to the centre, with about 300 usable tracks each (estimate, after halos and power
+straps). The side channels beyond the row ends (111 um on the west, 290 um on the east) take the
+rest. Each band needs about 430 wires to the centre:
+
+* 256 seed-read bits (128 for each channel of the pair),
+* a 128-bit write bus shared by the pair,
+* about 30 address and control wires,
+* the 16-bit BIST bus.
+
+Centre and edges
+----------------
+
+The centre between the pairs is 2,120 - 150 - 2 x 532.68 = 905 um tall, less the north halo. It
+holds the lanes, tap file and window file in the middle, the scheduler and slicer east of them,
+the four burst buffers in two facing pairs on the west side with the interpolator beside them, and
+the BIST controller central to the twelve collars.
+
+* Sample capture, the sample FIFO and the core clock entry sit at the west end of the centre,
+  beside the west pads.
+* The symbol FIFO and the output registers sit along the east edge.
+* Descriptor receive sits in the north-east corner under its pads.
+* SPI and test control sit in the strip below the south pair.
+
+Keep-out
+--------
+
+A 250 x 250 um area at the core's south-east corner is kept free for the process monitor. It is a
+placement blockage and a Metal1 to Metal5 routing blockage. The east output pads sit north of it,
+and the east supply pads at the south end of that edge beside it.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and stop at the keep-out, and a TopMetal1 and TopMetal2 mesh with a core
+ring. The supply pads connect to the ring. Signals route on Metal1 to Metal5 only. Static IR drop
+must stay within 3% on each rail.
+
+Pads and bonding
+----------------
+
+.. list-table:: Pads and leads by edge
+   :header-rows: 1
+   :widths: 12 14 38 12 12
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+     - Pads
+     - Leads
+   * - West
+     - 15
+     - VDD x2, IOVDD, VSS, IOVSS
+     - 20
+     - 18
+   * - East
+     - 20
+     - VSS, IOVSS
+     - 22
+     - 20
+   * - North
+     - 11
+     - VDD, IOVDD x2, VSS, IOVSS
+     - 16
+     - 14
+   * - South
+     - 9
+     - VDD, IOVDD, VSS, IOVSS
+     - 13
+     - 11
+
+The eight ground pads (VSS and IOVSS) are down-bonded to the exposed die pad and take no lead.
+The signals on each edge are listed in the Integration notes, section Pad list.
+
+Budgets
+=======
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Core clock at the slow corner, every mode
+     - 8.696 ns, setup and hold met
+     - sign-off timing
+   * - Core cycles per symbol per channel, preamble and payload
+     - at most 22.5
+     - workload bench run
+   * - Seed in the tap registers after the strobe
+     - at most 13 cycles
+     - workload and strobes bench runs
+   * - BIST session
+     - at most 6,000 cycles
+     - bist bench run, netlist BIST session
+   * - Setup slack of macro paths
+     - at least 0.5 ns
+     - sign-off timing, memory-path script
+   * - Scan chain lengths
+     - within 1%
+     - floorplan check script
+   * - Core utilization
+     - 52%
+     - floorplan check script
+   * - Static IR drop
+     - at most 3% a rail
+     - sign-off
+   * - Cell count
+     - about 33,000 (estimate), at most 66,000
+     - synthesis report, sign-off
+
+Core and die size
+-----------------
+
+The macros fix most of the area:
+
+* eight 512x64 macros of 784.48 x 191.34 um give 1,200,819 um²,
+* four 256x32 macros of 416.64 x 118.78 um give 197,954 um²,
+* together 1,398,773 um².
+
+The cell area is the plan's estimate until the first synthesis fixes it. The unit estimates add
+up to about 37,000 cells against the 33,000 of the requirements. About 8,800 of them are flops
+(eight chains of about 1,100), which as scan flops take about 63.5 um² each, or 558,800 um². The
+other 28,200 cells average about 13 um² (a mix of NAND, XOR, mux and adder cells), or 366,600 um².
+The estimate is therefore about 925,000 um² of cells.
+
+Utilization is measured as sign-off measures it, with cells and macros over the whole core,
+keep-out included. At 52% the core needs (1,398,773 + 925,000) / 0.52 = 4.47 mm², a side of
+2,114 um. We round it to 2,120 um. With 33,000 cells the side would be 2,090 um. The outline is
+fixed from the first synthesis and frozen at RTL freeze.
+
+Around the core each side adds the core ring gap (about 40 um), the pad (180 um), the bond pad
+(70 um) and the seal ring with its clearance (about 60 um). The die is therefore about
+2,120 + 2 x 350 = 2,820 um square (estimate). The pad row between the corner cells is about
+2,200 um long, and the longest edge (east, 22 pads) needs 1,760 um of it, so the die is
+core-limited.
+
+Lane and buffer budget
+----------------------
+
+A channel delivers one symbol every 115 / 5.12 = 22.46 core cycles. With four lanes a filter job
+and an update job take three cycles each.
+
+* **Training.** Four channels training at once need 4 x (3 + 3) = 24 cycles a round against
+  22.46. The equalizer falls behind by 1.54 cycles a symbol, or 148 cycles (6.6 symbols) over a
+  96-symbol preamble.
+* **Payload.** Four channels in payload need 4 x 3 = 12 cycles a round, which recovers 10.46
+  cycles a symbol. The 148 cycles are recovered in 14.1 payload symbols.
+* **Sustained condition.** Back-to-back bursts on all four channels are sustained when payload
+  plus guard is at least 16 symbols for every 96 preamble symbols. The workload bench run uses
+  this worst case (96 + 16-symbol bursts with no gap).
+
+Under the sustained condition the lag stays within 6.6 symbols. The ring then holds at most the
+lag (13 samples) and the window (12 samples), about 25 of its 256 samples plus the few in the
+read pipeline. The lag is also less than one burst, so a channel has at most one
+seed waiting, and one seed bank a channel is enough. Beyond the sustained condition a burst that
+would overrun its ring, or whose strobe finds the seed bank full, is truncated or dropped and
+counted.
+
+Three lanes are rejected. A job then takes four cycles, training needs 32 cycles a round and the
+lag grows by 9.54 cycles a symbol, 916 cycles (40.8 symbols) over a 96-symbol preamble. The
+payload recovers only 6.46 cycles a symbol. Back-to-back 96 + 64-symbol bursts leave 502 cycles
+(22.4 symbols) of lag after each burst, and the fifth burst needs 4 x 22.4 + 40.8 = 130 symbols of
+ring against 128. Five lanes give the same three-cycle job as four (ceil(12/5) = 3), so they add
+cells without adding throughput. ``LANES`` stays a parameter.
+
+Memory read-path margin
+-----------------------
+
+The 512x64 macro's clock-to-output at the slow corner is 6.42 ns in the kit's Liberty, with a
+sharp clock edge and light load, and 6.74 ns with 5% OCV. The core cycle less 3% setup uncertainty
+is 8.696 - 0.261 = 8.435 ns. That leaves 1.69 ns for wire, the test-bypass mux, setup and clock
+skew. With the required 0.5 ns of slack, 1.19 ns remain. We allow these shares (estimates):
+
+.. list-table:: Read path after the macro output
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Allowance
+   * - Test-bypass mux
+     - 0.40 ns
+   * - Clock skew between macro and read register
+     - 0.30 ns
+   * - Wire from macro pin to read register
+     - 0.20 ns
+   * - Read register setup
+     - 0.20 ns
+   * - Total
+     - 1.10 ns
+
+The total fits in 1.19 ns only with the read register placed at the macro pins and nothing else
+in that cycle, so the read registers sit in the bands beside the pins. The macro's output delay
+also rises with load (6.56 ns at 64 fF), which is another reason to keep a single register on
+each output.
+
+BIST cycle count
+----------------
+
+March C- makes ten operations a word (10N). All twelve macros run at once, paced by the 512-word
+sweep, so a session has 10 x 512 = 5,120 operations at one a cycle. The set-up adds the idle
+cycles around each change of ``A_BIST_EN``, the fill and drain of the command bus and the compare
+pipeline, and the result registers, about 30 cycles (estimate). A session therefore takes about
+5,150 cycles against the 6,000 allowed. BIST_CYCLES reports the count of each session.
+
+Seed-latency budget
+-------------------
+
+Seed latency is counted from the strobe cycle (cycle 0, the framed word read from the sample
+FIFO) to the end of the cycle in which the fourth seed beat is written into the tap registers.
+The budget is 13 cycles.
+
+.. list-table:: Seed read, one channel, no contention
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - framed word read from the sample FIFO
+   * - 1
+     - strobe registered in the scheduler, frame number compared with all four queue entries,
+       seed address and read enables registered at the end of the cycle
+   * - 2
+     - macro access of A and B word 0 (offset word)
+   * - 3
+     - read registers at the macro pins capture word 0, access of word 1
+   * - 4
+     - word 0 registered in the tap store, access of word 2
+   * - 5
+     - beat 0 written into the tap registers, access of word 3
+   * - 6 to 8
+     - beats 1 to 3 written
+
+The fourth beat is written at the end of cycle 8, so the latency is 9 cycles. A write-back or
+commit slot that started in cycle 1, before the scheduler saw the strobe, holds the macros
+through cycle 4 and delays the seed by three cycles, to 12. No later slot can start, because
+seed reads go first. The margin is one cycle.
+
+Each channel has its own seed path from its tap store into its tap registers, and the seeds of
+different channels do not wait for each other. A single path shared by all channels, one beat a
+cycle, would not meet the budget. With four channels framed within eight words, the fourth strobe
+can come seven cycles after the first, and its last beat would follow fifteen beats of the other
+channels.
+
+Pad and lead count
+------------------
+
+The edges carry 55 signal pads (table under Pads and bonding). The 16 supply pads are four each of
+VDD, VSS, IOVDD and IOVSS, at least two an edge, so the chip has 71 pads. The eight ground pads
+are down-bonded to the exposed pad, so 71 - 8 = 63 of the 80 leads are used. The package has 20
+leads an edge, and the east edge uses all 20.
