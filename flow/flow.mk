@@ -1,0 +1,85 @@
+PNR_DIR := build/pnr
+PNR_NETLIST ?= build/synth/hornsea_ubr.v
+PNR_SETTINGS := flow/settings.tcl
+PNR_MODES := func shift bist
+PICTURE_RESOLUTION ?= 3
+
+.PHONY: floorplan place congestion check-floorplan picture FORCE
+.PRECIOUS: $(PNR_DIR)/2_place_%.sha256
+
+# CONTENT STAMPS
+# A stage's stamp holds the sha256 of its inputs and its command line, and is rewritten only when
+# they change, so a stage reruns for new content and never for a new date alone.
+# $(1) input files, $(2) command text
+define pnr_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(1) stage name, $(2) script
+define pnr_run
+	NETLIST=$(PNR_NETLIST) PNR_RESULTS=$(PNR_DIR) $(PNR) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+# FLOORPLAN
+$(PNR_DIR)/1_1_floorplan.sha256: FORCE
+	$(call pnr_stamp,$(PNR_NETLIST) $(PNR_SETTINGS) flow/floorplan.tcl,$(PNR) flow/floorplan.tcl)
+
+$(PNR_DIR)/1_1_floorplan.odb: $(PNR_DIR)/1_1_floorplan.sha256
+	$(call pnr_run,1_1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/1_2_scan.sha256: $(PNR_DIR)/1_1_floorplan.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/1_1_floorplan.odb $(PNR_SETTINGS) flow/scan_swap.tcl,$(PNR) flow/scan_swap.tcl)
+
+$(PNR_DIR)/1_2_scan.odb: $(PNR_DIR)/1_2_scan.sha256
+	$(call pnr_run,1_2_scan,flow/scan_swap.tcl)
+
+$(PNR_DIR)/1_3_pdn.sha256: $(PNR_DIR)/1_2_scan.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/1_2_scan.odb $(PNR_SETTINGS) flow/pdn.tcl,$(PNR) flow/pdn.tcl)
+
+$(PNR_DIR)/1_3_pdn.odb: $(PNR_DIR)/1_3_pdn.sha256
+	$(call pnr_run,1_3_pdn,flow/pdn.tcl)
+
+floorplan: $(PNR_DIR)/1_3_pdn.odb
+
+# PLACEMENT
+$(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_3_pdn.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
+	$(call pnr_run,2_place,flow/place.tcl)
+
+$(PNR_DIR)/2_place_%.sha256: $(PNR_DIR)/2_place.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_SETTINGS) flow/report.tcl $(wildcard constraints/*.sdc),MODE=$* $(PNR) flow/report.tcl)
+
+$(PNR_DIR)/2_place_%.slack: $(PNR_DIR)/2_place_%.sha256
+	MODE=$* $(call pnr_run,2_place_$*,flow/report.tcl)
+	@cat $@
+
+$(PNR_DIR)/2_place_congestion.sha256: $(PNR_DIR)/2_place.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_SETTINGS) flow/congestion.tcl,$(PNR) flow/congestion.tcl)
+
+$(PNR_DIR)/2_place_congestion.rpt: $(PNR_DIR)/2_place_congestion.sha256
+	$(call pnr_run,2_place_congestion,flow/congestion.tcl)
+	@grep -A9 'Final congestion report' $(PNR_DIR)/2_place_congestion.log
+
+congestion: $(PNR_DIR)/2_place_congestion.rpt
+
+place: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/2_place_$(mode).slack) congestion
+
+# CHECKS
+check-floorplan: $(PNR_DIR)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --settings $(PNR_SETTINGS)
+
+# PICTURE
+$(PNR_DIR)/2_place_picture.sha256: $(PNR_DIR)/2_place.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/2_place.def $(PNR_SETTINGS) flow/picture.tcl,openroad flow/picture.tcl $(PICTURE_RESOLUTION))
+
+$(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place_picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/2_place.def PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init -threads 4 flow/picture.tcl \
+	  > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+picture: $(PNR_DIR)/2_place.png

@@ -1,0 +1,100 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $results/1_3_pdn.odb
+read_sdc $constraints/func.sdc
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+write_db $results/2_1_global.odb
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+write_db $results/2_2_stitch.odb
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
+
+# Repair also builds the buffer tree of scan_en, whose net reaches every scan flop, within the
+# kit's fanout limit of 8.
+estimate_parasitics -placement
+repair_design
+
+# WRAPPER BUFFERS
+# Buffers that repair puts on a wrapper's own nets join the wrapper's group, or legalization
+# pushes them out of the strip in front of the macro and the read path grows by the detour.
+proc join_wrapper_buffers {} {
+  set block [ord::get_db_block]
+  set group_of_macro [dict create]
+  foreach group [$block getGroups] {
+    set macro [$block findInst [string range [$group getName] 0 end-[string length _wrapper]]]
+    if {$macro != "NULL"} {
+      dict set group_of_macro [$macro getName] $group
+    }
+  }
+  set joined 1
+  while {$joined > 0} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] != "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer == $inst} {
+            continue
+          }
+          if {[$peer getGroup] != "NULL"} {
+            lappend groups [$peer getGroup]
+          } elseif {[dict exists $group_of_macro [$peer getName]]} {
+            lappend groups [dict get $group_of_macro [$peer getName]]
+          } else {
+            lappend groups NULL
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups != "NULL"} {
+        $groups addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+
+join_wrapper_buffers
+detailed_placement
+
+# SETUP REPAIR
+# The read paths from the SRAMs leave little margin, so setup is repaired here rather than left
+# for the clock tree stage.
+estimate_parasitics -placement
+repair_timing -setup
+join_wrapper_buffers
+detailed_placement
+check_placement -verbose
+
+# Supply pins of the cells added since the grid was built.
+global_connect
+
+write_db $results/2_place.odb
+write_def $results/2_place.def
+# The netlist leaves out the pad ring's physical cells, which have no function.
+write_verilog -remove_cells [concat $bondpad_master $corner_master $io_fillers] $results/2_place.v
+
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_tns

@@ -1,0 +1,137 @@
+# PATHS
+set design hornsea_ubr
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set netlist build/synth/hornsea_ubr.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set results build/pnr
+if {[info exists ::env(PNR_RESULTS)]} {
+  set results $::env(PNR_RESULTS)
+}
+set constraints constraints
+
+# Sign-off reads the platform's technology LEF, whose generated via rules are named differently
+# from the kit's, so the layout is made with the same file.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $pdk/sg13g2_io/lef/sg13g2_io.lef \
+  $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+# The kit ships its bond pad only as a layout generator, so the platform's 70 um view is used.
+set bondpad_lef $platform/lef/bondpad_70x70.lef
+
+set slow_libs [list \
+  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+
+set threads 4
+
+# FLOORPLAN
+# Core side from the first synthesis: 1,410,705 um2 of cells, 20% more after the scan twins
+# (about 15%) and placement repair (about 5%), and 1,398,773 um2 of SRAMs, at 52% need a core of
+# 2,438 um. It is set to the nearest multiple of the floorplan grid.
+set core_side 2449.44
+# Core corners sit on a common multiple of the site width and the row height.
+set floorplan_grid 30.24
+set core_utilization_target 52.0
+set core_utilization_tolerance 2.0
+set site CoreSite
+
+# pad ring, outward from the core edge
+set core_to_pads 40.0
+set pad_depth 180.0
+set bondpad_size 70.0
+set sealring_space 70.0
+set io_offset [expr {$bondpad_size + $sealring_space}]
+set core_margin [expr {ceil(($io_offset + $pad_depth + $core_to_pads) / $floorplan_grid) * $floorplan_grid}]
+set die_side [expr {$core_side + 2 * $core_margin}]
+
+set supply_pad_masters {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
+set corner_master sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bondpad_master bondpad_70x70
+
+# Pads of each edge, west to east or south to north, in groups spread evenly over a span of the
+# pad row (um from the row's start; "end" is the row's end).
+set pad_groups(west) {
+  {0 end {IOVSS sample_tag[0] sample_tag[1] sample_frame VDD
+          sample_data[0] sample_data[1] sample_data[2] sample_data[3] sample_data[4]
+          VSS core_clk sample_clk IOVDD
+          sample_data[5] sample_data[6] sample_data[7] sample_data[8] sample_data[9] VDD}}
+}
+set pad_groups(east) {
+  {0 290 {VSS IOVSS}}
+  {290 end {sym_last sym_valid sym_tag[0] sym_tag[1]
+            sym_data[0] sym_data[1] sym_data[2] sym_data[3] sym_data[4] sym_data[5] sym_data[6] sym_data[7]
+            sym_data[8] sym_data[9] sym_data[10] sym_data[11] sym_data[12] sym_data[13] sym_data[14] sym_data[15]}}
+}
+set pad_groups(north) {
+  {0 end {IOVDD VDD IOVSS mac_clk desc_valid desc_ready VSS
+          desc_data[0] desc_data[1] desc_data[2] desc_data[3] IOVDD
+          desc_data[4] desc_data[5] desc_data[6] desc_data[7]}}
+}
+set pad_groups(south) {
+  {0 end {IOVDD spi_sclk spi_cs_n spi_mosi spi_miso VDD rst_n test_mode scan_en VSS
+          bist_done bist_fail IOVSS}}
+}
+
+# macros
+set tap_store_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set burst_buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
+# A macro's channel is the first index in its instance path, and its tap-store bank the a or b
+# of its wrapper. Without them, macros are taken in name order, two banks a channel.
+set channel_pattern {\[([0-3])\]}
+set bank_pattern {[_.]([ab])(?:[\]._/]|$)}
+
+set macro_halo 10.0
+set wrapper_depth 45.0
+set bank_gap 150.0
+set pair_band 150.0
+set south_row_lift 150.0
+set keepout_size 250.0
+set keepout_gap 40.0
+set buffer_west_strip 120.0
+set buffer_band 80.0
+set buffer_pair_gap 100.0
+
+# tracks, Metal1 to Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+set rail_width 0.44
+set strap5_width 1.6
+set strap5_pitch 37.8
+set top_strap_width 6.0
+set top_strap_pitch 60.48
+set ring_width 10.0
+set ring_spacing 3.0
+set ring_offset 6.0
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.60
+set dont_use {sg13g2_IOPad* sg13g2_sighold}
+
+# SCAN
+set scan_chains 8
+set scan_balance_pct 1.0
+set scan_sweep_height 40.0
+set lockup_master sg13g2_dllrq_1
+# First stages of the synchronizers, by name, besides any flop fed straight from another domain.
+set first_stage_pattern {sync\.stage1}
+set tie_high_master sg13g2_tiehi
+
+# ROUTING
+# Metal2 and Metal3 carry the pin access and most short wires, so the estimate keeps more of
+# them in reserve than of the layers above.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set channel_adjustments {Metal2 0.15 Metal3 0.15}

@@ -1,0 +1,544 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+LOWER_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLIES = ["VDD", "VSS", "IOVDD", "IOVSS"]
+EDGES = ["west", "east", "north", "south"]
+ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+
+SETTINGS_DUMP = r"""
+source [lindex $argv 0]
+foreach name {core_side core_margin core_utilization_target core_utilization_tolerance
+              keepout_size keepout_gap macro_halo bank_gap pair_band south_row_lift
+              tap_store_master burst_buffer_master channel_pattern lockup_master first_stage_pattern
+              scan_chains scan_balance_pct signal_layers clock_layers tech_lef bondpad_lef} {
+  puts "$name\t[set $name]"
+}
+foreach lef $cell_lefs {
+  puts "cell_lef\t$lef"
+}
+foreach {supply master} $supply_pad_masters {
+  puts "supply_master\t$supply $master"
+}
+foreach edge {west east north south} {
+  foreach group $pad_groups($edge) {
+    foreach pad [lindex $group 2] {
+      puts "pad\t$edge $pad"
+    }
+  }
+}
+"""
+
+
+def read_settings(path):
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=SETTINGS_DUMP, text=True,
+                            capture_output=True)
+    if result.returncode != 0:
+        sys.exit(f"cannot read {path}: {result.stderr.strip()}")
+    settings = {"cell_lef": [], "supply_master": {}, "pads": []}
+    for line in result.stdout.splitlines():
+        name, value = line.split("\t", 1)
+        if name == "cell_lef":
+            settings["cell_lef"].append(value)
+        elif name == "supply_master":
+            supply, master = value.split()
+            settings["supply_master"][supply] = master
+        elif name == "pad":
+            edge, pad = value.split(" ", 1)
+            settings["pads"].append((edge, pad))
+        else:
+            settings[name] = value
+    for name in ["core_side", "core_margin", "core_utilization_target", "core_utilization_tolerance",
+                 "keepout_size", "keepout_gap", "macro_halo", "bank_gap", "pair_band", "south_row_lift",
+                 "scan_balance_pct"]:
+        settings[name] = float(settings[name])
+    settings["scan_chains"] = int(settings["scan_chains"])
+    return settings
+
+
+def read_lefs(paths):
+    masters = {}
+    vias = {}
+    widths = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS ([^;]+);", body)
+            masters[match.group(1)] = {
+                "width": float(size.group(1)), "height": float(size.group(2)),
+                "class": kind.group(1).split() if kind else [],
+                "pins": set(re.findall(r"^\s*PIN (\S+)", body, re.M)),
+            }
+        for match in re.finditer(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.S | re.M):
+            vias[match.group(1)] = via_from_rects(re.findall(
+                r"LAYER (\S+) ;\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", match.group(2)), 1000)
+        for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.S | re.M):
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", match.group(2), re.M)
+            if width:
+                widths[match.group(1)] = float(width.group(1))
+    return masters, vias, widths
+
+
+def via_from_rects(rects, scale):
+    layers = {}
+    for layer, x1, y1, x2, y2 in rects:
+        box = [round(float(v) * scale) for v in (x1, y1, x2, y2)]
+        old = layers.get(layer)
+        layers[layer] = box if old is None else [min(old[0], box[0]), min(old[1], box[1]),
+                                                 max(old[2], box[2]), max(old[3], box[3])]
+    return layers
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def statements(body):
+    for statement in re.split(r";\s*\n", body):
+        statement = statement.strip()
+        if statement.startswith("-"):
+            yield statement[1:].split()
+
+
+class Design:
+    def __init__(self, path, masters, lef_vias, widths):
+        text = open(path).read()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        self.masters = masters
+        self.widths = widths
+        self.components = {}
+        for tokens in statements(section(text, "COMPONENTS")):
+            name, master = clean(tokens[0]), tokens[1]
+            place = [i for i, t in enumerate(tokens) if t in ("PLACED", "FIXED", "FIRM", "COVER")]
+            location = None
+            if place:
+                i = place[0]
+                location = (int(tokens[i + 2]), int(tokens[i + 3]), tokens[i + 5])
+            self.components[name] = {"master": master, "location": location}
+        self.vias = {}
+        for name, layers in lef_vias.items():
+            self.vias[name] = {layer: [v * self.dbu // 1000 for v in box] for layer, box in layers.items()}
+        for tokens in statements(section(text, "VIAS")):
+            self.vias[tokens[0]] = self.generated_via(tokens)
+        self.blockages = re.findall(r"- (LAYER \S+|PLACEMENT)[^(]*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                    section(text, "BLOCKAGES"))
+        self.rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+        self.pins_of_net = {}
+        self.net_of_pin = {}
+        self.port_net = {}
+        self.shapes = []
+        for name in ("SPECIALNETS", "NETS"):
+            for tokens in statements(section(text, name)):
+                self.read_net(tokens, special=(name == "SPECIALNETS"))
+
+    def generated_via(self, tokens):
+        def values(key, count):
+            i = tokens.index(key)
+            return [int(v) for v in tokens[i + 1:i + 1 + count]]
+        if "VIARULE" in tokens:
+            cut_x, cut_y = values("CUTSIZE", 2)
+            space_x, space_y = values("CUTSPACING", 2)
+            enclosure = values("ENCLOSURE", 4)
+            rows, columns = values("ROWCOL", 2) if "ROWCOL" in tokens else (1, 1)
+            bottom, cut, top = tokens[tokens.index("LAYERS") + 1:tokens.index("LAYERS") + 4]
+            half_x = (columns * cut_x + (columns - 1) * space_x) // 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) // 2
+            return {
+                bottom: [-half_x - enclosure[0], -half_y - enclosure[1], half_x + enclosure[0], half_y + enclosure[1]],
+                top: [-half_x - enclosure[2], -half_y - enclosure[3], half_x + enclosure[2], half_y + enclosure[3]],
+            }
+        rects = []
+        for i, token in enumerate(tokens):
+            if token == "RECT":
+                rects.append((tokens[i + 1], tokens[i + 3], tokens[i + 4], tokens[i + 7], tokens[i + 8]))
+        return via_from_rects(rects, 1)
+
+    def read_net(self, tokens, special):
+        net = clean(tokens[0])
+        pins = self.pins_of_net.setdefault(net, [])
+        i = 1
+        while i < len(tokens) and tokens[i] == "(":
+            inst, pin = clean(tokens[i + 1]), tokens[i + 2]
+            if inst == "PIN":
+                self.port_net[pin.replace("\\", "")] = net
+            elif inst != "*":
+                pins.append((inst, pin))
+                self.net_of_pin[(inst, pin)] = net
+            i += 4
+        layer = None
+        width = 0
+        point = None
+        while i < len(tokens):
+            token = tokens[i]
+            if token in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW", "NOSHIELD"):
+                layer = tokens[i + 1]
+                i += 2
+                if token == "SHIELD":
+                    i += 1
+                if special and i < len(tokens) and re.fullmatch(r"\d+", tokens[i]):
+                    width = int(tokens[i])
+                    i += 1
+                else:
+                    width = round(self.widths.get(layer, 0.2) * self.dbu)
+                point = None
+                continue
+            if token == "+" and i + 1 < len(tokens) and tokens[i + 1] in ("SHAPE", "MASK", "STYLE"):
+                i += 3
+                continue
+            if token == "RECT" and layer:
+                offsets = [int(tokens[i + 2]), int(tokens[i + 3]), int(tokens[i + 6]), int(tokens[i + 7])]
+                if point:
+                    self.shapes.append((net, layer, [point[0] + offsets[0], point[1] + offsets[1],
+                                                     point[0] + offsets[2], point[1] + offsets[3]]))
+                i += 9
+                continue
+            if token == "(" and layer:
+                x = tokens[i + 1]
+                y = tokens[i + 2]
+                end = tokens.index(")", i)
+                new_point = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+                if point is not None:
+                    half = width // 2
+                    self.shapes.append((net, layer, [min(point[0], new_point[0]) - half, min(point[1], new_point[1]) - half,
+                                                     max(point[0], new_point[0]) + half, max(point[1], new_point[1]) + half]))
+                point = new_point
+                i = end + 1
+                continue
+            if layer and point and token in self.vias:
+                for via_layer, box in self.vias[token].items():
+                    self.shapes.append((net, via_layer, [point[0] + box[0], point[1] + box[1],
+                                                         point[0] + box[2], point[1] + box[3]]))
+                i += 1
+                continue
+            i += 1
+
+    def box(self, name):
+        component = self.components[name]
+        master = self.masters[component["master"]]
+        x, y, orient = component["location"]
+        width = round(master["width"] * self.dbu)
+        height = round(master["height"] * self.dbu)
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return [x, y, x + width, y + height]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def layer_range(text):
+    low, high = text.split("-")
+    return low, high
+
+
+class Checker:
+    def __init__(self, design, settings):
+        self.design = design
+        self.settings = settings
+        self.failures = []
+        dbu = design.dbu
+        low = settings["core_margin"]
+        high = low + settings["core_side"]
+        self.core = [round(low * dbu), round(low * dbu), round(high * dbu), round(high * dbu)]
+        size = round(settings["keepout_size"] * dbu)
+        self.keepout = [self.core[2] - size, self.core[1], self.core[2], self.core[1] + size]
+
+    def fail(self, check, message):
+        self.failures.append(f"{check}: {message}")
+
+    def um(self, value):
+        return value / self.design.dbu
+
+    def placed(self):
+        for name, component in self.design.components.items():
+            if component["location"] is not None:
+                yield name, component
+
+    def of_master(self, master):
+        return sorted(name for name, component in self.placed() if component["master"] == master)
+
+    def pad_of_port(self, port):
+        net = self.design.port_net.get(port)
+        for inst, pin in self.design.pins_of_net.get(net, []):
+            if pin == "pad" and "PAD" in self.design.masters[self.design.components[inst]["master"]]["class"]:
+                return inst
+        return None
+
+    def check_utilization(self):
+        area = 0
+        for name, component in self.placed():
+            master = self.design.masters[component["master"]]
+            kind = master["class"]
+            if kind[:1] == ["BLOCK"] or (kind[:1] == ["CORE"] and "SPACER" not in kind
+                                          and not re.search(r"fill|decap", component["master"])):
+                box = self.design.box(name)
+                area += (box[2] - box[0]) * (box[3] - box[1])
+        core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
+        utilization = 100.0 * area / core_area
+        target = self.settings["core_utilization_target"]
+        tolerance = self.settings["core_utilization_tolerance"]
+        print(f"utilization {utilization:.2f}% of a {self.um(self.core[2] - self.core[0]):.2f} um core "
+              f"(target {target}% +- {tolerance})")
+        if abs(utilization - target) > tolerance:
+            self.fail("utilization", f"{utilization:.2f}% is outside {target}% +- {tolerance}")
+
+    def check_keepout(self):
+        for name, component in self.placed():
+            if overlaps(self.design.box(name), self.keepout):
+                self.fail("keep-out", f"{name} ({component['master']}) lies in the keep-out")
+        for net, layer, box in self.design.shapes:
+            if layer in LOWER_METALS and overlaps(box, self.keepout):
+                self.fail("keep-out", f"{layer} shape of {net} at ({self.um(box[0]):.2f}, {self.um(box[1]):.2f}) "
+                                      f"lies in the keep-out")
+        blocked = set()
+        for kind, *coordinates in self.design.blockages:
+            box = [int(v) for v in coordinates]
+            if box[0] <= self.keepout[0] and box[1] <= self.keepout[1] and box[2] >= self.keepout[2] \
+                    and box[3] >= self.keepout[3]:
+                blocked.add(kind.replace("LAYER ", ""))
+        for kind in ["PLACEMENT"] + LOWER_METALS:
+            if kind not in blocked:
+                self.fail("keep-out", f"no {kind.lower() if kind == 'PLACEMENT' else kind} blockage covers it")
+
+    def edge_of(self, name):
+        box = self.design.box(name)
+        if box[2] <= self.core[0]:
+            return "west"
+        if box[0] >= self.core[2]:
+            return "east"
+        if box[1] >= self.core[3]:
+            return "north"
+        if box[3] <= self.core[1]:
+            return "south"
+        return "core"
+
+    def check_pads(self):
+        planned = {edge: {supply: 0 for supply in SUPPLIES} for edge in EDGES}
+        for edge, pad in self.settings["pads"]:
+            if pad in SUPPLIES:
+                planned[edge][pad] += 1
+                continue
+            inst = self.pad_of_port(pad)
+            if inst is None:
+                self.fail("pin sides", f"{pad} has no placed pad")
+            elif self.edge_of(inst) != edge:
+                self.fail("pin sides", f"{pad} is on the {self.edge_of(inst)} edge, planned {edge}")
+        pads = {edge: [] for edge in EDGES}
+        for name, component in self.placed():
+            master = component["master"]
+            if "PAD" in self.design.masters[master]["class"] and master.startswith("sg13g2_IOPad"):
+                edge = self.edge_of(name)
+                if edge in pads:
+                    box = self.design.box(name)
+                    pads[edge].append((box[0], box[2], name) if edge in ("north", "south") else (box[1], box[3], name))
+        for edge, spans in pads.items():
+            spans.sort()
+            for (_, end, name), (start, _, neighbour) in zip(spans, spans[1:]):
+                if start <= end:
+                    self.fail("pin sides", f"{name} abuts {neighbour} with no filler between")
+        for supply, master in self.settings["supply_master"].items():
+            found = {edge: 0 for edge in EDGES}
+            for inst in self.of_master(master):
+                edge = self.edge_of(inst)
+                found[edge] = found.get(edge, 0) + 1
+            for edge in EDGES:
+                if found[edge] != planned[edge][supply]:
+                    self.fail("pin sides", f"{found[edge]} {supply} pads on the {edge} edge, planned {planned[edge][supply]}")
+
+    def check_macros(self):
+        settings = self.settings
+        dbu = self.design.dbu
+        tap_store = self.of_master(settings["tap_store_master"])
+        buffers = self.of_master(settings["burst_buffer_master"])
+        if len(tap_store) != 8 or len(buffers) != 4:
+            self.fail("macros", f"{len(tap_store)} tap-store and {len(buffers)} burst-buffer macros, expected 8 and 4")
+            return
+        rows = {}
+        for name in tap_store:
+            rows.setdefault(self.design.box(name)[1], []).append(name)
+        if len(rows) != 4 or any(len(pair) != 2 for pair in rows.values()):
+            self.fail("macros", f"tap-store macros stand in {len(rows)} rows, expected four rows of two")
+            return
+        orients = ["N", "FS", "N", "FS"]
+        keepout_west = self.keepout[0]
+        gap = round(settings["bank_gap"] * dbu)
+        pattern = re.compile(settings["channel_pattern"], re.I)
+        for index, y in enumerate(sorted(rows, reverse=True)):
+            pair = sorted(rows[y], key=lambda name: self.design.box(name)[0])
+            west, east = (self.design.box(name) for name in pair)
+            for name in pair:
+                orient = self.design.components[name]["location"][2]
+                if orient != orients[index]:
+                    self.fail("macros", f"{name} is {orient}, row {index} from the north must be {orients[index]}")
+                match = pattern.search(name)
+                if match and int(match.group(1)) != index:
+                    self.fail("macros", f"{name} stands in row {index} from the north")
+            if east[0] - west[2] != gap:
+                self.fail("macros", f"banks of row {index} stand {self.um(east[0] - west[2]):.2f} um apart, "
+                                    f"planned {settings['bank_gap']}")
+            if index == 0 and west[3] != self.core[3]:
+                self.fail("macros", "the north row does not meet the core's north edge")
+            if index == 3:
+                if west[1] - self.core[1] != round(settings["south_row_lift"] * dbu):
+                    self.fail("macros", f"the south row stands {self.um(west[1] - self.core[1]):.2f} um above the core edge")
+                if keepout_west - east[2] != round(settings["keepout_gap"] * dbu):
+                    self.fail("macros", f"the south row ends {self.um(keepout_west - east[2]):.2f} um west of the keep-out")
+            if index in (0, 2):
+                below = sorted(rows, reverse=True)[index + 1]
+                band = y - (below + (west[3] - west[1]))
+                if band != round(settings["pair_band"] * dbu):
+                    self.fail("macros", f"band of pair {index // 2} is {self.um(band):.2f} um, planned {settings['pair_band']}")
+        centre = (self.core[0] + self.core[2]) / 2
+        stack = sorted(buffers, key=lambda name: -self.design.box(name)[1])
+        for index, name in enumerate(stack):
+            box = self.design.box(name)
+            orient = self.design.components[name]["location"][2]
+            if orient != orients[index]:
+                self.fail("macros", f"{name} is {orient}, burst buffer {index} from the north must be {orients[index]}")
+            if (box[0] + box[2]) / 2 >= centre:
+                self.fail("macros", f"{name} is not west of the centre")
+
+    def check_layers(self):
+        for name in ("signal_layers", "clock_layers"):
+            for layer in layer_range(self.settings[name]):
+                if layer not in LOWER_METALS:
+                    self.fail("routing layers", f"{name} reaches {layer}")
+        supplies = set(SUPPLIES)
+        for net, layer, box in self.design.shapes:
+            if net not in supplies and layer.startswith("Top"):
+                self.fail("routing layers", f"signal net {net} is routed on {layer}")
+
+    def source(self, net):
+        while net is not None:
+            found = None
+            for inst, pin in self.design.pins_of_net.get(net, []):
+                if pin in ("X", "Y", "Q", "p2c"):
+                    found = (inst, self.design.components[inst]["master"])
+            if found is None or not re.match(r"sg13g2_(buf|inv)_", found[1]):
+                return found
+            net = self.design.net_of_pin.get((found[0], "A"))
+        return None
+
+    def through_buffers(self, net):
+        pending = [(net, 0)]
+        seen = set()
+        sinks = []
+        while pending:
+            current, inversions = pending.pop()
+            if current is None or (current, inversions) in seen:
+                continue
+            seen.add((current, inversions))
+            for inst, pin in self.design.pins_of_net.get(current, []):
+                master = self.design.components[inst]["master"]
+                if re.match(r"sg13g2_buf_", master) and pin == "A":
+                    pending.append((self.design.net_of_pin.get((inst, "X")), inversions))
+                elif re.match(r"sg13g2_inv_", master) and pin == "A":
+                    pending.append((self.design.net_of_pin.get((inst, "Y")), 1 - inversions))
+                elif inversions == 0:
+                    sinks.append((inst, master, pin))
+        return sinks
+
+    def check_scan(self):
+        settings = self.settings
+        flops = {name for name, component in self.design.components.items()
+                 if {"SCD", "SCE"} <= self.design.masters[component["master"]]["pins"]}
+        tails = {}
+        for bit in range(settings["scan_chains"]):
+            pad = self.pad_of_port(f"sym_data[{bit}]")
+            net = self.design.net_of_pin.get((pad, "c2p")) if pad else None
+            source = self.source(net)
+            if source is None or not source[1].startswith("sg13g2_mux2_"):
+                self.fail("scan", f"sym_data[{bit}] has no scan-output mux")
+            else:
+                tails[source[0]] = bit
+        lengths = []
+        covered = set()
+        for bit in range(settings["scan_chains"]):
+            pad = self.pad_of_port(f"sample_data[{bit}]")
+            net = self.design.net_of_pin.get((pad, "p2c")) if pad else None
+            length = 0
+            ended = None
+            last = None
+            while net is not None:
+                links = [(inst, master, pin) for inst, master, pin in self.through_buffers(net)
+                         if (pin == "SCD" and inst in flops)
+                         or (pin == "D" and master == settings["lockup_master"])
+                         or (pin == "A1" and inst in tails)]
+                if len(links) != 1:
+                    self.fail("scan", f"chain {bit} forks or breaks at net {net} ({len(links)} scan loads)")
+                    break
+                inst, master, pin = links[0]
+                if pin == "A1":
+                    ended = tails[inst]
+                    if last and re.search(settings["first_stage_pattern"], last):
+                        self.fail("scan", f"chain {bit} ends on the synchronizer first stage {last}")
+                    break
+                if inst in covered:
+                    self.fail("scan", f"chain {bit} runs into {inst} a second time")
+                    break
+                if pin == "SCD":
+                    covered.add(inst)
+                    length += 1
+                    last = inst
+                net = self.design.net_of_pin.get((inst, "Q"))
+            if ended is None:
+                self.fail("scan", f"chain {bit} does not reach a scan output")
+            elif ended != bit:
+                self.fail("scan", f"chain {bit} ends on sym_data[{ended}]")
+            lengths.append(length)
+        missing = len(flops) - len(covered)
+        if missing:
+            self.fail("scan", f"{missing} scan flops are on no chain")
+        if lengths and max(lengths) > 0:
+            spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+            print(f"scan chains: {lengths} flops, spread {spread:.2f}%")
+            if spread > settings["scan_balance_pct"]:
+                self.fail("scan", f"chain lengths differ by {spread:.2f}%, allowed {settings['scan_balance_pct']}%")
+        enable_pad = self.pad_of_port("scan_en")
+        enable = self.design.net_of_pin.get((enable_pad, "p2c")) if enable_pad else None
+        reached = {inst for inst, master, pin in self.through_buffers(enable) if pin == "SCE"} if enable else set()
+        loose = flops - reached
+        if loose:
+            self.fail("scan", f"{len(loose)} scan enables are not on scan_en's buffer tree, first {sorted(loose)[0]}")
+
+    def run(self):
+        self.check_utilization()
+        self.check_keepout()
+        self.check_pads()
+        self.check_macros()
+        self.check_layers()
+        self.check_scan()
+        for failure in self.failures:
+            print(f"FAIL {failure}")
+        print("floorplan check " + ("failed" if self.failures else "passed"))
+        return 1 if self.failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan and scan settings.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    arguments = parser.parse_args()
+    for path in (arguments.def_file, arguments.settings):
+        if not os.path.exists(path):
+            sys.exit(f"missing {path}")
+    settings = read_settings(arguments.settings)
+    masters, vias, widths = read_lefs([settings["tech_lef"], settings["bondpad_lef"]] + settings["cell_lef"])
+    design = Design(arguments.def_file, masters, vias, widths)
+    return Checker(design, settings).run()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
