@@ -46,27 +46,22 @@ module ubr_spi (
   logic [7:0] read_buffer;
   logic       ack_synced;
 
+  // Only the framing state sits on the spi_cs_n reset. Its release comes as
+  // little as 5 ns before the first rising SCK edge, so its fanout is kept small.
   always_ff @(posedge spi_clk or negedge transfer_rst_n) begin
     if (!transfer_rst_n) begin
       bit_count <= '0;
       byte_count <= '0;
-      shift_in <= '0;
       read_transfer <= 1'b0;
-      address <= '0;
       shift_out <= '0;
       miso <= 1'b0;
-      read_buffer <= '0;
     end else begin
       bit_count <= bit_count + 1'b1;
-      shift_in <= byte_in[6:0];
       if (bit_count == 3'd7 && byte_count != 2'd2) begin
         byte_count <= byte_count + 1'b1;
       end
       if (command_end) begin
         read_transfer <= byte_in[7];
-        address <= byte_in[6:0] + {6'd0, byte_in[7]};
-      end else if (data_end) begin
-        address <= address + 1'b1;
       end
       if (data_end && read_transfer) begin
         miso <= read_buffer[7];
@@ -74,6 +69,23 @@ module ubr_spi (
       end else begin
         miso <= shift_out[7];
         shift_out <= {shift_out[6:0], 1'b0};
+      end
+    end
+  end
+
+  // DATA PATH
+  // Every bit of these is written inside a transfer before it is used.
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_in <= '0;
+      address <= '0;
+      read_buffer <= '0;
+    end else begin
+      shift_in <= byte_in[6:0];
+      if (command_end) begin
+        address <= byte_in[6:0] + {6'd0, byte_in[7]};
+      end else if (data_end) begin
+        address <= address + 1'b1;
       end
       if (req && ack_synced && !req_write) begin
         read_buffer <= rdata;
