@@ -77,17 +77,14 @@ module ubr_core #(
   logic [8:0]   burst_base;
   logic [3:0]   slot_free;
   logic [3:0]   seed_bank_full;
-  logic         seed_go;
-  logic [1:0]   seed_go_chan;
-  logic [6:0]   seed_go_prof;
+  logic [3:0]   seed_go;
+  logic [27:0]  seed_go_prof;
   logic [3:0]   seed_wait;
-  logic         seed_idle;
   logic [3:0]   chan_busy;
-  logic         seed_valid;
-  logic [1:0]   seed_chan;
-  logic [1:0]   seed_index;
-  logic [63:0]  seed_a;
-  logic [63:0]  seed_b;
+  logic [3:0]   seed_valid;
+  logic [7:0]   seed_index;
+  logic [255:0] seed_a;
+  logic [255:0] seed_b;
   logic [3:0]   strobe_overrun;
 
   ubr_scheduler u_scheduler (
@@ -110,13 +107,10 @@ module ubr_core #(
     .slot_free      (slot_free),
     .seed_bank_full (seed_bank_full),
     .seed_go        (seed_go),
-    .seed_go_chan   (seed_go_chan),
     .seed_go_prof   (seed_go_prof),
     .seed_wait      (seed_wait),
-    .seed_idle      (seed_idle),
     .chan_busy      (chan_busy),
     .seed_valid     (seed_valid),
-    .seed_chan      (seed_chan),
     .seed_index     (seed_index),
     .ev_desc_drop   (ev_desc_drop),
     .ev_no_desc     (ev_no_desc),
@@ -126,6 +120,7 @@ module ubr_core #(
   );
 
   // INTERPOLATOR
+  logic [111:0] seed_offset;
   logic [3:0]   burst_done;
   logic [35:0]  ring_release;
   logic [35:0]  ring_base;
@@ -136,6 +131,10 @@ module ubr_core #(
   logic [1:0]   wr_chan;
   logic [7:0]   wr_addr;
   logic [31:0]  wr_data;
+
+  for (genvar c = 0; c < 4; c++) begin : g_offset
+    assign seed_offset[28*c +: 28] = seed_b[64*c +: 28];
+  end
 
   ubr_farrow u_farrow (
     .clk          (clk),
@@ -149,9 +148,8 @@ module ubr_core #(
     .burst_base   (burst_base),
     .slot_free    (slot_free),
     .seed_valid   (seed_valid),
-    .seed_chan    (seed_chan),
     .seed_index   (seed_index),
-    .seed_offset  (seed_b[27:0]),
+    .seed_offset  (seed_offset),
     .burst_done   (burst_done),
     .ring_release (ring_release),
     .ring_base    (ring_base),
@@ -217,13 +215,10 @@ module ubr_core #(
     .test_mode          (test_mode),
     .bist_mode          (bist_mode),
     .seed_go            (seed_go),
-    .seed_go_chan       (seed_go_chan),
     .seed_go_prof       (seed_go_prof),
     .seed_wait          (seed_wait),
-    .seed_idle          (seed_idle),
     .chan_busy          (chan_busy),
     .seed_valid         (seed_valid),
-    .seed_chan          (seed_chan),
     .seed_index         (seed_index),
     .seed_a             (seed_a),
     .seed_b             (seed_b),
@@ -266,7 +261,6 @@ module ubr_core #(
     .burst_start        (burst_start),
     .burst_info         ({4{burst_info}}),
     .seed_valid         (seed_valid),
-    .seed_chan          (seed_chan),
     .seed_index         (seed_index),
     .seed_a             (seed_a),
     .seed_b             (seed_b),

@@ -7,8 +7,7 @@ module ubr_eq_control #(
     input  logic            dp_rst_n,
     input  logic [3:0]      burst_start,
     input  logic [3:0][48:0] burst_info,
-    input  logic            seed_valid,
-    input  logic [1:0]      seed_chan,
+    input  logic [3:0]      seed_valid,
     output logic [3:0]      seed_bank_full,
     input  logic [3:0][8:0] avail,
     output logic [3:0][8:0] used,
@@ -33,7 +32,7 @@ module ubr_eq_control #(
     output logic [3:0]      ev_untrained,
     output logic [3:0]      ev_sym_drop,
     input  logic            soft_reset_pending,
-    output logic            seed_working,
+    output logic [3:0]      seed_working,
     output logic [3:0]      bank_move,
     output logic            tap_write,
     output logic [1:0]      tap_write_chan,
@@ -189,7 +188,7 @@ module ubr_eq_control #(
   logic       slot_free;
   logic [1:0] filter_pointer;
   logic [1:0] read_pointer;
-  logic       beat_to_seed;
+  logic [3:0] beat_to_seed;
   logic       result_symbol;
   logic       result_write;
   logic       filler_go;
@@ -203,14 +202,16 @@ module ubr_eq_control #(
 
   // SEED DESTINATION
   always_comb begin
-    if (burst_start[seed_chan]) begin
-      beat_to_seed = !idle[seed_chan];
-    end else begin
-      beat_to_seed = pending_valid[seed_chan];
+    for (int c = 0; c < 4; c++) begin
+      if (burst_start[c]) begin
+        beat_to_seed[c] = !idle[c];
+      end else begin
+        beat_to_seed[c] = pending_valid[c];
+      end
     end
   end
 
-  assign seed_working = !beat_to_seed;
+  assign seed_working = ~beat_to_seed;
 
   // PER-CHANNEL DECISIONS
   for (genvar channel = 0; channel < 4; channel++) begin : g_decide
@@ -239,8 +240,8 @@ module ubr_eq_control #(
     assign start_now[channel]     = start_direct[channel] || move_now[channel];
     assign bank_move[channel]     = move_now[channel] && !keep_now[channel];
 
-    assign beat_current[channel]  = seed_valid && seed_chan == 2'(channel) && !beat_to_seed;
-    assign beat_pending[channel]  = seed_valid && seed_chan == 2'(channel) && beat_to_seed;
+    assign beat_current[channel]  = seed_valid[channel] && !beat_to_seed[channel];
+    assign beat_pending[channel]  = seed_valid[channel] && beat_to_seed[channel];
     assign commit_here[channel]   = commit_done && commit_chan == 2'(channel);
 
     // Window use

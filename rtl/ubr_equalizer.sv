@@ -9,11 +9,10 @@ module ubr_equalizer #(
 
     input  logic [3:0]       burst_start,
     input  logic [3:0][48:0] burst_info,
-    input  logic             seed_valid,
-    input  logic [1:0]       seed_chan,
-    input  logic [1:0]       seed_index,
-    input  logic [63:0]      seed_a,
-    input  logic [63:0]      seed_b,
+    input  logic [3:0]       seed_valid,
+    input  logic [3:0][1:0]  seed_index,
+    input  logic [3:0][63:0] seed_a,
+    input  logic [3:0][63:0] seed_b,
     output logic [3:0]       seed_bank_full,
 
     input  logic [3:0][8:0]  avail,
@@ -54,7 +53,7 @@ module ubr_equalizer #(
 );
 
   // INTERNAL WIRING
-  logic                          seed_working;
+  logic [3:0]                    seed_working;
   logic [3:0]                    bank_move;
   logic                          tap_write;
   logic [1:0]                    tap_write_chan;
@@ -100,7 +99,6 @@ module ubr_equalizer #(
       .burst_start        (burst_start),
       .burst_info         (burst_info),
       .seed_valid         (seed_valid),
-      .seed_chan          (seed_chan),
       .seed_bank_full     (seed_bank_full),
       .avail              (avail),
       .used               (used),
@@ -164,7 +162,6 @@ module ubr_equalizer #(
       .rst_n        (dp_rst_n),
       .test_mode    (test_mode),
       .seed_valid   (seed_valid),
-      .seed_chan    (seed_chan),
       .seed_index   (seed_index),
       .seed_a       (seed_a),
       .seed_b       (seed_b),

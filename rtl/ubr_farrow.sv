@@ -16,10 +16,9 @@ module ubr_farrow (
   output logic [3:0]   slot_free,
 
   // OFFSET WORD FROM SEED BEAT 0
-  input  logic         seed_valid,
-  input  logic [1:0]   seed_chan,
-  input  logic [1:0]   seed_index,
-  input  logic [27:0]  seed_offset,
+  input  logic [3:0]   seed_valid,
+  input  logic [7:0]   seed_index,
+  input  logic [111:0] seed_offset,
 
   // RING BOOKKEEPING
   input  logic [3:0]   burst_done,
@@ -342,12 +341,12 @@ module ubr_farrow (
       end
 
       // offset word
-      if (seed_valid && seed_index == 2'd0 && seed_chan == 2'(c)) begin
+      if (seed_valid[c] && seed_index[2*c +: 2] == 2'd0) begin
         pick = (slot_used[c][head[c]] && !slot_offset[c][head[c]]) ? head[c] : !head[c];
         next_offset[c][pick] = 1'b1;
-        next_frac[c][pick] = seed_offset[7:0];
-        next_skip[c][pick] = seed_offset[9:8];
-        next_gain[c][pick] = seed_offset[27:16];
+        next_frac[c][pick] = seed_offset[28*c +: 8];
+        next_skip[c][pick] = seed_offset[28*c+8 +: 2];
+        next_gain[c][pick] = seed_offset[28*c+16 +: 12];
       end
 
       // truncation reaches the equalizer once it is the current burst

@@ -28,15 +28,12 @@ module ubr_scheduler (
   input  logic [3:0]   seed_bank_full,
 
   // SEED READ
-  output logic         seed_go,
-  output logic [1:0]   seed_go_chan,
-  output logic [6:0]   seed_go_prof,
+  output logic [3:0]   seed_go,
+  output logic [27:0]  seed_go_prof,
   output logic [3:0]   seed_wait,
-  input  logic         seed_idle,
   input  logic [3:0]   chan_busy,
-  input  logic         seed_valid,
-  input  logic [1:0]   seed_chan,
-  input  logic [1:0]   seed_index,
+  input  logic [3:0]   seed_valid,
+  input  logic [7:0]   seed_index,
 
   // EVENTS
   output logic [3:0]   ev_desc_drop,
@@ -267,80 +264,36 @@ module ubr_scheduler (
   end
 
   // SEED ISSUE
-  // Seeds leave in strobe order through one beat port, so at most one channel
-  // is read at a time; a channel held by a tap-store write is passed over.
+  // Every channel has its own seed path, so a seed waits only for a tap-store
+  // write slot on its own channel.
   logic [3:0] wait_flag;
   logic [6:0] wait_prof [4];
-  logic [1:0] order [4];
-  logic [2:0] order_count;
-  logic       pick_found;
-  logic [2:0] pick_slot;
-  logic [1:0] pick_chan;
-  logic       new_direct;
 
   always_comb begin
-    pick_found = 1'b0;
-    pick_slot = '0;
-    pick_chan = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (3'(j) < order_count && !pick_found && !chan_busy[order[j]]) begin
-        pick_found = 1'b1;
-        pick_slot = 3'(j);
-        pick_chan = order[j];
-      end
+    for (int c = 0; c < 4; c++) begin
+      logic fresh;
+
+      fresh = frame_accept && strobe_chan == 2'(c);
+      seed_go[c] = (wait_flag[c] || fresh) && !chan_busy[c];
+      seed_go_prof[7*c +: 7] = wait_flag[c] ? wait_prof[c] : head_entry[40:34];
     end
   end
 
-  assign new_direct = frame_accept && !pick_found && !chan_busy[strobe_chan];
-  assign seed_go = seed_idle && (pick_found || new_direct);
-  assign seed_go_chan = pick_found ? pick_chan : strobe_chan;
-  assign seed_go_prof = pick_found ? wait_prof[pick_chan] : head_entry[40:34];
   assign seed_wait = wait_flag;
-
-  logic [1:0] order_next [4];
-  logic [2:0] order_count_next;
-
-  always_comb begin
-    int fill;
-
-    fill = 0;
-    for (int j = 0; j < 4; j++) begin
-      order_next[j] = order[j];
-    end
-    for (int j = 0; j < 4; j++) begin
-      if (3'(j) < order_count && !(seed_go && pick_found && pick_slot == 3'(j))) begin
-        order_next[fill] = order[j];
-        fill = fill + 1;
-      end
-    end
-    if (frame_accept && !(seed_go && new_direct)) begin
-      order_next[fill] = strobe_chan;
-      fill = fill + 1;
-    end
-    order_count_next = 3'(fill);
-  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       wait_flag <= '0;
-      order_count <= '0;
-      for (int j = 0; j < 4; j++) begin
-        order[j] <= '0;
-        wait_prof[j] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        wait_prof[c] <= '0;
       end
     end else begin
-      order_count <= order_count_next;
-      for (int j = 0; j < 4; j++) begin
-        order[j] <= order_next[j];
-      end
-      if (frame_accept && !(seed_go && new_direct)) begin
-        wait_prof[strobe_chan] <= head_entry[40:34];
-      end
       for (int c = 0; c < 4; c++) begin
-        if (seed_go && seed_go_chan == 2'(c)) begin
+        if (seed_go[c]) begin
           wait_flag[c] <= 1'b0;
         end else if (frame_accept && strobe_chan == 2'(c)) begin
           wait_flag[c] <= 1'b1;
+          wait_prof[c] <= head_entry[40:34];
         end
       end
     end
@@ -362,7 +315,7 @@ module ubr_scheduler (
         if (frame_accept && strobe_chan == 2'(c)) begin
           seed_open[c] <= 1'b1;
           latency[c] <= 8'd1;
-        end else if (seed_valid && seed_chan == 2'(c) && seed_index == 2'd3) begin
+        end else if (seed_valid[c] && seed_index[2*c +: 2] == 2'd3) begin
           seed_open[c] <= 1'b0;
         end else if (seed_open[c] && latency[c] != 8'hFF) begin
           latency[c] <= latency[c] + 8'd1;
@@ -380,7 +333,7 @@ module ubr_scheduler (
         logic [7:0] measured;
 
         measured = (latency[c] == 8'hFF) ? 8'hFF : latency[c] + 8'd1;
-        if (seed_valid && seed_chan == 2'(c) && seed_index == 2'd3 && seed_open[c]
+        if (seed_valid[c] && seed_index[2*c +: 2] == 2'd3 && seed_open[c]
             && measured > seed_lat_max[8*c +: 8]) begin
           seed_lat_max[8*c +: 8] <= measured;
         end

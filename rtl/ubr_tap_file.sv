@@ -5,12 +5,11 @@ module ubr_tap_file #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   test_mode,
-    input  logic                   seed_valid,
-    input  logic [1:0]             seed_chan,
-    input  logic [1:0]             seed_index,
-    input  logic [63:0]            seed_a,
-    input  logic [63:0]            seed_b,
-    input  logic                   seed_working,   // beat goes to the working bank
+    input  logic [3:0]             seed_valid,
+    input  logic [3:0][1:0]        seed_index,
+    input  logic [3:0][63:0]       seed_a,
+    input  logic [3:0][63:0]       seed_b,
+    input  logic [3:0]             seed_working,   // beat goes to the working bank
     input  logic [3:0]             bank_move,
     input  logic [1:0]             read_chan,
     input  logic [1:0]             read_step,
@@ -48,20 +47,20 @@ module ubr_tap_file #(
       logic        seed_clk;
 
       if (tap < 8) begin : g_word_a
-        assign seed_word = seed_a[32*HALF +: 32];
+        assign seed_word = seed_a[channel][32*HALF +: 32];
       end else begin : g_word_b
-        assign seed_word = seed_b[32*HALF +: 32];
+        assign seed_word = seed_b[channel][32*HALF +: 32];
       end
 
-      assign seed_hit       = seed_valid && seed_chan == 2'(channel) && seed_index == 2'(BEAT);
+      assign seed_hit       = seed_valid[channel] && seed_index[channel] == 2'(BEAT);
       assign lane_hit       = write_valid && write_chan == 2'(channel) && write_step == 2'(STEP);
-      assign working_enable = bank_move[channel] || (seed_hit && seed_working) || lane_hit;
-      assign seed_enable    = seed_hit && !seed_working;
+      assign working_enable = bank_move[channel] || (seed_hit && seed_working[channel]) || lane_hit;
+      assign seed_enable    = seed_hit && !seed_working[channel];
 
       always_comb begin
         if (bank_move[channel]) begin
           working_next = seed[channel][tap];
-        end else if (seed_hit && seed_working) begin
+        end else if (seed_hit && seed_working[channel]) begin
           working_next = seed_word;
         end else begin
           working_next = write_tap[LANE];

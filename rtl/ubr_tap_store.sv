@@ -7,17 +7,14 @@ module ubr_tap_store (
   input  logic         bist_mode,
 
   // SEED READ
-  input  logic         seed_go,
-  input  logic [1:0]   seed_go_chan,
-  input  logic [6:0]   seed_go_prof,
+  input  logic [3:0]   seed_go,
+  input  logic [27:0]  seed_go_prof,
   input  logic [3:0]   seed_wait,
-  output logic         seed_idle,
   output logic [3:0]   chan_busy,
-  output logic         seed_valid,
-  output logic [1:0]   seed_chan,
-  output logic [1:0]   seed_index,
-  output logic [63:0]  seed_a,
-  output logic [63:0]  seed_b,
+  output logic [3:0]   seed_valid,
+  output logic [7:0]   seed_index,
+  output logic [255:0] seed_a,
+  output logic [255:0] seed_b,
   input  logic [3:0]   burst_done,
 
   // WRITE-BACK
@@ -109,24 +106,24 @@ module ubr_tap_store (
     end
   end
 
-  // SEED SEQUENCER
-  logic       seed_active;
-  logic [1:0] seed_active_chan;
-  logic [6:0] seed_active_prof;
-  logic [1:0] seed_active_index;
-
-  assign seed_idle = !seed_active;
+  // SEED SEQUENCERS
+  // A channel's sequencer is always free at its seed_go, because the scheduler
+  // takes no new strobe on a channel before that channel's fourth beat.
+  logic [3:0] seed_active;
+  logic [6:0] seed_active_prof  [4];
+  logic [1:0] seed_active_index [4];
 
   // CHANNEL ARBITRATION
   // A channel's macros take a seed read first, then a write-back, then a commit
   // or fetch, and a slot once begun is never interrupted. A slot that starts in
   // the same cycle as a strobe on its channel wins, so that the write start does
-  // not wait on the strobe decode; that seed then waits for the slot.
+  // not wait on the strobe decode; that seed then waits the four cycles of the
+  // slot, which gives a latency of 12 against the budget of 13.
   logic [3:0] chan_ok;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      chan_ok[c] = !(seed_active && seed_active_chan == 2'(c)) && !seed_wait[c];
+      chan_ok[c] = !seed_active[c] && !seed_wait[c];
     end
   end
 
@@ -247,10 +244,10 @@ module ubr_tap_store (
       end
 
       // seed status word goes to the newest record
-      if (seed_valid && seed_chan == 2'(c) && seed_index == 2'd1) begin
+      if (seed_valid[c] && seed_index[2*c +: 2] == 2'd1) begin
         newest = record_valid[c][1];
-        next_record_valid_bit[c][newest] = seed_b[0];
-        next_record_count[c][newest] = seed_b[15:8];
+        next_record_valid_bit[c][newest] = seed_b[64*c];
+        next_record_count[c][newest] = seed_b[64*c+8 +: 8];
       end
 
       // a commit cancels the bursts in flight on its profile
@@ -300,10 +297,10 @@ module ubr_tap_store (
       end
 
       // new seed read
-      if (seed_go && seed_go_chan == 2'(c)) begin
+      if (seed_go[c]) begin
         newest = next_record_valid[c][0];
         next_record_valid[c][newest] = 1'b1;
-        next_record_prof[c][newest] = seed_go_prof;
+        next_record_prof[c][newest] = seed_go_prof[7*c +: 7];
         next_record_valid_bit[c][newest] = 1'b0;
         next_record_count[c][newest] = '0;
         next_record_cancel[c][newest] = 1'b0;
@@ -359,15 +356,17 @@ module ubr_tap_store (
   logic [63:0] write_a;
   logic [63:0] write_b;
 
-  logic [1:0]  seed_load_index;
-  logic [1:0]  seed_load_chan;
-  logic [6:0]  seed_load_prof;
-  logic        seed_load;
+  logic [3:0]  seed_load;
+  logic [6:0]  seed_load_prof  [4];
+  logic [1:0]  seed_load_index [4];
 
-  assign seed_load = seed_go || seed_active;
-  assign seed_load_chan = seed_active ? seed_active_chan : seed_go_chan;
-  assign seed_load_prof = seed_active ? seed_active_prof : seed_go_prof;
-  assign seed_load_index = seed_active ? seed_active_index : 2'd0;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      seed_load[c] = seed_go[c] || seed_active[c];
+      seed_load_prof[c] = seed_active[c] ? seed_active_prof[c] : seed_go_prof[7*c +: 7];
+      seed_load_index[c] = seed_active[c] ? seed_active_index[c] : 2'd0;
+    end
+  end
 
   logic [1:0]  slot_load_chan;
   logic [6:0]  slot_load_prof;
@@ -419,11 +418,13 @@ module ubr_tap_store (
       macro_wen <= '0;
       macro_ren <= '0;
 
-      if (seed_load) begin
-        macro_addr[seed_load_chan] <= {seed_load_prof, seed_load_index};
-        macro_men_a[seed_load_chan] <= 1'b1;
-        macro_men_b[seed_load_chan] <= 1'b1;
-        macro_ren[seed_load_chan] <= 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (seed_load[c]) begin
+          macro_addr[c] <= {seed_load_prof[c], seed_load_index[c]};
+          macro_men_a[c] <= 1'b1;
+          macro_men_b[c] <= 1'b1;
+          macro_ren[c] <= 1'b1;
+        end
       end
 
       if (slot_load && !slot_load_discard) begin
@@ -456,10 +457,11 @@ module ubr_tap_store (
   // SEQUENCER STATE
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      seed_active <= 1'b0;
-      seed_active_chan <= '0;
-      seed_active_prof <= '0;
-      seed_active_index <= '0;
+      seed_active <= '0;
+      for (int c = 0; c < 4; c++) begin
+        seed_active_prof[c] <= '0;
+        seed_active_index[c] <= '0;
+      end
       slot_active <= 1'b0;
       slot_kind <= KIND_WRITE_BACK;
       slot_chan <= '0;
@@ -469,16 +471,17 @@ module ubr_tap_store (
       slot_status <= '0;
       command_waited <= 1'b0;
     end else begin
-      if (seed_active) begin
-        seed_active_index <= seed_active_index + 2'd1;
-        if (seed_active_index == 2'd3) begin
-          seed_active <= 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (seed_active[c]) begin
+          seed_active_index[c] <= seed_active_index[c] + 2'd1;
+          if (seed_active_index[c] == 2'd3) begin
+            seed_active[c] <= 1'b0;
+          end
+        end else if (seed_go[c]) begin
+          seed_active[c] <= 1'b1;
+          seed_active_prof[c] <= seed_go_prof[7*c +: 7];
+          seed_active_index[c] <= 2'd1;
         end
-      end else if (seed_go) begin
-        seed_active <= 1'b1;
-        seed_active_chan <= seed_go_chan;
-        seed_active_prof <= seed_go_prof;
-        seed_active_index <= 2'd1;
       end
 
       if (slot_load) begin
@@ -538,9 +541,8 @@ module ubr_tap_store (
   // READ RETURN
   // Read data is in the wrapper's read register two cycles after the request
   // cycle; it is registered once more here and that register is the beat.
-  logic       seed_pipe_valid [3];
-  logic [1:0] seed_pipe_chan  [3];
-  logic [1:0] seed_pipe_index [3];
+  logic       seed_pipe_valid [4][3];
+  logic [1:0] seed_pipe_index [4][3];
   logic       fetch_pipe_valid [3];
   logic [1:0] fetch_pipe_chan  [3];
   logic [1:0] fetch_pipe_index [3];
@@ -548,40 +550,42 @@ module ubr_tap_store (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       for (int j = 0; j < 3; j++) begin
-        seed_pipe_valid[j] <= 1'b0;
-        seed_pipe_chan[j] <= '0;
-        seed_pipe_index[j] <= '0;
+        for (int c = 0; c < 4; c++) begin
+          seed_pipe_valid[c][j] <= 1'b0;
+          seed_pipe_index[c][j] <= '0;
+        end
         fetch_pipe_valid[j] <= 1'b0;
         fetch_pipe_chan[j] <= '0;
         fetch_pipe_index[j] <= '0;
       end
-      seed_valid <= 1'b0;
-      seed_chan <= '0;
+      seed_valid <= '0;
       seed_index <= '0;
       seed_a <= '0;
       seed_b <= '0;
     end else begin
-      seed_pipe_valid[0] <= seed_load;
-      seed_pipe_chan[0] <= seed_load_chan;
-      seed_pipe_index[0] <= seed_load_index;
+      for (int c = 0; c < 4; c++) begin
+        seed_pipe_valid[c][0] <= seed_load[c];
+        seed_pipe_index[c][0] <= seed_load_index[c];
+        for (int j = 1; j < 3; j++) begin
+          seed_pipe_valid[c][j] <= seed_pipe_valid[c][j-1];
+          seed_pipe_index[c][j] <= seed_pipe_index[c][j-1];
+        end
+
+        seed_valid[c] <= seed_pipe_valid[c][2];
+        seed_index[2*c +: 2] <= seed_pipe_index[c][2];
+        if (seed_pipe_valid[c][2]) begin
+          seed_a[64*c +: 64] <= read_a[c];
+          seed_b[64*c +: 64] <= read_b[c];
+        end
+      end
+
       fetch_pipe_valid[0] <= slot_load && slot_load_kind == KIND_FETCH;
       fetch_pipe_chan[0] <= slot_load_chan;
       fetch_pipe_index[0] <= slot_load_index;
       for (int j = 1; j < 3; j++) begin
-        seed_pipe_valid[j] <= seed_pipe_valid[j-1];
-        seed_pipe_chan[j] <= seed_pipe_chan[j-1];
-        seed_pipe_index[j] <= seed_pipe_index[j-1];
         fetch_pipe_valid[j] <= fetch_pipe_valid[j-1];
         fetch_pipe_chan[j] <= fetch_pipe_chan[j-1];
         fetch_pipe_index[j] <= fetch_pipe_index[j-1];
-      end
-
-      seed_valid <= seed_pipe_valid[2];
-      seed_chan <= seed_pipe_chan[2];
-      seed_index <= seed_pipe_index[2];
-      if (seed_pipe_valid[2]) begin
-        seed_a <= read_a[seed_pipe_chan[2]];
-        seed_b <= read_b[seed_pipe_chan[2]];
       end
     end
   end
