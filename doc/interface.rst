@@ -162,6 +162,11 @@ do not come between the I and Q words of one sample, and apart from that the cha
 interleave in any order. ``sample_frame`` is high on the I word of the first sample of a burst and
 low on its Q word.
 
+The chip takes its pairing of I and Q words from the frames. Words that arrive after ``rst_n`` or
+a soft reset and before the first framed word (of any channel) are dropped, because nothing marks
+which word of such a pair is I. The interpolator history of every channel is therefore zero up to
+that frame, and from then on every word feeds its channel's history, between bursts too.
+
 Each channel counts its frames in ``F[c]`` (8 bits, readable as FRAME_CNT[c]). A frame is counted
 when it reaches the core, also while the channel is disabled and during soft reset. The first
 frame after ``rst_n`` is frame 0, and ``F[c]`` is the number that the next frame will carry.

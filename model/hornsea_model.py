@@ -317,6 +317,15 @@ def split_words(words):
         samples_q[channel].append(signed(word_q, 10))
         sample_words[channel].append(index)
 
+    # The receiver drops every pair ahead of the first frame, since nothing tells it which word of
+    # such a pair is I. The interpolator history therefore starts from zeros at that frame.
+    first_frame = frames[0][0] if frames else len(words)
+    for channel in range(CHANNELS):
+        for sample, word in enumerate(sample_words[channel]):
+            if word < first_frame:
+                samples_i[channel][sample] = 0
+                samples_q[channel][sample] = 0
+
     return SampleStream([np.array(s, dtype=np.int64) for s in samples_i],
                         [np.array(s, dtype=np.int64) for s in samples_q],
                         sample_words, frames, len(words))

@@ -79,9 +79,22 @@ module ubr_farrow (
     end
   end
 
+  // Pairs before the first frame after a reset may be split, because the
+  // pairing flag cannot know which word of a pair came first. They are dropped,
+  // so the history stays at zero until a frame has aligned the pairs.
+  logic aligned;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      aligned <= 1'b0;
+    end else if (smp_valid && word_frame) begin
+      aligned <= 1'b1;
+    end
+  end
+
   logic sample_in;
 
-  assign sample_in = word_is_q && hold_valid;
+  assign sample_in = word_is_q && hold_valid && aligned;
 
   // SKID BUFFERS {frame, accepted, I, Q}, four samples a channel
   logic [21:0] skid [4][4];
