@@ -379,7 +379,7 @@ unassigned addresses return 0.
      - STAGE_DATA
      - RW
      - 0x00
-     - the staging byte at STAGE_PTR, and each access increments STAGE_PTR (63 wraps to 0)
+     - the staging byte at STAGE_PTR. A write, or a read that is the first data byte of its transfer, increments STAGE_PTR (63 wraps to 0)
    * - 0x0A
      - BIST_CTRL
      - WO
