@@ -9,9 +9,10 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np
 
-from hornsea_model import (CHANNELS, COUNTER_NAMES, REG_CTRL, REG_MU, REG_PREAMBLE, REG_PROF_CMD, REG_PROF_NUM,
-                           REG_STAGE_DATA, REG_STAGE_PTR, REG_TRAIN_THRESH, SUPERSTRING_LENGTH, Descriptor, Profile,
-                           Receiver, constellation, identity_taps, read_hex, write_hex, writeback_line)
+from hornsea_model import (CENTRE_TAP, CHANNELS, COUNTER_ADDRESSES, COUNTER_NAMES, REG_CTRL, REG_MU, REG_PREAMBLE,
+                           REG_PROF_CMD, REG_PROF_NUM, REG_STAGE_DATA, REG_STAGE_PTR, REG_TRAIN_THRESH,
+                           SUPERSTRING_LENGTH, Descriptor, Profile, Receiver, constellation, identity_taps, read_hex,
+                           write_hex, writeback_line)
 
 # STIMULUS SETTINGS
 
@@ -100,6 +101,9 @@ class Case:
     writeback: list
     counters: dict = field(default_factory=dict)
     untrained: set = field(default_factory=set)
+    actions: list = field(default_factory=list)         # (word, address, data)
+    cancelled: set = field(default_factory=set)        # trained bursts whose write-back a commit cancels
+    listed: tuple = COUNTER_NAMES                       # counters written to counters.hex
 
 
 class Scenario:
@@ -155,7 +159,27 @@ class Scenario:
             total_i[index] += (symbol_i * response_i - symbol_q * response_q) * modem.scale
             total_q[index] += (symbol_i * response_q + symbol_q * response_i) * modem.scale
 
-    def build(self, writeback=(), counters=None, untrained=()):
+    def all_untrained(self):
+        counters = {}
+        for plan in self.plans:
+            counters[("UNTRAINED", plan.channel)] = counters.get(("UNTRAINED", plan.channel), 0) + 1
+        return counters, {(plan.channel, plan.number) for plan in self.plans}
+
+    def staging_actions(self, word, profile):
+        # Only the bytes that differ from what configuration left in the staging buffer are written
+        staged = receiver_for(self.registers()).staging
+        actions = []
+        pointer = None
+        for index, (old, new) in enumerate(zip(staged, profile.staging())):
+            if old == new:
+                continue
+            if pointer != index:
+                actions.append((word, REG_STAGE_PTR, index))
+            actions.append((word, REG_STAGE_DATA, new))
+            pointer = index + 1
+        return actions
+
+    def build(self, writeback=(), counters=None, untrained=(), actions=(), cancelled=(), listed=COUNTER_NAMES):
         length = max(plan.frame + 2 * plan.symbols() for plan in self.plans) + TAIL
         total_i = np.zeros((CHANNELS, length), dtype=np.int64)
         total_q = np.zeros((CHANNELS, length), dtype=np.int64)
@@ -186,7 +210,7 @@ class Scenario:
                 words.append((channel << 10) | (int(samples_q[channel, sample]) & 0x3FF))
 
         return Case(self.name, self.registers(), words, self.descriptors(), list(writeback),
-                    counters or {}, set(untrained))
+                    counters or {}, set(untrained), list(actions), set(cancelled), tuple(listed))
 
     def descriptors(self):
         entries = []
@@ -263,11 +287,22 @@ def profiles():
     scenario.modem(0, 5, 2, 90)
     scenario.modem(0, 6, 2, 30)
     offsets = {5: 16, 6: 140}
+    sizes = ((48, 16),) * 5 + ((96, 64), (64, 32))
 
     frame = LEAD
-    for index, profile in enumerate((5, 5, 5, 6, 5)):
-        frame = scenario.burst(0, frame, profile, index % 5, offsets[profile], 48, 16)
-    return scenario.build(writeback=[(0, 5), (0, 6)])
+    for index, profile in enumerate((5, 5, 5, 6, 5, 5, 5)):
+        preamble, payload = sizes[index]
+        frame = scenario.burst(0, frame, profile, index % 5, offsets[profile], preamble, payload)
+
+    # new profile 5, staged during bursts 4 and 5 and committed while burst 6 trains
+    committed = scenario.modems[(0, 5)].profile
+    taps_i, taps_q = identity_taps()
+    taps_i[CENTRE_TAP] = 7680
+    update = Profile(taps_i, taps_q, committed.skip, committed.fraction + 16, committed.gain + committed.gain // 32)
+    actions = scenario.staging_actions(scenario.plans[3].word(), update)
+    commit_word = scenario.plans[5].word() + 400
+    actions += [(commit_word, REG_PROF_NUM, 5), (commit_word, REG_PROF_CMD, 0)]
+    return scenario.build(writeback=[(0, 5), (0, 6)], actions=actions, cancelled={(0, 5)})
 
 
 def untrained():
@@ -298,7 +333,47 @@ def errors():
     return scenario.build(writeback=[(2, 20), (3, 21)], counters=counters)
 
 
-CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors}
+def resets():
+    # The testbench cuts this stream itself with rst_n and soft reset, and replays it
+    scenario = Scenario("resets", seed=201, train_thresh=0x40)
+    for channel in (0, 1):
+        scenario.modem(channel, 30 + channel, 1, 90)
+
+        # first frames at words 64 and 98, so that a replay meets a frame soon after the restart
+        frame = 8 + 4 * channel
+        for index in range(3):
+            frame = scenario.burst(channel, frame, 30 + channel, (index + channel) % 5, 16 * channel, 32, 48)
+    return scenario.build(listed=())
+
+
+def macstop():
+    # With TRAIN_THRESH 0 nothing is written back, so a cut burst cannot change the seeds after it
+    scenario = Scenario("macstop", seed=202, train_thresh=0)
+    for channel in (0, 1):
+        scenario.modem(channel, 50 + channel, 0, 120)
+        frame = scenario.burst(channel, LEAD + channel, 50 + channel, 2, 0, 16, 300)
+        scenario.burst(channel, frame + 64, 50 + channel, 1, 0, 16, 32)
+    counters, untrained = scenario.all_untrained()
+    return scenario.build(writeback=sorted(scenario.modems), counters=counters, untrained=untrained,
+                          listed=("DESC_DROP", "NO_DESC", "OVERDUE", "FRAME_CNT"))
+
+
+def overload():
+    # Short payloads behind full preambles exceed the sustained rate on purpose
+    scenario = Scenario("overload", seed=203, train_thresh=0)
+    for channel in range(CHANNELS):
+        scenario.modem(channel, 60 + channel, channel, 60)
+        frame = LEAD + channel
+        for index in range(24):
+            payload = 1 if index < 20 else 40
+            frame = scenario.burst(channel, frame, 60 + channel, index % 5, 0, 96, payload)
+    counters, untrained = scenario.all_untrained()
+    return scenario.build(writeback=sorted(scenario.modems), counters=counters, untrained=untrained,
+                          listed=("DESC_DROP", "NO_DESC", "OVERDUE", "FRAME_CNT"))
+
+
+CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors,
+         "resets": resets, "macstop": macstop, "overload": overload}
 
 
 # EXPECTED RESULTS
@@ -325,6 +400,9 @@ def check_result(case, result):
         if burst.trained == untrained:
             failures.append(f"channel {burst.channel} frame {burst.number} trained={burst.trained} "
                             f"(error {burst.window_error})")
+        written = burst.trained and (burst.channel, burst.number) not in case.cancelled
+        if burst.written_back != written:
+            failures.append(f"channel {burst.channel} frame {burst.number} written back={burst.written_back}")
     return failures
 
 
@@ -338,13 +416,25 @@ def writeback_lines(case, result):
     return [writeback_line(channel, number, result.store[(channel, number)]) for channel, number in case.writeback]
 
 
+def counter_lines(case, result):
+    lines = []
+    for name in sorted(case.listed, key=COUNTER_ADDRESSES.get):
+        for channel in range(CHANNELS):
+            lines.append(((COUNTER_ADDRESSES[name] + channel) << 8) | result.counters[name][channel])
+    return lines
+
+
+def action_lines(case):
+    return [(word << 16) | (address << 8) | data for word, address, data in case.actions]
+
+
 def write_case(case, directory):
     directory.mkdir(parents=True, exist_ok=True)
     receiver = receiver_for(case.registers)
-    result = receiver.run(case.words, case.descriptors)
+    result = receiver.run(case.words, case.descriptors, actions=case.actions)
 
     # Both delivery extremes must give the same outcome, or the case depends on the bench's timing
-    if not compare_runs(result, receiver.run(case.words, case.descriptors, early=True)):
+    if not compare_runs(result, receiver.run(case.words, case.descriptors, early=True, actions=case.actions)):
         raise SystemExit(f"{case.name}: early and late descriptor delivery differ")
     failures = check_result(case, result)
     if failures:
@@ -354,30 +444,40 @@ def write_case(case, directory):
     write_hex(directory / "words.hex", case.words, 4)
     write_hex(directory / "descs.hex", [(word << 56) | value for word, value in case.descriptors], 22)
     write_hex(directory / "expect.hex", result.symbol_lines(), 5)
-    if case.writeback:
-        write_hex(directory / "writeback.hex", writeback_lines(case, result), 132)
+    for name, lines, digits in (("writeback.hex", writeback_lines(case, result), 132),
+                                ("counters.hex", counter_lines(case, result), 4),
+                                ("actions.hex", action_lines(case), 12)):
+        if lines:
+            write_hex(directory / name, lines, digits)
+        else:
+            (directory / name).unlink(missing_ok=True)
     return result
 
 
 def reread_case(case, directory):
     registers = [(value >> 8, value & 0xFF) for value in read_hex(directory / "regs.hex")]
     descriptors = [(value >> 56, value & ((1 << 56) - 1)) for value in read_hex(directory / "descs.hex")]
-    again = receiver_for(registers).run(read_hex(directory / "words.hex"), descriptors)
+    actions = []
+    if case.actions:
+        actions = [(value >> 16, (value >> 8) & 0x7F, value & 0xFF) for value in read_hex(directory / "actions.hex")]
+    again = receiver_for(registers).run(read_hex(directory / "words.hex"), descriptors, actions=actions)
     if again.symbol_lines() != read_hex(directory / "expect.hex"):
         raise SystemExit(f"{case.name}: expect.hex does not match a run from the written files")
     if case.writeback and writeback_lines(case, again) != read_hex(directory / "writeback.hex"):
         raise SystemExit(f"{case.name}: writeback.hex does not match a run from the written files")
+    if case.listed and counter_lines(case, again) != read_hex(directory / "counters.hex"):
+        raise SystemExit(f"{case.name}: counters.hex does not match a run from the written files")
 
 
 def summary(case, result, threshold):
     processed = len(result.bursts)
     symbols = len(result.symbol_lines())
     trained = [burst.window_error for burst in result.bursts if burst.trained]
+    training = f"worst trained error {max(trained)} (limit {32 * threshold})" if trained else "none trained"
     counters = ", ".join(f"{name}[{channel}]={value}" for name in COUNTER_NAMES if name != "FRAME_CNT"
                          for channel, value in enumerate(result.counters[name]) if value)
     return (f"{case.name:10s} {len(case.words):6d} words {len(case.descriptors):3d} descriptors "
-            f"{processed:3d} bursts {symbols:4d} symbols, worst trained error {max(trained)} "
-            f"(limit {32 * threshold}) {counters or 'no counts'}")
+            f"{processed:3d} bursts {symbols:4d} symbols, {training}, {counters or 'no counts'}")
 
 
 def main():

@@ -1,3 +1,4 @@
+import copy
 import os
 from dataclasses import dataclass, field
 
@@ -20,10 +21,21 @@ MAXIMUM_PREAMBLE = 96
 SOFT_SHIFT = (8, 7, 7, 6, 6)
 MODULATION_NAMES = ("QPSK", "8-QAM", "16-QAM", "32-QAM", "64-QAM")
 COUNTER_NAMES = ("DESC_DROP", "NO_DESC", "OVERDUE", "UNTRAINED", "FRAME_CNT")
+COUNTER_ADDRESSES = {"DESC_DROP": 0x14, "NO_DESC": 0x18, "UNTRAINED": 0x24, "FRAME_CNT": 0x28, "OVERDUE": 0x2C}
 
 # A burst this short can end before the equalizer has left the burst two frames back.
 # The seed read and the seed bank then depend on the equalizer's lag, which is not modelled.
 MINIMUM_SYMBOLS = 16
+
+# REGISTER WRITES DURING TRAFFIC
+ACTION_WORDS = 80           # sample words that one single-byte SPI write takes
+COMMIT_REACH = 3 * ACTION_WORDS
+
+# A commit near a seed read or a write-back of its profile depends on the equalizer's lag.
+# Within the sustained rate the lag stays under 150 core cycles (about 110 words), and these
+# margins in sample words are twice that plus the burst tail.
+SEED_MARGIN = 256
+WRITEBACK_MARGIN = 256
 
 # REGISTER ADDRESSES
 REG_CTRL = 0x01
@@ -34,6 +46,7 @@ REG_PROF_CMD = 0x07
 REG_STAGE_PTR = 0x08
 REG_STAGE_DATA = 0x09
 REG_PREAMBLE = 0x40
+TRAFFIC_REGISTERS = (REG_PROF_NUM, REG_PROF_CMD, REG_STAGE_PTR, REG_STAGE_DATA)
 
 
 class NotModelled(ValueError):
@@ -490,18 +503,66 @@ class Receiver:
                 raise NotModelled(f"channel {burst.channel} burst of frame {burst.number} is shorter than "
                                   f"{MINIMUM_SYMBOLS} symbols and is followed by another frame")
 
+    # ACTIONS DURING TRAFFIC
+
+    @staticmethod
+    def schedule_actions(actions):
+        # The host makes one write at a time, so a write can start late behind the previous one
+        scheduled = []
+        free = 0
+        for word, address, data in actions:
+            if address not in TRAFFIC_REGISTERS:
+                raise NotModelled(f"register write to 0x{address:02X} during traffic is not modelled")
+            if address == REG_PROF_CMD and data & 0x80:
+                raise NotModelled("a profile fetch during traffic is not modelled")
+            start = max(word, free)
+            free = start + ACTION_WORDS
+            scheduled.append((start, start + COMMIT_REACH, address, data))
+        return scheduled
+
+    def commit_targets(self, scheduled, bursts, stream):
+        # Each commit lands before a burst's seed read, inside the burst, or after its write-back
+        cancelled = set()
+        prof_num = self.prof_num
+        for first, last, address, data in scheduled:
+            if address == REG_PROF_NUM:
+                prof_num = data & 0x7F
+            if address != REG_PROF_CMD:
+                continue
+            for index, burst in enumerate(bursts):
+                if burst.channel != data & 3 or burst.descriptor.profile != prof_num:
+                    continue
+                end = stream.word_of(burst.channel, burst.frame_sample + 2 * burst.descriptor.symbols())
+                seeded = burst.frame_word + SEED_MARGIN
+                written = end + WRITEBACK_MARGIN
+                if first <= seeded and last >= burst.frame_word or first <= written and last >= end:
+                    raise NotModelled(f"commit at words {first} to {last} meets the seed read or write-back "
+                                      f"of channel {burst.channel} frame {burst.number}")
+                if seeded < first and last < end:
+                    cancelled.add(index)
+        return cancelled
+
     # BURST PROCESSING
 
-    def run(self, words, descriptors, early=False):
+    def run(self, words, descriptors, early=False, actions=()):
         stream = split_words(words)
         bursts, counters = self.pair(stream, descriptors, early)
-        store = {key: profile for key, profile in self.store.items()}
+        host = copy.deepcopy(self)
+        store = host.store
         superstring = self.superstring()
+        scheduled = self.schedule_actions(actions)
+        cancelled = self.commit_targets(scheduled, bursts, stream)
 
-        for burst in bursts:
+        for index, burst in enumerate(bursts):
             channel = burst.channel
             descriptor = burst.descriptor
             key = (channel, descriptor.profile)
+
+            # writes that land before this burst's seed read
+            while scheduled and scheduled[0][1] < burst.frame_word:
+                _, _, address, data = scheduled.pop(0)
+                host.write_register(address, data)
+
             if key not in store:
                 raise NotModelled(f"channel {channel} profile {descriptor.profile} was never committed")
 
@@ -518,10 +579,10 @@ class Receiver:
 
             burst.trained = result.trained
             burst.window_error = result.window_error
-            if result.trained:
+            if result.trained and index not in cancelled:
                 store[key] = profile.written_back(result.taps_i, result.taps_q)
                 burst.written_back = True
-            elif descriptor.preamble_length > 0:
+            elif not result.trained and descriptor.preamble_length > 0:
                 counters["UNTRAINED"][channel] = min(255, counters["UNTRAINED"][channel] + 1)
 
             # payload symbols, ordered by the last input word each one needs
@@ -532,6 +593,8 @@ class Receiver:
                 order = stream.word_of(channel, sample)
                 burst.symbols.append((order, (last << 18) | (channel << 16) | soft_word(soft_i, soft_q)))
 
+        for _, _, address, data in scheduled:
+            host.write_register(address, data)
         return RunResult(bursts, counters, store)
 
 

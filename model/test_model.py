@@ -288,15 +288,59 @@ def test_burst_cut_by_early_frame_is_refused():
     raise AssertionError("a frame inside a running burst was accepted")
 
 
+# COMMITS DURING TRAFFIC
+
+def profiles_case():
+    import gen_cases
+
+    case = gen_cases.profiles()
+    return case, gen_cases.receiver_for(case.registers)
+
+
+def test_commit_in_flight_cancels_write_back():
+    case, receiver = profiles_case()
+    result = receiver.run(case.words, case.descriptors, actions=case.actions)
+    assert [burst.written_back for burst in result.bursts] == [True] * 5 + [False, True]
+    assert result.store[(0, 5)].count == 1
+    assert receiver.store[(0, 5)].count == 0
+
+    ignored = receiver.run(case.words, case.descriptors)
+    assert ignored.store[(0, 5)].count == 6
+    assert ignored.channel_symbols(0)[-32:] != result.channel_symbols(0)[-32:]
+
+
+def test_commit_at_seed_read_is_refused():
+    case, receiver = profiles_case()
+    frame_word = case.actions[-1][0] - 400
+    for shift in (0, 100):
+        actions = case.actions[:-2] + [(frame_word + shift, address, data) for _, address, data in case.actions[-2:]]
+        try:
+            receiver.run(case.words, case.descriptors, actions=actions)
+        except model.NotModelled:
+            continue
+        raise AssertionError(f"a commit {shift} words after the frame was accepted")
+
+
+def test_fetch_during_traffic_is_refused():
+    case, receiver = profiles_case()
+    actions = case.actions[:-1] + [(case.actions[-1][0], model.REG_PROF_CMD, 0x80)]
+    try:
+        receiver.run(case.words, case.descriptors, actions=actions)
+    except model.NotModelled:
+        return
+    raise AssertionError("a fetch during traffic was accepted")
+
+
 def test_generator_is_deterministic():
     import gen_cases
 
-    for name in ("strobes", "errors"):
+    for name in ("strobes", "errors", "profiles"):
         first = gen_cases.CASES[name]()
         second = gen_cases.CASES[name]()
         assert first.words == second.words
         assert first.descriptors == second.descriptors
         assert first.registers == second.registers
+        assert first.actions == second.actions
 
 
 def main():
