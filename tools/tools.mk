@@ -1,0 +1,25 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_THREADS := 8
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+
+# $(1) source list, $(2) constraints, $(3) output folder
+synth_command = $(SYNTH) --run-record $(3)/run_record.txt tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS)
+
+# PLACE AND ROUTE
+PNR_THREADS := 4
+PNR := laypnr -no_splash -threads $(PNR_THREADS) -exit
+
+# SIMULATION
+SIM_SEED := 1
+SIM := poppy sim --seed $(SIM_SEED)
+
+# EQUIVALENCE
+EQCHECK := eqcheck
+EQCHECK_THREADS := 4
+EQCHECK_WALL_S := 900
+EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
+
+# $(1) last netlist, $(2) synthesized netlist, $(3) synthesis stages, $(4) work folder
+equivalence_command = python3 tools/eqcheck_job.py --netlist $(1) --synth $(2) --stages $(3) --work $(4) \
+	--threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
