@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/flow.mk
+
+CONFIG := signoff/hornsea_ubr.toml
+SIGNOFF_CORES := 4
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: test model check-model synth equivalence early ci signoff FORCE
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of a stage's inputs and the text of its command. It is rewritten only when that
+# text changes, so a stage reruns when the content of an input changes and never for a new date alone.
+# $(1) input files, $(2) command text
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# BENCH
+test:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/test
+
+model:
+	python3 model/gen_cases.py
+
+# The committed cases must be what the model generates now.
+check-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --out build/model/cases
+	diff -r tests/cases build/model/cases
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_INPUTS := design.json $(SOURCES) constraints/func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@test -n "$(SOURCES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(call synth_command,$(SYNTH_DIR)/sources.txt,constraints/func.sdc,$(SYNTH_DIR)))
+
+$(SYNTH_DIR)/hornsea_ubr.v: $(SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $(SOURCES) > $(SYNTH_DIR)/sources.txt
+	$(call synth_command,$(SYNTH_DIR)/sources.txt,constraints/func.sdc,$(SYNTH_DIR))
+
+synth: $(SYNTH_DIR)/hornsea_ubr.v
+
+# EQUIVALENCE
+# The RTL is proved against the synthesized netlist, and that against the placed one, the last that the flow
+# writes. EQ_NETLIST=build/synth/hornsea_ubr.v proves the synthesized netlist alone.
+EQ_NETLIST ?= build/pnr/2_place.v
+EQ_DIR := build/equivalence
+EQ_INPUTS := design.json $(SOURCES) $(SYNTH_DIR)/hornsea_ubr.v $(EQ_NETLIST) tools/eqcheck_job.py
+EQ_COMMAND = $(call equivalence_command,$(EQ_NETLIST),$(SYNTH_DIR)/hornsea_ubr.v,$(SYNTH_DIR)/stages,$(EQ_DIR)/proof)
+
+$(EQ_DIR)/inputs.sha256: FORCE
+	$(call write_stamp,$(EQ_INPUTS),$(EQUIVALENCE_VERSION) $(EQ_COMMAND))
+
+$(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha256 $(SYNTH_DIR)/hornsea_ubr.v
+	rm -f $@
+	$(EQ_COMMAND)
+	cp $(EQ_DIR)/inputs.sha256 $@
+
+equivalence: $(EQ_DIR)/equivalent
+
+# CONSTRAINTS BEFORE ROUTING
+early:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/2_place.def --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) test
+	$(MAKE) check-model
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	python3 scripts/test_check_floorplan.py
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# SIGN-OFF
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+FORCE:
