@@ -21,5 +21,5 @@ EQCHECK_WALL_S := 900
 EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
 
 # $(1) last netlist, $(2) synthesized netlist, $(3) synthesis stages, $(4) work folder
-equivalence_command = python3 tools/eqcheck_job.py --netlist $(1) --synth $(2) --stages $(3) --work $(4) \
+equivalence_command = python3 tools/equivalence_job.py --netlist $(1) --synth $(2) --stages $(3) --work $(4) \
 	--threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)

@@ -58,7 +58,7 @@ def prove(folder, golden, top, liberty, clocks, settings, arguments):
 
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder)
     if result.returncode != 0:
-        print(f"eqcheck_job: exit {result.returncode}, not proved equivalent (see {folder}/eqcheck.log)")
+        print(f"equivalence_job: exit {result.returncode}, not proved equivalent (see {folder}/eqcheck.log)")
         sys.exit(result.returncode)
 
 
@@ -79,7 +79,7 @@ def main():
     clocks = [clock["port"] for clock in design["clocks"]]
     sources = [os.path.abspath(path) for path in design["files"]]
     if not sources:
-        sys.exit("eqcheck_job: design.json lists no RTL files")
+        sys.exit("equivalence_job: design.json lists no RTL files")
 
     # The checker refuses paths through a link and inputs in its own folder.
     work = os.path.realpath(arguments.work)
@@ -103,7 +103,7 @@ def main():
     golden_x = "free"
     if kinds & OPEN_VALUES:
         golden_x = "dont_care"
-        print(f"eqcheck_job: the reference leaves values open ({', '.join(sorted(kinds & OPEN_VALUES))}), "
+        print(f"equivalence_job: the reference leaves values open ({', '.join(sorted(kinds & OPEN_VALUES))}), "
               "so golden_x is dont_care")
 
     settings = [f"golden_x: {golden_x}", "coarse_cells: true", "hints: ['in/stages']"]
