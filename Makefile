@@ -53,7 +53,7 @@ synth: $(SYNTH_DIR)/hornsea_ubr.v
 # writes. EQ_NETLIST=build/synth/hornsea_ubr.v proves the synthesized netlist alone.
 EQ_NETLIST ?= build/pnr/2_place.v
 EQ_DIR := build/equivalence
-EQ_INPUTS := design.json $(SOURCES) $(SYNTH_DIR)/hornsea_ubr.v $(EQ_NETLIST) tools/eqcheck_job.py
+EQ_INPUTS := design.json $(SOURCES) $(SYNTH_DIR)/hornsea_ubr.v $(EQ_NETLIST) tools/equivalence_job.py
 EQ_COMMAND = $(call equivalence_command,$(EQ_NETLIST),$(SYNTH_DIR)/hornsea_ubr.v,$(SYNTH_DIR)/stages,$(EQ_DIR)/proof)
 
 $(EQ_DIR)/inputs.sha256: FORCE
