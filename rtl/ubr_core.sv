@@ -65,8 +65,12 @@ module ubr_core #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_cnt <= '0;
-    end else if (smp_valid && smp_word[12]) begin
-      frame_cnt[8*smp_word[11:10] +: 8] <= frame_cnt[8*smp_word[11:10] +: 8] + 8'd1;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (smp_valid && smp_word[12] && smp_word[11:10] == 2'(c)) begin
+          frame_cnt[8*c +: 8] <= frame_cnt[8*c +: 8] + 8'd1;
+        end
+      end
     end
   end
 
@@ -300,6 +304,13 @@ module ubr_core #(
   // A dropped strobe and a truncation can land on one channel in one cycle;
   // the second is paid out a cycle later.
   logic [1:0] overrun_owed [4];
+  logic [1:0] overrun_total [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      overrun_total[c] = overrun_owed[c] + {1'b0, strobe_overrun[c]} + {1'b0, buffer_overrun[c]};
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -309,11 +320,8 @@ module ubr_core #(
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        logic [1:0] owed;
-
-        owed = overrun_owed[c] + {1'b0, strobe_overrun[c]} + {1'b0, buffer_overrun[c]};
-        ev_overrun[c] <= owed != 2'd0;
-        overrun_owed[c] <= (owed != 2'd0) ? owed - 2'd1 : owed;
+        ev_overrun[c] <= overrun_total[c] != 2'd0;
+        overrun_owed[c] <= (overrun_total[c] != 2'd0) ? overrun_total[c] - 2'd1 : overrun_total[c];
       end
     end
   end

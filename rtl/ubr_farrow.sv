@@ -444,12 +444,14 @@ module ubr_farrow (
   end
 
   // SKID AND HISTORY UPDATE
+  logic [3:0] pushing;
+  logic [3:0] popping;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic popping;
-
-      popping = select && select_chan == 2'(c);
-      skid_drop[c] = sample_in && hold_chan == 2'(c) && skid_count[c] == 3'd4 && !popping;
+      popping[c] = select && select_chan == 2'(c);
+      skid_drop[c] = sample_in && hold_chan == 2'(c) && skid_count[c] == 3'd4 && !popping[c];
+      pushing[c] = sample_in && hold_chan == 2'(c) && !skid_drop[c];
     end
   end
 
@@ -501,16 +503,11 @@ module ubr_farrow (
         rotate <= select_chan + 2'd1;
       end
       for (int c = 0; c < 4; c++) begin
-        logic pushing;
-        logic popping;
-
-        pushing = sample_in && hold_chan == 2'(c) && !skid_drop[c];
-        popping = select && select_chan == 2'(c);
-        if (pushing) begin
+        if (pushing[c]) begin
           skid[c][skid_write[c]] <= {hold_frame, hold_accept, hold_i, word_data};
           skid_write[c] <= skid_write[c] + 2'd1;
         end
-        if (popping) begin
+        if (popping[c]) begin
           skid_read[c] <= skid_read[c] + 2'd1;
           history_i[c][0] <= select_entry[19:10];
           history_i[c][1] <= history_i[c][0];
@@ -519,7 +516,7 @@ module ubr_farrow (
           history_q[c][1] <= history_q[c][0];
           history_q[c][2] <= history_q[c][1];
         end
-        skid_count[c] <= skid_count[c] + {2'd0, pushing} - {2'd0, popping};
+        skid_count[c] <= skid_count[c] + {2'd0, pushing[c]} - {2'd0, popping[c]};
       end
     end
   end
@@ -892,6 +889,13 @@ module ubr_farrow (
 
   // OUTPUTS
   logic [2:0] overrun_owed [4];
+  logic [2:0] overrun_total [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      overrun_total[c] = overrun_owed[c] + overrun_new[c];
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -903,11 +907,8 @@ module ubr_farrow (
     end else begin
       trunc <= trunc_next;
       for (int c = 0; c < 4; c++) begin
-        logic [2:0] owed;
-
-        owed = overrun_owed[c] + overrun_new[c];
-        ev_overrun[c] <= owed != 3'd0;
-        overrun_owed[c] <= (owed != 3'd0) ? owed - 3'd1 : owed;
+        ev_overrun[c] <= overrun_total[c] != 3'd0;
+        overrun_owed[c] <= (overrun_total[c] != 3'd0) ? overrun_total[c] - 3'd1 : overrun_total[c];
       end
     end
   end

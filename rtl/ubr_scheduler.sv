@@ -203,6 +203,16 @@ module ubr_scheduler (
   // EVENTS
   // Several overdue entries can go in one strobe, so they are paid out one a cycle.
   logic [2:0] overdue_pending [4];
+  logic [2:0] overdue_total [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      overdue_total[c] = overdue_pending[c];
+      if (active_strobe && strobe_chan == 2'(c)) begin
+        overdue_total[c] = overdue_pending[c] + overdue_count;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -215,18 +225,11 @@ module ubr_scheduler (
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        logic [2:0] owed;
-
         ev_desc_drop[c] <= desc_held && !desc_push && desc_chan == 2'(c);
         ev_no_desc[c] <= active_strobe && !paired && strobe_chan == 2'(c);
         ev_overrun[c] <= take_head && !accept_ok && strobe_chan == 2'(c);
-
-        owed = overdue_pending[c];
-        if (active_strobe && strobe_chan == 2'(c)) begin
-          owed = owed + overdue_count;
-        end
-        ev_overdue[c] <= owed != 3'd0;
-        overdue_pending[c] <= (owed != 3'd0) ? owed - 3'd1 : owed;
+        ev_overdue[c] <= overdue_total[c] != 3'd0;
+        overdue_pending[c] <= (overdue_total[c] != 3'd0) ? overdue_total[c] - 3'd1 : overdue_total[c];
       end
     end
   end
@@ -324,18 +327,23 @@ module ubr_scheduler (
     end
   end
 
+  logic [7:0] measured [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      measured[c] = (latency[c] == 8'hFF) ? 8'hFF : latency[c] + 8'd1;
+    end
+  end
+
   // Kept through soft reset, cleared by chip reset alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_lat_max <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        logic [7:0] measured;
-
-        measured = (latency[c] == 8'hFF) ? 8'hFF : latency[c] + 8'd1;
         if (seed_valid[c] && seed_index[2*c +: 2] == 2'd3 && seed_open[c]
-            && measured > seed_lat_max[8*c +: 8]) begin
-          seed_lat_max[8*c +: 8] <= measured;
+            && measured[c] > seed_lat_max[8*c +: 8]) begin
+          seed_lat_max[8*c +: 8] <= measured[c];
         end
       end
     end

@@ -96,8 +96,10 @@ module ubr_tap_store (
         stage_word[j] <= '0;
       end
     end else begin
-      if (stage_wr) begin
-        stage_word[stage_addr[5:3]][8*stage_addr[2:0] +: 8] <= stage_wdata;
+      for (int b = 0; b < 8; b++) begin
+        if (stage_wr && stage_addr[2:0] == 3'(b)) begin
+          stage_word[stage_addr[5:3]][8*b +: 8] <= stage_wdata;
+        end
       end
       if (fetch_capture) begin
         stage_word[{1'b0, fetch_capture_index}] <= fetch_a;

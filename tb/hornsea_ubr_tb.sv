@@ -844,6 +844,25 @@ module hornsea_ubr_tb;
     cycles_cs_high = spi_cs_n ? cycles_cs_high + 1 : 0;
   end
 
+  // BIST STATUS PINS
+  // The output constraint bounds bist_done and bist_fail to two core periods, because both are static once
+  // a session has ended. This holds them to it: bist_fail is settled when bist_done rises and neither moves
+  // again until the host starts the next session.
+  bit   bist_restarting = 0;
+  logic bist_done_before = 1'b0;
+  logic bist_fail_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (checks_on && bist_done_before === 1'b1) begin
+      if (bist_fail !== bist_fail_before)
+        fail("bist_fail changed after bist_done rose");
+      if (bist_done !== 1'b1 && !bist_restarting && rst_n === 1'b1)
+        fail("bist_done fell with no new session");
+    end
+    bist_done_before <= bist_done;
+    bist_fail_before <= bist_fail;
+  end
+
   // RESET AND BRING-UP
   task automatic chip_reset();
     logic [7:0] id;
@@ -1253,10 +1272,12 @@ module hornsea_ubr_tb;
     for (int session = 0; session < 2; session++) begin
       reg_write(ADDR_CTRL, 8'h00);
       start_cycle = core_cycles;
+      bist_restarting = 1;
       reg_write(ADDR_BIST_CTRL, 8'h01);
       reg_read(ADDR_STATUS, value);
       if (value[2] !== 1'b1 || value[3] !== 1'b0) fail($sformatf("STATUS 0x%02h during BIST", value));
       if (bist_done !== 1'b0) fail("bist_done high during a session");
+      bist_restarting = 0;
       for (int i = 0; i < 20000 && bist_done !== 1'b1; i++) @(posedge core_clk);
       done_cycle = core_cycles;
       if (bist_done !== 1'b1) fail("bist_done did not rise");
