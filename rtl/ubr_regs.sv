@@ -172,7 +172,13 @@ module ubr_regs (
     end
   end
 
-  assign soft_reset_pending = soft_reset && !soft_reset_active;
+  // The data-path reset reaches the core two synchronizer cycles after
+  // soft_reset_active, so no write may start until soft reset is cleared.
+  assign soft_reset_pending = soft_reset;
+
+  // A tap-store write is never in progress while soft reset is active, or a
+  // profile would keep some new words and some old ones.
+  assert property (@(posedge clk) disable iff (!rst_n) soft_reset_active |-> !tapstore_busy);
 
   // PROFILE COMMANDS
   // A command is held here while soft reset is requested or in effect, and
