@@ -23,3 +23,11 @@ EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
 # $(1) last netlist, $(2) synthesized netlist, $(3) synthesis stages, $(4) work folder
 equivalence_command = python3 tools/equivalence_job.py --netlist $(1) --synth $(2) --stages $(3) --work $(4) \
 	--threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
+
+# NETLIST SIMULATION
+NETLIST_SIM_THREADS := 1
+NETLIST_SIM_BUILD_THREADS := 2
+
+# $(1) file list, $(2) testbench top, $(3) further arguments
+netlist_sim_command = $(SIM) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_BUILD_THREADS) \
+	-f $(1) --top $(2) $(3)
