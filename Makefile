@@ -82,8 +82,43 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 
+# NETLIST CHECKS
+# Scan shift through every chain and known control outputs after reset, on the final netlist unless
+# NETLIST names another.
+NETLIST ?= build/pnr/6_final.v
+NETLIST_CHECK_DIR := build/own
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+.PHONY: scan-check reset-check
+
+scan-check:
+	@test -f $(NETLIST) || { echo "scan-check: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(NETLIST_CHECK_DIR)/scan
+	python3 scripts/scan_chains.py --netlist $(NETLIST) --settings $(PNR_SETTINGS) --models $(CELL_MODELS) \
+	  --out $(NETLIST_CHECK_DIR)/scan
+	printf '%s\n' $(CELL_MODELS) $(NETLIST) tests/netlist/scan_shift_tb.sv > $(NETLIST_CHECK_DIR)/scan/files.f
+	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/scan/files.f,scan_shift_tb,-f $(NETLIST_CHECK_DIR)/scan/chains.f) \
+	  > $(NETLIST_CHECK_DIR)/scan/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/scan/simulation.log; exit 1; }
+	grep '^scan shift passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
+
+reset-check:
+	@test -f $(NETLIST) || { echo "reset-check: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(NETLIST_CHECK_DIR)/reset
+	printf '%s\n' $(CELL_MODELS) $(NETLIST) tests/netlist/reset_tb.sv > $(NETLIST_CHECK_DIR)/reset/files.f
+	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/reset/files.f,reset_tb,) \
+	  > $(NETLIST_CHECK_DIR)/reset/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/reset/simulation.log; exit 1; }
+	grep '^reset check passed' $(NETLIST_CHECK_DIR)/reset/simulation.log
+
 # SIGN-OFF
 signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	$(MAKE) scan-check
+	$(MAKE) reset-check
 
 FORCE:

@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
+MODULE_PORT = re.compile(r"^\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", re.M)
+
+
+class ChainError(Exception):
+    pass
+
+
+def strip_comments(text):
+    text = re.sub(r"//[^\n]*", "", text)
+    return re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+
+# CELL MODELS
+def output_pins(model_files):
+    outputs = {}
+    for path in model_files:
+        text = strip_comments(Path(path).read_text())
+        for body in re.split(r"\bendmodule\b", text):
+            header = re.search(r"\bmodule\s+(\w+)", body)
+            if not header:
+                continue
+            names = set()
+            for match in MODULE_PORT.finditer(body):
+                names.update(name.strip() for name in match.group(1).split(",") if name.strip())
+            outputs[header.group(1)] = names
+    return outputs
+
+
+# NETLIST
+def read_netlist(path):
+    text = strip_comments(Path(path).read_text())
+    instances = {}
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement or statement.split(None, 1)[0] in ("module", "input", "output", "wire", "endmodule"):
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            raise ChainError(f"{path}: cannot read statement {statement[:80]}")
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        instances[name.strip()] = (cell, pins)
+    if not instances:
+        raise ChainError(f"{path}: no cell instances found")
+    return instances
+
+
+def driver_map(instances, outputs):
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        if cell not in outputs:
+            raise ChainError(f"cell {cell} of {name} has no model")
+        for pin, net in pins.items():
+            if pin in outputs[cell] and net:
+                if net in drivers:
+                    raise ChainError(f"net {net} has two drivers: {drivers[net][0]} and {name}")
+                drivers[net] = (name, pin)
+    return drivers
+
+
+def port_pad(instances, port, prefix):
+    for name, (cell, pins) in instances.items():
+        if cell.startswith(prefix) and pins.get("pad") == port:
+            return name
+    raise ChainError(f"port {port} has no {prefix} pad")
+
+
+# TRACE
+def through_buffers(net, instances, drivers):
+    inversions = 0
+    while net in drivers:
+        name, _ = drivers[net]
+        cell, pins = instances[name]
+        if not re.match(r"sg13g2_(buf|dlygate|inv)", cell):
+            break
+        inversions += cell.startswith("sg13g2_inv")
+        net = pins["A"]
+    return net, inversions % 2
+
+
+def trace_chain(bit, instances, drivers):
+    pad = port_pad(instances, f"sym_data[{bit}]", "sg13g2_IOPadOut")
+    test_mode_net = instances[port_pad(instances, "test_mode", "sg13g2_IOPadIn")][1]["p2c"]
+    scan_in = f"sample_data[{bit}]"
+    net = instances[pad][1]["c2p"]
+    flops = []
+    lockups = []
+    inversions = 0
+    mux = None
+    visited = set()
+
+    while True:
+        if net in visited:
+            raise ChainError(f"chain {bit} loops at net {net}")
+        visited.add(net)
+        if net not in drivers:
+            raise ChainError(f"chain {bit} stops at undriven net {net or '(open pin)'} after {len(flops)} flops")
+        name, pin = drivers[net]
+        cell, pins = instances[name]
+
+        if re.match(r"sg13g2_(buf|dlygate)", cell):
+            net = pins["A"]
+        elif cell.startswith("sg13g2_inv"):
+            inversions += 1
+            net = pins["A"]
+        elif cell.startswith("sg13g2_mux2") and mux is None and not flops:
+            if through_buffers(pins["S"], instances, drivers) != (test_mode_net, 0):
+                raise ChainError(f"scan-output mux {name} of chain {bit} is not selected by test_mode")
+            mux = name
+            net = pins["A1"]
+        elif "SCD" in pins and "SCE" in pins:
+            if pin != "Q":
+                raise ChainError(f"chain {bit} leaves flop {name} by pin {pin}")
+            flops.append(name)
+            net = pins["SCD"]
+        elif cell.startswith("sg13g2_dllrq"):
+            lockups.append(name)
+            net = pins["D"]
+        elif cell.startswith("sg13g2_IOPadIn"):
+            if pins.get("pad") != scan_in:
+                raise ChainError(f"chain {bit} starts at pad {pins.get('pad')}, not {scan_in}")
+            break
+        else:
+            raise ChainError(f"chain {bit} runs into {cell} {name} after {len(flops)} flops")
+
+    if mux is None:
+        raise ChainError(f"sym_data[{bit}] has no scan-output mux")
+    if inversions % 2:
+        raise ChainError(f"chain {bit} inverts ({inversions} inverters)")
+    flops.reverse()
+    lockups.reverse()
+    return flops, lockups
+
+
+# SETTINGS
+def setting(path, name):
+    match = re.search(rf"^set {name} (\S+)", Path(path).read_text(), re.M)
+    if not match:
+        raise ChainError(f"{path} does not set {name}")
+    return float(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="folder for the chain list and the plusarg file")
+    args = parser.parse_args()
+
+    try:
+        chain_count = int(setting(args.settings, "scan_chains"))
+        balance_pct = setting(args.settings, "scan_balance_pct")
+        instances = read_netlist(args.netlist)
+        drivers = driver_map(instances, output_pins(args.models))
+        chains = [trace_chain(bit, instances, drivers) for bit in range(chain_count)]
+        scan_en = instances[port_pad(instances, "scan_en", "sg13g2_IOPadIn")][1]["p2c"]
+    except (ChainError, OSError, KeyError) as error:
+        print(f"scan trace failed: {error}", file=sys.stderr)
+        return 1
+
+    errors = []
+
+    # every scan flop on exactly one chain
+    scan_flops = {name for name, (_, pins) in instances.items() if "SCD" in pins and "SCE" in pins}
+    seen = {}
+    for bit, (flops, _) in enumerate(chains):
+        for flop in flops:
+            if flop in seen:
+                errors.append(f"flop {flop} is on chains {seen[flop]} and {bit}")
+            seen[flop] = bit
+    missing = sorted(scan_flops - set(seen))
+    if missing:
+        errors.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
+
+    # scan enable on every flop
+    unenabled = sorted(flop for flop in scan_flops
+                       if through_buffers(instances[flop][1].get("SCE", ""), instances, drivers) != (scan_en, 0))
+    if unenabled:
+        errors.append(f"{len(unenabled)} scan flops do not take SCE from scan_en, first {unenabled[0]}")
+
+    # balance
+    lengths = [len(flops) for flops, _ in chains]
+    spread = max(lengths) - min(lengths)
+    limit = balance_pct / 100.0 * min(lengths)
+    if spread > limit:
+        errors.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread}, more than {balance_pct}% ({limit:.1f})")
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "chains.txt", "w") as report:
+        for bit, (flops, lockups) in enumerate(chains):
+            report.write(f"chain {bit} sample_data[{bit}] to sym_data[{bit}] {len(flops)} flops {len(lockups)} lockups\n")
+            for flop in flops:
+                report.write(f"  {flop}\n")
+    with open(out / "chains.f", "w") as plusargs:
+        for bit, length in enumerate(lengths):
+            plusargs.write(f"+chain_length{bit}={length}\n")
+
+    for bit, (flops, lockups) in enumerate(chains):
+        print(f"chain {bit}: {len(flops)} flops, {len(lockups)} lockup latches")
+    print(f"scan trace: {sum(lengths)} of {len(scan_flops)} scan flops in {chain_count} chains, spread {spread}")
+    for error in errors:
+        print(f"scan trace failed: {error}", file=sys.stderr)
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
