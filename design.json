@@ -79,7 +79,8 @@
       "+test=macstop",
       "+test=overload",
       "+test=untrained",
-      "+test=spi"
+      "+test=spi",
+      "+test=truncation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -578,8 +578,11 @@ First access after a reset
 * **After** ``rst_n``. The first rising SCK edge after ``spi_cs_n`` falls takes bit 7 of byte 0,
   and a read returns the reset values. A descriptor byte offered in the first cycle in which
   ``desc_ready`` is high is taken, but all channels are disabled, so a complete descriptor is
-  dropped and counted in DESC_DROP. A frame that arrives within 1 us after ``rst_n`` rises may or
-  may not be counted, which is why the host reads FRAME_CNT before it enables a channel.
+  dropped and counted in DESC_DROP. ``desc_ready`` rises no earlier than the fourth rising
+  ``mac_clk`` edge after ``rst_n`` rises, because the release passes two synchronizer stages for
+  the ``mac_clk`` domain's reset and then two for the core's ready signal. A frame that arrives
+  within 1 us after ``rst_n`` rises may or may not be counted, which is why the host reads
+  FRAME_CNT before it enables a channel.
 * **After soft reset.** A descriptor byte offered in the first cycle in which ``desc_ready`` is
   high again is taken. A frame that arrives right after soft reset ends finds no descriptor,
   because none could be queued during it, and is counted in NO_DESC. The interpolator history
@@ -603,8 +606,10 @@ Requests that meet
      - Both bursts take the input words, and the symbols leave in burst order.
    * - Frame before the previous burst of its channel has received its own 2K input samples
      - The previous burst is truncated and counted in OVERRUN, with a filler if it output a symbol.
+       It is not written back, even when its preamble trained.
    * - Frame while two bursts of its channel still take input
      - The older burst is truncated and counted in OVERRUN, with a filler if it output a symbol.
+       It is not written back.
    * - Frame whose channel's seed bank is full
      - The descriptor is popped, the burst is dropped and counted in OVERRUN.
    * - Consecutive bursts on one profile

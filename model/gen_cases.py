@@ -10,7 +10,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 from hornsea_model import (CENTRE_TAP, CHANNELS, COUNTER_ADDRESSES, COUNTER_NAMES, REG_CTRL, REG_MU, REG_PREAMBLE,
-                           REG_PROF_CMD, REG_PROF_NUM, REG_STAGE_DATA, REG_STAGE_PTR, REG_TRAIN_THRESH,
+                           REG_PROF_CMD, REG_PROF_NUM, REG_STAGE_DATA, REG_STAGE_PTR, REG_TRAIN_THRESH, TAP_COUNT,
                            SUPERSTRING_LENGTH, Descriptor, Profile, Receiver, constellation, identity_taps, read_hex,
                            write_hex, writeback_line)
 
@@ -27,6 +27,8 @@ IDLE_NOISE = 2
 SILENT_NOISE = 40
 MU = 2
 SUPERSTRING_SEED = 0x5B
+TAP_SEED = 0x7A
+TAP_SPREAD = (4, 24)        # magnitude of the small taps around unity, LSB
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -48,6 +50,19 @@ PULSE = pulse_table()
 def pulse(offset):
     inside = np.abs(offset) <= SPAN * STEPS
     return np.where(inside, PULSE[np.clip(offset + SPAN * STEPS, 0, 2 * SPAN * STEPS)], 0)
+
+
+# Every tap of a committed profile is non-zero in I and Q, so that each tap register has to take its seed.
+# The taps come from their own generator, which leaves the waveforms of the cases as they were.
+def small_taps(channel, number):
+    rng = np.random.default_rng((TAP_SEED, channel, number))
+    low, high = TAP_SPREAD
+    taps_i, taps_q = identity_taps()
+    for taps in (taps_i, taps_q):
+        size = rng.integers(low, high + 1, len(taps))
+        sign = rng.choice((-1, 1), len(taps))
+        taps += size * sign
+    return taps_i, taps_q
 
 
 def make_superstring():
@@ -84,6 +99,7 @@ class Plan:
     payload: int
     kind: str
     silent: bool
+    sent: int = None    # symbols that the modem sends, when a later frame cuts the burst
 
     def symbols(self):
         return self.preamble + self.payload
@@ -101,9 +117,10 @@ class Case:
     writeback: list
     counters: dict = field(default_factory=dict)
     untrained: set = field(default_factory=set)
-    actions: list = field(default_factory=list)         # (word, address, data)
+    actions: list = field(default_factory=list)         # (word, address, data) or (word, address, data, exact)
     cancelled: set = field(default_factory=set)        # trained bursts whose write-back a commit cancels
     listed: tuple = COUNTER_NAMES                       # counters written to counters.hex
+    truncating: bool = False                            # frames cut the payload of the burst before them
 
 
 class Scenario:
@@ -122,14 +139,15 @@ class Scenario:
         echo_q = -int(self.rng.integers(1638, 3277))
         nominal = (1 << 20) // (6 * scale)
         gain = min(4095, nominal + int(self.rng.integers(-nominal // 32, nominal // 32 + 1)))
-        taps_i, taps_q = identity_taps()
-        profile = Profile(taps_i, taps_q, skip, fraction, gain)
+        profile = Profile(*small_taps(channel, number), skip, fraction, gain)
         self.modems[(channel, number)] = Modem(scale, timing, echo_i, echo_q, profile)
 
-    def burst(self, channel, frame, profile, modulation, offset, preamble, payload, kind="normal", silent=False):
+    def burst(self, channel, frame, profile, modulation, offset, preamble, payload, kind="normal", silent=False,
+              sent=None):
         number = self.frame_count[channel]
         self.frame_count[channel] += 1
-        self.plans.append(Plan(channel, frame, number, profile, modulation, offset, preamble, payload, kind, silent))
+        self.plans.append(Plan(channel, frame, number, profile, modulation, offset, preamble, payload, kind, silent,
+                               sent))
         return frame + 2 * (preamble + payload)
 
     def noise(self, shape, spread):
@@ -194,7 +212,8 @@ class Scenario:
                 noise_q[plan.channel, span] += self.noise((2 * plan.symbols(),), SILENT_NOISE)
                 continue
             modem = self.modems[(plan.channel, plan.profile)]
-            self.transmit(total_i[plan.channel], total_q[plan.channel], plan, modem, self.burst_symbols(plan))
+            symbols = self.burst_symbols(plan)[:plan.sent]
+            self.transmit(total_i[plan.channel], total_q[plan.channel], plan, modem, symbols)
 
         rounding = 1 << (2 * 14 - 1)
         samples_i = np.clip(((total_i + rounding) >> 28) + noise_i, -512, 511)
@@ -294,9 +313,11 @@ def profiles():
         preamble, payload = sizes[index]
         frame = scenario.burst(0, frame, profile, index % 5, offsets[profile], preamble, payload)
 
-    # new profile 5, staged during bursts 4 and 5 and committed while burst 6 trains
+    # New profile 5, staged during bursts 4 and 5 and committed while burst 6 trains. It takes the taps of
+    # profile 6, which configuration left in the staging buffer, so that only a few bytes are written.
     committed = scenario.modems[(0, 5)].profile
-    taps_i, taps_q = identity_taps()
+    staged = scenario.modems[(0, 6)].profile
+    taps_i, taps_q = staged.taps_i.copy(), staged.taps_q.copy()
     taps_i[CENTRE_TAP] = 7680
     update = Profile(taps_i, taps_q, committed.skip, committed.fraction + 16, committed.gain + committed.gain // 32)
     actions = scenario.staging_actions(scenario.plans[3].word(), update)
@@ -305,15 +326,46 @@ def profiles():
     return scenario.build(writeback=[(0, 5), (0, 6)], actions=actions, cancelled={(0, 5)})
 
 
-def untrained():
-    scenario = Scenario("untrained", seed=104, train_thresh=0x40)
+def untrained_scenario(silent_offset, train_thresh):
+    scenario = Scenario("untrained", seed=104, train_thresh=train_thresh)
     scenario.modem(1, 9, 1, 180)
 
     frame = LEAD
     frame = scenario.burst(1, frame, 9, 2, 40, 64, 16)
-    frame = scenario.burst(1, frame, 9, 0, 40, 64, 16, silent=True)
+    frame = scenario.burst(1, frame, 9, 0, silent_offset, 64, 16, silent=True)
     scenario.burst(1, frame, 9, 4, 40, 64, 16)
     return scenario.build(writeback=[(1, 9)], counters={("UNTRAINED", 1): 1}, untrained={(1, 1)})
+
+
+def threshold_below(pairs):
+    # The threshold is placed just under the largest error, and only where that error is a negative I error with
+    # bit 7 clear and every other error stays under the limit with 128 taken off such values.
+    # The verdict then rests on the low bits of the magnitude.
+    def reduced(error):
+        return abs(error) - 128 if error < 0 and not error & 0x80 else abs(error)
+
+    largest = max(max(abs(error_i), abs(error_q)) for error_i, error_q in pairs)
+    chosen = [error_i for error_i, _ in pairs if error_i == -largest]
+    if not chosen or chosen[0] & 0x80:
+        return None
+    threshold = (largest - 1) // 32
+    if threshold > 255 or reduced(chosen[0]) > 32 * threshold:
+        return None
+    others = [max(reduced(error_i), abs(error_q)) for error_i, error_q in pairs]
+    if max(others) > 32 * threshold:
+        return None
+    return threshold
+
+
+def untrained():
+    for silent_offset in range(40, 128):
+        trial = untrained_scenario(silent_offset, 0x40)
+        result = receiver_for(trial.registers).run(trial.words, trial.descriptors)
+        silent = [burst for burst in result.bursts if burst.number == 1][0]
+        threshold = threshold_below(silent.window_pairs)
+        if threshold is not None:
+            return untrained_scenario(silent_offset, threshold)
+    raise SystemExit("untrained: no preamble offset puts the silent burst's error just above a threshold")
 
 
 def errors():
@@ -372,14 +424,71 @@ def overload():
                           listed=("DESC_DROP", "NO_DESC", "OVERDUE", "FRAME_CNT"))
 
 
+GAPS = (5, 6, 7, 8, 9, 10, 11)
+EDGE_TAP = 600
+COMMIT_FRAME = 760          # sample of the first frame of the commit test, after the staging writes
+COMMIT_LEAD = 35            # words before the waiting burst's frame at which its profile's commit starts
+
+
+def truncation():
+    # On channels 2 and 3 the second frame comes 24 samples into the first burst's payload and cuts it.
+    # The cut burst has trained but is not written back, and the burst that cut it trains and is.
+    scenario = Scenario("truncation", seed=204, train_thresh=0x40)
+    for channel in (2, 3):
+        scenario.modem(channel, 70 + channel, channel - 1, 150)
+        first = LEAD + channel
+        cut = 32 + 12
+        scenario.burst(channel, first, 70 + channel, channel, 24, 32, 32, sent=cut)
+        scenario.burst(channel, first + 2 * cut, 70 + channel, 4 - channel, 56, 32, 24)
+
+    # Channel 1 alternates two profiles in bursts without a preamble, which are never written back. The gaps
+    # put a burst's end at every point of the next one's seed read, and the last taps of the two profiles
+    # differ widely.
+    scenario.modem(1, 80, 1, 60)
+    scenario.modem(1, 81, 1, 200)
+    for number, sign in ((80, 1), (81, -1)):
+        profile = scenario.modems[(1, number)].profile
+        profile.taps_i[TAP_COUNT - 1] = sign * EDGE_TAP
+        profile.taps_q[TAP_COUNT - 1] = -sign * EDGE_TAP
+    frame = LEAD + 2 * (32 + 12) + 8
+    for index, gap in enumerate(GAPS):
+        frame = scenario.burst(1, frame, 80 + index % 2, 4, 0, 0, 32) + gap
+
+    # Channel 1 then runs bursts on profiles 84, 85 and 85 back to back. Profile 85 is committed with a lower
+    # centre tap by an exact write that lands while the second burst waits in the seed bank. The commit cancels
+    # that burst's write-back and the keep rule, so the third burst starts from the committed content.
+    scenario.modem(1, 84, 2, 40)
+    scenario.modem(1, 85, 2, 40)
+    frame = scenario.burst(1, COMMIT_FRAME, 84, 1, 0, 32, 32)
+    waiting = scenario.plans[-1].number + 1
+    frame = scenario.burst(1, frame, 85, 2, 64, 32, 32)
+    scenario.burst(1, frame, 85, 3, 128, 32, 16)
+
+    committed = scenario.modems[(1, 85)].profile
+    taps_i = committed.taps_i.copy()
+    taps_i[CENTRE_TAP] = 7680
+    update = Profile(taps_i, committed.taps_q.copy(), committed.skip, committed.fraction, committed.gain)
+    actions = scenario.staging_actions(0, update)
+    waiting_word = scenario.plans[-2].word()
+    actions += [(waiting_word - 1000, REG_PROF_NUM, 85), (waiting_word - COMMIT_LEAD, REG_PROF_CMD, 1, 1)]
+
+    untrained = {(plan.channel, plan.number) for plan in scenario.plans if plan.preamble == 0}
+    case = scenario.build(writeback=sorted(scenario.modems), untrained=untrained, actions=actions,
+                          cancelled={(1, waiting)},
+                          listed=("DESC_DROP", "NO_DESC", "OVERDUE", "UNTRAINED", "FRAME_CNT"))
+    case.truncating = True
+    return case
+
+
 CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors,
-         "resets": resets, "macstop": macstop, "overload": overload}
+         "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation}
 
 
 # EXPECTED RESULTS
 
-def receiver_for(registers):
+def receiver_for(registers, truncating=False):
     receiver = Receiver()
+    receiver.truncating = truncating
     for address, data in registers:
         receiver.write_register(address, data)
     return receiver
@@ -400,7 +509,7 @@ def check_result(case, result):
         if burst.trained == untrained:
             failures.append(f"channel {burst.channel} frame {burst.number} trained={burst.trained} "
                             f"(error {burst.window_error})")
-        written = burst.trained and (burst.channel, burst.number) not in case.cancelled
+        written = burst.trained and (burst.channel, burst.number) not in case.cancelled and not burst.truncated
         if burst.written_back != written:
             failures.append(f"channel {burst.channel} frame {burst.number} written back={burst.written_back}")
     return failures
@@ -425,12 +534,16 @@ def counter_lines(case, result):
 
 
 def action_lines(case):
-    return [(word << 16) | (address << 8) | data for word, address, data in case.actions]
+    lines = []
+    for word, address, data, *marks in case.actions:
+        exact = int(bool(marks and marks[0]))
+        lines.append((word << 16) | (exact << 15) | (address << 8) | data)
+    return lines
 
 
 def write_case(case, directory):
     directory.mkdir(parents=True, exist_ok=True)
-    receiver = receiver_for(case.registers)
+    receiver = receiver_for(case.registers, case.truncating)
     result = receiver.run(case.words, case.descriptors, actions=case.actions)
 
     # Both delivery extremes must give the same outcome, or the case depends on the bench's timing
@@ -459,8 +572,10 @@ def reread_case(case, directory):
     descriptors = [(value >> 56, value & ((1 << 56) - 1)) for value in read_hex(directory / "descs.hex")]
     actions = []
     if case.actions:
-        actions = [(value >> 16, (value >> 8) & 0x7F, value & 0xFF) for value in read_hex(directory / "actions.hex")]
-    again = receiver_for(registers).run(read_hex(directory / "words.hex"), descriptors, actions=actions)
+        actions = [(value >> 16, (value >> 8) & 0x7F, value & 0xFF, (value >> 15) & 1)
+                   for value in read_hex(directory / "actions.hex")]
+    again = receiver_for(registers, case.truncating).run(read_hex(directory / "words.hex"), descriptors,
+                                                         actions=actions)
     if again.symbol_lines() != read_hex(directory / "expect.hex"):
         raise SystemExit(f"{case.name}: expect.hex does not match a run from the written files")
     if case.writeback and writeback_lines(case, again) != read_hex(directory / "writeback.hex"):

@@ -26,6 +26,7 @@ COUNTER_ADDRESSES = {"DESC_DROP": 0x14, "NO_DESC": 0x18, "UNTRAINED": 0x24, "FRA
 # A burst this short can end before the equalizer has left the burst two frames back.
 # The seed read and the seed bank then depend on the equalizer's lag, which is not modelled.
 MINIMUM_SYMBOLS = 16
+TRUNCATION_MARGIN = 12      # samples past the preamble's 2P before a frame may cut the payload
 
 # REGISTER WRITES DURING TRAFFIC
 ACTION_WORDS = 80           # sample words that one single-byte SPI write takes
@@ -36,6 +37,12 @@ COMMIT_REACH = 3 * ACTION_WORDS
 # margins in sample words are twice that plus the burst tail.
 SEED_MARGIN = 256
 WRITEBACK_MARGIN = 256
+
+# A write marked exact starts with the SPI port idle and is a single byte, so it takes effect within this window
+# of words after its start. Its commit then needs only to clear the seed read, which ends within a few words of
+# the frame.
+EXACT_LANDING = (56, 96)
+SEED_READ_WORDS = 16
 
 # REGISTER ADDRESSES
 REG_CTRL = 0x01
@@ -142,6 +149,7 @@ class EqualizerResult:
     trained: bool
     window_error: int
     errors: list
+    window_pairs: list       # (eI, eQ) of each symbol in the training-error window
 
 
 def equalize(z_i, z_q, taps_i, taps_q, preamble, modulation, mu, train_thresh):
@@ -157,6 +165,7 @@ def equalize(z_i, z_q, taps_i, taps_q, preamble, modulation, mu, train_thresh):
     shift = SOFT_SHIFT[modulation]
     window_error = 0
     errors = []
+    window_pairs = []
     soft = []
 
     for k in range(symbol_count):
@@ -180,6 +189,7 @@ def equalize(z_i, z_q, taps_i, taps_q, preamble, modulation, mu, train_thresh):
         errors.append(max(abs(error_i), abs(error_q)))
         if k >= window_start:
             window_error = max(window_error, abs(error_i), abs(error_q))
+            window_pairs.append((error_i, error_q))
 
         # tap update
         product_i = error_i * x_i + error_q * x_q
@@ -188,7 +198,7 @@ def equalize(z_i, z_q, taps_i, taps_q, preamble, modulation, mu, train_thresh):
         w_q = sat16(w_q + (product_q >> (15 + mu)))
 
     trained = preamble_length > 0 and window_error <= 32 * train_thresh
-    return EqualizerResult(soft, w_i, w_q, trained, window_error, errors)
+    return EqualizerResult(soft, w_i, w_q, trained, window_error, errors, window_pairs)
 
 
 # PROFILES
@@ -356,6 +366,8 @@ class Burst:
     trained: bool = False
     written_back: bool = False
     window_error: int = 0
+    window_pairs: list = field(default_factory=list)
+    truncated: bool = False
     symbols: list = field(default_factory=list)    # (order key, 19-bit symbol word)
 
 
@@ -385,6 +397,7 @@ class Receiver:
         self.staging = bytearray(64)
         self.preamble = bytearray(48)
         self.store = {}
+        self.truncating = False     # a frame may cut the payload of the burst before it
 
     # REGISTER WRITES
 
@@ -489,12 +502,18 @@ class Receiver:
         self.check_spacing(bursts, channel_frames)
         return bursts, counters
 
-    @staticmethod
-    def check_spacing(bursts, channel_frames):
+    def check_spacing(self, bursts, channel_frames):
         for burst in bursts:
             end = burst.frame_sample + 2 * burst.descriptor.symbols()
             later = [sample for sample in channel_frames[burst.channel] if sample > burst.frame_sample]
             if not later:
+                continue
+
+            # A cut in the payload leaves the training verdict whole. The symbols stay listed in full, and a
+            # testbench takes a prefix of them closed by the filler.
+            payload_start = burst.frame_sample + 2 * burst.descriptor.preamble_length + TRUNCATION_MARGIN
+            if self.truncating and payload_start <= later[0] < end:
+                burst.truncated = True
                 continue
             if later[0] < end:
                 raise NotModelled(f"channel {burst.channel} frame at sample {later[0]} cuts the burst of "
@@ -510,21 +529,27 @@ class Receiver:
         # The host makes one write at a time, so a write can start late behind the previous one
         scheduled = []
         free = 0
-        for word, address, data in actions:
+        for word, address, data, *marks in actions:
+            exact = bool(marks and marks[0])
             if address not in TRAFFIC_REGISTERS:
                 raise NotModelled(f"register write to 0x{address:02X} during traffic is not modelled")
             if address == REG_PROF_CMD and data & 0x80:
                 raise NotModelled("a profile fetch during traffic is not modelled")
+            if exact and word < free:
+                raise NotModelled(f"exact write at word {word} starts before the previous write ends")
             start = max(word, free)
             free = start + ACTION_WORDS
-            scheduled.append((start, start + COMMIT_REACH, address, data))
+            if exact:
+                scheduled.append((start + EXACT_LANDING[0], start + EXACT_LANDING[1], address, data, True))
+            else:
+                scheduled.append((start, start + COMMIT_REACH, address, data, False))
         return scheduled
 
     def commit_targets(self, scheduled, bursts, stream):
         # Each commit lands before a burst's seed read, inside the burst, or after its write-back
         cancelled = set()
         prof_num = self.prof_num
-        for first, last, address, data in scheduled:
+        for first, last, address, data, exact in scheduled:
             if address == REG_PROF_NUM:
                 prof_num = data & 0x7F
             if address != REG_PROF_CMD:
@@ -533,7 +558,7 @@ class Receiver:
                 if burst.channel != data & 3 or burst.descriptor.profile != prof_num:
                     continue
                 end = stream.word_of(burst.channel, burst.frame_sample + 2 * burst.descriptor.symbols())
-                seeded = burst.frame_word + SEED_MARGIN
+                seeded = burst.frame_word + (SEED_READ_WORDS if exact else SEED_MARGIN)
                 written = end + WRITEBACK_MARGIN
                 if first <= seeded and last >= burst.frame_word or first <= written and last >= end:
                     raise NotModelled(f"commit at words {first} to {last} meets the seed read or write-back "
@@ -560,7 +585,7 @@ class Receiver:
 
             # writes that land before this burst's seed read
             while scheduled and scheduled[0][1] < burst.frame_word:
-                _, _, address, data = scheduled.pop(0)
+                _, _, address, data, _ = scheduled.pop(0)
                 host.write_register(address, data)
 
             if key not in store:
@@ -579,7 +604,8 @@ class Receiver:
 
             burst.trained = result.trained
             burst.window_error = result.window_error
-            if result.trained and index not in cancelled:
+            burst.window_pairs = result.window_pairs
+            if result.trained and index not in cancelled and not burst.truncated:
                 store[key] = profile.written_back(result.taps_i, result.taps_q)
                 burst.written_back = True
             elif not result.trained and descriptor.preamble_length > 0:
@@ -593,7 +619,7 @@ class Receiver:
                 order = stream.word_of(channel, sample)
                 burst.symbols.append((order, (last << 18) | (channel << 16) | soft_word(soft_i, soft_q)))
 
-        for _, _, address, data in scheduled:
+        for _, _, address, data, _ in scheduled:
             host.write_register(address, data)
         return RunResult(bursts, counters, store)
 

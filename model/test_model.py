@@ -288,6 +288,25 @@ def test_burst_cut_by_early_frame_is_refused():
     raise AssertionError("a frame inside a running burst was accepted")
 
 
+def test_payload_cut_by_frame_is_not_written_back():
+    words = channel_zero_words((0, 30), 80)
+    descriptors = [(0, model.Descriptor(0, 0, 0, 1, 0, 8, 12).encode()),
+                   (240, model.Descriptor(0, 0, 1, 1, 0, 8, 12).encode())]
+    receiver = scheduler_receiver()
+    receiver.truncating = True
+    result = receiver.run(words, descriptors)
+    assert [burst.truncated for burst in result.bursts] == [True, False]
+    assert not result.bursts[0].written_back
+
+    early = [(0, model.Descriptor(0, 0, 0, 1, 0, 8, 12).encode()),
+             (80, model.Descriptor(0, 0, 1, 1, 0, 8, 12).encode())]
+    try:
+        receiver.run(channel_zero_words((0, 10), 80), early)
+    except model.NotModelled:
+        return
+    raise AssertionError("a frame inside a preamble was accepted")
+
+
 # COMMITS DURING TRAFFIC
 
 def profiles_case():

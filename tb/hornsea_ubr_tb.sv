@@ -829,6 +829,20 @@ module hornsea_ubr_tb;
     end
   end
 
+  // DESCRIPTOR PORT RELEASE
+  // desc_ready must stay low until the fourth rising mac_clk edge after rst_n rises
+  int release_edges = 0;
+
+  always @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) release_edges <= 0;
+    else if (release_edges < 4) release_edges <= release_edges + 1;
+  end
+
+  always @(negedge mac_clk) begin
+    if (checks_on && rst_n && release_edges < 4 && desc_ready === 1'b1)
+      fail($sformatf("desc_ready high %0d mac_clk edges after rst_n rose", release_edges));
+  end
+
   always @(posedge core_clk) begin
     if (checks_on) begin
       if ($isunknown({desc_ready, sym_data, sym_tag, sym_valid, sym_last, spi_miso, bist_done, bist_fail}))
@@ -864,6 +878,13 @@ module hornsea_ubr_tb;
   end
 
   // RESET AND BRING-UP
+  // rst_n rises a quarter period before a rising mac_clk edge, so the edge count is unambiguous
+  task automatic release_reset();
+    @(negedge mac_clk);
+    #(MAC_PERIOD / 4.0);
+    rst_n = 1;
+  endtask
+
   task automatic chip_reset();
     logic [7:0] id;
     desc_hold = 1;
@@ -882,7 +903,7 @@ module hornsea_ubr_tb;
     #(4 * MAC_PERIOD);
     checks_on = 1;
     #(4 * MAC_PERIOD);
-    rst_n = 1;
+    release_reset();
     desc_hold = 0;
 
     // first access after release
@@ -1085,6 +1106,20 @@ module hornsea_ubr_tb;
     if (total == 0) fail("no overrun happened under overload");
   endtask
 
+  // The first burst of channels 2 and 3 is cut in its payload by the frame of the second one
+  task automatic run_truncation();
+    int total;
+    run_case("truncation", 0);
+    cut_limit_word = int'(desc_memory[2][87:56]);
+    close_case(1, 0);
+    total = 0;
+    for (int c = 2; c < 4; c++) begin
+      if (cuts[c] == 0) fail($sformatf("channel %0d burst not cut by the next frame", c));
+      total += cuts[c];
+    end
+    $display("%0d bursts cut by a frame", total);
+  endtask
+
   task automatic run_macstop();
     int waited;
     int lost;
@@ -1183,7 +1218,7 @@ module hornsea_ubr_tb;
       send_descriptor(make_descriptor(2, 0, 0, 0, 4, 8));
     join_none
     #(8 * MAC_PERIOD);
-    rst_n = 1;
+    release_reset();
     spi_setup = 10.0;
     reg_read(ADDR_ID, value);
     spi_setup = SPI_PERIOD / 2.0;
@@ -1505,6 +1540,7 @@ module hornsea_ubr_tb;
       "macstop": run_macstop();
       "overload": run_overload();
       "untrained": run_untrained();
+      "truncation": run_truncation();
       "spi": run_spi();
       default: fail($sformatf("no run named %s", test_name));
     endcase
