@@ -6,7 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 
 CONFIG := signoff/hornsea_ubr.toml
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 8
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: test model check-model synth equivalence early ci signoff FORCE
@@ -23,7 +23,7 @@ endef
 
 # BENCH
 test:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/test
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 model:
 	python3 model/gen_cases.py
