@@ -72,6 +72,35 @@ foreach inst $flops {
   }
 }
 
+# A first stage may feed nothing but its own second stage, so the second stage follows it in its
+# chain and takes its scan input from the same Q. Such a second stage is ordered with its first.
+set follower [dict create]
+set followed [dict create]
+foreach name [dict keys $first_stages] {
+  set first [$block findInst $name]
+  set net [[$first findITerm Q] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] == "D" && [is_scan_flop $load] && $load != $first} {
+      dict set follower $name $load
+      dict set followed [$load getName] 1
+      break
+    }
+  }
+}
+
+proc with_followers {inst} {
+  set group [list $inst]
+  while {[dict exists $::follower [$inst getName]]} {
+    set inst [dict get $::follower [$inst getName]]
+    lappend group $inst
+  }
+  return $group
+}
+
 # HEADS AND TAILS
 proc pad_of_port {port} {
   foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
@@ -111,17 +140,27 @@ set heads [lsort -integer -index 0 $heads]
 # in their order from south to north. Chain n runs from sample_data[n] to sym_data[n].
 set ordered {}
 foreach inst $flops {
+  if {[dict exists $followed [$inst getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   lappend ordered [list [$box xMin] [$box yMin] $inst]
 }
 set ordered [lsort -integer -index 1 $ordered]
-set count [llength $ordered]
+set count [llength $flops]
 set sweep [expr {round($scan_sweep_height * [$block getDefUnits])}]
 
+# Stripes are cut by flop count, a first stage counting with its followers.
 set chains {}
 set start 0
+set taken 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set end [expr {($chain + 1) * $count / $scan_chains}]
+  set target [expr {($chain + 1) * $count / $scan_chains}]
+  set end $start
+  while {$end < [llength $ordered] && ($taken < $target || $chain == $scan_chains - 1)} {
+    incr taken [llength [with_followers [lindex $ordered $end 2]]]
+    incr end
+  }
   set stripe [lrange $ordered $start [expr {$end - 1}]]
   set start $end
 
@@ -142,24 +181,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend sorted [list $index $key $inst]
     }
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $sorted]] {
-      lappend sequence [lindex $item 2]
+      lappend sequence {*}[with_followers [lindex $item 2]]
     }
   }
 
   # A chain must not end on a synchronizer's first stage.
-  set last [expr {[llength $sequence] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![dict exists $first_stages [[lindex $sequence $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "chain $chain holds only synchronizer first stages"
-  }
-  if {$index != $last} {
-    set swap [lindex $sequence $index]
-    lset sequence $index [lindex $sequence $last]
-    lset sequence $last $swap
+  if {[dict exists $first_stages [[lindex $sequence end] getName]]} {
+    error "chain $chain ends on the synchronizer first stage [[lindex $sequence end] getName]"
   }
   lappend chains $sequence
 }
