@@ -27,7 +27,7 @@ the run or check does not exist yet or has not been run on the design.
        queued and no back-pressure, and that seed arrived 26 cycles after its frame.
      - The FIFO is read whenever it holds a word, into an 8-word skid buffer per channel, holds
        run side by side, and the strobe is the framed word leaving the FIFO.
-     - strobes (four bursts framed within eight words, seed latency of each channel), planned
+     - strobes (four bursts framed within eight words, seed latency of each channel), passes
    * - R2
      - serious
      - Picking ``LANES`` by cell count chose three. A 96-symbol preamble then adds 916 cycles of
@@ -35,7 +35,7 @@ the run or check does not exist yet or has not been run on the design.
        burst, which also broke the case for one seed bank.
      - ``LANES`` is set by throughput (four), the sustained condition is stated, and the outcome
        of overload is defined.
-     - workload (back-to-back 96 + 16-symbol bursts), overload, planned
+     - workload (back-to-back 96 + 16-symbol bursts), overload, both pass
    * - R3
      - serious
      - Descriptors paired with bursts by order alone. One full queue blocked the shared
@@ -43,14 +43,14 @@ the run or check does not exist yet or has not been run on the design.
      - A descriptor for a full queue is dropped and counted, a frame with no descriptor
        discards its burst, untrained bursts are not written back, ``desc_ready`` is low in any
        reset, and SPI can flush a queue.
-     - errors, resets, untrained, planned
+     - errors, resets, untrained, all pass
    * - R4
      - serious
      - Reset synchronizers and the soft-reset bit were on the scan chains with no bypass. A 0
        shifted into a synchronizer's last stage reset its domain in mid-shift.
      - In test mode all resets come from ``rst_n`` through a mux in the reset wrapper, and soft
        reset is gated off.
-     - scan shift simulation through all eight chains, planned
+     - scan shift simulation through all eight chains of the placed and routed netlists, passes
    * - R5
      - serious
      - The SPI reset synchronizer needed SCK edges, which come only inside a transfer, so the
@@ -58,7 +58,7 @@ the run or check does not exist yet or has not been run on the design.
        its address and its data.
      - The SPI logic resets asynchronously from ``rst_n`` or ``spi_cs_n`` high and leaves reset
        at the fall of ``spi_cs_n``. Reads carry a turnaround byte.
-     - resets (first access after each reset), spi, planned
+     - resets (first access after each reset), spi, both pass
    * - R6
      - serious
      - The cubic interpolator needs samples on both sides of each output and the equalizer a
@@ -66,7 +66,7 @@ the run or check does not exist yet or has not been run on the design.
        of each burst without input.
      - The interpolator keeps each channel's last three samples, a burst's input runs past its
        end by the tail, and overlapping words feed both bursts.
-     - workload (no gap between bursts), strobes (several timing offsets), planned
+     - workload (no gap between bursts), strobes (several timing offsets), both pass
    * - R7
      - serious
      - With the equalizer lagging, the host rewrote a profile for a new modem. The next burst on
@@ -74,51 +74,52 @@ the run or check does not exist yet or has not been run on the design.
        seed.
      - Profiles are written through a staging buffer committed in one 4-cycle slot. A commit to
        a profile in flight cancels its write-back and the keep rule.
-     - profiles, planned
+     - profiles (commit during a burst on that profile), passes
    * - R8
      - serious
      - One fixed 96-symbol preamble cannot train burst types whose preambles start at different
        points of the DOCSIS preamble superstring.
      - A 192-symbol QPSK superstring in registers, with offset and length in each descriptor.
        Longer superstrings are not supported.
-     - strobes (two preamble offsets), workload (four offsets), planned
+     - strobes (two preamble offsets), workload (four offsets), both pass
    * - R9
      - serious
      - A tap-store row with its A-B gap was 1,629 um wide, not 1,569 um, and the south rows left
        1 um for halos beside the west strip and the keep-out.
      - Rows of 1,719 um with 150 um gaps, the south pair ending 40 um west of the keep-out and
-       150 um above the south edge.
-     - floorplan check script, planned
+       150 um above the south edge. The gaps were later widened (D5).
+     - floorplan check script on the placed chip, passes
    * - R10
      - serious
      - No wire can cross a macro row north-south, and the 430 wires of each band had a 60 um gap
        of about 150 usable tracks.
      - 150 um gaps in the inner rows as vertical channels, with the side channels, and the wire
        count of a band stated.
-     - global-route congestion map, planned
+     - global-route congestion map; the 150 um gaps overflowed at their mouths (D5)
    * - R11
      - minor
      - Utilization was taken over the core less the keep-out, while sign-off measures it over the
        whole core (51.3% against 52% for the same design).
      - Utilization is taken as sign-off measures it.
-     - floorplan check script, planned
+     - floorplan check script on the placed chip, passes
    * - R12
      - minor
      - A mode-0 master launches MOSI on the falling edge. Timing it from the rising edge gave a
        30 ns window instead of about 3.5 ns.
      - MOSI and ``spi_cs_n`` are timed from the falling edge.
-     - sign-off timing in func, planned
+     - sign-off timing in func (sdc and constrained checks pass on the routed chip)
    * - R13
      - minor
      - With ``mac_clk`` stopped the core went on writing the symbol FIFO and its pointers lapped.
      - Full is checked on the write side, and the rest of the burst is dropped and counted.
-     - macstop, planned
+     - macstop, passes
    * - R14
      - minor
      - A 256-word collar using address bits [7:0] re-read cells that the 512-word sweep had
        already written and reported a false fail.
      - The 256-word collars hold ``A_BIST_MEN`` low while address bit 8 is set.
-     - netlist BIST session on all twelve macros, bist, planned
+     - bist passes on the RTL; the netlist session is the sign-off gate simulation of the bist
+       run
    * - S1
      - serious
      - One descriptor dropped at a full queue paired each later burst of its channel with the
@@ -127,7 +128,7 @@ the run or check does not exist yet or has not been run on the design.
      - Descriptors carry the frame's sequence number, all frames are counted per channel (also
        in soft reset and while disabled), overdue descriptors are discarded, and only the one
        burst is lost.
-     - errors (overdue descriptor after a dropped one), planned
+     - errors (overdue descriptor after a dropped one), passes
    * - S2
      - serious
      - Raising ``spi_cs_n`` right after the last falling SCK edge of a write cleared the request,
@@ -135,7 +136,7 @@ the run or check does not exist yet or has not been run on the design.
        a wrong address.
      - ``spi_cs_n`` resets only the shift logic. The completed write and its request are held in
        registers that only ``rst_n`` resets until the core acknowledges.
-     - spi (write ended by raising ``spi_cs_n`` at once), planned
+     - spi (write ended by raising ``spi_cs_n`` at once), passes
    * - S3
      - serious
      - Capture (``test_mode`` = 1, ``scan_en`` = 0) was timed in no mode. A hold race between
@@ -143,19 +144,82 @@ the run or check does not exist yet or has not been run on the design.
        parts on the tester.
      - The shift constraints leave ``scan_en`` without a case value, so shift and capture are
        both timed on ``scan_clk`` across all domains, with hold fixed at both corners.
-     - sign-off timing in shift, planned
+     - sign-off timing in shift (sdc and constrained checks pass on the routed chip)
    * - S4
      - serious
      - Soft reset in the middle of a write-back or commit left a profile with new and old taps,
        or a mixed offset and gain, which later seeded a burst.
      - Soft reset waits for a tap-store write in progress to finish its four cycles, no new write
        starts while it is pending, and a pending commit runs after it.
-     - resets (soft reset written at the end of a trained burst), planned. The four-cycle window
-       cannot be aimed at from the pins, so this run hits it only by chance.
+     - An assertion in the register file fails any run in which a tap-store write is in progress
+       while soft reset is active. No run aims soft reset at the four-cycle window from the pins,
+       so the window is reached only by chance (listed as open).
    * - S5
      - serious
      - A burst cut by a full symbol FIFO, a buffer overrun or soft reset did not send
        ``sym_last``, so the MAC joined it to the next burst of that channel.
      - An open-burst flag per channel survives soft reset, and a cut burst is closed by one
        filler symbol (16'h8080 with ``sym_last``) before the channel's next burst.
-     - macstop, overload, resets, planned
+     - macstop, resets (fillers seen), overload (no burst was cut there, only whole bursts lost)
+
+Faults found by the design work
+-------------------------------
+
+These were found while the design was built and run, and were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - With one seed beat bus shared by the four channels, the fourth of four strobes one word
+       apart took 14 cycles, and a write slot starting on that channel with the strobe added four.
+     - One seed sequencer and beat bus per channel (the plan's bands already carry 128 seed bits
+       per channel). The worst case is now 12 cycles.
+     - strobes and workload (largest seed latency 8), passes
+   * - D2
+     - serious
+     - After a reset the channel split paired words without knowing which word of a pair came
+       first, so the history sample ahead of the first frame mixed two pairs. The adapted taps
+       drifted by a few LSB and showed in soft symbols bursts later.
+     - Pairs ahead of the first frame after a reset are dropped, and the history starts from
+       zeros at that frame (Sample bus in the interface specification).
+     - workload and profiles, bit-exact, pass
+   * - D3
+     - serious
+     - Soft reset released ``soft_reset_pending`` as soon as it became active, two synchronizer
+       cycles before the data-path reset reached the core, so a write-back could start and be
+       cut.
+     - ``soft_reset_pending`` stays high for the whole soft reset.
+     - assertion in the register file, in every run; no run aims at the window
+   * - D4
+     - serious
+     - The plan's cell estimate (33,000) was too small by a factor of 2.6, so the core sized from
+       it would not hold the design.
+     - The specification takes the first synthesis (86,124 cells) and sizes the core from it.
+     - run record First synthesis at full size
+   * - D5
+     - serious
+     - The inner bank gaps carried 580 to 790 wires between each band and the centre against
+       about 530 usable tracks in 150 um, and global routing overflowed at their mouths.
+     - The inner gaps are 300 um, with soft blockages that keep logic out of their mouths.
+     - global-route congestion map of the routing run
+   * - D6
+     - minor
+     - Two RTL forms (locals inside reset flops, writes through a variable part select) read
+       differently in the mutation flow's reading of the RTL, which then failed the bench with no
+       mutant in.
+     - The RTL avoids both forms.
+     - sign-off mutation check, whose run with no mutant passes
+   * - D7
+     - minor
+     - The scan stitcher put a lockup latch after the first stage of the ``desc_ready``
+       synchronizer, so that stage fed two loads.
+     - A first stage is followed in its chain by its own second stage, and feeds nothing else.
+     - sign-off crossings check on the new placement, passes
