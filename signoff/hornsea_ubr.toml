@@ -101,3 +101,7 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode every reset comes straight from rst_n through the bypass mux of its synchronizer, and rst_n is held static while a scan pattern runs"
+
+[[timing.macro_pin]]
+name = ["u_pad_sym_*.u_cell/pad", "u_pad_desc_ready.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_bist_*.u_cell/pad"]
+reason = "the board loads each output with up to 10 pF, above the output pad's Liberty limit but inside its delay tables"
