@@ -197,11 +197,19 @@ class Design:
                 i += 3
                 continue
             if token == "RECT" and layer:
-                offsets = [int(tokens[i + 2]), int(tokens[i + 3]), int(tokens[i + 6]), int(tokens[i + 7])]
+                # Both forms occur: RECT ( x1 y1 x2 y2 ) and RECT ( x1 y1 ) ( x2 y2 )
+                offsets = []
+                j = i + 1
+                while len(offsets) < 4:
+                    if re.fullmatch(r"-?\d+", tokens[j]):
+                        offsets.append(int(tokens[j]))
+                    j += 1
+                while j < len(tokens) and tokens[j] == ")":
+                    j += 1
                 if point:
                     self.shapes.append((net, layer, [point[0] + offsets[0], point[1] + offsets[1],
                                                      point[0] + offsets[2], point[1] + offsets[3]]))
-                i += 9
+                i = j
                 continue
             if token == "(" and layer:
                 x = tokens[i + 1]
@@ -248,6 +256,7 @@ class Checker:
         self.design = design
         self.settings = settings
         self.failures = []
+        self.final = False
         dbu = design.dbu
         low = settings["core_margin"]
         high = low + settings["core_side"]
@@ -291,7 +300,9 @@ class Checker:
         tolerance = self.settings["core_utilization_tolerance"]
         print(f"utilization {utilization:.2f}% of a {self.um(self.core[2] - self.core[0]):.2f} um core "
               f"(target {target}% +- {tolerance})")
-        if abs(utilization - target) > tolerance:
+        # The outline is sized for the target at placement. The clock tree and repair add cells later,
+        # so a finished layout only reports its figure.
+        if abs(utilization - target) > tolerance and not self.final:
             self.fail("utilization", f"{utilization:.2f}% is outside {target}% +- {tolerance}")
 
     def check_keepout(self):
@@ -442,7 +453,7 @@ class Checker:
             seen.add((current, inversions))
             for inst, pin in self.design.pins_of_net.get(current, []):
                 master = self.design.components[inst]["master"]
-                if re.match(r"sg13g2_buf_", master) and pin == "A":
+                if re.match(r"sg13g2_(buf|dlygate\w*|dlyb)_", master) and pin == "A":
                     pending.append((self.design.net_of_pin.get((inst, "X")), inversions))
                 elif re.match(r"sg13g2_inv_", master) and pin == "A":
                     pending.append((self.design.net_of_pin.get((inst, "Y")), 1 - inversions))
@@ -530,6 +541,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan and scan settings.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--final", action="store_true", help="a finished layout: utilization is reported, not judged")
     arguments = parser.parse_args()
     for path in (arguments.def_file, arguments.settings):
         if not os.path.exists(path):
@@ -537,7 +549,9 @@ def main():
     settings = read_settings(arguments.settings)
     masters, vias, widths = read_lefs([settings["tech_lef"], settings["bondpad_lef"]] + settings["cell_lef"])
     design = Design(arguments.def_file, masters, vias, widths)
-    return Checker(design, settings).run()
+    checker = Checker(design, settings)
+    checker.final = arguments.final
+    return checker.run()
 
 
 if __name__ == "__main__":
