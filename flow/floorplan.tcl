@@ -303,6 +303,38 @@ foreach channel {1 2} {
   clear_rows [$west xMax] [$west yMin] [$east xMin] [$west yMax]
 }
 
+# GAP MOUTHS
+# The band is kept clear across the gap's width, the centre side a little wider. The blockages
+# are soft, so repair and tree buffers may still go there.
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create $::block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}
+
+set margin [um $mouth_margin]
+set depth [um $mouth_depth]
+foreach channel {1 2} {
+  set west [[$block findInst [dict get $tap_store [list $channel a]]] getBBox]
+  set east [[$block findInst [dict get $tap_store [list $channel b]]] getBBox]
+  if {[dict get $row_orient $channel] == "MX"} {
+    set band_low [$west yMax]
+    set band_high [expr {[$west yMax] + [um $pair_band]}]
+    set centre_low [expr {[$west yMin] - $depth}]
+    set centre_high [$west yMin]
+  } else {
+    set band_low [expr {[$west yMin] - [um $pair_band]}]
+    set band_high [$west yMin]
+    set centre_low [$west yMax]
+    set centre_high [expr {[$west yMax] + $depth}]
+  }
+  soft_blockage [$west xMax] $band_low [$east xMin] $band_high
+  soft_blockage [expr {[$west xMax] - $margin}] $centre_low [expr {[$east xMin] + $margin}] $centre_high
+
+  # The wires from the far ends of the wrapper strips run along the middle of the band to the gap.
+  set strip [um $wrapper_depth]
+  soft_blockage [$west xMin] [expr {$band_low + $strip}] [$east xMax] [expr {$band_high - $strip}]
+}
+
 # Row pieces narrower than a macro gap are dropped, since no strap of full width reaches them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $keepout_gap
 

@@ -3,9 +3,10 @@ PNR_NETLIST ?= build/synth/hornsea_ubr.v
 PNR_SETTINGS := flow/settings.tcl
 PNR_MODES := func shift bist
 PICTURE_RESOLUTION ?= 3
+FINAL_PICTURE_RESOLUTION ?= 6
 
-.PHONY: floorplan place congestion check-floorplan picture FORCE
-.PRECIOUS: $(PNR_DIR)/2_place_%.sha256
+.PHONY: floorplan place congestion check-floorplan picture cts route finish FORCE
+.PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256
 
 # CONTENT STAMPS
 # A stage's stamp holds the sha256 of its inputs and its command line, and is rewritten only when
@@ -68,6 +69,72 @@ $(PNR_DIR)/2_place_congestion.rpt: $(PNR_DIR)/2_place_congestion.sha256
 congestion: $(PNR_DIR)/2_place_congestion.rpt
 
 place: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/2_place_$(mode).slack) congestion
+
+# CLOCK TREE
+# CTS_ARGS carries tree options that only the router's own tree builder knows; the tool settings
+# give them.
+PNR_TIMING_INPUTS := $(PNR_SETTINGS) flow/scenes.tcl $(wildcard constraints/*.sdc)
+
+$(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_place.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/cts.tcl,CTS_ARGS=$(CTS_ARGS) $(PNR) flow/cts.tcl)
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha256
+	CTS_ARGS="$(CTS_ARGS)" $(call pnr_run,3_cts,flow/cts.tcl)
+
+$(PNR_DIR)/3_cts_%.sha256: $(PNR_DIR)/3_cts.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/3_cts.odb $(PNR_TIMING_INPUTS) flow/timing.tcl,MODE=$* STAGE=3_cts $(PNR) flow/timing.tcl)
+
+$(PNR_DIR)/3_cts_%.slack: $(PNR_DIR)/3_cts_%.sha256
+	MODE=$* STAGE=3_cts $(call pnr_run,3_cts_$*,flow/timing.tcl)
+	@head -n 1 $@
+
+cts: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/3_cts_$(mode).slack)
+
+# ROUTING
+$(PNR_DIR)/5_route.sha256: $(PNR_DIR)/3_cts.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/3_cts.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/route.tcl,$(PNR) flow/route.tcl)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
+	$(call pnr_run,5_route,flow/route.tcl)
+	@grep -A9 'Final congestion report' $(PNR_DIR)/5_route.log
+
+$(PNR_DIR)/5_route_%.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(PNR_TIMING_INPUTS) flow/timing.tcl,MODE=$* STAGE=5_route $(PNR) flow/timing.tcl)
+
+$(PNR_DIR)/5_route_%.slack: $(PNR_DIR)/5_route_%.sha256
+	MODE=$* STAGE=5_route $(call pnr_run,5_route_$*,flow/timing.tcl)
+	@head -n 1 $@
+
+route: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/5_route_$(mode).slack)
+
+# FINISH
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_COMMAND = klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$(PNR_DIR)/6_final.gds -rd top=hornsea_ubr
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(PNR_SETTINGS) flow/finish.tcl,$(PNR) flow/finish.tcl)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
+	$(call pnr_run,6_final,flow/finish.tcl)
+
+# The seal ring comes from the kit's cell library, which KLayout loads with the technology.
+$(PNR_DIR)/6_final_gds.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/6_final.def flow/gds.py,$(GDS_COMMAND))
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
+	KLAYOUT_PATH=$(KLAYOUT_TECH) $(GDS_COMMAND) > $(PNR_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/6_final_gds.log; exit 1; }
+	@grep '^fill' $(PNR_DIR)/6_final_gds.log
+
+$(PNR_DIR)/6_final_picture.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/6_final.def $(PNR_SETTINGS) flow/picture.tcl,openroad flow/picture.tcl $(FINAL_PICTURE_RESOLUTION))
+
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final_picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) openroad -exit -no_init -threads 4 flow/picture.tcl \
+	  > $(PNR_DIR)/6_final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_final_picture.log; exit 1; }
+
+finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb

@@ -12,6 +12,7 @@ if {[info exists ::env(PNR_RESULTS)]} {
   set results $::env(PNR_RESULTS)
 }
 set constraints constraints
+set modes {func shift bist}
 
 # Sign-off reads the platform's technology LEF, whose generated via rules are named differently
 # from the kit's, so the layout is made with the same file.
@@ -29,7 +30,13 @@ set slow_libs [list \
   $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $pdk/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 
 set threads 4
 
@@ -92,14 +99,21 @@ set bank_pattern {[_.]([ab])(?:[\]._/]|$)}
 
 set macro_halo 10.0
 set wrapper_depth 45.0
-set bank_gap 150.0
+# The inner rows' bank gaps carry 580 to 790 wires between each band and the centre on Metal2 and
+# Metal4. At 300 um they hold about 1,060 tracks after adjustment, so the busiest gap stays near 75%.
+set bank_gap 300.0
 set pair_band 150.0
 set south_row_lift 150.0
 set keepout_size 250.0
 set keepout_gap 40.0
 set buffer_west_strip 120.0
-set buffer_band 80.0
+# The band between a pair of burst buffers also carries their wires west to the sample port. At
+# 80 um its west end overflowed.
+set buffer_band 100.0
 set buffer_pair_gap 100.0
+# Soft blockages keep logic out of the gap mouths, so the wires can fan out from the gaps.
+set mouth_margin 60.0
+set mouth_depth 80.0
 
 # tracks, Metal1 to Metal5
 set track_pitch_x 0.48
@@ -118,7 +132,9 @@ set ring_offset 6.0
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set place_density 0.60
+# At 0.60 the clock gates of the tap file and the corners of the macro rows overflowed at global
+# route after the tree.
+set place_density 0.55
 set dont_use {sg13g2_IOPad* sg13g2_sighold}
 
 # SCAN
@@ -130,8 +146,29 @@ set lockup_master sg13g2_dllrq_1
 set first_stage_pattern {sync\.stage1}
 set tie_high_master sg13g2_tiehi
 
+# CLOCK TREE
+# The kit's fanout limit binds the clock tree too.
+set max_fanout 8
+set cts_cluster_size $max_fanout
+set macro_clock_buffer sg13g2_buf_8
+# Hold into the SRAMs' pins needs this margin at the fast corner. The setup margin covers the
+# difference between the router's extraction and sign-off's.
+set hold_margin 0.1
+set setup_margin 0.1
+# Logic levels from an SRAM's read pins to its read register, buffers included.
+set read_path_depth 4
+
 # ROUTING
 # Metal2 and Metal3 carry the pin access and most short wires, so the estimate keeps more of
-# them in reserve than of the layers above.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set channel_adjustments {Metal2 0.15 Metal3 0.15}
+# them in reserve than of the layers above. With larger reserves the gcells beside the supply via
+# stacks stayed over their adjusted capacity.
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}
+set channel_adjustments {Metal2 0.05 Metal4 0.05}
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Detailed routing alone runs on more threads.
+set route_threads 8

@@ -1,0 +1,20 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $results/5_route.odb
+
+# CHECKS
+check_placement -verbose
+global_connect
+check_antennas
+
+report_design_area
+
+# OUTPUTS
+write_db $results/6_final.odb
+write_def $results/6_final.def
+# The netlist leaves out the cells without a function: the pad ring's and the fill.
+write_verilog -remove_cells [concat $bondpad_master $corner_master $io_fillers $fill_cells] $results/6_final.v

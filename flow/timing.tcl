@@ -1,0 +1,74 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+set mode $::env(MODE)
+set stage $::env(STAGE)
+set modes [list $mode]
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db $results/$stage.odb
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set_mode $mode
+source $rc_script
+if {[string match 5_* $stage] || [string match 6_* $stage]} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/$stage.spef
+  read_spef $results/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+set report $results/${stage}_$mode.rpt
+report_checks -path_delay max -scenes ${mode}_slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -scenes ${mode}_fast -group_path_count 5 -format full_clock_expanded >> $report
+report_clock_skew >> $report
+
+# MEMORY READ PATHS
+# Each macro's read slack, with the clock arrival at the macro and at the register that
+# catches its data, at the slow corner.
+set memory none
+set read_pins [get_pins -hierarchical */A_DOUT*]
+if {[llength $read_pins] == 0} {
+  error "no SRAM read pins found"
+}
+set memory_paths [find_timing_paths -path_delay max -scenes ${mode}_slow -through $read_pins \
+  -group_path_count 10000 -endpoint_path_count 1]
+set worst_of_macro [dict create]
+foreach path $memory_paths {
+  set macro [get_full_name [get_property [get_property $path startpoint] instance]]
+  set slack [get_property $path slack]
+  if {![dict exists $worst_of_macro $macro] || $slack < [lindex [dict get $worst_of_macro $macro] 0]} {
+    dict set worst_of_macro $macro [list $slack [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+set macro_lines {}
+foreach macro [lsort [dict keys $worst_of_macro]] {
+  lassign [dict get $worst_of_macro $macro] slack start end
+  set launch [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+  set capture [get_property [get_pins [regsub {/[^/]+$} $end /CLK]] arrival_max_rise]
+  lappend macro_lines [format "  %s read_ns %.3f clock_at_macro_ns %.3f clock_at_register_ns %.3f" \
+    $macro $slack $launch $capture]
+  if {$memory == "none" || $slack < $memory} {
+    set memory $slack
+  }
+}
+report_checks -path_delay max -scenes ${mode}_slow -through $read_pins -group_path_count 3 \
+  -format full_clock_expanded >> $report
+
+# SUMMARY
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set summary [open $results/${stage}_$mode.slack w]
+if {$memory != "none"} {
+  set memory [format %.3f $memory]
+}
+puts $summary [format "stage %s mode %s setup_ns %.3f tns_ns %.3f hold_ns %.3f memory_read_ns %s" \
+  $stage $mode [expr {$setup * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+  [expr {$hold * 1e9}] $memory]
+foreach line $macro_lines {
+  puts $summary $line
+}
+close $summary
