@@ -31,3 +31,7 @@ NETLIST_SIM_BUILD_THREADS := 2
 # $(1) file list, $(2) testbench top, $(3) further arguments
 netlist_sim_command = $(SIM) -nospecify --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_BUILD_THREADS) \
 	-f $(1) --top $(2) $(3)
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless this bounds it.
+CTS_ARGS := -max_skew 0.3
