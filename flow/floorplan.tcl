@@ -128,6 +128,27 @@ connect_by_abutment
 place_bondpad -bond $bondpad_master -offset [list [expr {($pad_width - $bondpad_size) / 2}] [expr {-$bondpad_size}]] $placed_pads
 remove_io_rows
 
+# Signal ports sit on the bond pads' Metal5, which the pad's via stack joins to its TopMetal2
+# opening, because signals stay on Metal1 to Metal5. Supply ports keep TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set rects {}
+    foreach box [$bpin getBoxes] {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach rect $rects {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $port_layer {*}$rect
+      $pin setPlacementStatus "FIRM"
+    }
+  }
+}
+
 # MACROS
 proc channel_and_bank {name fallback} {
   set channel ""
