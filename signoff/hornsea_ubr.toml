@@ -105,3 +105,8 @@ reason = "in test mode every reset comes straight from rst_n through the bypass 
 [[timing.macro_pin]]
 name = ["u_pad_sym_*.u_cell/pad", "u_pad_desc_ready.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_bist_*.u_cell/pad"]
 reason = "the board loads each output with up to 10 pF, above the output pad's Liberty limit but inside its delay tables"
+
+# The extra rules run on one core and take hours on a die of this size; a release leaves them out
+# over 10,000 cells.
+[decks]
+extra_rules = false
