@@ -115,10 +115,33 @@ reset-check:
 	  > $(NETLIST_CHECK_DIR)/reset/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/reset/simulation.log; exit 1; }
 	grep '^reset check passed' $(NETLIST_CHECK_DIR)/reset/simulation.log
 
+# MEMORY PATHS
+# Setup slack of every functional path into or out of a macro, at the slow corner on the parasitics
+# that sign-off extracted, in func and bist.
+MEMORY_MARGIN := 0.5
+MEMORY_DEF ?= build/pnr/6_final.def
+MEMORY_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+
+.PHONY: memory-check
+
+memory-check:
+	@test -f $(MEMORY_SPEF) || { echo "memory-check: no parasitics $(MEMORY_SPEF)"; exit 1; }
+	mkdir -p build/memory
+	for mode in func bist; do \
+	  MODE=$$mode MARGIN=$(MEMORY_MARGIN) DEF=$(MEMORY_DEF) SPEF=$(MEMORY_SPEF) SDC=constraints/$$mode.sdc \
+	    $(PNR) scripts/memory_paths.tcl > build/memory/$$mode.log 2>&1 || { grep FAIL build/memory/$$mode.log; exit 1; }; \
+	  tail -n 1 build/memory/$$mode.log; \
+	done
+
 # SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
-	$(MAKE) scan-check
-	$(MAKE) reset-check
+# The own checks run even when the sign-off run fails, and the target fails if any of them does.
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) memory-check || status=1; \
+	python3 scripts/check_floorplan.py --final --def build/pnr/6_final.def --settings flow/settings.tcl || status=1; \
+	exit $$status
 
 FORCE:
