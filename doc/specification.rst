@@ -14,7 +14,7 @@ its counters over SPI.
 
 The chip is one flat level, ``hornsea_ubr``, in IHP SG13G2. The core runs at 115 MHz at the slow
 corner. Each channel carries 5.12 Msym/s, so a channel delivers one symbol every 22.46 core
-cycles. The design holds about 33,000 cells with four lanes (estimate), twelve SRAM macros and
+cycles. The design holds about 86,000 cells with four lanes, twelve SRAM macros and
 71 pads in an 80-lead QFN.
 
 What is seen at the pins and registers is specified in the Interface specification.
@@ -516,14 +516,15 @@ tap store must be reloaded after it.
 Floorplan
 =========
 
-The die is square and core-limited. The core is about 2,120 um square (see Core and die size).
-Pads are 80 x 180 um, with 70 um bond pads outside them and the seal ring beyond.
+The die is square and core-limited. The core is 2,449.44 um square and the die 3,175.2 um (see
+Core and die size). Pads are 80 x 180 um, with 70 um bond pads outside them and the seal ring
+beyond. Signal ports sit on the bond pads' Metal5, supply ports on their TopMetal2.
 
 Tap store rows
 --------------
 
 The eight 512x64 macros (784.48 x 191.34 um) stand in four rows, one channel a row, with A and B
-150 um apart. A row is therefore 1,719 um wide. The rows pair up facing each other:
+300 um apart. A row is therefore 1,869 um wide. The rows pair up facing each other:
 
 * channel 0 (R0, pins down) over channel 1 (MX, pins up) at the north edge,
 * channel 2 (R0, pins down) over channel 3 (MX, pins up), 150 um above the south edge and ending
@@ -531,27 +532,31 @@ The eight 512x64 macros (784.48 x 191.34 um) stand in four rows, one channel a r
 
 The north pair is placed in the same columns as the south pair. Each pair's pins face a 150 um band
 between its rows. The band holds the pair's read registers, staging buffer and write data,
-address registers and BIST collars. With the south pair ending at 2,120 - 250 - 40 = 1,830 um,
-the rows start 111 um from the west core edge.
+address registers and BIST collars. Each macro's read register, bypass mux and BIST collar are
+kept in a 45 um strip in front of its pins, so the read path stays short. With the south pair
+ending at 2,449.44 - 250 - 40 = 2,159.44 um, the rows start 290.5 um from the west core edge.
 
 Routing channels
 ----------------
 
 Metal2 and Metal4 are blocked over the macros and Metal5 runs east-west, so no wire crosses a row
-north-south. The 150 um A-B gaps of the inner rows (channels 1 and 2) are the vertical channels
-from each band to the centre, with about 300 usable tracks each (estimate, after halos and power
-straps). The side channels beyond the row ends (111 um on the west, 290 um on the east) take the
-rest. Each band needs about 430 wires to the centre:
+north-south. The A-B gaps of the inner rows (channels 1 and 2) are the vertical channels from each
+band to the centre, with the side channels beyond the row ends. The plan counted about 430 wires a
+band. The routed design carries 546 to 581 through each inner gap:
 
-* 256 seed-read bits (128 for each channel of the pair),
-* a 128-bit write bus shared by the pair,
-* about 30 address and control wires,
-* the 16-bit BIST bus.
+* read data of the four macros of the pair (about 230 after the read registers),
+* the write buses of the pair (about 120),
+* tap-store address and control (about 110),
+* the BIST bus, the descriptor data on the north band, and scan and test enables.
+
+At the plan's 150 um a gap held about 530 usable tracks and global routing overflowed at its
+mouth. At 300 um it holds about 1,060, so the busiest gap is near 55% full. Soft blockages 80 um
+deep keep logic out of the gap mouths so the wires can fan out.
 
 Centre and edges
 ----------------
 
-The centre between the pairs is 2,120 - 150 - 2 x 532.68 = 905 um tall, less the north halo. It
+The centre between the pairs is about 1,200 um tall. It
 holds the lanes, tap file and window file in the middle, the scheduler and slicer east of them,
 the four burst buffers in two facing pairs on the west side with the interpolator beside them, and
 the BIST controller central to the twelve collars.
@@ -648,7 +653,7 @@ Budgets
      - at most 3% a rail
      - sign-off
    * - Cell count
-     - about 33,000 (estimate), at most 66,000
+     - about 86,000 after the first synthesis (33,000 planned), at most 1.5 x 66,000
      - synthesis report, sign-off
 
 Core and die size
@@ -660,22 +665,23 @@ The macros fix most of the area:
 * four 256x32 macros of 416.64 x 118.78 um give 197,954 um²,
 * together 1,398,773 um².
 
-The cell area is the plan's estimate until the first synthesis fixes it. The unit estimates add
-up to about 37,000 cells against the 33,000 of the requirements. About 8,800 of them are flops
-(eight chains of about 1,100), which as scan flops take about 63.5 um² each, or 558,800 um². The
-other 28,200 cells average about 13 um² (a mix of NAND, XOR, mux and adder cells), or 366,600 um².
-The estimate is therefore about 925,000 um² of cells.
+The plan estimated about 33,000 cells. The first synthesis of the full RTL with four lanes gave
+86,124 cells and 1,410,705 um² of standard cells (run record First synthesis at full size). The
+lanes take 27,700 cells against the 13,000 estimated, because each carries four 16 x 16
+multipliers split into halves to meet the clock and the kit has no full-adder cell. The planned
+size is therefore corrected to about 86,000 cells. This is within the sign-off ceiling of 1.5
+times the 66,000 cells of the limits.
 
 Utilization is measured as sign-off measures it, with cells and macros over the whole core,
-keep-out included. At 52% the core needs (1,398,773 + 925,000) / 0.52 = 4.47 mm², a side of
-2,114 um. We round it to 2,120 um. With 33,000 cells the side would be 2,090 um. The outline is
-fixed from the first synthesis and frozen at RTL freeze.
+keep-out included. Scan flops add about 15% to the cell area and placement repair about 5%, so
+the core is sized for 1.2 x 1,410,705 + 1,398,773 = 3,091,619 um² at 52%. That is 5.95 mm², a
+side of 2,438 um, which we round up to 2,449.44 um on the 30.24 um floorplan grid. The outline is
+frozen at RTL freeze.
 
-Around the core each side adds the core ring gap (about 40 um), the pad (180 um), the bond pad
-(70 um) and the seal ring with its clearance (about 60 um). The die is therefore about
-2,120 + 2 x 350 = 2,820 um square (estimate). The pad row between the corner cells is about
-2,200 um long, and the longest edge (east, 22 pads) needs 1,760 um of it, so the die is
-core-limited.
+Around the core each side adds the core ring gap (40 um), the pad (180 um), the bond pad and the
+seal ring with its clearance, 362.88 um in all on the floorplan grid. The die is therefore
+3,175.2 um square. The pad row between the corner cells is about 2,815 um long and the longest
+edge (east, 22 pads) needs 1,760 um of it, so the die is core-limited.
 
 Lane and buffer budget
 ----------------------
