@@ -135,7 +135,7 @@ memory-check:
 
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and the target fails if any of them does.
-signoff: finish
+signoff: views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) scan-check || status=1; \

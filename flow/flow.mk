@@ -5,7 +5,7 @@ PNR_MODES := func shift bist
 PICTURE_RESOLUTION ?= 3
 FINAL_PICTURE_RESOLUTION ?= 6
 
-.PHONY: floorplan place congestion check-floorplan picture cts route finish FORCE
+.PHONY: floorplan place congestion check-floorplan picture cts route finish views FORCE
 .PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256
 
 # CONTENT STAMPS
@@ -150,3 +150,19 @@ $(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place_picture.sha256
 	  > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 picture: $(PNR_DIR)/2_place.png
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and constraints as built, with an abstract LEF and a timing view for each
+# corner, each written in a session of its own.
+VIEW_DIR := build/views
+
+$(VIEW_DIR)/hornsea_ubr_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) PNR_RESULTS=$(PNR_DIR) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+views: $(VIEW_DIR)/hornsea_ubr_slow.lib $(VIEW_DIR)/hornsea_ubr_fast.lib $(PNR_DIR)/6_final.gds
+	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/hornsea_ubr.gds
+	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/hornsea_ubr.v
+	cp $(PNR_DIR)/5_2_route.spef $(VIEW_DIR)/hornsea_ubr.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VIEW_DIR)/
