@@ -3,17 +3,17 @@ Hornsea-UBR integration notes
 =============================
 
 Hornsea-UBR is delivered as a full die for an 80-lead wire-bonded QFN with an exposed pad. The die
-is square and core-limited, about 2.8 mm on a side (estimate, see the specification, section Core
-and die size), with seal ring and metal fill. It has 71 pads, of which 63 are bonded to leads and
+is square and core-limited, 3,175.2 um on a side (see the specification, section Core and die
+size), with seal ring and metal fill. It has 71 pads, of which 63 are bonded to leads and
 the eight ground pads are down-bonded to the exposed pad.
 
-No hand-off view has been built yet, and the design has not been signed off. The sizes in these
-notes are derived budgets or estimates.
+The design has not been signed off. The README lists what is open, with the run that measured
+each figure.
 
 Hand-off views
 ==============
 
-The Makefile builds the views from the last routed database.
+``make views`` builds the views from the last routed database into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -27,12 +27,12 @@ The Makefile builds the views from the last routed database.
    * - LEF
      - abstract of the die with its pad pins and blockages
    * - Liberty
-     - timing model of the chip at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C) corners
+     - timing model of the chip at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners,
+       each written in a session of its own, in func mode
    * - Netlist
      - routed Verilog netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics at each of the three corners
+     - parasitics extracted by the router (sign-off extracts its own at each corner)
    * - SDC
      - one constraint set for each mode (func, shift, bist)
    * - Pad list and bond diagram
