@@ -98,7 +98,8 @@ def merge_cells(layout, top):
         layout.read(path)
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
-            layout.delete_cell_rec(cell.cell_index())
+            # The pad library has a cell that holds every pad; pruning it keeps the pads that the design uses.
+            layout.prune_cell(cell.cell_index(), -1)
     empty = sorted(name for name in abstracts
                    if layout.has_cell(name) and layout.cell(name).is_empty())
     if empty:
