@@ -5,7 +5,7 @@ PNR_MODES := func shift bist
 PICTURE_RESOLUTION ?= 3
 FINAL_PICTURE_RESOLUTION ?= 6
 
-.PHONY: floorplan place congestion check-floorplan picture cts route finish views FORCE
+.PHONY: floorplan place congestion check-floorplan picture cts route eco finish views FORCE
 .PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256
 
 # CONTENT STAMPS
@@ -106,6 +106,22 @@ $(PNR_DIR)/5_route_%.slack: $(PNR_DIR)/5_route_%.sha256
 	@head -n 1 $@
 
 route: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/5_route_$(mode).slack)
+
+# ECO
+# Repairs the slew misses that sign-off reads on the routed layout, from sign-off's own extraction of
+# it, and writes the repaired database to a folder of its own.
+ECO_DIR := build/pnr_eco
+ECO_SLOW_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+
+$(ECO_DIR)/5_route.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(ECO_SLOW_SPEF) $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/eco.tcl,$(PNR) flow/eco.tcl)
+
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.sha256
+	ECO_INPUT=$(PNR_DIR)/5_route.odb ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) NETLIST=$(PNR_NETLIST) PNR_RESULTS=$(ECO_DIR) \
+	  $(PNR) flow/eco.tcl > $(ECO_DIR)/5_route.log 2>&1 || { tail -n 40 $(ECO_DIR)/5_route.log; exit 1; }
+	@cat $(ECO_DIR)/5_route_eco.rpt
+
+eco: $(ECO_DIR)/5_route.odb
 
 # FINISH
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

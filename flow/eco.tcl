@@ -1,0 +1,204 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set_mode func
+source $rc_script
+source flow/capacity.tcl
+
+set block [ord::get_db_block]
+set eco_buffer sg13g2_buf_4
+
+proc slew_violators {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene -digits 4
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew]} {
+      # Output pads drive the board's load, which lies above their Liberty limit by design.
+      set cell_pin [get_pins -quiet $pin]
+      if {$cell_pin != "" && [[[sta::sta_to_db_inst [$cell_pin instance]] getMaster] isPad]} {
+        continue
+      }
+      lappend found [list $pin $limit $slew]
+    }
+  }
+  return $found
+}
+
+proc worst_slacks {} {
+  set result {}
+  foreach mode $::modes {
+    set_mode $mode
+    foreach scene [list ${mode}_slow ${mode}_fast] {
+      foreach side {max min} {
+        set worst none
+        foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst == "none" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        dict set result $scene $side $worst
+      }
+    }
+  }
+  set_mode func
+  return $result
+}
+
+# FAILING NETS
+# The slew limits are judged on sign-off's extraction, which reads up to 10% above the router's
+# on long Metal2 and Metal3 runs.
+read_spef $::env(ECO_SLOW_SPEF)
+set failing [slew_violators func_slow]
+if {[llength $failing] == 0} {
+  error "no slew violations in [file tail $::env(ECO_SLOW_SPEF)], nothing to repair"
+}
+set limits [dict create]
+set nets [dict create]
+foreach violation $failing {
+  lassign $violation pin limit slew
+  dict set limits $pin $limit
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  dict lappend nets $net $pin
+  puts [format "before, sign-off extraction: %s slew %.3f ns limit %.3f ns net %s" $pin $slew $limit $net]
+}
+
+# TIMING BEFORE
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set before_slew [slew_violators func_slow]
+set before [worst_slacks]
+foreach net [dict keys $nets] {
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    puts [format "before, router extraction: %s slew %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+
+# BUFFERS
+# A net whose driver is over its limit gets a buffer after the driver. A net that only degrades along
+# the wire gets one in front of the failing loads.
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+set added {}
+set index 0
+dict for {net pins} $nets {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  set loads [lsearch -all -inline -not -exact $pins [get_full_name $driver]]
+  if {[llength $loads] < [llength $pins]} {
+    set buffer [insert_buffer -buffer_cell $eco_buffer -net [get_nets $net] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
+  } else {
+    set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $loads] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
+  }
+  set instance [$block findInst [get_full_name $buffer]]
+  lappend added $instance
+  lappend touched [[[$instance findITerm A] getNet] getName] [[[$instance findITerm X] getNet] getName]
+  incr index
+}
+
+# LEGALIZE NEW CELLS
+set locked {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] == "PLACED" && [lsearch -exact $added $instance] < 0} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+foreach instance $added {
+  set box [$instance getBBox]
+  puts [format "added %s (%s) at %.2f %.2f" [$instance getName] [[$instance getMaster] getName] \
+    [expr {[$box xMin] / double([$block getDefUnits])}] [expr {[$box yMin] / double([$block getDefUnits])}]]
+}
+
+# ROUTE TOUCHED NETS
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $results/5_route_eco_drc.rpt -verbose 1
+set markers [detailed_route_num_drvs]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas
+
+write_db $results/5_route.odb
+write_def $results/5_route.def
+
+# RESULTS
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set after_slew [slew_violators func_slow]
+set after [worst_slacks]
+
+set summary [open $results/5_route_eco.rpt w]
+puts $summary "repaired nets: [dict keys $nets]"
+puts $summary "routing violations: $markers"
+puts $summary "slew violators, router extraction: before [llength $before_slew] after [llength $after_slew]"
+set repaired_pins {}
+foreach name $touched {
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    lappend repaired_pins [get_full_name $pin]
+  }
+}
+foreach full [lsort -unique $repaired_pins] {
+  set pin [get_pins $full]
+  set line [format "  %s slew_ns %.3f" $full [get_property $pin slew_max]]
+  if {[dict exists $limits $full]} {
+    append line [format " limit_ns %.3f" [dict get $limits $full]]
+  }
+  puts $summary $line
+}
+set worse {}
+dict for {scene sides} $before {
+  dict for {side slack} $sides {
+    set now [dict get $after $scene $side]
+    puts $summary [format "%s %s before_ns %.3f after_ns %.3f" $scene \
+      [expr {$side == "max" ? "setup" : "hold"}] $slack $now]
+    if {$now < $slack - 1e-12} {
+      lappend worse "$scene $side"
+    }
+  }
+}
+close $summary
+puts [read [open $results/5_route_eco.rpt]]
+
+if {$markers != 0} {
+  error "$markers routing violations left, see $results/5_route_eco_drc.rpt"
+}
+# The router's extraction also puts the input ports over the limit, before and after alike, where
+# sign-off reads them clean, so only new violators and the repaired pins count.
+set known [lmap violation $before_slew {lindex $violation 0}]
+set left {}
+foreach violation $after_slew {
+  set pin [lindex $violation 0]
+  if {[dict exists $limits $pin] || [lsearch -exact $known $pin] < 0} {
+    lappend left $pin
+  }
+}
+if {[llength $left] > 0} {
+  error "slew violations left or new: $left"
+}
+if {[llength $worse] > 0} {
+  error "timing worse than before in: $worse"
+}
