@@ -5,26 +5,25 @@ These runs took the first full-size netlist (about 85,500 cells) from the floorp
 chip. Figures are the flow's own reports at the slow corner with 5% derates, except where sign-off
 is named.
 
-====  ============  ========================================================  ==========  =======  =======  ========  ===  =====  =======
-Run   Stage         Change (cause, then fix)                                  WNS ns      TNS ns   Hold ns  Overflow  DRC  Util   Time
-====  ============  ========================================================  ==========  =======  =======  ========  ===  =====  =======
-P0    place         plan floorplan, 150 um bank gaps                          +0.690      0        -0.46    4,768     -    51.7%  46 s
-P1    place         300 um inner gaps, 40 um mouth blockages                  +0.542      0        -        858       -    51.7%  52 s
-P2    place         reserves lowered over mouths and bands, 80 um mouths       +0.585      0        -        243       -    51.7%  33 s
-P3    global route  Metal2/Metal3 reserves 0.6/0.45                           +0.571      0        -        73        -    -      3 s
-C1    tree          200 um buffer distance: 8,196 buffers, 42 levels          rejected    -        -        -         -    -      -
-C2    tree          default distance, skew bound 0.3 ns                       +0.25       0        +0.10    -         -    -      30 s
-C3    tree          own clock buffer for each SRAM, about 0.3 ns early        +0.35       0        +0.10    -         -    -      26 s
-C4    tree          tree built through the test clock muxes, repair in all    +0.18       0        +0.10    -         -    53%    87 s
-                    three modes at both corners (shift hold was -2.56)
-C5    tree          leaf clock buffers kept in the wrapper strips             +0.12       0        +0.10    22        -    -      69 s
-R1    route         first full route: a 50-buffer reset chain failed          -1.32       -14.5    +0.004   56        0    53%    99 s
-                    recovery on extracted wires
-R2    route         repair on extracted wires, reroute of changed nets        -0.91       -9.5     +0.10    82        0    53%    109 s
-M3    flow          read paths kept free of hold delay cells                  -0.52       -5.1     +0.12    142       0    54%    9 min
-M4    flow          slew repair at global route and after routing, two-pass   -0.56       -5.5     +0.114   138       0    54%    21 min
-                    fill; sign-off slack on this layout: setup +0.109 ns
-====  ============  ========================================================  ==========  =======  =======  ========  ===  =====  =======
+===  ============  =======================================================================  ======  ======  =======  ========  ===  =====  ======
+Run  Stage         Change (cause, then fix)                                                 WNS ns  TNS ns  Hold ns  Overflow  DRC  Util   Time
+===  ============  =======================================================================  ======  ======  =======  ========  ===  =====  ======
+P0   place         plan floorplan, 150 um bank gaps                                         +0.690  0       -0.46    4,768     -    51.7%  46 s
+P1   place         300 um inner gaps, 40 um mouth blockages                                 +0.542  0       -        858       -    51.7%  52 s
+P2   place         reserves lowered over mouths and bands, 80 um mouths                     +0.585  0       -        243       -    51.7%  33 s
+P3   global route  Metal2 and Metal3 reserves 0.6 and 0.45                                  +0.571  0       -        73        -    -      3 s
+C1   tree          200 um buffer distance: 8,196 buffers, 42 levels, rejected               -       -       -        -         -    -      -
+C2   tree          default distance, skew bound 0.3 ns                                      +0.25   0       +0.10    -         -    -      30 s
+C3   tree          own clock buffer for each SRAM, about 0.3 ns early                       +0.35   0       +0.10    -         -    -      26 s
+C4   tree          tree through the test clock muxes, repair in three modes at two corners  +0.18   0       +0.10    -         -    53%    87 s
+C5   tree          leaf clock buffers kept in the wrapper strips                            +0.12   0       +0.10    22        -    -      69 s
+R1   route         first full route: a 50-buffer reset chain failed recovery                -1.32   -14.5   +0.004   56        0    53%    99 s
+R2   route         repair on extracted wires, reroute of changed nets                       -0.91   -9.5    +0.10    82        0    53%    109 s
+M3   flow          read paths kept free of hold delay cells                                 -0.52   -5.1    +0.12    142       0    54%    9 min
+M4   flow          slew repair at global route and after routing, two-pass fill             -0.56   -5.5    +0.114   138       0    54%    21 min
+===  ============  =======================================================================  ======  ======  =======  ========  ===  =====  ======
+
+Sign-off's slack on the M4 layout was +0.109 ns; the flow's own extraction reads lower.
 
 Bank gaps
 ---------

@@ -22,14 +22,17 @@ equiv, rtl                                     pass; rtl rests on 20,000 random 
                                                48,495 compare points (the lanes' half products)
 crossings                                      pass, 13 items
 placement, macros, grid, antenna, routing      pass
-parasitics, corners, clocks, sdc, constrained,
-exceptions                                     pass
-slack                                          pass, 63 items: setup +1.477 ns (func, slow), hold
-                                               +0.332 ns (func, fast)
-power, ir                                      pass: IR drop 0.64% on VDD, 0.48% on VSS
+parasitics, corners, clocks, sdc               pass
+constrained, exceptions                        pass
+slack                                          pass, 63 items: worst setup +0.094 ns, worst hold
+                                               +0.089 ns
+power, ir                                      pass: 74.0 mW on the workload, IR drop 0.64% on
+                                               VDD, 0.48% on VSS
+goals                                          pass: bench figures within the locked goals
+record                                         16 figures written to runs/signoff.csv
 electrical                                     fail, 25 of 28 items
 lvs                                            fail, 1 of 3 items
-drc                                            fail (see below)
+drc                                            fail, 2 of 14 items
 =============================================  =======================================================
 
 Lines from the report::
@@ -53,9 +56,11 @@ Causes and what followed
 - **LVS.** The GDS merge deleted the kit's pad library cell together with all its children, so
   the pads, corners and fillers had no layout. The merge now prunes unused library cells, and
   the new GDS holds every pad. LVS was not run again on it.
-- **DRC.** The back-end deck marked 23,164 fill spacing errors (``TM1Fil.c`` 7,824, ``TM2Fil.c``
-  7,013, ``M2Fil.c`` to ``M5Fil.c`` 7,893), 8 ``TM1.b`` spacing errors, and 426 ``Pad.fR`` markers
-  where the bond pads meet their I/O cells, which sign-off notes and does not count. The fill is laid closer to existing metal than the rules allow, most likely to the
+- **DRC.** Sign-off counts fill spacing markers (``TM1Fil.c`` 7,292, ``TM2Fil.c`` 6,540,
+  ``M2Fil.c`` 603, ``M3Fil.c`` 2,529, ``M4Fil.c`` 2,513, ``M5Fil.c`` 2,078), fill coverage in
+  800 um windows (``M2Fil.h`` 16, ``M3Fil.h`` 9, ``M4Fil.h`` 7), global Activ density (``AFil.g``)
+  and 4 ``TM1.b`` spacing errors; 426 ``Pad.fR`` markers where the bond pads meet their I/O cells
+  are noted and not counted. The GDS also lacked the pad ring (``gds/cells``, see LVS). The fill is laid closer to existing metal than the rules allow, most likely to the
   supply straps, which the fill step does not read as blocked. Not yet mended.
 - **Memory paths.** The own check (``make memory-check``) on sign-off's slow parasitics finds
   0.237 ns into burst buffer 3 (0.247, 0.481 and 0.245 on the other three) and 0.442 ns out of

@@ -15,5 +15,5 @@ P0, plan floorplan    placement      +0.690  0       -0.46    4,768     -       
 P3, 300 um bank gaps  global route   +0.571  0       -        73        -                      51.7%                      r04_layout.rst
 R1, first route       detail route   -1.32   -14.5   +0.004   56        0                      53%                        r04_layout.rst
 M4, flow to GDS       GDS            -0.56   -5.5    +0.114   138       0                      54%                        r04_layout.rst
-Final flow, sign-off  sign-off       +1.477  0       +0.332   -         0 router, 22,738 deck  52.4% placed, 54.6% final  r05_signoff.rst
+Final flow, sign-off  sign-off       +0.094  0       +0.089   -         0 router, 22,738 deck  52.4% placed, 54.6% final  r05_signoff.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================

@@ -29,7 +29,7 @@ unless the last column says otherwise.
 
 | Target | Bound | Measured | Where |
 |---|---|---|---|
-| Core clock 115 MHz, every mode, slow and fast corners | setup and hold slack at least 0 | setup +1.477 ns (func, slow), hold +0.332 ns (func, fast); 63 of 63 items | sign-off slack, r05 |
+| Core clock 115 MHz, every mode, slow and fast corners | setup and hold slack at least 0 | worst setup +0.094 ns, worst hold +0.089 ns; 63 of 63 items | sign-off slack, r05 |
 | Throughput, cycles per symbol per channel | at most 22.5 | 22.47 | bench workload run (`make test`) |
 | Seed in the tap registers after the strobe | at most 13 cycles | 8 | bench workload run |
 | BIST session | at most 6,000 cycles | 5,133; the netlist session passes | bench bist run; sign-off gatesim, r05 |
@@ -40,7 +40,8 @@ unless the last column says otherwise.
 | Static IR drop | at most 3% a rail | 0.64% on VDD, 0.48% on VSS, fed from the supply pads | sign-off ir, r05 |
 | Cells | about 33,000 planned | 86,124 (specification corrected; sign-off ceiling 99,000) | synthesis, r01 |
 | Slew, capacitance, fanout | Liberty's limits | **four pins over** at the slow corner, open | sign-off electrical, r05 |
-| DRC and LVS | clean | **open** (fill spacing; LVS not run on the mended GDS) | sign-off drc and lvs, r05 |
+| DRC and LVS | clean | **open**: fill spacing and fill density markers, 4 TM1.b; LVS not run on the mended GDS | sign-off drc and lvs, r05 |
+| Power, func workload at 115 MHz | recorded | 74.0 mW | sign-off power, r05 |
 
 
 ## Building
