@@ -37,8 +37,8 @@ module ubr_burst_buffer (
   assign bb_rd_gnt = bb_rd_req && !(wr_valid && wr_chan == bb_rd_chan) && !bist_mode;
 
   // MACROS
-  // Address and control come straight from registers: the write side from the
-  // interpolator's last stage, the read side from the equalizer's request.
+  // Each wrapper registers its macro's inputs, so an access reaches the macro
+  // one cycle after its grant and its data returns three cycles after it.
   logic [31:0] read_word [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_ring
@@ -64,12 +64,12 @@ module ubr_burst_buffer (
   end
 
   // READ RETURN
-  logic       read_valid [2];
-  logic [1:0] read_chan  [2];
+  logic       read_valid [3];
+  logic [1:0] read_chan  [3];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      for (int j = 0; j < 2; j++) begin
+      for (int j = 0; j < 3; j++) begin
         read_valid[j] <= 1'b0;
         read_chan[j] <= '0;
       end
@@ -78,11 +78,13 @@ module ubr_burst_buffer (
       read_chan[0] <= bb_rd_chan;
       read_valid[1] <= read_valid[0];
       read_chan[1] <= read_chan[0];
+      read_valid[2] <= read_valid[1];
+      read_chan[2] <= read_chan[1];
     end
   end
 
-  assign bb_rd_valid = read_valid[1];
-  assign bb_rd_data = read_word[read_chan[1]];
+  assign bb_rd_valid = read_valid[2];
+  assign bb_rd_data = read_word[read_chan[2]];
 
   // RING RELEASE
   // The release point is held for the cycle of burst_done and the next, while

@@ -143,6 +143,7 @@ module ubr_eq_control #(
   // READ PIPELINE
   logic [1:0] read_tag_chan_1;
   logic [1:0] read_tag_chan_2;
+  logic [1:0] read_tag_chan_3;
 
   // WRITE-BACK ENGINE
   logic       wb_busy;
@@ -401,19 +402,21 @@ module ubr_eq_control #(
       read_pointer     <= '0;
       read_tag_chan_1  <= '0;
       read_tag_chan_2  <= '0;
+      read_tag_chan_3  <= '0;
     end else begin
       read_tag_chan_1  <= read_pick;
       read_tag_chan_2  <= read_tag_chan_1;
+      read_tag_chan_3  <= read_tag_chan_2;
       if (read_any && bb_rd_gnt) begin
         read_pointer <= read_pick + 2'd1;
       end
     end
   end
 
-  assign read_return = bb_rd_valid ? (4'b0001 << read_tag_chan_2) : 4'b0000;
+  assign read_return = bb_rd_valid ? (4'b0001 << read_tag_chan_3) : 4'b0000;
   assign stage_write = bb_rd_valid;
-  assign stage_chan  = read_tag_chan_2;
-  assign stage_entry = staged[read_tag_chan_2][0];
+  assign stage_chan  = read_tag_chan_3;
+  assign stage_entry = staged[read_tag_chan_3][0];
 
   // SYMBOL OUTPUT
   assign result_symbol = result_valid && !result_training;

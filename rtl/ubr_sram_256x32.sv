@@ -40,16 +40,47 @@ module ubr_sram_256x32 (
     .fail        (bist_fail)
   );
 
+  // INPUT REGISTERS
+  // The ring arbitration sits in front of these registers, so the macro's
+  // inputs leave a register and the arbitration stays out of its setup time.
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [7:0]  addr_q;
+  logic [31:0] din_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+      ren_q <= 1'b0;
+      addr_q <= '0;
+    end else begin
+      men_q <= men;
+      wen_q <= wen;
+      ren_q <= ren;
+      addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_q <= '0;
+    end else if (wen) begin
+      din_q <= din;
+    end
+  end
+
   // MACRO
   logic [31:0] macro_dout;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men && !test_mode && !bist_hold),
-    .A_WEN       (wen),
-    .A_REN       (ren),
-    .A_ADDR      (addr),
-    .A_DIN       (din),
+    .A_MEN       (men_q && !test_mode && !bist_hold),
+    .A_WEN       (wen_q),
+    .A_REN       (ren_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({32{1'b1}}),
@@ -68,7 +99,7 @@ module ubr_sram_256x32 (
   // inputs instead and scan never loads an X.
   logic [31:0] bypass;
 
-  assign bypass = din ^ {21'd0, men, wen, ren, addr};
+  assign bypass = din_q ^ {21'd0, men_q, wen_q, ren_q, addr_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
