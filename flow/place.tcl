@@ -21,6 +21,102 @@ write_db $results/2_2_stitch.odb
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
 
+# REGISTERS AT THE MACRO PINS
+# The placer spreads a wrapper's registers along its strip, so a read register could sit hundreds
+# of um from its data pin, with a repair buffer on the way. Each register that takes a macro's
+# output (through the test bypass gate) or drives its input is moved to the pin's x, in front of
+# the pin, and legalization then finds it a site close by.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set row_height [expr {round(3.78 * $dbu)}]
+
+proc sequential {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+proc signal_peers {iterm} {
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    return {}
+  }
+  set peers {}
+  foreach other [$net getITerms] {
+    if {[$other getInst] != [$iterm getInst]} {
+      lappend peers $other
+    }
+  }
+  return $peers
+}
+
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set group [$block findGroup "[$macro getName]_wrapper"]
+  if {$group == "NULL"} {
+    continue
+  }
+  set box [$macro getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {[$macro getOrient] == "MX"} {
+    set near [expr {[$box yMax] + $halo}]
+    set far [expr {$near + 2 * $row_height}]
+  } else {
+    set near [expr {[$box yMin] - $halo - $row_height}]
+    set far [expr {$near - 2 * $row_height}]
+  }
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^A_(DOUT|DIN|ADDR|MEN|WEN|REN)} $pin]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set targets {}
+    foreach peer [signal_peers $iterm] {
+      set inst [$peer getInst]
+      if {[$inst getGroup] != $group} {
+        continue
+      }
+      if {[sequential $inst]} {
+        lappend targets $inst $far
+        continue
+      }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lappend targets $inst $near
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} {
+          continue
+        }
+        foreach load [signal_peers $output] {
+          set register [$load getInst]
+          if {[$register getGroup] == $group && [sequential $register]} {
+            lappend targets $register $far
+          }
+        }
+      }
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver != "NULL" && [$driver getInst] != $macro} {
+        set inst [$driver getInst]
+        if {[$inst getGroup] == $group && [sequential $inst]} {
+          lappend targets $inst $far
+        }
+      }
+    }
+    foreach {inst y} $targets {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {$x - $width / 2}] $y
+      incr moved
+    }
+  }
+}
+puts "registers at the macro pins: $moved cells moved"
+
 # Repair also builds the buffer tree of scan_en, whose net reaches every scan flop, within the
 # kit's fanout limit of 8.
 estimate_parasitics -placement
