@@ -4,7 +4,7 @@ set_thread_count $threads
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
-read_db $::env(ECO_INPUT)
+read_db $results/5_route.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_mode func
@@ -14,20 +14,26 @@ source flow/capacity.tcl
 set block [ord::get_db_block]
 set eco_buffer sg13g2_buf_4
 
-proc slew_violators {scene} {
+# Pins of cells whose slew at the slow corner is above the given share of their limit, worst
+# first. Ports and pads are left out: ports take the tester's or board's slew as given, and output
+# pads drive the board's load, which lies above their Liberty limit by design.
+proc slew_violators {scene {share 1.0}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes $scene -digits 4
+  report_check_types -max_slew -max_count 5000 -scenes $scene -digits 4
   set text [sta::redirect_string_end]
   set found {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew]} {
-      # Output pads drive the board's load, which lies above their Liberty limit by design.
-      set cell_pin [get_pins -quiet $pin]
-      if {$cell_pin != "" && [[[sta::sta_to_db_inst [$cell_pin instance]] getMaster] isPad]} {
-        continue
-      }
-      lappend found [list $pin $limit $slew]
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew]} {
+      continue
     }
+    if {$slew <= $share * $limit} {
+      continue
+    }
+    set cell_pin [get_pins -quiet $pin]
+    if {$cell_pin == "" || [[[sta::sta_to_db_inst [$cell_pin instance]] getMaster] isPad]} {
+      continue
+    }
+    lappend found [list $pin $limit $slew]
   }
   return $found
 }
@@ -53,14 +59,24 @@ proc worst_slacks {} {
   return $result
 }
 
-# FAILING NETS
-# The slew limits are judged on sign-off's extraction, which reads up to 10% above the router's
-# on long Metal2 and Metal3 runs.
-read_spef $::env(ECO_SLOW_SPEF)
-set failing [slew_violators func_slow]
+# NETS NEAR THEIR LIMIT
+# Sign-off's extraction reads long Metal2 and Metal3 runs up to 10% above the router's, so every
+# pin within 15% of its limit on the router's extraction is repaired.
+set slew_share 0.85
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set before_slew [slew_violators func_slow]
+set before [worst_slacks]
+set failing [slew_violators func_slow $slew_share]
+
 if {[llength $failing] == 0} {
-  error "no slew violations in [file tail $::env(ECO_SLOW_SPEF)], nothing to repair"
+  puts "no pin within [expr {round((1.0 - $slew_share) * 100)}]% of its slew limit, nothing to repair"
+  write_db $results/5_3_eco.odb
+  set summary [open $results/5_3_eco.rpt w]
+  puts $summary "repaired nets: none"
+  close $summary
+  exit
 }
+
 set limits [dict create]
 set nets [dict create]
 foreach violation $failing {
@@ -68,17 +84,7 @@ foreach violation $failing {
   dict set limits $pin $limit
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   dict lappend nets $net $pin
-  puts [format "before, sign-off extraction: %s slew %.3f ns limit %.3f ns net %s" $pin $slew $limit $net]
-}
-
-# TIMING BEFORE
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-set before_slew [slew_violators func_slow]
-set before [worst_slacks]
-foreach net [dict keys $nets] {
-  foreach pin [get_pins -of_objects [get_nets $net]] {
-    puts [format "before, router extraction: %s slew %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
-  }
+  puts [format "before: %s slew %.3f ns limit %.3f ns net %s" $pin $slew $limit $net]
 }
 
 # BUFFERS
@@ -134,7 +140,7 @@ foreach name $touched {
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $results/5_route_eco_drc.rpt -verbose 1
+  -output_drc $results/5_3_eco_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
 
 # FILL
@@ -143,15 +149,14 @@ global_connect
 check_placement -verbose
 check_antennas
 
-write_db $results/5_route.odb
-write_def $results/5_route.def
+write_db $results/5_3_eco.odb
 
 # RESULTS
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set after_slew [slew_violators func_slow]
 set after [worst_slacks]
 
-set summary [open $results/5_route_eco.rpt w]
+set summary [open $results/5_3_eco.rpt w]
 puts $summary "repaired nets: [dict keys $nets]"
 puts $summary "routing violations: $markers"
 puts $summary "slew violators, router extraction: before [llength $before_slew] after [llength $after_slew]"
@@ -181,13 +186,11 @@ dict for {scene sides} $before {
   }
 }
 close $summary
-puts [read [open $results/5_route_eco.rpt]]
+puts [read [open $results/5_3_eco.rpt]]
 
 if {$markers != 0} {
-  error "$markers routing violations left, see $results/5_route_eco_drc.rpt"
+  error "$markers routing violations left, see $results/5_3_eco_drc.rpt"
 }
-# The router's extraction also puts the input ports over the limit, before and after alike, where
-# sign-off reads them clean, so only new violators and the repaired pins count.
 set known [lmap violation $before_slew {lindex $violation 0}]
 set left {}
 foreach violation $after_slew {

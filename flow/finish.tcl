@@ -4,7 +4,7 @@ set_thread_count $threads
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $results/5_route.odb
+read_db $results/5_3_eco.odb
 
 # CHECKS
 check_placement -verbose
@@ -18,3 +18,8 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 # The netlist leaves out the cells without a function: the pad ring's and the fill.
 write_verilog -remove_cells [concat $bondpad_master $corner_master $io_fillers $fill_cells] $results/6_final.v
+
+# PARASITICS
+source $rc_script
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/6_final.spef

@@ -108,27 +108,22 @@ $(PNR_DIR)/5_route_%.slack: $(PNR_DIR)/5_route_%.sha256
 route: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/5_route_$(mode).slack)
 
 # ECO
-# Repairs the slew misses that sign-off reads on the routed layout, from sign-off's own extraction of
-# it, and writes the repaired database to a folder of its own.
-ECO_DIR := build/pnr_eco
-ECO_SLOW_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+# Buffers the nets that the routed layout leaves near their slew limit, on the routed database.
+$(PNR_DIR)/5_3_eco.sha256: $(PNR_DIR)/5_route.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/eco.tcl,$(PNR) flow/eco.tcl)
 
-$(ECO_DIR)/5_route.sha256: $(PNR_DIR)/5_route.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(ECO_SLOW_SPEF) $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/eco.tcl,$(PNR) flow/eco.tcl)
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.sha256
+	$(call pnr_run,5_3_eco,flow/eco.tcl)
+	@cat $(PNR_DIR)/5_3_eco.rpt
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.sha256
-	ECO_INPUT=$(PNR_DIR)/5_route.odb ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) NETLIST=$(PNR_NETLIST) PNR_RESULTS=$(ECO_DIR) \
-	  $(PNR) flow/eco.tcl > $(ECO_DIR)/5_route.log 2>&1 || { tail -n 40 $(ECO_DIR)/5_route.log; exit 1; }
-	@cat $(ECO_DIR)/5_route_eco.rpt
-
-eco: $(ECO_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 
 # FINISH
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_COMMAND = klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$(PNR_DIR)/6_final.gds -rd top=hornsea_ubr
 
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/5_route.odb $(PNR_SETTINGS) flow/finish.tcl,$(PNR) flow/finish.tcl)
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_3_eco.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/5_3_eco.odb $(PNR_SETTINGS) flow/finish.tcl,$(PNR) flow/finish.tcl)
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
 	$(call pnr_run,6_final,flow/finish.tcl)
@@ -180,5 +175,5 @@ $(VIEW_DIR)/hornsea_ubr_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl
 views: $(VIEW_DIR)/hornsea_ubr_slow.lib $(VIEW_DIR)/hornsea_ubr_fast.lib $(PNR_DIR)/6_final.gds
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/hornsea_ubr.gds
 	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/hornsea_ubr.v
-	cp $(PNR_DIR)/5_2_route.spef $(VIEW_DIR)/hornsea_ubr.spef
+	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/hornsea_ubr.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VIEW_DIR)/

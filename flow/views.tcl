@@ -14,7 +14,7 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $results/6_final.odb
-read_spef $results/5_2_route.spef
+read_spef $results/6_final.spef
 
 read_sdc $constraints/func.sdc
 set_propagated_clock [all_clocks]
