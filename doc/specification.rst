@@ -166,8 +166,11 @@ Each channel has one RM_IHPSG13_1P_256x32 as a ring of 256 complex samples (128 
 so the next burst's base is ``base + 2K + 4`` (mod 256). The ring lets the equalizer fall behind
 during training and catch up on the payload (see Lane and buffer budget).
 
-The macro is single-ported, so interpolator writes and equalizer reads share it. Read data is
-registered at the macro pins and reaches the equalizer two cycles after the granted request.
+The macro is single-ported, so interpolator writes and equalizer reads share it. The wrapper
+registers the macro's address, control and write data, so the arbitration in front of it stays
+out of the macro's setup time, and an access reaches the macro one cycle after its grant. Read
+data is registered at the macro pins and reaches the equalizer three cycles after the granted
+request.
 
 When the interpolator must write a sample and the ring is full, the burst is truncated. The
 interpolator stops writing it, ``OVERRUN[c]`` counts it, and the equalizer ends the burst after
