@@ -20,11 +20,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # TESTER
-# The tester applies its inputs 10 ns after the scan clock edge. The hold bound allows it 5 ns of
-# edge placement error, so the inputs need no delay cells to clear the clock tree's insertion.
 set tester_inputs [all_inputs -no_clocks]
 set_input_delay -clock scan_clk -max 10.0 $tester_inputs
-set_input_delay -clock scan_clk -min 5.0 $tester_inputs
+set_input_delay -clock scan_clk -min 0.0 $tester_inputs
 
 set_output_delay -clock scan_clk -max 10.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]

@@ -151,9 +151,7 @@ otherwise. Outputs drive 10 pF through 16 mA pads.
      - none
      - static after a session
 
-In test mode the inputs and outputs have 10 ns of tester delay against ``scan_clk``. The tester
-must apply each input between 5 and 10 ns after the ``scan_clk`` rising edge at the pin, and an
-output may change from the rising edge on.
+In test mode the inputs and outputs have 10 ns of tester delay against ``scan_clk``.
 
 Sample bus
 ==========
