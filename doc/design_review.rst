@@ -223,3 +223,16 @@ These were found while the design was built and run, and were reviewed the same 
        synchronizer, so that stage fed two loads.
      - A first stage is followed in its chain by its own second stage, and feeds nothing else.
      - sign-off crossings check on the new placement, passes
+   * - D8
+     - serious
+     - The burst buffer's write/read arbitration drove the macro's address through eight levels
+       of logic after the equalizer's registers, and the memory-path check read 0.237 ns of
+       setup slack into the macro against 0.5 ns. A read register of tap store A of channel 3
+       sat about 500 um along its strip from its pin (0.442 ns out of the macro).
+     - Each 256x32 wrapper registers address, control and write data, so a read returns one
+       cycle later (three cycles after its grant). Registers that take a macro output or drive a
+       macro input are placed at the pin's x after global placement.
+     - bench (all runs, throughput 22.49 cycles a symbol, which leaves 0.01 cycles to the
+       limit); memory-path check on the final layout. A review of the change, working read
+       after write, ring release, the read counters, resets, the BIST handover and test mode
+       case by case, showed no fault.
