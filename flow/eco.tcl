@@ -18,9 +18,14 @@ set eco_buffer sg13g2_buf_4
 # first. Ports and pads are left out: ports take the tester's or board's slew as given, and output
 # pads drive the board's load, which lies above their Liberty limit by design.
 proc slew_violators {scene {share 1.0}} {
+  # Sign-off also judges the slew of nets that the mode holds constant, such as the test enables
+  # of the clock gates, so the mode's case analysis is lifted while the slews are read.
+  set held [get_ports {test_mode scan_en}]
+  unset_case_analysis $held
   sta::redirect_string_begin
   report_check_types -max_slew -max_count 5000 -scenes $scene -digits 4
   set text [sta::redirect_string_end]
+  set_case_analysis 0 $held
   set found {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew]} {
@@ -160,6 +165,8 @@ set summary [open $results/5_3_eco.rpt w]
 puts $summary "repaired nets: [dict keys $nets]"
 puts $summary "routing violations: $markers"
 puts $summary "slew violators, router extraction: before [llength $before_slew] after [llength $after_slew]"
+set held [get_ports {test_mode scan_en}]
+unset_case_analysis $held
 set repaired_pins {}
 foreach name $touched {
   foreach pin [get_pins -of_objects [get_nets $name]] {
@@ -174,6 +181,7 @@ foreach full [lsort -unique $repaired_pins] {
   }
   puts $summary $line
 }
+set_case_analysis 0 $held
 set worse {}
 dict for {scene sides} $before {
   dict for {side slack} $sides {
