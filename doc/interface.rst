@@ -172,6 +172,10 @@ when it reaches the core, also while the channel is disabled and during soft res
 frame after ``rst_n`` is frame 0, and ``F[c]`` is the number that the next frame will carry.
 Frames of a disabled channel are discarded before pairing and are not counted in NO_DESC.
 
+While ``core_clk`` is stopped the chip holds the 16 oldest words that it has not yet taken, and
+words that arrive after those are lost. When ``core_clk`` runs again the held words are taken in
+their order, so their frames are counted in ``F[c]`` and the lost words' frames are not.
+
 Descriptor port
 ===============
 

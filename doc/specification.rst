@@ -107,6 +107,11 @@ back-pressure. Four channels at full rate fill each ``sample_clk`` cycle (81.92 
 the core reads up to 115 M words/s, so the FIFO stays nearly empty. The bus format is given in the
 Interface specification, section Sample bus.
 
+Full is checked on the write side, and a word never overwrites one that the core has not read.
+If ``core_clk`` stops while ``sample_clk`` runs, the FIFO fills with the oldest 16 unread words
+and the words that arrive while it is full are lost. When ``core_clk`` runs again, the core reads
+the held words in their order.
+
 Channel split
 -------------
 
