@@ -96,23 +96,36 @@ module hornsea_ubr_tb;
 
   // CLOCKS
   real core_period = 8.696;
+  bit core_running = 1;
+  bit sample_running = 1;
   bit mac_running = 1;
   longint core_cycles = 0;
 
+  // each clock stops low so that its next edge is a rising one
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_running || core_clk) core_clk = ~core_clk;
+    end
   end
 
-  initial forever #(SAMPLE_PERIOD / 2.0) sample_clk = ~sample_clk;
+  initial forever begin
+    #(SAMPLE_PERIOD / 2.0);
+    if (sample_running || sample_clk) sample_clk = ~sample_clk;
+  end
 
-  // mac_clk stops low so that its next edge is a rising one
   initial forever begin
     #(MAC_PERIOD / 2.0);
     if (mac_running || mac_clk) mac_clk = ~mac_clk;
   end
 
-  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+    core_edge_time = $realtime;
+  end
 
   // ERRORS AND RUN END
   int error_count = 0;
@@ -382,8 +395,12 @@ module hornsea_ubr_tb;
     fail("STATUS[1] stays busy after a profile command");
   endtask
 
+  function automatic bit profile_register(logic [6:0] address);
+    return address >= ADDR_PROF_NUM && address <= ADDR_STAGE_DATA;
+  endfunction
+
   // consecutive addresses go in one transfer, as auto-increment allows
-  task automatic apply_register_list();
+  task automatic apply_register_list(input bit profiles = 1);
     int line;
     int last;
     logic [6:0] address;
@@ -391,10 +408,15 @@ module hornsea_ubr_tb;
     line = 0;
     while (line < register_count) begin
       address = register_memory[line][14:8];
+      if (!profiles && profile_register(address)) begin
+        line++;
+        continue;
+      end
       values = '{register_memory[line][7:0]};
       last = line;
       while (last + 1 < register_count && values.size() < 64 &&
-             register_memory[last + 1][14:8] == register_memory[last][14:8] + 7'd1) begin
+             register_memory[last + 1][14:8] == register_memory[last][14:8] + 7'd1 &&
+             (profiles || !profile_register(register_memory[last + 1][14:8]))) begin
         last++;
         values.push_back(register_memory[last][7:0]);
       end
@@ -885,6 +907,26 @@ module hornsea_ubr_tb;
     rst_n = 1;
   endtask
 
+  // A pulse that spans no rising core_clk edge is the shortest reset the core can see, so what
+  // was in flight at the fall must be cleared by the reset alone. rst_n rises as in release_reset.
+  // The sample source stops with the fall, so no frame reaches the chip after the pulse.
+  task automatic reset_pulse(input realtime width);
+    realtime fall;
+    realtime edge_time;
+    forever begin
+      @(negedge mac_clk);
+      fall = $realtime + MAC_PERIOD / 4.0 - width;
+      edge_time = core_edge_time + core_period;
+      while (edge_time < fall - 0.5) edge_time += core_period;
+      if (edge_time > fall + width + 0.5) break;
+    end
+    #(MAC_PERIOD / 4.0 - width);
+    rst_n = 0;
+    stream_request = 0;
+    #(width);
+    rst_n = 1;
+  endtask
+
   task automatic chip_reset();
     logic [7:0] id;
     desc_hold = 1;
@@ -1138,6 +1180,77 @@ module hornsea_ubr_tb;
     lost = 0;
     for (int c = 0; c < 4; c++) lost += cuts[c] + vanished[c];
     if (lost == 0) fail("stopping mac_clk dropped nothing");
+
+    // core_clk stops, sample_clk runs
+    core_stops();
+  endtask
+
+  // CORE CLOCK STOPS
+  localparam int STOP_CHANNEL = 1;
+  localparam int STOP_COUNT = 8;
+  localparam int STOP_LEAD = 16;           // unframed words before the first stop
+  localparam int STOP_SPACING = 29;        // words from one stop's word 0 to the next
+
+  // runs sample_clk until the word of this index is on the bus at a rising edge, then stops it
+  task automatic sample_until(input int index);
+    sample_running = 1;
+    @(posedge sample_clk);
+    while (word_index <= index) @(posedge sample_clk);
+    sample_running = 0;
+  endtask
+
+  // Word 0 of a stop is the word in the pad register when sample_clk stops, and it is written at
+  // the first edge after the restart. sample_clk stays stopped while the core takes the held words,
+  // so the FIFO is empty again at the next stop.
+  task automatic core_stop(input int stop, input int first, input int words, inout logic [7:0] frames);
+    logic [7:0] value;
+
+    // FIFO empty
+    sample_until(first);
+    #(300.0);
+    core_running = 0;
+
+    // held words and lost words
+    sample_until(first + words);
+    core_running = 1;
+    #(300.0);
+
+    reg_read(ADDR_FRAME_CNT + 7'(STOP_CHANNEL), value);
+    if (value - frames != 8'd2)
+      fail($sformatf("core_clk stop %0d: FRAME_CNT[%0d] went from %0d to %0d, expected 2 more from the 16 held words",
+                     stop, STOP_CHANNEL, frames, value));
+    frames = value;
+  endtask
+
+  // Each stop holds 16 words with frames on two I words, words 0 and 14 where word 0 is an I word and
+  // words 1 and 15 where it is a Q word. The two kinds alternate, because a stop sends 25 or 24 words
+  // and the next stop's word 0 comes 29 words later. A full check that is a few words off depends on
+  // the low two bits of the read pointer, so the stops of each kind must meet all four values. Between
+  // stops the pointer moves by the 16 held words and the 4 or 5 written while the core runs, less any
+  // lost when sample_clk restarts, which are as many at every stop. Two stops therefore move it by an
+  // odd number, and the four stops of each kind meet all four values.
+  task automatic core_stops();
+    int framed;
+    logic [7:0] frames;
+    reg_write(ADDR_CTRL, 8'h00);
+
+    // stream of channel 1 words
+    word_count = STOP_LEAD + STOP_COUNT * STOP_SPACING;
+    for (int i = 0; i < word_count; i++) word_memory[i] = {3'b0, 1'b0, 2'(STOP_CHANNEL), 10'(i)};
+    for (int stop = 0; stop < STOP_COUNT; stop++) begin
+      framed = STOP_LEAD + STOP_SPACING * stop + stop % 2;
+      word_memory[framed][12] = 1'b1;
+      word_memory[framed + 14][12] = 1'b1;
+    end
+    reg_read(ADDR_FRAME_CNT + 7'(STOP_CHANNEL), frames);
+    stream_restart();
+    stream_request = 1;
+
+    $display("[%0t] core_clk stops with sample_clk running", $time);
+    for (int stop = 0; stop < STOP_COUNT; stop++)
+      core_stop(stop, STOP_LEAD + STOP_SPACING * stop, 25 - stop % 2, frames);
+    sample_running = 1;
+    stop_traffic();
   endtask
 
   // RESETS
@@ -1182,6 +1295,48 @@ module hornsea_ubr_tb;
     foreach (values[i]) begin
       if (values[i] !== written[int'(ADDR_PREAMBLE) + i])
         fail($sformatf("PREAMBLE[%0d] 0x%02h not kept through soft reset", i, values[i]));
+    end
+  endtask
+
+  // Profiles stay in the tap store through rst_n, and every pulse comes before the first burst
+  // ends and is written back, so only the registers are loaded again after a pulse.
+  task automatic pulse_resets();
+    logic [7:0] value;
+    int target;
+    int waited;
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      apply_register_list(0);
+      cut_limit_word = -1;
+      start_traffic(0);
+      target = 4 + 3 * pulse;
+      for (waited = 0; waited < 400 && pointer[0] < target; waited++) #(100.0);
+      // A stall ends the run, because later pulses would then meet profiles changed by write-backs
+      if (pointer[0] < target) begin
+        fail($sformatf("channel 0 gave %0d of %0d symbols before rst_n pulse %0d", pointer[0], target, pulse));
+        end_run();
+      end
+
+      // pulse with the descriptor port idle
+      desc_hold = 1;
+      wait (!desc_busy);
+      reset_pulse(2.0);
+      $display("[%0t] rst_n pulse %0d after %0d symbols of channel 0", $time, pulse, pointer[0]);
+      action_request = 0;
+      desc_request = 0;
+      desc_hold = 0;
+      wait (!streaming);
+      model_reset();
+      clear_progress();
+      for (int c = 0; c < 4; c++) begin
+        frames_sent[c] = 0;
+        sequence_offset[c] = 0;
+      end
+
+      // first access after the pulse
+      spi_setup = 10.0;
+      reg_read(ADDR_ID, value);
+      spi_setup = SPI_PERIOD / 2.0;
+      if (value !== CHIP_ID) fail($sformatf("ID right after rst_n pulse %0d reads 0x%02h", pulse, value));
     end
   endtask
 
@@ -1243,14 +1398,17 @@ module hornsea_ubr_tb;
     reg_expect(ADDR_ID, CHIP_ID, 8'hFF, "ID after a read cut in its turnaround byte");
     spi_setup = SPI_PERIOD / 2.0;
 
-    // pass 2: whole case after rst_n
+    // pass 2: short rst_n pulses in traffic
+    pulse_resets();
+
+    // pass 3: whole case after the last pulse
     apply_register_list();
     cut_limit_word = -1;
     start_traffic(0);
     wait_traffic_done(0);
     check_counters(0, 0);
 
-    // pass 3: soft reset in mid-traffic
+    // pass 4: soft reset in mid-traffic
     cut_limit_word = MAX_WORDS;
     replay_after_soft_reset();
     waited = symbols_received;
@@ -1276,7 +1434,7 @@ module hornsea_ubr_tb;
         fail($sformatf("channel %0d burst cut by soft reset got no filler", c));
     end
 
-    // pass 4: frame right after soft reset ends
+    // pass 5: frame right after soft reset ends
     cut_limit_word = -1;
     replay_after_soft_reset();
     wait_traffic_done(0);
