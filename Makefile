@@ -135,9 +135,12 @@ memory-check:
 
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and the target fails if any of them does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) memory-check || status=1; \
