@@ -25,7 +25,7 @@ define pnr_run
 endef
 
 # FLOORPLAN
-$(PNR_DIR)/1_1_floorplan.sha256: FORCE
+$(PNR_DIR)/1_1_floorplan.sha256: $(PNR_NETLIST) FORCE
 	$(call pnr_stamp,$(PNR_NETLIST) $(PNR_SETTINGS) flow/floorplan.tcl,$(PNR) flow/floorplan.tcl)
 
 $(PNR_DIR)/1_1_floorplan.odb: $(PNR_DIR)/1_1_floorplan.sha256
