@@ -27,37 +27,49 @@ CELL_GDS = [
 LAYER_MAP = os.path.join(PLATFORM, "sg13g2.map")
 
 # FILL
-# Metal fill: large squares and their pitch, small squares for what the large ones leave and their
-# pitch, and the clearance to drawn metal, in um. Squares stay under the kit's 5 um limit and at
-# least 0.42 um from drawn metal, and the small ones reach between the routes in the core.
+# Metal fill per layer: the clearance to drawn metal in um, from the kit's MFil and TMnFil rules,
+# and the shapes placed with the space each keeps to other fill. Each size fills what the larger
+# ones before it left, and the bars 1 um wide reach into the gaps between routes, where the 800 um
+# windows of the core find most of their fill. Dense squares would take Metal5 over the kit's 60%
+# global maximum, so on Metal4 and Metal5 the large squares stand wider apart. Every size and
+# space is on the 5 nm grid.
+SMALL_SHAPES = ((1.0, 4.58, 0.42), (4.58, 1.0, 0.42), (1.0, 2.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42))
+DENSE_SHAPES = ((4.58, 4.58, 0.42),) + SMALL_SHAPES
+SPARSE_SHAPES = ((4.0, 4.0, 1.2),) + SMALL_SHAPES
+TOP_METAL_SHAPES = ((5.0, 5.0, 3.0),)
 METAL_FILL = {
-    "Metal1": (8, 4.0, 5.2, 1.0, 1.6, 0.5),
-    "Metal2": (10, 4.0, 5.2, 1.0, 1.6, 0.5),
-    "Metal3": (30, 4.0, 5.2, 1.0, 1.6, 0.5),
-    "Metal4": (50, 4.0, 5.2, 1.0, 1.6, 0.5),
-    "Metal5": (67, 4.0, 5.2, 1.0, 1.6, 0.5),
-    "TopMetal1": (126, 5.0, 8.0, 5.0, 8.0, 3.0),
-    "TopMetal2": (134, 5.0, 8.0, 5.0, 8.0, 3.0),
+    "Metal1": (8, 0.42, DENSE_SHAPES),
+    "Metal2": (10, 0.42, DENSE_SHAPES),
+    "Metal3": (30, 0.42, DENSE_SHAPES),
+    "Metal4": (50, 0.42, SPARSE_SHAPES),
+    "Metal5": (67, 0.42, SPARSE_SHAPES),
+    "TopMetal1": (126, 3.0, TOP_METAL_SHAPES),
+    "TopMetal2": (134, 3.0, TOP_METAL_SHAPES),
 }
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 PIN_DATATYPE = 2
-# Activ and GatPoly fill stays clear of every cell, since a device layer may not cover one. The
-# keep-out around the outlines covers the 1.1 um that the kit asks from drawn Activ, GatPoly,
-# contacts and wells, with room for wells that reach past a cell's edge.
+# Activ and GatPoly fill stays clear of every cell outline by the 1.1 um that the kit asks from
+# drawn Activ, GatPoly, contacts and wells. The cells alone give 32% Activ and 14% GatPoly against
+# the kit's global minimums of 35% and 15%, so the fill pairs a large Activ box with a wide GatPoly
+# bar, 1.1 um apart.
 ACTIV = 1
 GATPOLY = 5
-DEVICE_CLEARANCE = 1.1
-DEVICE_KEEPOUT = 2.0
+DEVICE_KEEPOUT = 1.1
+ACTIV_FILL = (4.6, 4.8)
+GATPOLY_FILL = (2.4, 4.8)
+DEVICE_GAP = 1.1
+DEVICE_SPACE = 1.0
 # The macros' and pads' own metal is not read: the SRAMs, drawn on Metal1 to Metal4, are kept
-# out of the fill of those layers whole, and the pad ring out of all fill.
+# out of the fill of those layers whole, and the pad ring out of all fill, both with the
+# layer's clearance.
 MACRO_METALS = (8, 10, 30, 50)
 SKIPPED = ("RM_IHPSG13*", "sg13g2_IOPad*", "sg13g2_Corner*", "sg13g2_Filler*", "bondpad*")
-ACTIV_FILL = (4.0, 4.0)
-GATPOLY_FILL = (1.2, 3.9)
-DEVICE_FILL_PITCH = (7.4, 5.0)
 # The seal ring keeps this clearance to any fill.
 SEAL_CLEARANCE = 5.0
+# Fill is placed tile by tile, which keeps the regions small and fast to fill.
+FILL_TILE = 200.0
+GRID = 0.005
 
 
 START = time.time()
@@ -141,56 +153,75 @@ def region_of(layout, top, layer, datatype, skipped=()):
     return region
 
 
-def fill(layout, top, area, cell, pitch_x, pitch_y):
-    box = pya.Box(0, 0, um(layout, pitch_x), um(layout, pitch_y))
-    top.fill_region(area, cell.cell_index(), box, pya.Point(0, 0), None, pya.Vector(), None, pya.Box())
+def place_fill(layout, top, area, patterns):
+    # A pattern is a fill cell and its footprint, the fill grown by half the space on every side.
+    # Footprints lie inside the area and never overlap, so the area is the free room shrunk by the
+    # clearance less half the space. Room too narrow for any footprint is dropped first, since the
+    # fill of tiny polygons takes most of the time, and what a pattern leaves goes to the next one.
+    grid = um(layout, GRID)
+    smallest = min(min(footprint.width(), footprint.height()) for _, footprint in patterns)
+    opening = (smallest // 2 - 1) // grid * grid
+    area = area.sized(-opening).sized(opening)
+    tile = um(layout, FILL_TILE)
+    bounds = area.bbox()
+    for left in range(bounds.left // tile * tile, bounds.right, tile):
+        for bottom in range(bounds.bottom // tile * tile, bounds.top, tile):
+            room = area & pya.Region(pya.Box(left, bottom, left + tile, bottom + tile))
+            for cell, footprint in patterns:
+                if room.is_empty():
+                    break
+                partly = pya.Region()
+                unfilled = pya.Region()
+                top.fill_region(room, cell.cell_index(), footprint,
+                                pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
+                                None, partly, pya.Vector(), unfilled, pya.Box())
+                room = partly + unfilled
 
 
 def add_fill(layout, top, inside, instances):
     # Every cell outline is a keep-out for device fill; the pad ring is a keep-out for all fill.
     outlines = pya.Region()
     pad_ring = pya.Region()
+    macros = pya.Region()
     for name, outline in instances:
         outlines.insert(outline)
         if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
             pad_ring.insert(outline)
-    outlines.merge()
-    pad_ring.merge()
-    macros = pya.Region()
-    for name, outline in instances:
         if name.startswith("RM_IHPSG13"):
             macros.insert(outline)
+    outlines.merge()
+    pad_ring.merge()
     macros.merge()
 
-    usable = inside - pad_ring
-    for name, (layer, size, pitch, small_size, small_pitch, clearance) in METAL_FILL.items():
-        blocked = region_of(layout, top, layer, 0, SKIPPED) + region_of(layout, top, layer, PIN_DATATYPE, SKIPPED)
-        blocked = blocked.sized(um(layout, clearance))
-        blocked += region_of(layout, top, layer, NOFILL_DATATYPE, SKIPPED)
-        area = usable - blocked
+    for name, (layer, clearance, shapes) in METAL_FILL.items():
+        margin = um(layout, clearance - min(space for _, _, space in shapes) / 2)
+        blocked = pad_ring.dup()
+        for datatype in (0, PIN_DATATYPE, NOFILL_DATATYPE):
+            blocked += region_of(layout, top, layer, datatype, SKIPPED)
         if layer in MACRO_METALS:
-            area -= macros.sized(um(layout, clearance))
-        open_area = area.area()
-        for suffix, square, step in (("large", size, pitch), ("small", small_size, small_pitch)):
-            offset = um(layout, (step - square) / 2)
-            box = pya.Box(offset, offset, offset + um(layout, square), offset + um(layout, square))
-            cell = fill_cell(layout, f"{top.name}_fill_{name}_{suffix}", [((layer, FILL_DATATYPE), box)])
-            fill(layout, top, area, cell, step, step)
-            area -= region_of(layout, top, layer, FILL_DATATYPE).sized(um(layout, clearance))
-        print(f"fill {name}: {open_area * layout.dbu ** 2 / 1e6:.2f} mm2 open, {time.time() - START:.0f} s")
+            blocked += macros
+        area = inside - blocked.sized(margin)
+        patterns = []
+        for index, (width, height, space) in enumerate(shapes):
+            half = um(layout, space / 2)
+            box = pya.Box(half, half, half + um(layout, width), half + um(layout, height))
+            cell = fill_cell(layout, f"{top.name}_fill_{name}_{index}", [((layer, FILL_DATATYPE), box)])
+            patterns.append((cell, box.enlarged(half, half)))
+        place_fill(layout, top, area, patterns)
+        print(f"fill {name}: {area.area() * layout.dbu ** 2 / 1e6:.2f} mm2 open, {time.time() - START:.0f} s")
 
-    area = usable - outlines.sized(um(layout, DEVICE_KEEPOUT))
-    margin = um(layout, DEVICE_CLEARANCE / 2)
+    half = um(layout, DEVICE_SPACE / 2)
+    margin = um(layout, DEVICE_GAP / 2)
     activ_x, activ_y = ACTIV_FILL
     poly_x, poly_y = GATPOLY_FILL
-    poly_left = margin + um(layout, activ_x + DEVICE_CLEARANCE)
+    poly_left = margin + um(layout, activ_x + DEVICE_GAP)
     cell = fill_cell(layout, f"{top.name}_fill_device", [
-        ((ACTIV, FILL_DATATYPE),
-         pya.Box(margin, margin, margin + um(layout, activ_x), margin + um(layout, activ_y))),
-        ((GATPOLY, FILL_DATATYPE),
-         pya.Box(poly_left, margin, poly_left + um(layout, poly_x), margin + um(layout, poly_y))),
+        ((ACTIV, FILL_DATATYPE), pya.Box(margin, half, margin + um(layout, activ_x), half + um(layout, activ_y))),
+        ((GATPOLY, FILL_DATATYPE), pya.Box(poly_left, half, poly_left + um(layout, poly_x), half + um(layout, poly_y))),
     ])
-    fill(layout, top, area, cell, *DEVICE_FILL_PITCH)
+    footprint = pya.Box(0, 0, poly_left + um(layout, poly_x) + margin, um(layout, max(activ_y, poly_y)) + 2 * half)
+    area = inside - outlines.sized(um(layout, DEVICE_KEEPOUT) - min(margin, half))
+    place_fill(layout, top, area, [(cell, footprint)])
     print(f"fill Activ and GatPoly: {area.area() * layout.dbu ** 2 / 1e6:.2f} mm2 open, {time.time() - START:.0f} s")
 
 
