@@ -39,8 +39,8 @@ lock, record                                   not applicable (no lock to compar
 verdict                                        SIGNOFF FAIL (drc: the pending row)
 =============================================  =======================================================
 
-The repeat (r07b) on the same build, with the pending list empty, had not given its verdict when
-this record was written.
+The repeat (r07b) on the same build, with the pending list empty, gave the same results for every
+check, DRC 3 of 3 items and LVS 25 of 25 items, and the verdict SIGNOFF PASS.
 
 Lines from the report::
 
@@ -71,6 +71,8 @@ into its macro, +0.110 ns.
 Own checks
 ----------
 
+Both runs were followed by the same own checks, with the same results.
+
 ============================  ==========================================================
 Check                         Result
 ============================  ==========================================================
@@ -87,5 +89,5 @@ Not checked
   inside of the kit's SRAM, pad and filler cells, which sign-off treats as black boxes.
 - The fill-to-fill spacing and minimum fill width rules that only the kit's extra deck holds.
 - Glitch power: the activity comes from a run without cell delays.
-- The stricter antenna deck that the machine notes describe for nets that only a higher metal
-  joins to their driver was not run.
+- A stricter antenna check for nets that only a higher metal joins to their driver (the kit's
+  antenna deck with such joins not counted) was started on the final GDS and had not finished.

@@ -15,15 +15,15 @@ The routed chip of the final flow run (runs/r07_signoff.rst), drawn without its 
 four tap-store rows north and south, the burst buffers on the west side, the keep-out at the
 south-east corner.
 
-**Status: not signed off.** The clean build's first sign-off run (runs/r07_signoff.rst, run
-r07a) passed every check except DRC, which found 0 markers and failed only because the pending
-list still held its row. The row is removed, and the repeat of the run on the same build (r07b)
-has not yet given its verdict. The project's own checks pass: scan shift through all eight chains, the
-four-state reset simulation, memory-path margin (0.695 ns worst against 0.5) and the floorplan
-rules of the final layout. The run took place in a fresh clone, where sign-off's lock check had
-nothing to compare; in the project's checkout the lock check passes. The pending list is
-empty. Not run: the kit's extra DRC rules (off for a design of this size), and the stricter
-antenna deck for nets that only a higher metal joins to their driver.
+**Status: signed off.** The clean build's sign-off run r07b (runs/r07_signoff.rst) gives
+SIGNOFF PASS, with the pending list empty, and the project's own checks pass: scan shift through
+all eight chains, the four-state reset simulation, memory-path margin (0.695 ns worst against
+0.5) and the floorplan rules of the final layout. The first run of the same build (r07a) had
+failed only DRC's pending row, which asked for its own removal. Both runs took place in a fresh
+clone, where sign-off's lock check had nothing to compare; in the project's checkout the lock
+check passes. Not run: the kit's extra DRC rules (off for a design of this size), and a stricter antenna
+check for nets that only a higher metal joins to their driver (a run of it on the final GDS had
+not finished).
 
 **RTL freeze.** The RTL is frozen at commit fc7239f ("Register the burst-buffer macros' inputs
 inside their wrappers"): `LANES` = 4, 86,316 cells at synthesis (86,288 by sign-off's count), a
