@@ -89,5 +89,6 @@ Not checked
   inside of the kit's SRAM, pad and filler cells, which sign-off treats as black boxes.
 - The fill-to-fill spacing and minimum fill width rules that only the kit's extra deck holds.
 - Glitch power: the activity comes from a run without cell delays.
-- A stricter antenna check for nets that only a higher metal joins to their driver (the kit's
-  antenna deck with such joins not counted) was started on the final GDS and had not finished.
+
+Outside sign-off, the kit's antenna deck with joins by a higher metal not counted as a driver ran
+on the final GDS of r07 (31 rules, about 85 minutes) and found 0 markers.

@@ -21,9 +21,9 @@ all eight chains, the four-state reset simulation, memory-path margin (0.695 ns 
 0.5) and the floorplan rules of the final layout. The first run of the same build (r07a) had
 failed only DRC's pending row, which asked for its own removal. Both runs took place in a fresh
 clone, where sign-off's lock check had nothing to compare; in the project's checkout the lock
-check passes. Not run: the kit's extra DRC rules (off for a design of this size), and a stricter antenna
-check for nets that only a higher metal joins to their driver (a run of it on the final GDS had
-not finished).
+check passes. Not run: the kit's extra DRC rules (off for a design of this size). The kit's antenna deck with
+joins by a higher metal not counted as a driver found 0 markers on the final GDS (31 rules,
+outside sign-off).
 
 **RTL freeze.** The RTL is frozen at commit fc7239f ("Register the burst-buffer macros' inputs
 inside their wrappers"): `LANES` = 4, 86,316 cells at synthesis (86,288 by sign-off's count), a
