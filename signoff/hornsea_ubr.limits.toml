@@ -103,3 +103,7 @@ max = 13
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 6000
+
+[[goal]]
+figure = "die_area_um2"
+max = 10081896
