@@ -10,6 +10,10 @@ synth_command = $(SYNTH) --run-record $(3)/run_record.txt tools/synth.tcl $(1) $
 PNR_THREADS := 4
 PNR := laypnr -no_splash -threads $(PNR_THREADS) -exit
 
+# TIMING
+TIMER_THREADS := 4
+TIMER := sta -no_init -no_splash -threads $(TIMER_THREADS) -exit
+
 # SIMULATION
 SIM_SEED := 1
 SIM := poppy sim --seed $(SIM_SEED)
