@@ -95,7 +95,7 @@ CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
-.PHONY: scan-check reset-check
+.PHONY: scan-check scan-map reset-check
 
 scan-check:
 	@test -f $(NETLIST) || { echo "scan-check: no netlist $(NETLIST)"; exit 1; }
@@ -106,6 +106,14 @@ scan-check:
 	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/scan/files.f,scan_shift_tb,-f $(NETLIST_CHECK_DIR)/scan/chains.f) \
 	  > $(NETLIST_CHECK_DIR)/scan/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/scan/simulation.log; exit 1; }
 	grep '^scan shift passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
+
+# The chain table of the Interface specification. It fails, and leaves the table as it was, on a netlist
+# whose chains do not trace.
+scan-map:
+	@test -f $(NETLIST) || { echo "scan-map: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(NETLIST_CHECK_DIR)/scan_map
+	python3 scripts/scan_chains.py --netlist $(NETLIST) --settings $(PNR_SETTINGS) --models $(CELL_MODELS) \
+	  --out $(NETLIST_CHECK_DIR)/scan_map --rst doc/scan_chains.rst
 
 reset-check:
 	@test -f $(NETLIST) || { echo "reset-check: no netlist $(NETLIST)"; exit 1; }

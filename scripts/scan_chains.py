@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -86,13 +87,13 @@ def through_buffers(net, instances, drivers):
     return net, inversions % 2
 
 
-def trace_chain(bit, instances, drivers):
+def trace_sequence(bit, instances, drivers):
     pad = port_pad(instances, f"sym_data[{bit}]", "sg13g2_IOPadOut")
     test_mode_net = instances[port_pad(instances, "test_mode", "sg13g2_IOPadIn")][1]["p2c"]
     scan_in = f"sample_data[{bit}]"
     net = instances[pad][1]["c2p"]
-    flops = []
-    lockups = []
+    sequence = []
+    flop_count = 0
     inversions = 0
     mux = None
     visited = set()
@@ -102,7 +103,7 @@ def trace_chain(bit, instances, drivers):
             raise ChainError(f"chain {bit} loops at net {net}")
         visited.add(net)
         if net not in drivers:
-            raise ChainError(f"chain {bit} stops at undriven net {net or '(open pin)'} after {len(flops)} flops")
+            raise ChainError(f"chain {bit} stops at undriven net {net or '(open pin)'} after {flop_count} flops")
         name, pin = drivers[net]
         cell, pins = instances[name]
 
@@ -111,7 +112,7 @@ def trace_chain(bit, instances, drivers):
         elif cell.startswith("sg13g2_inv"):
             inversions += 1
             net = pins["A"]
-        elif cell.startswith("sg13g2_mux2") and mux is None and not flops:
+        elif cell.startswith("sg13g2_mux2") and mux is None and not sequence:
             if through_buffers(pins["S"], instances, drivers) != (test_mode_net, 0):
                 raise ChainError(f"scan-output mux {name} of chain {bit} is not selected by test_mode")
             mux = name
@@ -119,25 +120,151 @@ def trace_chain(bit, instances, drivers):
         elif "SCD" in pins and "SCE" in pins:
             if pin != "Q":
                 raise ChainError(f"chain {bit} leaves flop {name} by pin {pin}")
-            flops.append(name)
+            sequence.append(("flop", name))
+            flop_count += 1
             net = pins["SCD"]
         elif cell.startswith("sg13g2_dllrq"):
-            lockups.append(name)
+            sequence.append(("lockup", name))
             net = pins["D"]
         elif cell.startswith("sg13g2_IOPadIn"):
             if pins.get("pad") != scan_in:
                 raise ChainError(f"chain {bit} starts at pad {pins.get('pad')}, not {scan_in}")
             break
         else:
-            raise ChainError(f"chain {bit} runs into {cell} {name} after {len(flops)} flops")
+            raise ChainError(f"chain {bit} runs into {cell} {name} after {flop_count} flops")
 
     if mux is None:
         raise ChainError(f"sym_data[{bit}] has no scan-output mux")
     if inversions % 2:
         raise ChainError(f"chain {bit} inverts ({inversions} inverters)")
-    flops.reverse()
-    lockups.reverse()
+    sequence.reverse()
+    return sequence, mux
+
+
+def trace_chain(bit, instances, drivers):
+    sequence, _ = trace_sequence(bit, instances, drivers)
+    flops = [name for kind, name in sequence if kind == "flop"]
+    lockups = [name for kind, name in sequence if kind == "lockup"]
     return flops, lockups
+
+
+# CLOCK DOMAINS
+# A domain is named by the pin of its functional clock. The clock is followed back through the tree,
+# delay cells and clock gates to a pad, or to a test clock mux and from there along its functional input.
+def clock_domain(net, instances, drivers):
+    inversions = 0
+    while net in drivers:
+        name, _ = drivers[net]
+        cell, pins = instances[name]
+        kind = re.match(r"sg13g2_(buf|dlygate|inv|slgcp|lgcp|mux2|IOPadIn)", cell)
+        if not kind:
+            raise ChainError(f"clock net {net} is driven by {cell} {name}")
+        kind = kind.group(1)
+        if kind == "IOPadIn":
+            port = pins["pad"]
+            return port + (" inverted" if inversions % 2 else "")
+        inversions += kind == "inv"
+        net = pins["CLK"] if kind in ("slgcp", "lgcp") else pins["A0"] if kind == "mux2" else pins["A"]
+    raise ChainError(f"clock net {net or '(open pin)'} has no driver")
+
+
+def chain_crossings(bit, sequence, instances, drivers):
+    domains = []
+    crossings = []
+    position = 0
+    previous = None
+    pending = []
+    for kind, name in sequence:
+        pins = instances[name][1]
+        if kind == "lockup":
+            pending.append(name)
+            continue
+        position += 1
+        domain = clock_domain(pins["CLK"], instances, drivers)
+        if previous is None:
+            domains.append(domain)
+            if pending:
+                raise ChainError(f"chain {bit} begins with lockup latch {pending[0]}")
+        elif domain != previous:
+            if len(pending) != 1:
+                raise ChainError(f"chain {bit} crosses from {previous} to {domain} before flop {position} "
+                                 f"through {len(pending)} lockup latches")
+            latch_domain = clock_domain(instances[pending[0]][1]["GATE_N"], instances, drivers)
+            if latch_domain != previous:
+                raise ChainError(f"lockup latch {pending[0]} of chain {bit} is gated by {latch_domain}, not {previous}")
+            crossings.append((pending[0], position - 1, previous, domain))
+            domains.append(domain)
+        elif pending:
+            raise ChainError(f"lockup latch {pending[0]} of chain {bit} sits inside domain {domain}")
+        previous = domain
+        pending = []
+    if pending:
+        raise ChainError(f"chain {bit} ends with lockup latch {pending[0]}")
+    return domains, crossings
+
+
+# TABLE
+def write_table(path, chains, digest, others):
+    def cell(items):
+        return ", ".join(f"``{item}``" for item in items) if items else "none"
+
+    lines = [
+        f".. Generated by scripts/scan_chains.py --rst from the netlist with sha256 {digest[:16]}.",
+        ".. make scan-map writes it again. Do not edit by hand.",
+        "",
+        ".. list-table:: Scan chains",
+        "   :header-rows: 1",
+        "   :widths: 8 16 14 10 30 22",
+        "",
+        "   * - Chain",
+        "     - Scan in",
+        "     - Scan out",
+        "     - Flops",
+        "     - Clock domains, from scan in",
+        "     - Lockup latches",
+    ]
+    for bit, (flops, domains, crossings) in enumerate(chains):
+        lines += [
+            f"   * - {bit}",
+            f"     - ``sample_data[{bit}]``",
+            f"     - ``sym_data[{bit}]``",
+            f"     - {len(flops):,}",
+            f"     - {cell(domains)}",
+            f"     - {len(crossings)}",
+        ]
+    lines += [""]
+
+    latches = [(bit, crossing) for bit, (_, _, crossings) in enumerate(chains) for crossing in crossings]
+    if latches:
+        lines += [
+            ".. list-table:: Lockup latches",
+            "   :header-rows: 1",
+            "   :widths: 8 22 14 28 28",
+            "",
+            "   * - Chain",
+            "     - Latch",
+            "     - After flop, counted from scan in",
+            "     - From",
+            "     - To",
+        ]
+        for bit, (latch, position, source, target) in latches:
+            lines += [
+                f"   * - {bit}",
+                f"     - ``{latch}``",
+                f"     - {position:,}",
+                f"     - ``{source}``",
+                f"     - ``{target}``",
+            ]
+        lines += [""]
+
+    total = sum(len(flops) for flops, _, _ in chains)
+    lines += [
+        f"The chains hold {total:,} scan flops. Besides them and the lockup latches the netlist holds "
+        f"{others['plain']} flops without scan, {others['latches']} other latches, {others['gates']} clock gates "
+        f"with their test enable on ``test_mode`` and {others['macros']} memory macros.",
+        "",
+    ]
+    Path(path).write_text("\n".join(lines))
 
 
 # SETTINGS
@@ -154,6 +281,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for the chain list and the plusarg file")
+    parser.add_argument("--rst", help="also write the chain table as reStructuredText")
     args = parser.parse_args()
 
     try:
@@ -161,8 +289,12 @@ def main():
         balance_pct = setting(args.settings, "scan_balance_pct")
         instances = read_netlist(args.netlist)
         drivers = driver_map(instances, output_pins(args.models))
-        chains = [trace_chain(bit, instances, drivers) for bit in range(chain_count)]
+        sequences = [trace_sequence(bit, instances, drivers)[0] for bit in range(chain_count)]
+        chains = [([name for kind, name in sequence if kind == "flop"],
+                   [name for kind, name in sequence if kind == "lockup"]) for sequence in sequences]
+        crossings = [chain_crossings(bit, sequence, instances, drivers) for bit, sequence in enumerate(sequences)]
         scan_en = instances[port_pad(instances, "scan_en", "sg13g2_IOPadIn")][1]["p2c"]
+        test_mode = instances[port_pad(instances, "test_mode", "sg13g2_IOPadIn")][1]["p2c"]
     except (ChainError, OSError, KeyError) as error:
         print(f"scan trace failed: {error}", file=sys.stderr)
         return 1
@@ -187,6 +319,13 @@ def main():
     if unenabled:
         errors.append(f"{len(unenabled)} scan flops do not take SCE from scan_en, first {unenabled[0]}")
 
+    # clock gates open in test mode
+    gates = sorted(name for name, (cell, _) in instances.items() if re.match(r"sg13g2_s?lgcp", cell))
+    closed = [name for name in gates
+              if through_buffers(instances[name][1].get("SCE", ""), instances, drivers) != (test_mode, 0)]
+    if closed:
+        errors.append(f"{len(closed)} clock gates do not take their test enable from test_mode, first {closed[0]}")
+
     # balance
     lengths = [len(flops) for flops, _ in chains]
     spread = max(lengths) - min(lengths)
@@ -205,12 +344,30 @@ def main():
         for bit, length in enumerate(lengths):
             plusargs.write(f"+chain_length{bit}={length}\n")
 
-    for bit, (flops, lockups) in enumerate(chains):
-        print(f"chain {bit}: {len(flops)} flops, {len(lockups)} lockup latches")
+    for bit, ((flops, lockups), (domains, _)) in enumerate(zip(chains, crossings)):
+        print(f"chain {bit}: {len(flops)} flops, {len(lockups)} lockup latches, domains {' '.join(domains)}")
     print(f"scan trace: {sum(lengths)} of {len(scan_flops)} scan flops in {chain_count} chains, spread {spread}")
     for error in errors:
         print(f"scan trace failed: {error}", file=sys.stderr)
-    return 1 if errors else 0
+    if errors:
+        return 1
+
+    # The table is written only for a netlist that passes every check above.
+    if args.rst:
+        lockup_names = {name for _, lockups in chains for name in lockups}
+        others = {
+            "plain": sum(1 for cell, pins in instances.values() if re.match(r"sg13g2_df", cell)),
+            "latches": sum(1 for name, (cell, _) in instances.items()
+                           if re.match(r"sg13g2_dl(?!ygate)", cell) and name not in lockup_names),
+            "gates": len(gates),
+            "macros": sum(1 for cell, _ in instances.values() if cell.startswith("RM_")),
+        }
+        digest = hashlib.sha256(Path(args.netlist).read_bytes()).hexdigest()
+        write_table(args.rst, [(flops, domains, crossing) for (flops, _), (domains, crossing) in zip(chains, crossings)],
+                    digest, others)
+
+        print(f"scan table: {args.rst}")
+    return 0
 
 
 if __name__ == "__main__":
