@@ -5,7 +5,7 @@ PNR_MODES := func shift bist
 PICTURE_RESOLUTION ?= 3
 FINAL_PICTURE_RESOLUTION ?= 6
 
-.PHONY: floorplan place congestion check-floorplan picture cts route eco finish views FORCE
+.PHONY: floorplan place congestion check-floorplan picture cts route eco finish views views-check FORCE
 .PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256
 
 # CONTENT STAMPS
@@ -177,3 +177,35 @@ views: $(VIEW_DIR)/hornsea_ubr_slow.lib $(VIEW_DIR)/hornsea_ubr_fast.lib $(PNR_D
 	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/hornsea_ubr.v
 	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/hornsea_ubr.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VIEW_DIR)/
+
+# READ-BACK OF THE VIEWS
+# Each view is read once as a consumer would read it: the abstract and the netlist by the router, the
+# timing views by the timer against the port budgets of the Interface specification, the netlist with
+# its parasitics and each mode's constraints by the timer, and the GDS by KLayout. The GDS must also be,
+# byte for byte, the flow's GDS and the GDS that sign-off read.
+VIEW_CHECK_DIR := build/views_check
+VIEW_FLOW_GDS ?= $(PNR_DIR)/6_final.gds
+VIEW_SIGNOFF_REPORT ?= build/signoff/full/report.json
+VIEW_FILES := hornsea_ubr.gds hornsea_ubr.lef hornsea_ubr.v hornsea_ubr.spef hornsea_ubr_slow.lib hornsea_ubr_fast.lib \
+	func.sdc shift.sdc bist.sdc
+
+# $(1) log name, $(2) command
+define view_read
+	$(2) > $(VIEW_CHECK_DIR)/$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/$(1).log; exit 1; }
+	grep '^views:' $(VIEW_CHECK_DIR)/$(1).log
+endef
+
+views-check:
+	for file in $(VIEW_FILES); do test -f $(VIEW_DIR)/$$file || { echo "views-check: no $(VIEW_DIR)/$$file"; exit 1; }; done
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(call view_read,abstract,VIEW_DIR=$(VIEW_DIR) VIEW_READ=abstract $(PNR) flow/views_read.tcl)
+	$(call view_read,netlist,VIEW_DIR=$(VIEW_DIR) VIEW_READ=netlist $(PNR) flow/views_read.tcl)
+	$(call view_read,timing_slow,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_REPORT=$(VIEW_CHECK_DIR)/timing_slow.rpt $(TIMER) flow/views_timing.tcl)
+	$(call view_read,timing_fast,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast VIEW_REPORT=$(VIEW_CHECK_DIR)/timing_fast.rpt $(TIMER) flow/views_timing.tcl)
+	$(call view_read,flat_func,VIEW_DIR=$(VIEW_DIR) VIEW_MODE=func $(TIMER) flow/views_flat.tcl)
+	$(call view_read,flat_shift,VIEW_DIR=$(VIEW_DIR) VIEW_MODE=shift $(TIMER) flow/views_flat.tcl)
+	$(call view_read,flat_bist,VIEW_DIR=$(VIEW_DIR) VIEW_MODE=bist $(TIMER) flow/views_flat.tcl)
+	$(call view_read,gds,klayout -zz -r flow/views_gds.py -rd gds=$(VIEW_DIR)/hornsea_ubr.gds -rd lef=$(VIEW_DIR)/hornsea_ubr.lef -rd top=hornsea_ubr)
+	python3 flow/views_gds_match.py --gds $(VIEW_DIR)/hornsea_ubr.gds --flow-gds $(VIEW_FLOW_GDS) \
+	  --signoff-report $(VIEW_SIGNOFF_REPORT) | tee $(VIEW_CHECK_DIR)/gds_match.log
