@@ -151,7 +151,7 @@ otherwise. Outputs drive 10 pF through 16 mA pads.
      - none
      - static after a session
 
-In test mode the inputs and outputs have 10 ns of tester delay against ``scan_clk``.
+In test mode the tester windows of section Test mode apply instead.
 
 Sample bus
 ==========
@@ -658,49 +658,267 @@ Requests that meet
 Test mode
 =========
 
-With ``test_mode`` = 1 the chip is in scan test. The sample, MAC and SPI domains run on
-``core_clk``, which carries ``scan_clk``, all resets come from ``rst_n``, and soft reset is off.
-``scan_en`` = 1 shifts the chains and ``scan_en`` = 0 captures.
+With ``test_mode`` = 1 the chip is in scan test. Every register is a scan flop on one of eight
+chains, and all of them run on ``scan_clk``, which the tester drives on ``core_clk``. The test
+clock muxes (``ubr_clock_mux``) give the sample, MAC and SPI domains ``core_clk`` in place of
+``sample_clk``, ``mac_clk`` and ``spi_sclk``. Every clock gate (``sg13g2_slgcp_1``) has its test
+enable on ``test_mode`` and passes the clock. The reset synchronizers pass ``rst_n`` straight
+through, soft reset (CTRL[0]) is gated off and ``spi_cs_n`` no longer resets the SPI shift logic,
+so ``rst_n`` alone resets the chip and shifting never resets a register.
+
+Pins
+----
 
 .. list-table:: Test-mode pins
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 26 24 50
 
    * - Pin
      - Test function
      - Note
-   * - ``sample_data[7:0]``
-     - ``scan_in[7:0]``
-     - chain n enters on bit n
-   * - ``sym_data[7:0]``
-     - ``scan_out[7:0]``
-     - chain n leaves on bit n
-   * - ``core_clk``
-     - ``scan_clk``
-     - period in the specification, section Clocks
-   * - ``scan_en``
-     - shift enable
-     -
-   * - ``rst_n``
-     - reset of all registers
-     - held high while shifting
    * - ``test_mode``
      - 1
-     - static
+     - static for the whole scan test
+   * - ``core_clk``
+     - ``scan_clk``
+     - 40 ns (25 MHz), 50% duty cycle
+   * - ``scan_en``
+     - shift enable
+     - 1 shifts, 0 captures
+   * - ``sample_data[7:0]``
+     - ``scan_in[7:0]``
+     - chain n enters on bit n, and the bits are functional inputs in capture
+   * - ``sym_data[7:0]``
+     - ``scan_out[7:0]``
+     - chain n leaves on bit n, in shift and in capture
+   * - ``rst_n``
+     - reset of every flop
+     - 1 in shift and capture, low resets every flop at once
+   * - ``sample_clk``, ``mac_clk``, ``spi_sclk``
+     - none
+     - deselected by the clock muxes
+   * - other inputs
+     - functional inputs
+     - captured by their domains' flops
+   * - other outputs
+     - functional outputs
+     - show their flops, and are strobed after capture
 
-Memory BIST runs in functional mode (``test_mode`` = 0) and is started through BIST_CTRL. Its
-results are in STATUS[4:2], BIST_FAIL0, BIST_FAIL1 and the BIST_CYCLES registers, with one fail
-bit a macro. The host procedure is in the Integration notes, section Memory BIST.
+``scan_en`` drives the scan enable of every flop directly, without ``test_mode``. It must be 0
+whenever ``test_mode`` is 0, in functional mode and in a BIST session, or the flops shift.
+
+Scan chains
+-----------
+
+The chains below are traced from the final netlist by ``make scan-map``, which writes this table
+again after each layout and fails on a chain that does not trace. A clock domain is named by the
+pin of its functional clock. In test mode every domain runs on ``scan_clk``, but through its own
+clock mux and tree, so a chain passes from one domain to the next through a lockup latch
+(``sg13g2_dllrq_1``). The latch is transparent while the clock of the flop before it is low and
+holds during the high phase, so it adds no shift cycle. A chain of n flops is loaded and unloaded
+in n shift cycles, and the first bit on ``scan_out`` is the flop next to the output.
+``make scan-map`` also writes the order of every chain, from scan in, to
+``build/own/scan_map/chains.txt``.
+
+.. include:: scan_chains.rst
+
+Shift and capture
+-----------------
+
+.. list-table:: Pin states
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``scan_clk``
+   * - Shift
+     - 1
+     - 1
+     - 1
+     - one pulse a bit, as many as the longest chain has flops
+   * - Capture
+     - 1
+     - 0
+     - 1
+     - one pulse, or more for a multi-cycle capture
+   * - Reset
+     - 1
+     - 0 or 1
+     - 0
+     - stopped
+
+A pattern sets ``test_mode`` to 1, shifts the chains in, drops ``scan_en`` for capture and raises
+it again to shift the result out while the next pattern shifts in. ``scan_en`` and every other
+input change in the input window, so no extra cycle is needed between shift and capture. The
+capture edge reaches every domain at once, and the shift constraints time the capture paths
+between domains as well as the shift paths.
+
+The tester windows are those of the shift constraints, taken from the rising edge of
+``scan_clk``:
+
+.. list-table:: Tester windows
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Window
+   * - every input but ``core_clk``, ``scan_en`` and ``rst_n`` included
+     - changes 0 ns to 10 ns after the rising edge and holds until the next one
+   * - every output
+     - changes no earlier than the rising edge and is valid 10 ns before the next one, so it
+       is strobed from 30 ns to 40 ns after the edge
+
+Memories in scan test
+---------------------
+
+The twelve macros are neither read nor written while ``test_mode`` is 1, because their enables
+(``A_MEN`` and ``A_BIST_MEN``) are held low. Each read register captures a bypass in place of the
+macro output, the write data with the enable, write, read and address inputs XORed into its low
+bits, so no flop captures an unknown value. In the tap stores the bypass is taken from the inputs
+of the wrapper, and in the burst buffers from the registered inputs of the macro. A pattern
+therefore needs no memory set-up, and the memory contents are not tested by scan. They are tested
+by the memory BIST.
+
+Flops off the chains
+--------------------
+
+No flop is left off the chains. The sequential cells that are not scan flops are the lockup
+latches, the latch inside each clock gate and the macros, with the counts given under the chain
+tables.
+
+Memory BIST
+===========
+
+One controller tests all twelve macros at once with March C- at the core clock. BIST runs in
+functional mode (``test_mode`` = 0, ``scan_en`` = 0) and is started and read over SPI.
+
+Registers
+---------
+
+.. list-table:: BIST registers
+   :header-rows: 1
+   :widths: 12 18 10 10 50
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Bits
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x00
+     - [7:4] channel enables, which must be 0 for a start
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x00
+     - [2] session running, [3] done, [4] fail (any macro failed in the last session)
+   * - 0x0A
+     - BIST_CTRL
+     - WO
+     -
+     - [0] = 1 starts a session. Ignored unless CTRL[7:4] = 0 and no session runs.
+   * - 0x0B
+     - BIST_FAIL0
+     - RO
+     - 0x00
+     - bit n is the fail bit of macro n, for macros 0 to 7
+   * - 0x0C
+     - BIST_FAIL1
+     - RO
+     - 0x00
+     - bit n is the fail bit of macro 8 + n, for macros 8 to 11, [7:4] read 0
+   * - 0x0D
+     - BIST_CYCLES_LO
+     - RO
+     - 0x00
+     - core cycles of the last session, bits [7:0]
+   * - 0x0E
+     - BIST_CYCLES_HI
+     - RO
+     - 0x00
+     - core cycles of the last session, bits [15:8], the count stops at 0xFFFF
+
+A start clears done, fail, the fail bits and the cycle count. The results are written when the
+session ends and stay until the next start or ``rst_n``. The pins ``bist_done`` and ``bist_fail``
+carry STATUS[3] and STATUS[4] and are low after ``rst_n``.
 
 .. list-table:: BIST fail bits
    :header-rows: 1
-   :widths: 25 75
+   :widths: 8 18 30 44
 
    * - Macro
+     - Bit
      - Memory
-   * - 0 to 3
-     - burst buffer of channel 0 to 3
-   * - 4 + 2c
-     - tap store A of channel c
-   * - 5 + 2c
-     - tap store B of channel c
+     - Instance
+   * - 0
+     - BIST_FAIL0[0]
+     - burst buffer of channel 0 (256x32)
+     - ``u_core.u_burst_buffer.g_ring[0].u_sram.u_macro``
+   * - 1
+     - BIST_FAIL0[1]
+     - burst buffer of channel 1 (256x32)
+     - ``u_core.u_burst_buffer.g_ring[1].u_sram.u_macro``
+   * - 2
+     - BIST_FAIL0[2]
+     - burst buffer of channel 2 (256x32)
+     - ``u_core.u_burst_buffer.g_ring[2].u_sram.u_macro``
+   * - 3
+     - BIST_FAIL0[3]
+     - burst buffer of channel 3 (256x32)
+     - ``u_core.u_burst_buffer.g_ring[3].u_sram.u_macro``
+   * - 4
+     - BIST_FAIL0[4]
+     - tap store A of channel 0 (512x64)
+     - ``u_core.u_tap_store.g_store[0].u_sram_a.u_macro``
+   * - 5
+     - BIST_FAIL0[5]
+     - tap store B of channel 0 (512x64)
+     - ``u_core.u_tap_store.g_store[0].u_sram_b.u_macro``
+   * - 6
+     - BIST_FAIL0[6]
+     - tap store A of channel 1 (512x64)
+     - ``u_core.u_tap_store.g_store[1].u_sram_a.u_macro``
+   * - 7
+     - BIST_FAIL0[7]
+     - tap store B of channel 1 (512x64)
+     - ``u_core.u_tap_store.g_store[1].u_sram_b.u_macro``
+   * - 8
+     - BIST_FAIL1[0]
+     - tap store A of channel 2 (512x64)
+     - ``u_core.u_tap_store.g_store[2].u_sram_a.u_macro``
+   * - 9
+     - BIST_FAIL1[1]
+     - tap store B of channel 2 (512x64)
+     - ``u_core.u_tap_store.g_store[2].u_sram_b.u_macro``
+   * - 10
+     - BIST_FAIL1[2]
+     - tap store A of channel 3 (512x64)
+     - ``u_core.u_tap_store.g_store[3].u_sram_a.u_macro``
+   * - 11
+     - BIST_FAIL1[3]
+     - tap store B of channel 3 (512x64)
+     - ``u_core.u_tap_store.g_store[3].u_sram_b.u_macro``
+
+Session
+-------
+
+On a tester a session runs as follows, with ``rst_n`` high and ``core_clk`` running at up to
+115 MHz:
+
+1. Write CTRL = 0x00, so that no channel is enabled.
+2. Write BIST_CTRL = 0x01. Like every write, it takes effect in the core within 100 ns after the
+   rising SCK edge of its last bit, and STATUS[2] rises.
+3. Wait for ``bist_done`` to rise, or poll STATUS until bit 3 is 1.
+4. Read ``bist_fail`` or STATUS[4] for the verdict, BIST_FAIL0 and BIST_FAIL1 for the failing
+   macros, and BIST_CYCLES_LO and BIST_CYCLES_HI for the length of the session.
+
+A session takes 5,133 core cycles from the start to ``bist_done`` (0x140D in BIST_CYCLES),
+against a limit of 6,000 (bench run bist, run r07). The count does not depend on the data read,
+so every session of a good or a failing part reads the same value, 44.6 us at 115 MHz. A session
+leaves every word of every macro at 0. The host procedure, with the reload of the profiles
+afterwards, is in the Integration notes, section Memory BIST.
