@@ -83,8 +83,8 @@ ci:
 	$(MAKE) early
 
 # NETLIST CHECKS
-# Scan shift through every chain and known control outputs after reset, on the final netlist unless
-# NETLIST names another.
+# Scan shift through every chain, one capture into the macros' read registers, and known control
+# outputs after reset, on the final netlist unless NETLIST names another.
 NETLIST ?= build/pnr/6_final.v
 NETLIST_CHECK_DIR := build/own
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -106,6 +106,7 @@ scan-check:
 	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/scan/files.f,scan_shift_tb,-f $(NETLIST_CHECK_DIR)/scan/chains.f) \
 	  > $(NETLIST_CHECK_DIR)/scan/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/scan/simulation.log; exit 1; }
 	grep '^scan shift passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
+	grep '^scan capture passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
 
 reset-check:
 	@test -f $(NETLIST) || { echo "reset-check: no netlist $(NETLIST)"; exit 1; }

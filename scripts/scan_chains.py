@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+BUS_PIN = re.compile(r"\.(\w+)\s*\(\s*\{([^{}]*)\}\s*\)")
 INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
 MODULE_PORT = re.compile(r"^\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", re.M)
 
@@ -46,7 +47,11 @@ def read_netlist(path):
         if not match:
             raise ChainError(f"{path}: cannot read statement {statement[:80]}")
         cell, name, body = match.groups()
-        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        pins = {pin: net.strip() for pin, net in PIN.findall(body) if not net.startswith("{")}
+        for pin, nets in BUS_PIN.findall(body):
+            nets = [net.strip() for net in nets.split(",")]
+            for index, net in enumerate(reversed(nets)):
+                pins[f"{pin}[{index}]"] = net
         instances[name.strip()] = (cell, pins)
     if not instances:
         raise ChainError(f"{path}: no cell instances found")
@@ -59,7 +64,7 @@ def driver_map(instances, outputs):
         if cell not in outputs:
             raise ChainError(f"cell {cell} of {name} has no model")
         for pin, net in pins.items():
-            if pin in outputs[cell] and net:
+            if pin.split("[")[0] in outputs[cell] and net:
                 if net in drivers:
                     raise ChainError(f"net {net} has two drivers: {drivers[net][0]} and {name}")
                 drivers[net] = (name, pin)
@@ -93,6 +98,7 @@ def trace_chain(bit, instances, drivers):
     net = instances[pad][1]["c2p"]
     flops = []
     lockups = []
+    inverted = set()
     inversions = 0
     mux = None
     visited = set()
@@ -120,6 +126,8 @@ def trace_chain(bit, instances, drivers):
             if pin != "Q":
                 raise ChainError(f"chain {bit} leaves flop {name} by pin {pin}")
             flops.append(name)
+            if inversions % 2:
+                inverted.add(name)
             net = pins["SCD"]
         elif cell.startswith("sg13g2_dllrq"):
             lockups.append(name)
@@ -137,7 +145,116 @@ def trace_chain(bit, instances, drivers):
         raise ChainError(f"chain {bit} inverts ({inversions} inverters)")
     flops.reverse()
     lockups.reverse()
-    return flops, lockups
+    return flops, lockups, inverted
+
+
+# READ REGISTERS
+# In test mode the macro's A_MEN pin is held low, so the enable register that the bypass takes
+# cannot be traced from the macro. It is named here from the wrapper's instance name.
+ENABLE_REGISTERS = [
+    (r"(.*\.g_ring\[\d+\]\.u_sram)$", r"\1.men_q"),
+    (r"(.*)\.g_store\[(\d+)\]\.u_sram_([ab])$", r"\1.macro_men_\3[\2]"),
+]
+
+
+def load_map(instances, outputs):
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin.split("[")[0] not in outputs[cell] and net:
+                loads.setdefault(net, []).append((name, pin))
+    return loads
+
+
+def is_sequential(cell, pins):
+    return "SCD" in pins or re.match(r"RM_IHPSG13|sg13g2_(IOPad|dl[hl]|s?lgcp|dfr)", cell) is not None
+
+
+def fan_in(net, instances, drivers, depth):
+    nets = {net}
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current not in drivers:
+                continue
+            name, pin = drivers[current]
+            cell, pins = instances[name]
+            if is_sequential(cell, pins):
+                continue
+            following += [source for input_pin, source in pins.items() if input_pin != pin and source not in nets]
+        nets.update(following)
+        frontier = following
+    return nets
+
+
+def capturing_flops(net, instances, loads, depth):
+    flops = set()
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            for name, pin in loads.get(current, []):
+                cell, pins = instances[name]
+                if "SCD" in pins:
+                    if pin == "D":
+                        flops.add(name)
+                elif not is_sequential(cell, pins):
+                    following += [pins[output] for output in ("X", "Y") if pins.get(output)]
+        frontier = following
+    return flops
+
+
+def register_flop(net, instances, drivers, what):
+    source, inversions = through_buffers(net, instances, drivers)
+    if inversions:
+        raise ChainError(f"{what} takes the complement of its register")
+    name, pin = drivers.get(source, (None, None))
+    if name is None or "SCD" not in instances[name][1] or pin != "Q":
+        raise ChainError(f"{what} is not driven by a scan flop")
+    return name
+
+
+def read_register_bits(instances, drivers, loads):
+    """The read register of every macro output bit and the registers its test bypass takes."""
+    flops_by_register = {}
+    for name, (_, pins) in instances.items():
+        if "SCD" in pins:
+            flops_by_register.setdefault(name.lstrip("\\").split("$")[0], []).append(name)
+
+    macros = sorted(name for name, (cell, _) in instances.items() if cell.startswith("RM_IHPSG13"))
+    if not macros:
+        raise ChainError("no memory macros found")
+    bits = []
+    for macro in macros:
+        cell, pins = instances[macro]
+        wrapper = macro.lstrip("\\").removesuffix(".u_macro")
+        enable = next((re.sub(pattern, replace, wrapper) for pattern, replace in ENABLE_REGISTERS
+                       if re.match(pattern, wrapper)), None)
+        if enable is None or len(flops_by_register.get(enable, [])) != 1:
+            raise ChainError(f"{macro}: no single enable register for wrapper {wrapper}")
+        enable_flop = flops_by_register[enable][0]
+        if instances[enable_flop][1]["Q"] not in fan_in(pins["A_MEN"], instances, drivers, 6):
+            raise ChainError(f"{macro}: enable register {enable} does not reach A_MEN")
+
+        # bypass = write data ^ {address, read enable, write enable, macro enable}
+        width = sum(1 for pin in pins if pin.startswith("A_DOUT["))
+        address_width = sum(1 for pin in pins if pin.startswith("A_ADDR["))
+        controls = [register_flop(pins[f"A_ADDR[{bit}]"], instances, drivers, f"{macro} A_ADDR[{bit}]")
+                    for bit in range(address_width)]
+        controls += [register_flop(pins[pin], instances, drivers, f"{macro} {pin}") for pin in ("A_REN", "A_WEN")]
+        controls.append(enable_flop)
+        if width == 0 or len(controls) > width:
+            raise ChainError(f"{macro}: {width} data bits, {len(controls)} control bits")
+
+        for bit in range(width):
+            read = capturing_flops(pins[f"A_DOUT[{bit}]"], instances, loads, 6)
+            if len(read) != 1:
+                raise ChainError(f"{macro} A_DOUT[{bit}] reaches {len(read)} flops, not one read register")
+            data = register_flop(pins[f"A_DIN[{bit}]"], instances, drivers, f"{macro} A_DIN[{bit}]")
+            control = controls[bit] if bit < len(controls) else None
+            bits.append((macro, bit, read.pop(), data, control))
+    return macros, bits
 
 
 # SETTINGS
@@ -153,18 +270,25 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--out", required=True, help="folder for the chain list and the plusarg file")
+    parser.add_argument("--out", required=True, help="folder for the chain list, the capture map and the plusarg file")
     args = parser.parse_args()
 
     try:
         chain_count = int(setting(args.settings, "scan_chains"))
         balance_pct = setting(args.settings, "scan_balance_pct")
         instances = read_netlist(args.netlist)
-        drivers = driver_map(instances, output_pins(args.models))
+        outputs = output_pins(args.models)
+        drivers = driver_map(instances, outputs)
         chains = [trace_chain(bit, instances, drivers) for bit in range(chain_count)]
         scan_en = instances[port_pad(instances, "scan_en", "sg13g2_IOPadIn")][1]["p2c"]
     except (ChainError, OSError, KeyError) as error:
         print(f"scan trace failed: {error}", file=sys.stderr)
+        return 1
+
+    try:
+        macros, read_bits = read_register_bits(instances, drivers, load_map(instances, outputs))
+    except (ChainError, KeyError) as error:
+        print(f"capture map failed: {error}", file=sys.stderr)
         return 1
 
     errors = []
@@ -172,7 +296,7 @@ def main():
     # every scan flop on exactly one chain
     scan_flops = {name for name, (_, pins) in instances.items() if "SCD" in pins and "SCE" in pins}
     seen = {}
-    for bit, (flops, _) in enumerate(chains):
+    for bit, (flops, _, _) in enumerate(chains):
         for flop in flops:
             if flop in seen:
                 errors.append(f"flop {flop} is on chains {seen[flop]} and {bit}")
@@ -188,7 +312,7 @@ def main():
         errors.append(f"{len(unenabled)} scan flops do not take SCE from scan_en, first {unenabled[0]}")
 
     # balance
-    lengths = [len(flops) for flops, _ in chains]
+    lengths = [len(flops) for flops, _, _ in chains]
     spread = max(lengths) - min(lengths)
     limit = balance_pct / 100.0 * min(lengths)
     if spread > limit:
@@ -197,17 +321,42 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "chains.txt", "w") as report:
-        for bit, (flops, lockups) in enumerate(chains):
+        for bit, (flops, lockups, _) in enumerate(chains):
             report.write(f"chain {bit} sample_data[{bit}] to sym_data[{bit}] {len(flops)} flops {len(lockups)} lockups\n")
             for flop in flops:
                 report.write(f"  {flop}\n")
+
+    # capture map, one line a read-register bit, positions counted from scan-in
+    # A flop behind an odd number of chain inverters holds the complement of the bit shifted in and
+    # unloads the complement of what it captured, so the expected bit takes one flip for each.
+    position = {}
+    inverted = set()
+    for bit, (flops, _, flipped) in enumerate(chains):
+        position.update((flop, (bit, index)) for index, flop in enumerate(flops))
+        inverted |= flipped
+    with open(out / "capture.txt", "w") as capture:
+        for macro, bit, read, data, control in read_bits:
+            sources = [read, data] + ([control] if control else [])
+            unplaced = [flop for flop in sources if flop not in position]
+            if unplaced:
+                errors.append(f"{unplaced[0]} of {macro} bit {bit} is on no chain")
+                continue
+            invert = sum(flop in inverted for flop in sources) % 2
+            control_place = position[control] if control else (-1, -1)
+            name = read.lstrip("\\")
+            capture.write(f"{macros.index(macro)} {bit} {position[read][0]} {position[read][1]} "
+                          f"{position[data][0]} {position[data][1]} {control_place[0]} {control_place[1]} "
+                          f"{invert} {name}\n")
     with open(out / "chains.f", "w") as plusargs:
         for bit, length in enumerate(lengths):
             plusargs.write(f"+chain_length{bit}={length}\n")
+        plusargs.write(f"+capture_map={out / 'capture.txt'}\n")
 
-    for bit, (flops, lockups) in enumerate(chains):
+    for bit, (flops, lockups, _) in enumerate(chains):
         print(f"chain {bit}: {len(flops)} flops, {len(lockups)} lockup latches")
     print(f"scan trace: {sum(lengths)} of {len(scan_flops)} scan flops in {chain_count} chains, spread {spread}")
+    print(f"capture map: {len(read_bits)} read-register bits of {len(macros)} macros, "
+          f"{sum(control is not None for *_, control in read_bits)} with a control bit folded in")
     for error in errors:
         print(f"scan trace failed: {error}", file=sys.stderr)
     return 1 if errors else 0

@@ -52,6 +52,42 @@ module scan_shift_tb;
   int checked;
   logic [CHAINS-1:0] pattern [];
 
+  typedef struct {
+    int    macro;
+    int    bit_index;
+    int    read_chain;
+    int    read_position;
+    int    data_chain;
+    int    data_position;
+    int    control_chain;
+    int    control_position;
+    int    invert;
+    string name;
+  } read_bit_t;
+
+  string             map_path;
+  int                map_file;
+  int                fields;
+  read_bit_t         entry;
+  read_bit_t         read_bits [$];
+  logic [CHAINS-1:0] unload [];
+  bit                macro_seen [int];
+  logic              expected;
+  logic              captured;
+  int                mismatches;
+  int                ones;
+  int                unknown;
+  int                unloaded;
+
+  function automatic bit on_chain(int chain, int position);
+    return chain >= 0 && chain < CHAINS && position >= 0 && position < length[chain];
+  endfunction
+
+  // What the flop at a position held after the shift, counted from scan-in.
+  function automatic logic loaded(int chain, int position);
+    return pattern[cycles - 1 - position][chain];
+  endfunction
+
   initial begin
     // CHAIN LENGTHS
     longest = 0;
@@ -61,6 +97,27 @@ module scan_shift_tb;
       if (length[chain] > longest)
         longest = length[chain];
     end
+
+    // CAPTURE MAP
+    if (!$value$plusargs("capture_map=%s", map_path))
+      $fatal(1, "no capture map (+capture_map=FILE)");
+    map_file = $fopen(map_path, "r");
+    if (map_file == 0)
+      $fatal(1, "cannot open capture map %s", map_path);
+    forever begin
+      fields = $fscanf(map_file, "%d %d %d %d %d %d %d %d %d %s", entry.macro, entry.bit_index,
+                       entry.read_chain, entry.read_position, entry.data_chain, entry.data_position,
+                       entry.control_chain, entry.control_position, entry.invert, entry.name);
+      if (fields == -1)
+        break;
+      if (fields != 10)
+        $fatal(1, "capture map %s: entry %0d unreadable", map_path, read_bits.size() + 1);
+      if (!on_chain(entry.read_chain, entry.read_position) || !on_chain(entry.data_chain, entry.data_position)
+          || (entry.control_chain != -1 && !on_chain(entry.control_chain, entry.control_position)))
+        $fatal(1, "capture map %s: a flop of %s lies beyond its chain", map_path, entry.name);
+      read_bits.push_back(entry);
+    end
+    $fclose(map_file);
 
     // Every chain takes in more bits than the longest chain holds, so each bit of every flop
     // is seen at least once.
@@ -103,6 +160,65 @@ module scan_shift_tb;
     if (errors != 0 || checked == 0)
       $fatal(1, "scan shift failed: %0d mismatches in %0d bits", errors, checked);
     $display("scan shift passed: %0d bits over %0d chains in %0d cycles", checked, CHAINS, cycles);
+
+    // CAPTURE
+    // rst_n and test_mode stay high, so every read register takes its bypass of the values just
+    // shifted in. Only the read registers are judged, the other flops' captured values are not.
+    #(PERIOD / 2 - 1.0);
+    scan_en = 1'b0;
+    sample_data[CHAINS-1:0] = '0;
+    #1.0;
+    core_clk = 1'b1;
+    #(PERIOD / 2);
+    core_clk = 1'b0;
+
+    // UNLOAD
+    unload = new[longest];
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      #(PERIOD / 2 - 1.0);
+      scan_en = 1'b1;
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (cycle < length[chain])
+          unload[length[chain] - 1 - cycle][chain] = sym_data[chain];
+      #1.0;
+      core_clk = 1'b1;
+      #(PERIOD / 2);
+      core_clk = 1'b0;
+    end
+
+    // READ REGISTERS
+    mismatches = 0;
+    ones = 0;
+    foreach (read_bits[index]) begin
+      entry = read_bits[index];
+      expected = loaded(entry.data_chain, entry.data_position) ^ entry.invert[0];
+      if (entry.control_chain != -1)
+        expected ^= loaded(entry.control_chain, entry.control_position);
+      captured = unload[entry.read_position][entry.read_chain];
+      macro_seen[entry.macro] = 1'b1;
+      ones += expected;
+      if (captured !== expected) begin
+        mismatches++;
+        if (mismatches <= 20)
+          $display("macro %0d bit %0d: %s captured %b, bypass %b expected (chain %0d flop %0d)", entry.macro,
+                   entry.bit_index, entry.name, captured, expected, entry.read_chain, entry.read_position);
+      end
+    end
+
+    unknown = 0;
+    unloaded = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < length[chain]; position++) begin
+        unknown += $isunknown(unload[position][chain]);
+        unloaded++;
+      end
+    $display("capture: %0d of %0d unloaded bits unknown (not judged)", unknown, unloaded);
+
+    if (mismatches != 0 || read_bits.size() == 0)
+      $fatal(1, "scan capture failed: %0d of %0d read-register bits differ from their bypass", mismatches,
+             read_bits.size());
+    $display("scan capture passed: %0d read-register bits compared over %0d macros, all equal to their bypass (%0d ones)",
+             read_bits.size(), macro_seen.num(), ones);
     $finish;
   end
 
