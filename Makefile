@@ -133,6 +133,16 @@ memory-check:
 	  tail -n 1 build/memory/$$mode.log; \
 	done
 
+# PAD LIST
+# Taken from the pad ring of the final layout unless PAD_DEF names another DEF.
+PAD_DEF ?= build/pnr/6_final.def
+
+.PHONY: pad-list
+
+pad-list:
+	python3 scripts/pad_list.py --def $(PAD_DEF) --netlist $(NETLIST) --settings $(PNR_SETTINGS) \
+	  --notes doc/integration.rst --out doc/pad_list.rst
+
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and the target fails if any of them does.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
