@@ -79,6 +79,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	python3 scripts/test_check_floorplan.py
+	python3 scripts/test_bond_diagram.py
 	$(MAKE) equivalence
 	$(MAKE) early
 
@@ -133,15 +134,21 @@ memory-check:
 	  tail -n 1 build/memory/$$mode.log; \
 	done
 
-# PAD LIST
-# Taken from the pad ring of the final layout unless PAD_DEF names another DEF.
+# PAD LIST AND BOND DIAGRAM
+# Both are taken from the pad ring of the final layout unless PAD_DEF names another DEF. The
+# bond diagram's limits can be tightened with BOND_LIMITS, e.g. --max-angle 40.
 PAD_DEF ?= build/pnr/6_final.def
+BOND_LIMITS ?=
 
-.PHONY: pad-list
+.PHONY: pad-list bond-diagram
 
 pad-list:
 	python3 scripts/pad_list.py --def $(PAD_DEF) --netlist $(NETLIST) --settings $(PNR_SETTINGS) \
 	  --notes doc/integration.rst --out doc/pad_list.rst
+
+bond-diagram:
+	python3 scripts/bond_diagram.py --def $(PAD_DEF) --netlist $(NETLIST) --settings $(PNR_SETTINGS) \
+	  --notes doc/integration.rst $(BOND_LIMITS) --png doc/bond_diagram.png --table doc/bond_wires.rst
 
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and the target fails if any of them does.
