@@ -3,12 +3,74 @@ Hornsea-UBR integration notes
 =============================
 
 Hornsea-UBR is delivered as a full die for an 80-lead wire-bonded QFN with an exposed pad. The die
-is square and core-limited, 3,175.2 um on a side (see the specification, section Core and die
-size), with seal ring and metal fill. It has 71 pads, of which 63 are bonded to leads and
-the eight ground pads are down-bonded to the exposed pad.
+is square and core-limited (see the specification, section Core and die size), with seal ring and
+metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
+down-bonded to the exposed pad.
 
-The design has not been signed off. The README lists what is open, with the run that measured
-each figure.
+The design is signed off. The sign-off run r07b of the clean build gave SIGNOFF PASS, and the
+figures below come from that build (run record Sign-off of the clean build). A release run will
+follow, and its figures will replace these.
+
+.. list-table:: Figures of the signed-off build
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 3,175.2 um square (10.08 mm²), with seal ring and fill
+     - floorplan, r07
+   * - Core
+     - 2,449.44 um square (6.00 mm²)
+     - floorplan, r07
+   * - Pads
+     - 71: 55 signal pads, 16 supply pads
+     - pad list, r16
+   * - Leads
+     - 63 of 80 used, 8 ground pads down-bonded
+     - pad list, r16
+   * - Core clock
+     - 115 MHz in every mode, worst setup slack +0.207 ns (slow corner), worst hold slack
+       +0.110 ns (fast corner)
+     - sign-off slack, r07
+   * - Power
+     - 73.8 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz
+     - sign-off power, r07
+   * - Static IR drop
+     - 0.64% on VDD, 0.47% on VSS, against 3% a rail
+     - sign-off ir, r07
+
+Supplies
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Supply
+     - Voltage
+     - Pads
+     - Bonding
+   * - VDD
+     - 1.2 V nominal, 1.08 V to 1.32 V at the corners
+     - 4
+     - leads, core supply
+   * - IOVDD
+     - 3.3 V, 3.0 V to 3.6 V at the corners
+     - 4
+     - leads, pad ring supply
+   * - VSS
+     - 0 V
+     - 4
+     - exposed pad
+   * - IOVSS
+     - 0 V
+     - 4
+     - exposed pad
+
+The exposed pad carries VSS and IOVSS and must be soldered to board ground. Signal levels are 3.3 V
+CMOS on IOVDD.
 
 Hand-off views
 ==============
@@ -17,36 +79,71 @@ Hand-off views
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 52 28
 
    * - View
      - Contents
+     - Check
    * - GDS
      - the full die with pad ring, bond pads, seal ring and metal fill, with the kit's cells and
        macros merged in
+     - see the views record
    * - LEF
      - abstract of the die with its pad pins and blockages
+     - see the views record
    * - Liberty
      - timing model of the chip at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners,
        each written in a session of its own, in func mode
+     - see the views record
    * - Netlist
      - routed Verilog netlist with the scan chains stitched
+     - see the views record
    * - SPEF
      - parasitics extracted by the router (sign-off extracts its own at each corner)
+     - see the views record
    * - SDC
      - one constraint set for each mode (func, shift, bist)
+     - see the views record
    * - Pad list and bond diagram
-     - the tables below, and the lead-by-lead table taken from the placed pad ring
+     - the lead-by-lead table, the bond diagram and the wire table below, taken from the final
+       layout's DEF
+     - ``make pad-list`` and ``make bond-diagram`` (sections Pad list and Package and bonding)
    * - Test-mode pin and register map
      - Interface specification, sections Test mode and Registers
+     - none (a document)
 
 Package and bonding
 ===================
 
-The package has 20 leads on each side. Leads are numbered counter-clockwise seen from the top, with
-lead 1 at the north end of the west side. Each edge of the die bonds to the side of the package
-that it faces. Pads keep the floorplan's order along their edge, so the lead-by-lead table is
-issued with the placed pad ring.
+The specification names no package drawing, so the bond diagram assumes the generic 80-lead QFN
+below, with 20 leads on each side. Each edge of the die bonds to the side of the package that it
+faces, with the die centred on the exposed pad.
+
+.. list-table:: Package outline assumed
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Dimension
+     - Value
+   * - Body
+     - 10.0 mm square
+   * - Lead pitch, width
+     - 0.4 mm, 0.2 mm
+   * - Lead inner tips
+     - 4.5 mm from the package centre (leads 0.5 mm long)
+   * - Wire landing on a lead
+     - 0.1 mm outward from its inner tip, 4.6 mm from the centre
+   * - Exposed pad
+     - 7.0 mm square
+   * - Down-bond landing on the exposed pad
+     - 0.5 mm outside the die edge
+   * - Bond wire
+     - 25 um gold
+
+Leads are numbered counter-clockwise seen from the top, with lead 1 at the north end of the west
+side. Pads keep the floorplan's order along their edge. On a side with free leads, the bonded pads
+take the leads that give the least sum of squared offsets between bond pad and lead, so the free
+leads fall at the ends of the side. Free leads are not connected on the die.
 
 .. list-table:: Leads used
    :header-rows: 1
@@ -60,35 +157,74 @@ issued with the placed pad ring.
    * - West
      - 1 to 20
      - 18
-     - 2
+     - 1, 20
      - VSS, IOVSS
    * - South
      - 21 to 40
      - 11
-     - 9
+     - 21 to 24, 36 to 40
      - VSS, IOVSS
    * - East
      - 41 to 60
      - 20
-     - 0
+     - none
      - VSS, IOVSS
    * - North
      - 61 to 80
      - 14
-     - 6
+     - 61 to 63, 78 to 80
      - VSS, IOVSS
 
-The exposed pad carries VSS and IOVSS and must be soldered to board ground. Free leads are not
-connected on the die.
+Bond diagram
+------------
+
+.. figure:: bond_diagram.png
+   :width: 100%
+
+   The die in the assumed package, drawn by ``make bond-diagram`` from the final layout's DEF.
+   Wires to leads are red, down-bonds to the exposed pad blue, and free leads are marked nc.
+
+Wire lengths are measured in the plane from the bond-pad centre to the landing point, so the loop
+adds to them. A wire's angle is taken to the normal of the die edge that its pad sits on. A
+down-bond leaves in the mean direction of the wires beside it, so it crosses neither of them.
+``make bond-diagram`` fails when the drawing breaks one of these limits (``BOND_LIMITS`` can
+tighten them).
+
+.. list-table:: Limits of the bond diagram
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Limit
+     - Bound
+     - Drawing (r16)
+   * - Longest wire
+     - 4.5 mm
+     - 4.24 mm, ``sym_last`` (lead 41)
+   * - Largest angle to the edge normal
+     - 45 deg
+     - 42.7 deg, the east IOVSS down-bond and ``sym_last``
+   * - Crossing wires
+     - none
+     - none
+   * - Least gap between neighbouring wires
+     - 50 um (two wire diameters)
+     - 86 um, ``sym_last`` and ``sym_valid``, at the pad end
+
+The gap is the least distance between two neighbouring wires in the plane. The wires fan out from
+the die, so it falls at the pad end. The east edge has the narrowest pad pitch (112 um) and the
+widest fan, and it sets all three figures.
+
+The wire table lists every wire in lead order, with the gap to the next wire along its edge.
+
+.. include:: bond_wires.rst
 
 Pad list
 ========
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The supply pads are
 ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
-Signal levels are 3.3 V CMOS on IOVDD.
 
-.. list-table::
+.. list-table:: Signals by edge
    :header-rows: 1
    :widths: 12 58 30
 
@@ -130,36 +266,76 @@ Signal levels are 3.3 V CMOS on IOVDD.
 The east edge has no VDD or IOVDD pad. Its 20 output drivers take IOVDD through the pad ring
 from the north and south edges.
 
+The table below is generated by ``make pad-list`` from the placed pad ring in the final layout's
+DEF and the port list of the final netlist. Coordinates are in um from the die's lower-left
+corner. The target fails when a port of the netlist has no pad, a pad has no port or supply, a
+signal sits on another edge than the table above gives, the supply pads are not four of each kind
+or an edge has fewer than two of them, or a side needs more than 20 leads.
+
+.. include:: pad_list.rst
+
+Ground bounce on the east edge
+==============================
+
+This is an estimate, not a simulation. The twenty ``sym_*`` outputs share the east IOVSS pad, so
+when they all fall at once into 10 pF their load current returns through that pad's down-bond.
+
+.. list-table:: Ground bounce estimate
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Output fall time, 10% to 90%, at 10 pF
+     - 2.26 ns
+     - see below
+   * - Slew of one output
+     - 0.8 x 3.3 V / 2.26 ns = 1.17 V/ns
+     -
+   * - Current of one output, C dV/dt
+     - 10 pF x 1.17 V/ns = 11.7 mA
+     -
+   * - Current of twenty outputs
+     - 233 mA
+     -
+   * - Rate of rise
+     - 233 mA / 1.13 ns = 206 mA/ns
+     - the current peaks within half the edge
+   * - Down-bond of the east IOVSS pad
+     - 0.82 mm in the plane, 1.12 mm with 0.3 mm for the loop and the drop to the exposed pad
+     - bond diagram (r16)
+   * - Inductance
+     - 1 nH/mm x 1.12 mm = 1.12 nH
+     - 1 nH/mm for a 25 um gold wire
+   * - Ground bounce, L di/dt
+     - 1.12 nH x 206 mA/ns = 0.23 V
+     -
+
+The fall time is taken from the kit's I/O Liberty at the typical corner
+(``sg13g2_io_typ_1p2V_3p3V_25C``), cell ``sg13g2_IOPadOut16mA``, pin ``pad``, table
+``fall_transition`` of the arc from ``c2p``. At an input transition of 0.1 ns it gives 2.066 ns at
+9 pF and 2.662 ns at 12 pF, and we interpolate linearly to 10 pF. The rising edge takes
+2.45 ns. Note that the same Liberty gives the pin a ``max_capacitance`` of 4.21 pF, although
+its tables reach 15 pF.
+
+The estimate sends all the current through the east pad. In the die the IOVSS ring also carries
+part of it to the IOVSS pads of the other edges, so the real bounce should be lower. Mutual inductance between the down-bonds and the path from
+the exposed pad to board ground are not included. The bounce appears on the east outputs that stay
+low, and through the ring it shifts the input thresholds of the other edges a little. The supply
+side of the rising edge was not estimated, because the resistance of the IOVDD ring between the
+north and south pads and the east drivers has not been extracted.
+
+The bounce would be reduced by:
+
+* a second down-bond on the east IOVSS pad, if the assembly house allows two wires on a 70 um pad
+  (about half the inductance),
+* landing the east down-bonds closer to the die edge,
+* series resistors at the ``sym_*`` outputs on the board, which slow the edges,
+* another IOVSS pad on the east edge in a later revision (the pads are fixed on this die).
+
 Board connections
 =================
-
-Power
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 25 20 40
-
-   * - Supply
-     - Voltage
-     - Pads
-     - Bonding
-   * - VDD
-     - 1.2 V (1.08 V to 1.32 V)
-     - 4
-     - leads, core supply
-   * - IOVDD
-     - 3.3 V (3.0 V to 3.6 V)
-     - 4
-     - leads, pad ring supply
-   * - VSS
-     - 0 V
-     - 4
-     - exposed pad
-   * - IOVSS
-     - 0 V
-     - 4
-     - exposed pad
 
 Clocks
 ------
@@ -235,14 +411,25 @@ specification, section BIST cycle count (about 52 us at most). The host runs it 
 4. Read BIST_FAIL0 and BIST_FAIL1 (one bit a macro) and, if wanted, the cycle count.
 5. Reload the profiles in use and enable the channels again.
 
-A session leaves all words of all macros at 0, so the profiles must be reloaded before a
-channel carries traffic. The burst buffers need nothing. ``bist_done`` and ``bist_fail`` are
-static after a session, so a tester or a board can read them directly. They stay until the next
-start or ``rst_n``.
+A session leaves all words of all macros at 0, so the profiles must be reloaded before a channel
+carries traffic. ``bist_done`` and ``bist_fail`` are static after a session and stay until the next
+start or ``rst_n``, so a tester or a board can read them directly.
 
 Scan test
 =========
 
-Scan test uses ``test_mode`` = 1 with the pins and clocking given in the Interface
-specification, section Test mode. A tester needs no memory set-up for it, because the macros are
-disabled in scan test and their read registers capture a bypass of the macro inputs.
+Scan test uses ``test_mode`` = 1, with eight chains entering on ``sample_data[7:0]`` and leaving on
+``sym_data[7:0]``, clocked by ``scan_clk`` on ``core_clk``. The pin and register map is in the
+Interface specification, section Test mode. A tester needs no memory set-up, because the macros
+are disabled in scan test and their read registers capture a bypass of the macro inputs.
+
+Not checked
+===========
+
+* The kit's extra DRC rules were off in sign-off, as they are for a design of this size.
+* The fill-to-fill spacing and minimum fill width rules, which only the extra deck holds, are met
+  by the way the fill is laid and were checked on one clip of the layout only.
+* Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
+  higher metal not counted as a driver) ran outside sign-off on the final GDS and found 0 markers.
+* The package outline, the wire limits and the ground bounce above are assumptions and an
+  estimate. They have not been checked against an assembly house's rules or a package model.
