@@ -24,6 +24,13 @@ EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
 equivalence_command = python3 tools/equivalence_job.py --netlist $(1) --synth $(2) --stages $(3) --work $(4) \
 	--threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S)
 
+# BENCH WITH PROBES
+BENCH_SIM_BUILD_THREADS := 4
+
+# $(1) file list, $(2) testbench top, $(3) further arguments
+bench_sim_command = $(SIM) -nospecify --timescale 1ns/1ps --threads 1 --build-threads $(BENCH_SIM_BUILD_THREADS) \
+	-f $(1) --top $(2) $(3)
+
 # NETLIST SIMULATION
 NETLIST_SIM_THREADS := 1
 NETLIST_SIM_BUILD_THREADS := 2
