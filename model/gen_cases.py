@@ -121,6 +121,7 @@ class Case:
     cancelled: set = field(default_factory=set)        # trained bursts whose write-back a commit cancels
     listed: tuple = COUNTER_NAMES                       # counters written to counters.hex
     truncating: bool = False                            # frames cut the payload of the burst before them
+    seeded: bool = False                                # also list the symbols of a run that writes nothing back
 
 
 class Scenario:
@@ -480,8 +481,21 @@ def truncation():
     return case
 
 
+def keep():
+    # Two trained bursts back to back on one profile. The bench commits the profile's own content, which
+    # configuration leaves in the staging buffer, at each cycle around the end of the first burst. The second
+    # burst then starts either from its seed or from the kept taps, so the case lists both symbol streams.
+    scenario = Scenario("keep", seed=205, train_thresh=0x40)
+    scenario.modem(0, 9, 1, 100)
+    frame = scenario.burst(0, LEAD, 9, 0, 40, 32, 16)
+    scenario.burst(0, frame, 9, 2, 72, 32, 16)
+    case = scenario.build()
+    case.seeded = True
+    return case
+
+
 CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors,
-         "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation}
+         "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation, "keep": keep}
 
 
 # EXPECTED RESULTS
@@ -541,6 +555,18 @@ def action_lines(case):
     return lines
 
 
+def seeded_lines(case, result):
+    # With TRAIN_THRESH 0 no burst trains, so every burst starts from the profile as configured
+    registers = [(address, 0 if address == REG_TRAIN_THRESH else data) for address, data in case.registers]
+    seeded = receiver_for(registers, case.truncating).run(case.words, case.descriptors, actions=case.actions)
+    kept, fresh = result.symbol_lines(), seeded.symbol_lines()
+    first = [line for line in kept if line >> 18 & 1].pop(0)
+    length = kept.index(first) + 1
+    if kept[:length] != fresh[:length] or kept[length:] == fresh[length:] or len(kept) != len(fresh):
+        raise SystemExit(f"{case.name}: the seeded run must differ from the kept one after the first burst only")
+    return fresh
+
+
 def write_case(case, directory):
     directory.mkdir(parents=True, exist_ok=True)
     receiver = receiver_for(case.registers, case.truncating)
@@ -557,7 +583,9 @@ def write_case(case, directory):
     write_hex(directory / "words.hex", case.words, 4)
     write_hex(directory / "descs.hex", [(word << 56) | value for word, value in case.descriptors], 22)
     write_hex(directory / "expect.hex", result.symbol_lines(), 5)
-    for name, lines, digits in (("writeback.hex", writeback_lines(case, result), 132),
+    seeded = seeded_lines(case, result) if case.seeded else []
+    for name, lines, digits in (("seeded.hex", seeded, 5),
+                                ("writeback.hex", writeback_lines(case, result), 132),
                                 ("counters.hex", counter_lines(case, result), 4),
                                 ("actions.hex", action_lines(case), 12)):
         if lines:
@@ -580,6 +608,8 @@ def reread_case(case, directory):
         raise SystemExit(f"{case.name}: expect.hex does not match a run from the written files")
     if case.writeback and writeback_lines(case, again) != read_hex(directory / "writeback.hex"):
         raise SystemExit(f"{case.name}: writeback.hex does not match a run from the written files")
+    if case.seeded and seeded_lines(case, again) != read_hex(directory / "seeded.hex"):
+        raise SystemExit(f"{case.name}: seeded.hex does not match a run from the written files")
     if case.listed and counter_lines(case, again) != read_hex(directory / "counters.hex"):
         raise SystemExit(f"{case.name}: counters.hex does not match a run from the written files")
 
