@@ -115,6 +115,25 @@ reset-check:
 	  > $(NETLIST_CHECK_DIR)/reset/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/reset/simulation.log; exit 1; }
 	grep '^reset check passed' $(NETLIST_CHECK_DIR)/reset/simulation.log
 
+# BENCH PROBES
+# Sign-off keeps the bench at the pins. This build binds tb/hornsea_ubr_probes.sv into it and prints what
+# the pins cannot show: the write cycles that soft reset meets, the keep decisions and the buffer fills.
+PROBE_DIR := build/probes
+PROBE_RUNS := workload bist keep
+
+.PHONY: bench-probes
+
+bench-probes:
+	mkdir -p $(PROBE_DIR)
+	printf '%s\n' $(CELL_MODELS) $(SOURCES) tb/hornsea_ubr_tb.sv tb/hornsea_ubr_probes.sv > $(PROBE_DIR)/files.f
+	status=0; \
+	for run in $(PROBE_RUNS); do \
+	  $(call bench_sim_command,$(PROBE_DIR)/files.f,hornsea_ubr_tb,+test=$$run) > $(PROBE_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -E '^(PROBE|FIGURE|BENCH)' $(PROBE_DIR)/$$run.log; \
+	  grep -q '^BENCH PASS' $(PROBE_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
 # MEMORY PATHS
 # Setup slack of every functional path into or out of a macro, at the slow corner on the parasitics
 # that sign-off extracted, in func and bist.

@@ -80,7 +80,8 @@
       "+test=overload",
       "+test=untrained",
       "+test=spi",
-      "+test=truncation"
+      "+test=truncation",
+      "+test=keep"
     ],
     "timescale": "1ns/1ps"
   },

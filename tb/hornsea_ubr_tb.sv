@@ -834,6 +834,8 @@ module hornsea_ubr_tb;
 
   // OUTPUT MONITORS
   bit checks_on = 0;
+  bit capturing = 0;                      // symbols go to captured instead of the checks
+  logic [18:0] captured [$];              // {tag, last, data}
   bit bist_allowed = 0;
   int mac_cycles_in_reset = 0;
   int cycles_cs_high = 0;
@@ -846,7 +848,10 @@ module hornsea_ubr_tb;
         fail("desc_ready or sym_valid high while rst_n is low");
       if (soft_reset_active && desc_ready !== 1'b0)
         fail("desc_ready high during soft reset");
-      if (sym_valid === 1'b1) receive_symbol(int'(sym_tag), sym_last, sym_data);
+      if (sym_valid === 1'b1) begin
+        if (capturing) captured.push_back({sym_tag, sym_last, sym_data});
+        else receive_symbol(int'(sym_tag), sym_last, sym_data);
+      end
       mac_cycles_in_reset = rst_n ? 0 : mac_cycles_in_reset + 1;
     end
   end
@@ -1185,6 +1190,168 @@ module hornsea_ubr_tb;
     core_stops();
   endtask
 
+  // KEEP RULE
+  // Two trained bursts on one profile follow each other, and the profile's own content is committed at
+  // each core cycle around the end of the first. A commit that completes before the seed bank moves
+  // cancels the keep rule, so the second burst starts from its seed. One that completes after the move
+  // finds the kept taps already in use. The case lists both symbol streams.
+  localparam int KEEP_CHANNEL = 0;
+  localparam int KEEP_FIRST = -6;          // trial offsets in core cycles
+  localparam int KEEP_LAST = 6;
+  // Both figures below were measured in the probe run, and a retiming of the equalizer or the tap store
+  // moves them. At offset 0 the commit starts in the cycle in which the first burst ends. From offset 2
+  // the write-back takes the macros first, and the commit completes after the move.
+  localparam real KEEP_LEAD = 11791.32;    // ns from the stream's first core edge to the commit transfer at offset 0
+  localparam int KEEP_KEPT_FROM = 2;
+
+  logic [16:0] seeded [MAX_SYMBOLS];
+  realtime stream_phase = -1.0;
+
+  task automatic load_seeded();
+    string path;
+    int n;
+    path = {case_root, "/keep/seeded.hex"};
+    need_file(path);
+    $readmemh(path, expect_memory);
+    n = 0;
+    for (int i = 0; i < 4 * MAX_SYMBOLS && expect_memory[i] !== 20'hFFFFF; i++) begin
+      if (int'(expect_memory[i][17:16]) == KEEP_CHANNEL) begin
+        seeded[n] = {expect_memory[i][18], expect_memory[i][15:0]};
+        n++;
+      end
+    end
+  endtask
+
+  function automatic logic [511:0] staged_bytes();
+    logic [511:0] bytes;
+    int pointer;
+    bytes = '0;
+    pointer = 0;
+    for (int i = 0; i < register_count; i++) begin
+      if (register_memory[i][14:8] == ADDR_STAGE_PTR) pointer = int'(register_memory[i][5:0]);
+      if (register_memory[i][14:8] == ADDR_STAGE_DATA) begin
+        bytes[8 * pointer +: 8] = register_memory[i][7:0];
+        pointer = (pointer + 1) % 64;
+      end
+    end
+    return bytes;
+  endfunction
+
+  // The stream starts at a sample_clk edge that lies as far after a core_clk edge as in the first trial,
+  // so that every trial meets the core in the same cycles. At the simulated periods (8.696 and 12.208 ns)
+  // the offset repeats every 1,087 sample periods, and the stream starts on every other edge.
+  task automatic start_stream_in_phase(output realtime core_edge);
+    realtime phase;
+    for (int i = 0; i < 2500; i++) begin
+      @(posedge sample_clk);
+      phase = $realtime - core_edge_time;
+      if (!pair_second && (stream_phase < 0.0 ? phase > 1.0 && phase < core_period - 1.0
+                                              : phase > stream_phase - 0.0005 && phase < stream_phase + 0.0005)) begin
+        stream_phase = phase;
+        core_edge = core_edge_time;
+        stream_request = 1;
+        return;
+      end
+    end
+    fail("no sample_clk edge lies at the first trial's offset from core_clk");
+    end_run();
+  endtask
+
+  // outcome 1: the second burst started from its seed, 2: from the kept taps
+  task automatic keep_trial(input int offset, output int outcome);
+    realtime core_edge;
+    int symbols;
+    bit kept;
+    bit seed;
+    string source;
+
+    // restart under soft reset, with the first descriptor waiting on the port
+    for (int c = 0; c < 4; c++) sequence_offset[c] = model_frames[c];
+    clear_progress();
+    captured.delete();
+    capturing = 1;
+    reg_write(ADDR_CTRL, ctrl_value | 8'h01);
+    hold_soft_reset_check();
+    word_index = 0;
+    desc_next = 0;
+    desc_early_first = 1;
+    desc_request = 1;
+    #(200.0);
+    if (!desc_busy) fail("first descriptor not waiting during soft reset");
+    soft_reset_active = 0;
+    reg_write(ADDR_CTRL, ctrl_value & 8'hFE);
+    for (int i = 0; i < 400 && desc_ready !== 1'b1; i++) #(2.0);
+
+    // commit at the offset
+    start_stream_in_phase(core_edge);
+    #(core_edge + KEEP_LEAD + real'(offset) * core_period - $realtime);
+    reg_write(ADDR_PROF_CMD, {6'b0, 2'(KEEP_CHANNEL)});
+    wait_profile_idle();
+
+    // both bursts at the pins
+    symbols = expected_count[KEEP_CHANNEL];
+    for (int i = 0; i < 400 && (word_index < word_count || captured.size() < symbols); i++) #(100.0);
+    #(1000.0);
+    stop_traffic();
+    capturing = 0;
+
+    // A commit before the second burst's seed read lets that burst write back, so the profile is committed
+    // again for the next trial.
+    reg_write(ADDR_PROF_CMD, {6'b0, 2'(KEEP_CHANNEL)});
+    wait_profile_idle();
+
+    kept = captured.size() == symbols;
+    seed = kept;
+    foreach (captured[i]) begin
+      if (i >= symbols || int'(captured[i][18:17]) != KEEP_CHANNEL) begin
+        kept = 0;
+        seed = 0;
+      end else begin
+        if (captured[i][16:0] !== expected[KEEP_CHANNEL][i]) kept = 0;
+        if (captured[i][16:0] !== seeded[i]) seed = 0;
+      end
+    end
+    outcome = seed ? 1 : kept ? 2 : 0;
+    source = seed ? "from its seed" : kept ? "from the kept taps" : "matches neither stream";
+    $display("keep trial %0d: %0d symbols, second burst %s", offset, captured.size(), source);
+    if (outcome == 0) fail($sformatf("keep trial %0d: the bursts match neither the seeded nor the kept stream", offset));
+  endtask
+
+  task automatic run_keep();
+    int outcome;
+    int first_kept;
+    int seeded_count;
+
+    load_case("keep");
+    load_seeded();
+    chip_reset();
+    apply_register_list();
+    cut_limit_word = -1;
+
+    first_kept = KEEP_LAST + 1;
+    seeded_count = 0;
+    for (int offset = KEEP_FIRST; offset <= KEEP_LAST; offset++) begin
+      keep_trial(offset, outcome);
+      if (outcome == 1) begin
+        seeded_count++;
+        if (first_kept <= KEEP_LAST)
+          fail($sformatf("keep trial %0d: seed taken after an earlier commit found the taps kept", offset));
+      end
+      if (outcome == 2 && first_kept > KEEP_LAST) first_kept = offset;
+    end
+
+    // commits that complete before the move must find the seed taken
+    if (first_kept < KEEP_KEPT_FROM)
+      fail($sformatf("keep trial %0d: taps kept although the commit completes before the move", first_kept));
+    if (seeded_count == 0 || first_kept > KEEP_LAST)
+      fail($sformatf("keep trials do not span the move: %0d seeded, first kept at offset %0d", seeded_count, first_kept));
+    $display("second burst from its seed up to offset %0d, from the kept taps from offset %0d",
+             first_kept - 1, first_kept);
+
+    // the committed content stands
+    fetch_and_compare(2'(KEEP_CHANNEL), desc_memory[0][22:16], staged_bytes());
+  endtask
+
   // CORE CLOCK STOPS
   localparam int STOP_CHANNEL = 1;
   localparam int STOP_COUNT = 8;
@@ -1449,6 +1616,7 @@ module hornsea_ubr_tb;
     logic [511:0] pattern;
     longint start_cycle;
     longint done_cycle;
+    longint session_cycles;
     int cycles;
 
     chip_reset();
@@ -1484,6 +1652,7 @@ module hornsea_ubr_tb;
       if (cycles < 5120 || longint'(cycles) > done_cycle - start_cycle)
         fail($sformatf("BIST_CYCLES %0d out of range", cycles));
       if (session == 0) $display("FIGURE bist_cycles %0d", cycles);
+      session_cycles = done_cycle - start_cycle;
     end
 
     // tap store works after the session
@@ -1500,6 +1669,87 @@ module hornsea_ubr_tb;
     fetch_and_compare(2'd3, 7'd127, pattern);
     fetch_and_compare(2'd0, 7'd0, pattern);
     if (bist_done !== 1'b1) fail("bist_done fell after the session");
+
+    soft_reset_commits(pattern, session_cycles);
+  endtask
+
+  // SOFT RESET INTO A COMMIT
+  // A commit written during a BIST session waits for the session's end and starts at once, so the end
+  // places the commit's four write cycles. CTRL[0] is written one core cycle later in each trial. The
+  // commit must run whole, before soft reset takes effect or after it ends, and never leave old words
+  // (zeros after the session) beside new ones.
+  localparam int SOFT_FIRST = -2;          // trial offsets in core cycles
+  localparam int SOFT_LAST = 5;
+  // At offset 1 the probe run sees CTRL[0] reach the core in the commit's first write cycle.
+  localparam real SOFT_LEAD = 797.824;     // ns from the start of the CTRL transfer to offset 0
+  localparam logic [1:0] SOFT_CHANNEL = 2'd1;
+  localparam logic [6:0] SOFT_PROFILE = 7'd64;
+
+  task automatic soft_reset_commits(input logic [511:0] pattern, input longint session_cycles);
+    realtime start;
+    logic [7:0] status;
+    logic [7:0] value;
+    logic [7:0] values [$];
+    int fresh;
+    int cleared;
+    int first_done;
+    int held_count;
+    string outcome;
+
+    first_done = SOFT_LAST + 1;
+    held_count = 0;
+    for (int offset = SOFT_FIRST; offset <= SOFT_LAST; offset++) begin
+
+      // session, then the commit waiting behind it
+      @(posedge core_clk);
+      #(1.0);
+      start = $realtime;
+      bist_restarting = 1;
+      reg_write(ADDR_BIST_CTRL, 8'h01);
+      values = '{{1'b0, SOFT_PROFILE}, {6'b0, SOFT_CHANNEL}};
+      spi_write_burst(ADDR_PROF_NUM, values);
+      if (bist_done !== 1'b0) fail($sformatf("soft reset trial %0d: no BIST session running", offset));
+      bist_restarting = 0;
+
+      // soft reset at the offset
+      #(start + real'(session_cycles + offset) * core_period - SOFT_LEAD - $realtime);
+      reg_write(ADDR_CTRL, 8'h01);
+      for (int i = 0; i < 2000 && bist_done !== 1'b1; i++) @(posedge core_clk);
+      reg_read(ADDR_STATUS, status);
+      if (status[0] !== 1'b1) fail($sformatf("soft reset trial %0d: STATUS 0x%02h shows no soft reset", offset, status));
+      if (status[1] === 1'b1) held_count++;
+      else if (first_done > SOFT_LAST) first_done = offset;
+      if (status[1] === 1'b1 && first_done <= SOFT_LAST)
+        fail($sformatf("soft reset trial %0d: commit held, after an earlier trial saw it done", offset));
+      reg_write(ADDR_CTRL, 8'h00);
+      wait_profile_idle();
+
+      // one byte of each of the eight words
+      profile_command(SOFT_CHANNEL, SOFT_PROFILE, 1);
+      fresh = 0;
+      cleared = 0;
+      for (int w = 0; w < 8; w++) begin
+        reg_write(ADDR_STAGE_PTR, 8'(8 * w));
+        reg_read(ADDR_STAGE_DATA, value);
+        if (value === pattern[64 * w +: 8]) fresh++;
+        else if (value === 8'h00) cleared++;
+      end
+      outcome = status[1] ? "held until soft reset ended" : "done before soft reset took effect";
+      $display("soft reset trial %0d: commit %s, %0d new and %0d old words", offset, outcome, fresh, cleared);
+      if (fresh != 8) begin
+        if (fresh > 0 && cleared > 0)
+          fail($sformatf("soft reset trial %0d: profile mixes %0d new words with %0d old ones", offset, fresh, cleared));
+        else
+          fail($sformatf("soft reset trial %0d: committed profile not whole (%0d of 8 words new)", offset, fresh));
+      end
+    end
+
+    // the sweep must reach from before the write to past its last cycle
+    if (held_count == 0 || first_done + 4 > SOFT_LAST)
+      fail($sformatf("soft reset trials do not span the commit: %0d held, first done at offset %0d", held_count, first_done));
+    else
+      $display("commit held in %0d trials, done first at offset %0d, so offsets %0d to %0d fall in its write",
+               held_count, first_done, first_done, first_done + 3);
   endtask
 
   // SPI AND REGISTERS
@@ -1700,6 +1950,7 @@ module hornsea_ubr_tb;
       "untrained": run_untrained();
       "truncation": run_truncation();
       "spi": run_spi();
+      "keep": run_keep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
