@@ -713,6 +713,31 @@ seed waiting, and one seed bank a channel is enough. Beyond the sustained condit
 would overrun its ring, or whose strobe finds the seed bank full, is truncated or dropped and
 counted.
 
+The workload bench run measures this case at 22.49 cycles a symbol against 22.5, which is the rate
+of the sample port itself. The margin left in each shared resource was measured in the same run
+with the bench's internal probes (``make bench-probes``). The lanes are the resource that sets the
+sustained condition, and the buffers stay far from full.
+
+.. list-table:: Headroom in the workload run
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Resource
+     - Size
+     - Highest use
+   * - Lanes, cycles with a job from the first job to the last
+     - every cycle
+     - 99.0%
+   * - Skid buffer, each channel
+     - 8 words
+     - 2 words
+   * - Burst buffer, samples written and not yet read
+     - 256 complex samples
+     - 14, 14, 15 and 16 (channels 0 to 3)
+   * - Symbol FIFO
+     - 16 words
+     - 3 words
+
 Three lanes are rejected. A job then takes four cycles, training needs 32 cycles a round and the
 lag grows by 9.54 cycles a symbol, 916 cycles (40.8 symbols) over a 96-symbol preamble. The
 payload recovers only 6.46 cycles a symbol. Back-to-back 96 + 64-symbol bursts leave 502 cycles
