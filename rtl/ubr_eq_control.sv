@@ -184,6 +184,7 @@ module ubr_eq_control #(
   logic [3:0] filler_written;
   logic [3:0] wb_finish;
   logic [3:0] commit_here;
+  logic [3:0] commit_current;
   job_t       job_current [4];
 
   logic       slot_free;
@@ -244,6 +245,8 @@ module ubr_eq_control #(
     assign beat_current[channel]  = seed_valid[channel] && !beat_to_seed[channel];
     assign beat_pending[channel]  = seed_valid[channel] && beat_to_seed[channel];
     assign commit_here[channel]   = commit_done && commit_chan == 2'(channel);
+    assign commit_current[channel] = commit_here[channel] && current_active[channel]
+                                     && commit_prof == current_profile[channel] && current_beats[channel] != 3'd0;
 
     // Window use
     assign consume_now[channel]  = op.valid && op.chan == 2'(channel) && op.step == LAST_STEP
@@ -277,8 +280,10 @@ module ubr_eq_control #(
                                  && trunc_current[channel] && settle[channel] == 3'd0 && !window_ready[channel]
                                  && !shift_now[channel] && avail_left == 9'd0;
     assign end_now[channel]    = end_normal[channel] || end_trunc[channel];
+    // A commit that lands in the burst's last cycle counts as well.
     assign eligible[channel]   = current_preamble[channel] != 7'd0 && !untrained[channel]
-                                 && !trunc_current[channel] && !current_committed[channel];
+                                 && !trunc_current[channel] && !current_committed[channel]
+                                 && !commit_current[channel];
 
     // Truncation belongs to the oldest burst whose input is still arriving.
     assign trunc_to_current[channel] = trunc[channel] && current_active[channel] && !input_complete;
@@ -539,8 +544,7 @@ module ubr_eq_control #(
           pending_beats[channel] <= pending_beats[channel] + 3'd1;
         end
 
-        if (commit_here[channel] && current_active[channel] && commit_prof == current_profile[channel]
-            && current_beats[channel] != 3'd0) begin
+        if (commit_current[channel]) begin
           current_committed[channel] <= 1'b1;
         end
 
