@@ -10,6 +10,7 @@ source flow/scenes.tcl
 set_mode func
 source $rc_script
 source flow/capacity.tcl
+source flow/pad_nets.tcl
 
 set block [ord::get_db_block]
 set eco_buffer sg13g2_buf_4
@@ -69,6 +70,7 @@ proc worst_slacks {} {
 # pin within 15% of its limit on the router's extraction is repaired.
 set slew_share 0.85
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+clear_pad_nets $results/5_3_pad_nets.spef
 set before_slew [slew_violators func_slow]
 set before [worst_slacks]
 set failing [slew_violators func_slow $slew_share]
@@ -158,6 +160,7 @@ write_db $results/5_3_eco.odb
 
 # RESULTS
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+clear_pad_nets $results/5_3_pad_nets.spef
 set after_slew [slew_violators func_slow]
 set after [worst_slacks]
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/pad_nets.tcl
 set_thread_count $threads
 
 foreach lib $slow_libs {
@@ -22,4 +23,6 @@ write_verilog -remove_cells [concat $bondpad_master $corner_master $io_fillers $
 # PARASITICS
 source $rc_script
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/6_final.spef
+write_spef $results/6_final.spef.full
+drop_pad_nets $results/6_final.spef.full $results/6_final.spef
+file delete $results/6_final.spef.full

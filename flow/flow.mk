@@ -6,7 +6,7 @@ PICTURE_RESOLUTION ?= 3
 FINAL_PICTURE_RESOLUTION ?= 6
 
 .PHONY: floorplan place congestion check-floorplan picture cts route eco finish views FORCE
-.PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256
+.PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256 $(PNR_DIR)/6_final_%.sha256
 
 # CONTENT STAMPS
 # A stage's stamp holds the sha256 of its inputs and its command line, and is rewritten only when
@@ -73,7 +73,7 @@ place: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/2_place_$(mode).slack) congestion
 # CLOCK TREE
 # CTS_ARGS carries tree options that only the router's own tree builder knows; the tool settings
 # give them.
-PNR_TIMING_INPUTS := $(PNR_SETTINGS) flow/scenes.tcl $(wildcard constraints/*.sdc)
+PNR_TIMING_INPUTS := $(PNR_SETTINGS) flow/scenes.tcl flow/pad_nets.tcl $(wildcard constraints/*.sdc)
 
 $(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_place.odb FORCE
 	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/cts.tcl,CTS_ARGS=$(CTS_ARGS) $(PNR) flow/cts.tcl)
@@ -123,7 +123,7 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_COMMAND = klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$(PNR_DIR)/6_final.gds -rd top=hornsea_ubr
 
 $(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_3_eco.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/5_3_eco.odb $(PNR_SETTINGS) flow/finish.tcl,$(PNR) flow/finish.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/5_3_eco.odb $(PNR_SETTINGS) flow/pad_nets.tcl flow/finish.tcl,$(PNR) flow/finish.tcl)
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
 	$(call pnr_run,6_final,flow/finish.tcl)
@@ -145,7 +145,22 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final_picture.sha256
 	  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) openroad -exit -no_init -threads 4 flow/picture.tcl \
 	  > $(PNR_DIR)/6_final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_final_picture.log; exit 1; }
 
-finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png
+# The final layout is timed on the parasitics that sign-off's extractor gives, in every mode.
+$(PNR_DIR)/6_final_rcx.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/6_final.def $(PNR_SETTINGS) flow/pad_nets.tcl flow/extract.tcl,openroad flow/extract.tcl)
+
+$(PNR_DIR)/6_final_rcx.spef: $(PNR_DIR)/6_final_rcx.sha256
+	PNR_RESULTS=$(PNR_DIR) openroad -exit -no_init -threads 1 flow/extract.tcl > $(PNR_DIR)/6_final_rcx.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/6_final_rcx.log; exit 1; }
+
+$(PNR_DIR)/6_final_%.sha256: $(PNR_DIR)/6_final_rcx.spef FORCE
+	$(call pnr_stamp,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final_rcx.spef $(PNR_TIMING_INPUTS) flow/timing.tcl,MODE=$* STAGE=6_final $(PNR) flow/timing.tcl)
+
+$(PNR_DIR)/6_final_%.slack: $(PNR_DIR)/6_final_%.sha256
+	MODE=$* STAGE=6_final SPEF=$(PNR_DIR)/6_final_rcx.spef $(call pnr_run,6_final_$*,flow/timing.tcl)
+	@head -n 1 $@
+
+finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png $(foreach mode,$(PNR_MODES),$(PNR_DIR)/6_final_$(mode).slack)
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb

@@ -12,6 +12,7 @@ source $rc_script
 set_dont_use $dont_use
 source flow/capacity.tcl
 source flow/read_paths.tcl
+source flow/pad_nets.tcl
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow that it cannot remove.
@@ -66,6 +67,7 @@ route_details
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_2_route.spef
 read_spef $results/5_2_route.spef
+clear_pad_nets $results/5_2_pad_nets.spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -25,18 +25,22 @@ set cell_lefs [list \
 # The kit ships its bond pad only as a layout generator, so the platform's 70 um view is used.
 set bondpad_lef $platform/lef/bondpad_70x70.lef
 
+# Standard cells are timed from the platform's Liberty, which sign-off reads; the kit's later
+# release differs from it by a few picoseconds in places.
 set slow_libs [list \
-  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 set fast_libs [list \
-  $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $pdk/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
 set rcx_rules $platform/rcx_patterns.rules
+# ohms a cut, as in the technology LEF
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 set threads 4
 

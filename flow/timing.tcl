@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/pad_nets.tcl
 set_thread_count $threads
 
 set mode $::env(MODE)
@@ -12,10 +13,13 @@ set ::clock_tree_built 1
 source flow/scenes.tcl
 set_mode $mode
 source $rc_script
-if {[string match 5_* $stage] || [string match 6_* $stage]} {
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results/$stage.spef
   read_spef $results/$stage.spef
+  clear_pad_nets $results/${stage}_pad_nets.spef
 } else {
   estimate_parasitics -placement
 }
@@ -23,6 +27,8 @@ if {[string match 5_* $stage] || [string match 6_* $stage]} {
 set report $results/${stage}_$mode.rpt
 report_checks -path_delay max -scenes ${mode}_slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -scenes ${mode}_fast -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay max -scenes ${mode}_fast -group_path_count 1 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes ${mode}_slow -group_path_count 1 -format full_clock_expanded >> $report
 report_clock_skew >> $report
 
 # MEMORY READ PATHS
@@ -59,15 +65,34 @@ report_checks -path_delay max -scenes ${mode}_slow -through $read_pins -group_pa
   -format full_clock_expanded >> $report
 
 # SUMMARY
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# Worst setup and hold of the mode at each corner, as sign-off reports them.
+proc worst_slack_of {scene side} {
+  set worst none
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst == "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst == "none"} {
+    error "no timed path in $scene ($side)"
+  }
+  return $worst
+}
+
+set figures {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    lappend figures [format "%s_%s_ns %.3f" [expr {$side == "max" ? "setup" : "hold"}] $corner \
+      [worst_slack_of ${mode}_$corner $side]]
+  }
+}
 set summary [open $results/${stage}_$mode.slack w]
 if {$memory != "none"} {
   set memory [format %.3f $memory]
 }
-puts $summary [format "stage %s mode %s setup_ns %.3f tns_ns %.3f hold_ns %.3f memory_read_ns %s" \
-  $stage $mode [expr {$setup * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-  [expr {$hold * 1e9}] $memory]
+puts $summary [format "stage %s mode %s %s tns_ns %.3f memory_read_ns %s" $stage $mode [join $figures] \
+  [expr {[sta::total_negative_slack_cmd max] * 1e9}] $memory]
 foreach line $macro_lines {
   puts $summary $line
 }
