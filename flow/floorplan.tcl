@@ -356,6 +356,21 @@ foreach channel {1 2} {
   soft_blockage [$west xMin] [expr {$band_low + $strip}] [$east xMax] [expr {$band_high - $strip}]
 }
 
+# BURST-BUFFER BAND MOUTHS
+# The wires of the wrapper strips between a pair of burst buffers leave the band at both ends,
+# west to the sample port and east to the Farrow. Logic packed against the ends left global routing
+# two tracks short in each gcell there, so a soft blockage in front of each end keeps room for the
+# wires to turn.
+foreach pair {{0 1} {2 3}} {
+  set boxes [lmap channel $pair {[$block findInst [dict get $burst_buffers $channel]] getBBox}]
+  set band_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]
+  set band_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]
+  set west [[lindex $boxes 0] xMin]
+  set east [[lindex $boxes 0] xMax]
+  soft_blockage [um $core_low] [expr {$band_low - $margin / 2}] $west [expr {$band_high + $margin / 2}]
+  soft_blockage $east [expr {$band_low - $margin / 2}] [expr {$east + $depth}] [expr {$band_high + $margin / 2}]
+}
+
 # Row pieces narrower than a macro gap are dropped, since no strap of full width reaches them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $keepout_gap
 

@@ -14,12 +14,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 write_db $results/2_1_global.odb
 
-# SCAN CHAINS
-source flow/scan_stitch.tcl
-write_db $results/2_2_stitch.odb
-
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
+
+# SCAN CHAINS
+# The chains are stitched once the cells stand. A chain runs through each clock-gate group in turn,
+# and stitched before the timing-driven placement its hops between groups pulled the lanes' cells
+# out past the south tap-store rows.
+source flow/scan_stitch.tcl
+write_db $results/2_2_stitch.odb
 
 # REGISTERS AT THE MACRO PINS
 # The placer spreads a wrapper's registers along its strip, so a read register could sit hundreds

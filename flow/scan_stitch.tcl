@@ -41,12 +41,32 @@ proc clock_domain {inst} {
   return "unclocked/$inversions"
 }
 
+# A flop's clock-gate group is the clock gate that drives it, or its domain's root when none does.
+proc clock_gate_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL"} {
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      return [$net getName]
+    }
+    set source [$driver getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    return [$source getName]
+  }
+  return unclocked
+}
+
 set flops {}
 set domain_of [dict create]
+set group_of [dict create]
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst]} {
     lappend flops $inst
     dict set domain_of [$inst getName] [clock_domain $inst]
+    dict set group_of [$inst getName] [clock_gate_group $inst]
   }
 }
 
@@ -164,17 +184,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stripe [lrange $ordered $start [expr {$end - 1}]]
   set start $end
 
-  # Each domain of the stripe is swept in rows from south to north, east and west in turn. Rows
-  # run along the macros, so a chain crosses a macro on the horizontal layers, never through the
-  # narrow bank gaps.
-  set by_domain [dict create]
+  # Each domain of the stripe is taken one clock-gate group at a time, and each group is swept in
+  # rows from south to north, east and west in turn. Rows run along the macros, so a chain crosses
+  # a macro on the horizontal layers, never through the narrow bank gaps. Flops behind one gate
+  # share the branch of the tree below it, so a hop inside a group has almost no skew. A hop
+  # between the gates of the tap and window files carried up to 80 ps of skew at the fast corner
+  # and needed hold buffers, so such hops are kept to one for each group.
+  set by_group [dict create]
   foreach item $stripe {
-    dict lappend by_domain [dict get $domain_of [[lindex $item 2] getName]] $item
+    set name [[lindex $item 2] getName]
+    dict lappend by_group [list [dict get $domain_of $name] [dict get $group_of $name]] $item
+  }
+  set groups {}
+  dict for {key items} $by_group {
+    set sum 0
+    foreach item $items {
+      incr sum [lindex $item 1]
+    }
+    lappend groups [list [lindex $key 0] [expr {$sum / [llength $items]}] $key]
   }
   set sequence {}
-  foreach domain [lsort [dict keys $by_domain]] {
+  foreach group [lsort -index 0 [lsort -integer -index 1 $groups]] {
     set sorted {}
-    foreach item [dict get $by_domain $domain] {
+    foreach item [dict get $by_group [lindex $group 2]] {
       lassign $item x y inst
       set index [expr {$y / $sweep}]
       set key [expr {$index % 2 == 0 ? $x : -$x}]
