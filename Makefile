@@ -79,12 +79,13 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	python3 scripts/test_check_floorplan.py
+	python3 scripts/test_bond_diagram.py
 	$(MAKE) equivalence
 	$(MAKE) early
 
 # NETLIST CHECKS
-# Scan shift through every chain and known control outputs after reset, on the final netlist unless
-# NETLIST names another.
+# Scan shift through every chain, one capture into the macros' read registers, and known control
+# outputs after reset, on the final netlist unless NETLIST names another.
 NETLIST ?= build/pnr/6_final.v
 NETLIST_CHECK_DIR := build/own
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -106,6 +107,7 @@ scan-check:
 	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/scan/files.f,scan_shift_tb,-f $(NETLIST_CHECK_DIR)/scan/chains.f) \
 	  > $(NETLIST_CHECK_DIR)/scan/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/scan/simulation.log; exit 1; }
 	grep '^scan shift passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
+	grep '^scan capture passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
 
 # The chain table of the Interface specification. It fails, and leaves the table as it was, on a netlist
 # whose chains do not trace.
@@ -122,6 +124,25 @@ reset-check:
 	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/reset/files.f,reset_tb,) \
 	  > $(NETLIST_CHECK_DIR)/reset/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/reset/simulation.log; exit 1; }
 	grep '^reset check passed' $(NETLIST_CHECK_DIR)/reset/simulation.log
+
+# BENCH PROBES
+# Sign-off keeps the bench at the pins. This build binds tb/hornsea_ubr_probes.sv into it and prints what
+# the pins cannot show: the write cycles that soft reset meets, the keep decisions and the buffer fills.
+PROBE_DIR := build/probes
+PROBE_RUNS := workload bist keep
+
+.PHONY: bench-probes
+
+bench-probes:
+	mkdir -p $(PROBE_DIR)
+	printf '%s\n' $(CELL_MODELS) $(SOURCES) tb/hornsea_ubr_tb.sv tb/hornsea_ubr_probes.sv > $(PROBE_DIR)/files.f
+	status=0; \
+	for run in $(PROBE_RUNS); do \
+	  $(call bench_sim_command,$(PROBE_DIR)/files.f,hornsea_ubr_tb,+test=$$run) > $(PROBE_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -E '^(PROBE|FIGURE|BENCH)' $(PROBE_DIR)/$$run.log; \
+	  grep -q '^BENCH PASS' $(PROBE_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
 
 # MEMORY PATHS
 # Setup slack of every functional path into or out of a macro, at the slow corner on the parasitics
@@ -140,6 +161,22 @@ memory-check:
 	    $(PNR) scripts/memory_paths.tcl > build/memory/$$mode.log 2>&1 || { grep FAIL build/memory/$$mode.log; exit 1; }; \
 	  tail -n 1 build/memory/$$mode.log; \
 	done
+
+# PAD LIST AND BOND DIAGRAM
+# Both are taken from the pad ring of the final layout unless PAD_DEF names another DEF. The
+# bond diagram's limits can be tightened with BOND_LIMITS, e.g. --max-angle 40.
+PAD_DEF ?= build/pnr/6_final.def
+BOND_LIMITS ?=
+
+.PHONY: pad-list bond-diagram
+
+pad-list:
+	python3 scripts/pad_list.py --def $(PAD_DEF) --netlist $(NETLIST) --settings $(PNR_SETTINGS) \
+	  --notes doc/integration.rst --out doc/pad_list.rst
+
+bond-diagram:
+	python3 scripts/bond_diagram.py --def $(PAD_DEF) --netlist $(NETLIST) --settings $(PNR_SETTINGS) \
+	  --notes doc/integration.rst $(BOND_LIMITS) --png doc/bond_diagram.png --table doc/bond_wires.rst
 
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and the target fails if any of them does.
