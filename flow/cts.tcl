@@ -6,7 +6,8 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $results/2_place.odb
 source flow/scenes.tcl
-source $rc_script
+source flow/rc_corners.tcl
+set_corner_rc
 set_dont_use $dont_use
 source flow/capacity.tcl
 source flow/read_paths.tcl

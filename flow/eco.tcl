@@ -8,7 +8,8 @@ read_db $results/5_route.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_mode func
-source $rc_script
+source flow/rc_corners.tcl
+set_corner_rc
 source flow/capacity.tcl
 source flow/pad_nets.tcl
 
@@ -69,7 +70,9 @@ proc worst_slacks {} {
 # Sign-off's extraction reads long Metal2 and Metal3 runs up to 10% above the router's, so every
 # pin within 15% of its limit on the router's extraction is repaired.
 set slew_share 0.85
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_3_eco.spef
+read_corner_spef $results/5_3_eco.spef
 clear_pad_nets $results/5_3_pad_nets.spef
 set before_slew [slew_violators func_slow]
 set before [worst_slacks]
@@ -159,7 +162,9 @@ check_antennas
 write_db $results/5_3_eco.odb
 
 # RESULTS
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_3_eco.spef
+read_corner_spef $results/5_3_eco.spef
 clear_pad_nets $results/5_3_pad_nets.spef
 set after_slew [slew_violators func_slow]
 set after [worst_slacks]

@@ -73,7 +73,7 @@ place: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/2_place_$(mode).slack) congestion
 # CLOCK TREE
 # CTS_ARGS carries tree options that only the router's own tree builder knows; the tool settings
 # give them.
-PNR_TIMING_INPUTS := $(PNR_SETTINGS) flow/scenes.tcl flow/pad_nets.tcl $(wildcard constraints/*.sdc)
+PNR_TIMING_INPUTS := $(PNR_SETTINGS) flow/scenes.tcl flow/pad_nets.tcl flow/rc_corners.tcl $(wildcard constraints/*.sdc)
 
 $(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_place.odb FORCE
 	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/cts.tcl,CTS_ARGS=$(CTS_ARGS) $(PNR) flow/cts.tcl)
@@ -182,7 +182,7 @@ picture: $(PNR_DIR)/2_place.png
 # corner, each written in a session of its own.
 VIEW_DIR := build/views
 
-$(VIEW_DIR)/hornsea_ubr_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl
+$(VIEW_DIR)/hornsea_ubr_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl flow/rc_corners.tcl
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) PNR_RESULTS=$(PNR_DIR) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }

@@ -8,7 +8,8 @@ read_db $results/3_cts.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_mode func
-source $rc_script
+source flow/rc_corners.tcl
+set_corner_rc
 set_dont_use $dont_use
 source flow/capacity.tcl
 source flow/read_paths.tcl
@@ -66,7 +67,7 @@ route_details
 # again.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+read_corner_spef $results/5_2_route.spef
 clear_pad_nets $results/5_2_pad_nets.spef
 report_worst_slack -max
 report_worst_slack -min

@@ -12,13 +12,14 @@ read_db $results/$stage.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_mode $mode
-source $rc_script
+source flow/rc_corners.tcl
+set_corner_rc
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  read_corner_spef $::env(SPEF)
 } elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results/$stage.spef
-  read_spef $results/$stage.spef
+  read_corner_spef $results/$stage.spef
   clear_pad_nets $results/${stage}_pad_nets.spef
 } else {
   estimate_parasitics -placement

@@ -14,7 +14,10 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+source flow/rc_corners.tcl
+set spef [scaled_spef $results/6_final.spef $corner]
+read_spef $spef
+file delete $spef
 
 read_sdc $constraints/func.sdc
 set_propagated_clock [all_clocks]
