@@ -371,6 +371,24 @@ foreach pair {{0 1} {2 3}} {
   soft_blockage $east [expr {$band_low - $margin / 2}] [expr {$east + $depth}] [expr {$band_high + $margin / 2}]
 }
 
+# SOUTH STRIP
+# The strip between the south rows and the core's south edge serves the SPI and test control at the
+# south pads, which sit at its west end. Left open under the rows, it took about 7,000 of the lanes'
+# cells, whose wires then crowded the bank gap and the gap beside the keep-out on their way to the
+# centre. It is blocked from the west end of the rows to the keep-out.
+set south_west [[$block findInst [dict get $tap_store [list 3 a]]] getBBox]
+soft_blockage [$south_west xMin] [um $core_low] [um [expr {$core_high - $keepout_size}]] [$south_west yMin]
+
+# OUTER GAPS
+# The gaps between the banks of the outer rows open onto the core's edge. Logic placed there (about
+# 600 cells of the equalizer's control in the north one) reaches the centre only down through the
+# band and the inner gap, and crowded both, so they are blocked as well.
+foreach channel {0 3} {
+  set west [[$block findInst [dict get $tap_store [list $channel a]]] getBBox]
+  set east [[$block findInst [dict get $tap_store [list $channel b]]] getBBox]
+  soft_blockage [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+}
+
 # Row pieces narrower than a macro gap are dropped, since no strap of full width reaches them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $keepout_gap
 

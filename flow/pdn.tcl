@@ -34,7 +34,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
   -offset [expr {$top_strap_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 2}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A rail meets each TopMetal1 strap in a via stack through Metal2 to Metal5. Across the strap's full
+# width these stacks, one a row, closed a tenth of the vertical tracks on Metal2 and Metal4 under
+# every strap, and global routing overflowed where the bank gaps meet the bands. Two columns of
+# cuts carry a rail's few microamperes with no drop to speak of.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -112,8 +112,8 @@ set keepout_size 250.0
 set keepout_gap 40.0
 set buffer_west_strip 120.0
 # The band between a pair of burst buffers also carries their wires west to the sample port. At
-# 80 um its west end overflowed.
-set buffer_band 100.0
+# 80 um, and again at 100 um, global routing overflowed at its west end.
+set buffer_band 120.0
 set buffer_pair_gap 100.0
 # Soft blockages keep logic out of the gap mouths, so the wires can fan out from the gaps.
 set mouth_margin 60.0
@@ -132,6 +132,7 @@ set top_strap_pitch 60.48
 set ring_width 10.0
 set ring_spacing 3.0
 set ring_offset 6.0
+set rail_via_columns 2
 
 # PLACEMENT
 set signal_layers Metal2-Metal5
