@@ -57,13 +57,17 @@ module ubr_scheduler (
 
   assign desc_pop = desc_valid;
 
+  // The FIFO word is taken only while it is valid, because the FIFO's storage
+  // has no reset and a word read before it is first written is unknown.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       desc_held <= 1'b0;
       desc_data <= '0;
     end else begin
       desc_held <= desc_valid;
-      desc_data <= desc_word;
+      if (desc_valid) begin
+        desc_data <= desc_word;
+      end
     end
   end
 
