@@ -13,8 +13,9 @@ MACROS = [
     f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
 ]
 
-# Findings of the reference that leave a value open, so that an x of the RTL must match anything.
-OPEN_VALUES = {"x", "undriven", "full_case", "parallel_case"}
+# Findings of the reference that leave a value open. The proof keeps golden_x free, so the netlist must agree
+# whatever such a value holds, and these are only reported.
+OPEN_VALUES = {"x", "z", "undriven", "full_case", "parallel_case"}
 
 
 def quoted(items):
@@ -99,14 +100,11 @@ def main():
     subprocess.run(reference + sources, check=True)
 
     with open(os.path.join(inputs, "ref.findings")) as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
-    golden_x = "free"
-    if kinds & OPEN_VALUES:
-        golden_x = "dont_care"
-        print(f"equivalence_job: the reference leaves values open ({', '.join(sorted(kinds & OPEN_VALUES))}), "
-              "so golden_x is dont_care")
+        open_values = [line.strip() for line in handle if line.split()[:1] and line.split()[0] in OPEN_VALUES]
+    for finding in open_values:
+        print(f"equivalence_job: reference finding '{finding}', proved with golden_x free")
 
-    settings = [f"golden_x: {golden_x}", "coarse_cells: true", "hints: ['in/stages']"]
+    settings = ["golden_x: free", "coarse_cells: true", "hints: ['in/stages']"]
     prove(folder, ["in/ref.v", "in/ref.v.boxes"], top, liberty, clocks, settings, arguments)
     boxes = os.path.join(inputs, "ref.v.boxes")
 
