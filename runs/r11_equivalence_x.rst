@@ -139,11 +139,15 @@ Bench
 (14 of 14) and bench (17 of 17) with the figures of the signed-off build: 22.49 core cycles a
 symbol, seed latency 8 cycles and 5,133 BIST cycles.
 
+``--only coverage,mutants`` then passed coverage (3 of 3) and mutants with 26 of 30 and 14 of 20
+caught, as on the signed-off build. The four survivors of the full draw are the four listed in the
+record "Memory paths, the slew ECO stage and RTL freeze". No drawn mutant touched ``desc_data``.
+
 Not run
 -------
 
 - The sign-off rtl check ended with an error, because it reads the final layout
   (``build/pnr/6_final.def``), and no layout was built for this change.
-- The equivalence of the placed netlist against the synthesized one, coverage, mutants, gate-level
-  simulation and every layout check were not run. The layout must be rebuilt from the new netlist,
+- The equivalence of the placed netlist against the synthesized one, gate-level simulation and every
+  layout check were not run. The layout must be rebuilt from the new netlist,
   and its timing is known only from the synthesis estimate above.
