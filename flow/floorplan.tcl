@@ -380,9 +380,9 @@ set south_west [[$block findInst [dict get $tap_store [list 3 a]]] getBBox]
 soft_blockage [$south_west xMin] [um $core_low] [um [expr {$core_high - $keepout_size}]] [$south_west yMin]
 
 # OUTER GAPS
-# The gaps between the banks of the outer rows open onto the core's edge. Logic placed there (about
-# 600 cells of the equalizer's control in the north one) reaches the centre only down through the
-# band and the inner gap, and crowded both, so they are blocked as well.
+# The gaps between the banks of the outer rows open onto the core's edge. Logic placed there (600
+# cells in the north one, most of them the equalizer's control) reaches the centre only through
+# the band and the inner gap, and crowded both, so they are blocked as well.
 foreach channel {0 3} {
   set west [[$block findInst [dict get $tap_store [list $channel a]]] getBBox]
   set east [[$block findInst [dict get $tap_store [list $channel b]]] getBBox]
