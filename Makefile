@@ -180,8 +180,10 @@ bond-diagram:
 
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and the target fails if any of them does.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# The pad list, bond diagram and scan chain table are written again from the final layout and
+# must equal the committed documents. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
+GENERATED_DOCS := doc/pad_list.rst doc/bond_wires.rst doc/bond_diagram.png doc/scan_chains.rst
 
 signoff: views
 	status=0; \
@@ -190,6 +192,9 @@ signoff: views
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) memory-check || status=1; \
 	python3 scripts/check_floorplan.py --final --def build/pnr/6_final.def --settings flow/settings.tcl || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) pad-list bond-diagram scan-map || status=1; \
+	git diff --stat --exit-code -- $(GENERATED_DOCS) || { echo "generated documents differ from the final layout"; status=1; }; \
 	exit $$status
 
 FORCE:

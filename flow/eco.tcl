@@ -196,7 +196,8 @@ dict for {scene sides} $before {
     set now [dict get $after $scene $side]
     puts $summary [format "%s %s before_ns %.3f after_ns %.3f" $scene \
       [expr {$side == "max" ? "setup" : "hold"}] $slack $now]
-    if {$now < $slack - 1e-12} {
+    # Slack is in ns; a new buffer may move a distant path by a fraction of a picosecond.
+    if {$now < $slack - 0.001} {
       lappend worse "$scene $side"
     }
   }

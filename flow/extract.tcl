@@ -10,8 +10,8 @@ read_def $results/6_final.def
 
 # EXTRACTION
 # The final report times the layout on the parasitics that sign-off extracts: the same extractor,
-# rules and via resistances. The router's own extraction put the worst func setup 150 ps above
-# sign-off's on the same layout.
+# rules and via resistances. With the router's own extraction the final layout read up to 8 ps from
+# sign-off's worst hold and 51 ps from its worst shift setup at the fast corner.
 foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
