@@ -236,3 +236,21 @@ These were found while the design was built and run, and were reviewed the same 
        limit); memory-path check on the final layout. A review of the change, working read
        after write, ring release, the read counters, resets, the BIST handover and test mode
        case by case, showed no fault.
+   * - D9
+     - serious
+     - A profile commit that completed in the last cycle of a burst on that profile was not seen
+       by the end-of-burst update, which set the keep permission again. The next burst on that
+       profile kept the adapted taps, although the tap store had cancelled their write-back and
+       the host had just written a new seed.
+     - A commit in the burst's last cycle counts as a commit during the burst: the burst is not
+       written back and its taps are not kept.
+     - bench run keep, which commits the profile at each cycle from six before to six after a
+       burst's end; sign-off mutation check (the mutant that never clears the keep permission is
+       caught)
+   * - D10
+     - minor
+     - The scheduler's descriptor register took the descriptor FIFO's read word in every cycle.
+       The FIFO's storage has no reset, so the register held unknown bits until each word had
+       been written once, and equivalence needed the RTL's unknowns taken as don't-care.
+     - The register loads only while the FIFO word is valid.
+     - equivalence with the RTL's unknowns free (runs/r11); bench

@@ -120,3 +120,25 @@ keep run simulated time                   -                   838 us
 
 The simulation times are sign-off's own ``rtl_simulation_s`` on a loaded machine and are not
 comparable to better than a few seconds. Not run: coverage, mutants and gatesim.
+
+Fix of the keep rule
+--------------------
+
+The RTL now counts a commit that lands in a burst's last cycle as a commit during the burst
+(``ubr_eq_control.sv``, design review D9): that burst is not written back and its taps are not
+kept. With the change, sign-off's bench check passes all 18 items, and the keep run reads::
+
+    keep trial -4: 32 symbols, second burst from its seed
+    ...
+    keep trial 1: 32 symbols, second burst from its seed
+    keep trial 2: 32 symbols, second burst from the kept taps
+    BENCH PASS
+
+Every trial up to offset 1 starts the second burst from its seed, and every trial from offset 2,
+where the commit completes after the seed bank has moved, keeps the taps. The mutation check on
+the same RTL (``--only lock,design,bench,coverage,mutants``, 6 cores) then caught 27 of 30 in the
+full draw and 14 of 20 in the control draw. The mutant that never clears ``keep_allowed`` is
+caught. The three survivors of the full draw are the two lost resets and one inverted bypass bit
+that r06 lists; the netlist scan check now catches an inverted bypass bit on the netlist (r13),
+but the mutation check mutates the RTL, whose bench does not scan. The six control survivors are
+those that r03 lists with their reasons.
