@@ -371,6 +371,13 @@ foreach pair {{0 1} {2 3}} {
   soft_blockage $east [expr {$band_low - $margin / 2}] [expr {$east + $depth}] [expr {$band_high + $margin / 2}]
 }
 
+# The gap between the two pairs carries wires east to the Farrow as well, and the repair at global
+# route left two gcells at its east end a track over, so that end is kept clear too.
+set upper [[$block findInst [dict get $burst_buffers 1]] getBBox]
+set lower [[$block findInst [dict get $burst_buffers 2]] getBBox]
+soft_blockage [$upper xMax] [expr {[$lower yMax] - $margin / 2}] [expr {[$upper xMax] + $depth}] \
+  [expr {[$upper yMin] + $margin / 2}]
+
 # SOUTH STRIP
 # The strip between the south rows and the core's south edge serves the SPI and test control at the
 # south pads, which sit at its west end. Left open under the rows, it took about 7,000 of the lanes'

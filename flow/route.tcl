@@ -33,6 +33,15 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# The incremental route moves only the nets that repair touched, and left a few gcell edges a
+# track over their adjusted capacity. A full route then lets the other nets make room. The markers
+# of the earlier routes are cleared first, so that the report holds this route's alone.
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers != "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
+global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
+
 # ANTENNAS
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas
