@@ -87,23 +87,25 @@ Hand-off views
    * - GDS
      - the full die with pad ring, bond pads, seal ring and metal fill, with the kit's cells and
        macros merged in
-     - see the views record
+     - ``make views-check`` (runs/r14)
    * - LEF
      - abstract of the die with its pad pins and blockages
-     - see the views record
+     - ``make views-check`` (runs/r14)
    * - Liberty
      - timing model of the chip at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners,
        each written in a session of its own, in func mode
-     - see the views record
+     - ``make views-check`` (runs/r14)
    * - Netlist
      - routed Verilog netlist with the scan chains stitched
-     - see the views record
+     - ``make views-check`` (runs/r14)
    * - SPEF
-     - parasitics extracted by the router (sign-off extracts its own at each corner)
-     - see the views record
+     - parasitics of the router's extraction at nominal capacitance, without the 55 nets between
+       ports and pads, which carry the pad pins' capacitance alone; sign-off's slow and fast
+       corners scale the capacitance by 1.12 and 0.88, as the Liberty views do
+     - ``make views-check`` (runs/r14)
    * - SDC
      - one constraint set for each mode (func, shift, bist)
-     - see the views record
+     - ``make views-check`` (runs/r14)
    * - Pad list and bond diagram
      - the lead-by-lead table, the bond diagram and the wire table below, taken from the final
        layout's DEF
