@@ -40,7 +40,14 @@ set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$old_markers != "NULL"} {
   odb::dbMarkerCategory_destroy $old_markers
 }
+file delete $results/5_1_congestion.rpt
 global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
+# The router writes no report when no gcell edge is over capacity.
+if {![file exists $results/5_1_congestion.rpt]} {
+  set report [open $results/5_1_congestion.rpt w]
+  puts $report "no gcell edge over its adjusted capacity"
+  close $report
+}
 
 # ANTENNAS
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
