@@ -245,7 +245,9 @@ def read_register_bits(instances, drivers, loads):
         if enable is None or len(flops_by_register.get(enable, [])) != 1:
             raise ChainError(f"{macro}: no single enable register for wrapper {wrapper}")
         enable_flop = flops_by_register[enable][0]
-        if instances[enable_flop][1]["Q"] not in fan_in(pins["A_MEN"], instances, drivers, 6):
+        # Repair puts buffers and inverter pairs on the enable's way to the macro (eight cells deep
+        # in one layout), so the search reaches well beyond the wrapper's own gates.
+        if instances[enable_flop][1]["Q"] not in fan_in(pins["A_MEN"], instances, drivers, 16):
             raise ChainError(f"{macro}: enable register {enable} does not reach A_MEN")
 
         # bypass = write data ^ {address, read enable, write enable, macro enable}
