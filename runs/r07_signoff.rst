@@ -7,9 +7,8 @@ with seal ring and fill, the hand-off views, the full sign-off run and the proje
 The layout is the same, byte for byte, as the one of run s7 in r06 (the final DEF and netlist have
 the same SHA-256). A first run of the clean build (r07a) passed every check but DRC, which failed
 only because the pending list still held its row; the row was removed and the sign-off run was
-repeated on the same build results (r07b). In both runs the lock check had nothing to compare,
-since the clone sits outside the project's lead folder; run in the project's own checkout, lock
-passes (2 of 2 items).
+repeated on the same build results (r07b). In both runs the lock check was not applicable in the
+clone; in the project's checkout it passed, 2 of 2 items.
 
 Result
 ------
@@ -34,8 +33,8 @@ lvs                                            pass, 25 items (86 minutes)
 drc                                            0 markers; fail only on the pending row, which asked
                                                for its own removal
 goals                                          pass
-lock, record                                   not applicable (no lock to compare in the clone;
-                                               figures written to runs/signoff.csv)
+lock, record                                   not applicable in the clone (lock passed 2 of 2 in
+                                               the checkout; figures written to runs/signoff.csv)
 verdict                                        SIGNOFF FAIL (drc: the pending row)
 =============================================  =======================================================
 
