@@ -715,8 +715,9 @@ counted.
 
 The workload bench run measures this case at 22.49 cycles a symbol against 22.5, which is the rate
 of the sample port itself. The margin left in each shared resource was measured in the same run
-with the bench's internal probes (``make bench-probes``). The lanes are the resource that sets the
-sustained condition, and the buffers stay far from full.
+with the bench's internal probes (``make bench-probes``, run r12). The lanes are the resource that
+sets the sustained condition, busy in 99% of the cycles, so the headroom of the design is that
+1%; the buffers stay far from full.
 
 .. list-table:: Headroom in the workload run
    :header-rows: 1

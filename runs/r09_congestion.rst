@@ -29,7 +29,15 @@ c3     two columns of cuts in the rail-to-TopMetal1 via stacks                 1
 c4     burst-buffer bands 120 um tall                                         56
 c5     soft blockage on the strip under the south rows                        18
 c6     soft blockages in the gaps of the outer rows                           0
+rc1    final RTL, each corner's capacitance in repair (r08); first route       0, then 2
+rc2    soft blockage at the east end of the gap between the burst-buffer      1, then 3, then 0
+       pairs; a full route after the repair at global route
+rel    clock tree on nominal wire values (r10); the release layout            0, then 0
 =====  =====================================================================  ==============
+
+From rc1 on, the figure is given for each global route before detailed routing: the first route,
+the incremental route after the repair at global route, and (rc2 and rel) the full route that now
+follows it.
 
 - **Scan stitching.** Chains that take one clock-gate group at a time (see r10) have longer hops
   between groups. Stitched before the timing-driven placement, those hops pulled lane cells out
@@ -47,10 +55,21 @@ c6     soft blockages in the gaps of the outer rows                           0
   and test control, held about 7,000 of the lanes' cells. Their wires to the centre crowded the
   40 um gap beside the keep-out and the south bank gap. A soft blockage from the rows' west end to
   the keep-out leaves the strip to the south pads' logic at its west end (c5).
+- **Repair at global route.** The incremental route after that repair moves only the nets that
+  repair touched; in rc1 and rc2 it left two and three gcell edges a track over, all with free
+  tracks. A full global route after it gives the other nets room and leaves none (rc2). The east
+  end of the gap between the two burst-buffer pairs, the tightest spot of rc1's first route, is
+  kept clear of logic like the band mouths.
 - **Outer gaps.** The gaps between the banks of the outer rows open onto the core's edge; the
   north one held 605 cells, 464 of them the equalizer's control, and the south one 245, mostly
   lane cells. Their wires ran down through the band and the inner gap. The last overflow sat at the
   edges of those gaps. Soft blockages there clear it (c6).
 
-Runs c1 to c6 were trial layouts of the RTL before the last two RTL changes (r11, r12). The final
-layout of the release run is recorded with its figures in the release record.
+Runs c1 to c6 were trial layouts of the RTL before its last two changes (r11, r12); rc1, rc2 and
+rel are layouts of the final RTL. The release layout, drawn the same way, has nothing left over
+capacity, and detailed routing ends with 0 violations:
+
+.. image:: r09_congestion_final.png
+   :width: 400
+
+The release run records its own figures (runs/r15_release.rst).
