@@ -185,7 +185,7 @@ bond-diagram:
 SIGNOFF_FLAGS ?=
 GENERATED_DOCS := doc/pad_list.rst doc/bond_wires.rst doc/bond_diagram.png doc/scan_chains.rst
 
-signoff: views
+signoff: views finish
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) scan-check || status=1; \
