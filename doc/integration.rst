@@ -7,11 +7,11 @@ is square and core-limited (see the specification, section Core and die size), w
 metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
 down-bonded to the exposed pad.
 
-The design is signed off. The sign-off run r07b of the clean build gave SIGNOFF PASS, and the
-figures below come from that build (run record Sign-off of the clean build). A release run will
-follow, and its figures will replace these.
+The design is signed off and released as release 1.0 (commit b41d4ff). Its release run r15 rebuilt
+everything from a fresh checkout and gave SIGNOFF PASS, and the figures below come from that build
+(run record Release run 1.0).
 
-.. list-table:: Figures of the signed-off build
+.. list-table:: Figures of the release build
    :header-rows: 1
    :widths: 28 47 25
 
@@ -20,26 +20,30 @@ follow, and its figures will replace these.
      - Source
    * - Die
      - 3,175.2 um square (10.08 mm²), with seal ring and fill
-     - floorplan, r07
+     - floorplan; sign-off goals, r15
    * - Core
-     - 2,449.44 um square (6.00 mm²)
-     - floorplan, r07
+     - 2,449.44 um square (6.00 mm²), 54.1% utilized
+     - floorplan check, r15
    * - Pads
      - 71: 55 signal pads, 16 supply pads
-     - pad list, r16
+     - pad list, r15
    * - Leads
      - 63 of 80 used, 8 ground pads down-bonded
-     - pad list, r16
+     - pad list, r15
    * - Core clock
-     - 115 MHz in every mode, worst setup slack +0.207 ns (slow corner), worst hold slack
-       +0.110 ns (fast corner)
-     - sign-off slack, r07
+     - 115 MHz in every mode, worst setup slack +0.442 ns (slow corner), worst hold slack
+       +0.096 ns (fast corner)
+     - sign-off slack, r15
    * - Power
-     - 73.8 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz
-     - sign-off power, r07
+     - 75.8 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 23.6 mW of it in
+       the clock network
+     - sign-off power, r15
    * - Static IR drop
-     - 0.64% on VDD, 0.47% on VSS, against 3% a rail
-     - sign-off ir, r07
+     - 0.77% on VDD, 0.57% on VSS, against 3% a rail
+     - sign-off ir, r15
+   * - BIST session
+     - 5,133 core cycles (44.6 us at 115 MHz); the netlist session passes
+     - bench bist run and sign-off gatesim, r15
 
 Supplies
 ========
@@ -75,7 +79,19 @@ CMOS on IOVDD.
 Hand-off views
 ==============
 
-``make views`` builds the views from the last routed database into ``build/views``.
+``make views`` builds the views from the last routed database into ``build/views``, and ``make
+views-check`` reads each one back (runs/r14). Users of the views should note:
+
+* The hand-off SDC files do not set propagated clocks. The Liberty views count the chip's own
+  clock trees, so a timer that reads them with ideal clocks subtracts those trees once more; set
+  the clocks propagated.
+* The timing views are written in func mode. ``bist_done`` and ``bist_fail`` change once at the
+  end of a session and have a clock-to-out above a core period; their bound of two core periods is
+  in ``func.sdc`` and must be carried over by hand.
+* ``rst_n`` appears in the views with setup checks against the four clocks; it is asynchronous,
+  as the Interface specification states.
+* The abstract LEF covers the die with obstructions on the routing layers, its 70 um pin squares
+  included, because the die is bonded and not routed to.
 
 .. list-table::
    :header-rows: 1

@@ -918,7 +918,7 @@ On a tester a session runs as follows, with ``rst_n`` high and ``core_clk`` runn
    macros, and BIST_CYCLES_LO and BIST_CYCLES_HI for the length of the session.
 
 A session takes 5,133 core cycles from the start to ``bist_done`` (0x140D in BIST_CYCLES),
-against a limit of 6,000 (bench run bist, run r07). The count does not depend on the data read,
+against a limit of 6,000 (bench run bist, runs r07 and r15). The count does not depend on the data read,
 so every session of a good or a failing part reads the same value, 44.6 us at 115 MHz. A session
 leaves every word of every macro at 0. The host procedure, with the reload of the profiles
 afterwards, is in the Integration notes, section Memory BIST.

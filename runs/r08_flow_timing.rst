@@ -89,3 +89,36 @@ pessimism on the common clock path of a falling-edge launch and a rising-edge ca
 
 The flow's figure is the more pessimistic of the two, by 58 ps at the slow corner and 20 ps at
 the fast corner, on a path with 16 ns of slack. This difference is left as it is.
+
+Release layout
+--------------
+
+The flow's final report (``build/pnr/6_final_<mode>.slack``, ``make finish``) and sign-off's slack
+check of the release run r15, on the same database:
+
+======  ======  =====  ==============  ==============  ==========
+Mode    Corner  Check  Flow (ns)       Sign-off (ns)   Difference
+======  ======  =====  ==============  ==============  ==========
+func    slow    setup  0.442           0.442           0
+func    slow    hold   0.354           0.353           +0.001
+func    fast    setup  2.248           2.248           0
+func    fast    hold   0.096           0.096           0
+shift   slow    setup  16.084          16.140          -0.056
+shift   slow    hold   0.360           0.359           +0.001
+shift   fast    setup  17.677          17.697          -0.020
+shift   fast    hold   0.116           0.116           0
+bist    all            as func         as func         as func
+======  ======  =====  ==============  ==============  ==========
+
+Ten of the twelve scenes agree within 1 ps. The two shift setup figures come again from a lockup
+latch, ``scan_lockup_5_4`` into ``u_core.u_burst_buffer.g_ring[1].u_sram.din_q[4]/SCD``, with the
+same arrival time in both reports (24.41 ns) and a clock reconvergence credit of 0.09 ns in the
+flow against 0.151 ns at sign-off. The difference of 56 ps at the slow corner is over the 50 ps
+that the flow is held to; it stays as it is, since it lies in the timers' treatment of a
+falling-edge latch launch, makes the flow the more pessimistic of the two, and sits on a path
+with 16 ns of slack.
+
+On the first release candidate (rc1 in r09) the router's own extraction, with the port-to-pad nets
+cleared and the corners' capacitance, read every scene within 8 ps of sign-off but the shift setup
+at the fast corner, which it read 51 ps better. The final report therefore stays on sign-off's
+extractor.

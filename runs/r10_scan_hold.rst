@@ -82,3 +82,19 @@ The clock tree has 501 more buffers: its sinks moved with the blocked south stri
 (r09). A first build of the tree at the slow corner's capacitance had cut its leaf clusters from
 eight sinks to four (4,485 buffers), so the tree is now built on the nominal wire values and only
 the repair after it sees the corners. Synthesis of the final RTL adds 478 cells (r11, r12).
+
+Sign-off of the release run (r15) gives the power and hold of the release layout:
+
+=====================================  ==============  ==============
+Figure (sign-off)                      r07             release (r15)
+=====================================  ==============  ==============
+power, func workload, typical corner   73.8 mW         75.8 mW
+of it in the clock network             21.6 mW         23.6 mW
+hold slack, fast corner, func and bist +0.110 ns       +0.096 ns
+hold slack, fast corner, shift         +0.112 ns       +0.116 ns
+=====================================  ==============  ==============
+
+Hold is met in every mode at the fast corner. Power rose by 2 mW, most of it in the clock network
+with its 501 more tree buffers; the 3,812 hold cells that went were small delay cells and
+buffers on scan paths that switch only in shift mode, so their removal saves little in the
+functional workload.

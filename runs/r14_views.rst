@@ -143,3 +143,28 @@ Not checked
 - The netlist scan shift simulation (``make scan-check``) was not run again. Its chain tracing was
   run as part of ``make scan-map``.
 - The flat timing of the views was not compared path by path with sign-off's.
+
+Release run
+-----------
+
+``make signoff`` now ends with ``make views-check``, so the release run r15 read its own views back
+after sign-off. It passed. Lines from the logs::
+
+    views: abstract hornsea_ubr 3175.200 x 3175.200 um, class BLOCK
+    views: wrapper ports on abstract pins 55
+    views: netlist instances 106055 by class CORE_ANTENNACELL 10 CORE 105962 BLOCK 12 PAD_OUTPUT 24 PAD_INPUT 31 PAD_POWER 16
+    views: slow sample_inputs max paths 13 worst slack 2.078 ns at sample_data[6]
+    views: slow spi_inputs max paths 2 worst slack 1.953 ns at spi_mosi
+    views: slow mac_outputs max paths 21 worst slack 4.517 ns at desc_ready
+    views: fast sample_inputs min paths 13 worst slack 1.554 ns at sample_data[2]
+    views: fast desc_inputs min paths 9 worst slack 2.489 ns at desc_data[2]
+    views: func on the netlist and parasitics, worst setup 0.407 ns, worst hold 0.343 ns
+    views: shift on the netlist and parasitics, worst setup 16.306 ns, worst hold 0.368 ns
+    views: GDS labels inside abstract pins 59 of 59, by layer {'67/25': 55, '134/25': 4}
+    views: sign-off input GDS sha256 48cc58c2af5c690f6953c2901d9fe3da49608633cee053f7dda4cf76590de01f same
+
+Every port budget is met at both corners. The flat timing of the netlist with its SPEF no longer
+reads the -0.617 ns on ``spi_mosi`` above: the SPEF now leaves out the nets between the ports and
+their pads, as sign-off's does (r08). It reads the SPEF at its nominal capacitance with the slow
+libraries, so its +0.407 ns is not sign-off's +0.442 ns at the slow corner's maximum RC; the
+Liberty views carry the corners' capacitance. No GDS was compared by XOR.

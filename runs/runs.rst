@@ -3,7 +3,8 @@ Runs
 
 One line for each run that decided something. Timing is at the slow corner with 5% derates, and
 hold at the fast corner once there is a tree; WNS and TNS are the flow's own reports except in the
-sign-off line. The records are in this folder, named in the last column.
+sign-off lines. From rc1 on, the overflow is given for each global route before detailed routing.
+The records are in this folder, named in the last column.
 
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
 Run                   Stage reached  WNS ns  TNS ns  Hold ns  Overflow  DRC                    Area                       Record
@@ -19,4 +20,18 @@ Final flow, sign-off  sign-off       +0.094  0       +0.089   -         0 router
 s5, SRAM input regs   sign-off       +0.600  0       +0.086   -         not run                52.6% placed               r06_memory_paths_eco.rst
 s7, ECO, case lifted  sign-off       +0.207  0       +0.110   151       not run                52.6% placed, 54.4% final  r06_memory_paths_eco.rst
 r07, clean build      sign-off       +0.207  0       +0.110   151       0 router, 0 deck       52.6% placed, 54.4% final  r07_signoff.rst
+c1, gate-group scan   sign-off       +0.400  0       +0.091   432       0 router               106,949 cells              r08_flow_timing.rst
+c2, stitch after TDP  global route   -       -       -        192       -                      -                          r09_congestion.rst
+c3, rail via columns  global route   -       -       -        18        -                      -                          r09_congestion.rst
+c4, 120 um bands      global route   -       -       -        56        -                      -                          r09_congestion.rst
+c5, south strip       global route   -       -       -        18        -                      -                          r09_congestion.rst
+c6, outer gaps        detail route   +0.729  0       +0.101   0         0 router               105,088 cells              r09_congestion.rst
+rc1, RC corners       sign-off       +0.229  0       +0.099   0, 2      0 router               109,748 cells              r10_scan_hold.rst
+rc2, full re-route    detail route   -       -       -        1, 3, 0   0 router               110,522 cells              r09_congestion.rst
+X sources defined     equivalence    -       -       -        -         -                      87,422 cells at synthesis  r11_equivalence_x.rst
+Bench gaps, keep fix  RTL bench      -       -       -        -         -                      -                          r12_verification_gaps.rst
+Scan capture          netlist sim    -       -       -        -         -                      -                          r13_scan_capture.rst
+Views read back       views          -       -       -        -         -                      -                          r14_views.rst
+Pad list, bonding     pad list       -       -       -        -         -                      -                          r16_pads_bonding.rst
+r15, release 1.0      sign-off       +0.442  0       +0.096   0, 0      0 router, 0 deck       52.5% placed, 54.1% final  r15_release.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
