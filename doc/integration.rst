@@ -448,6 +448,6 @@ Not checked
 * The fill-to-fill spacing and minimum fill width rules, which only the extra deck holds, are met
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
-  higher metal not counted as a driver) ran outside sign-off on the final GDS and found 0 markers.
+  higher metal not counted as a driver) ran outside sign-off on the release GDS and found 0 markers.
 * The package outline, the wire limits and the ground bounce above are assumptions and an
   estimate. They have not been checked against an assembly house's rules or a package model.

@@ -95,6 +95,5 @@ hold slack, fast corner, shift         +0.112 ns       +0.116 ns
 =====================================  ==============  ==============
 
 Hold is met in every mode at the fast corner. Power rose by 2 mW, most of it in the clock network
-with its 501 more tree buffers; the 3,812 hold cells that went were small delay cells and
-buffers on scan paths that switch only in shift mode, so their removal saves little in the
-functional workload.
+with its 501 more tree buffers. Most of the hold cells that went sat on scan paths, which switch
+only in shift mode, so their removal saves little in the functional workload.

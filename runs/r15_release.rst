@@ -111,4 +111,6 @@ Not checked
 - Glitch power: the activity comes from a run without cell delays.
 - Sign-off's rtl check compares with ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs
   out; the netlist scan check covers the chains.
-- @ANTENNA@
+- Antennas with the stricter driver rule: outside sign-off, the kit's antenna deck with joins by a
+  higher metal not counted as a driver ran on the release GDS (31 rules, about an hour) and found
+  0 markers.

@@ -71,7 +71,8 @@ Open, noticed or not checked, each with its record:
 
 - The kit's extra DRC rules are off for a design of this size (`decks.extra_rules = false`), so
   fill-to-fill spacing and minimum fill width are held only by the fill script's construction and
-  one clip. @ANTENNA_NOTE@
+  one clip. Outside sign-off, the kit's antenna deck with joins by a higher metal not counted as a
+  driver found 0 markers on the release GDS (31 rules, about an hour).
 - Mutation survivors, each with its reason in r03, r06 and r12: two lost resets that are rewritten
   before use, one test-mode bypass bit of a read register (the RTL bench does not scan; the netlist
   scan check catches it), and six control mutants in write-back record matching, the SPI waiting
@@ -89,6 +90,8 @@ Open, noticed or not checked, each with its record:
 - The ground bounce on the east edge is an estimate (about 0.23 V for twenty outputs switching
   into 10 pF), not a simulation; the package outline behind the bond diagram is a generic one
   (doc/integration.rst, r16).
+- Power rose from 73.8 mW (r07) to 75.8 mW, most of it in the clock network, which has 501 more
+  tree buffers since the south strip and outer gaps were blocked (r10, r15).
 - The view read-back compares the GDS by checksum, not by XOR, and the timing views are written in
   func mode only (r14).
 
