@@ -107,7 +107,7 @@ OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan and scan checks, the bond diagram's own test, equivalence of the placed netlist to the RTL, and the early sign-off checks. |
 | `make test` | The sign-off checks lock, design, bench, coverage and mutants alone (about ten minutes on eight cores). |
-| `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO included, and the hand-off views, then the full sign-off run and the project's own checks: scan shift and capture through every chain, the four-state reset simulation, memory-path setup margin, the floorplan rules on the final layout, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About two hours on eight cores, most of it in LVS. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO included, and the hand-off views, then the full sign-off run and the project's own checks: scan shift and capture through every chain, the four-state reset simulation, memory-path setup margin, the floorplan rules on the final layout, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones, with the flow's final timing reports and the layout picture. About 70 minutes on eight cores (release run r15), most of it in LVS. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the three SDC files. |
 | `make views-check` | Reads each view back: LEF and netlist in the router, Liberty and the netlist with its SPEF in OpenSTA, the GDS against the sign-off GDS by checksum. |
 | `make pad-list`, `make bond-diagram`, `make scan-map` | Write the pad list, the bond diagram with its wire table, and the scan chain table into `doc/` from the final layout. |
