@@ -162,6 +162,26 @@ memory-check:
 	  tail -n 1 build/memory/$$mode.log; \
 	done
 
+# AREA AND POWER
+# Standard-cell area of the final netlist and sign-off's power, by unit and by structure. The totals must
+# meet sign-off's cell area and power within 0.1%.
+AREA_LIBERTY := $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_MODELS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SIGNOFF_DIR := build/signoff/full
+
+.PHONY: area-power
+
+area-power:
+	@test -f $(SIGNOFF_DIR)/power/instances.tsv || { echo "area-power: no sign-off power in $(SIGNOFF_DIR)"; exit 1; }
+	mkdir -p $(NETLIST_CHECK_DIR)
+	python3 scripts/area_power.py --netlist build/pnr/6_final.v --liberty $(AREA_LIBERTY) \
+	  --power $(SIGNOFF_DIR)/power/instances.tsv --report $(SIGNOFF_DIR)/report.json \
+	  --title "Area and power of the final layout" > $(NETLIST_CHECK_DIR)/area_power.rst.new \
+	  || { rm -f $(NETLIST_CHECK_DIR)/area_power.rst.new; exit 1; }
+	mv $(NETLIST_CHECK_DIR)/area_power.rst.new $(NETLIST_CHECK_DIR)/area_power.rst
+
 # PAD LIST AND BOND DIAGRAM
 # Both are taken from the pad ring of the final layout unless PAD_DEF names another DEF. The
 # bond diagram's limits can be tightened with BOND_LIMITS, e.g. --max-angle 40.

@@ -110,6 +110,7 @@ OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO included, and the hand-off views, then the full sign-off run and the project's own checks: scan shift and capture through every chain, the four-state reset simulation, memory-path setup margin, the floorplan rules on the final layout, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones, with the flow's final timing reports and the layout picture. About 70 minutes on eight cores (release run r15), most of it in LVS. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make views` | The hand-off views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the three SDC files. |
 | `make views-check` | Reads each view back: LEF and netlist in the router, Liberty and the netlist with its SPEF in OpenSTA, the GDS against the sign-off GDS by checksum. |
+| `make area-power` | Standard-cell area and power of the final netlist by unit and by structure, from the Liberty and sign-off's power table, into `build/own/area_power.rst`; fails when its totals miss sign-off's cell area or power by more than 0.1% (r17). |
 | `make pad-list`, `make bond-diagram`, `make scan-map` | Write the pad list, the bond diagram with its wire table, and the scan chain table into `doc/` from the final layout. |
 | `make bench-probes` | The workload run with the bench's internal probes, which print the headroom figures. |
 | `make model` | Regenerates `tests/cases/` from the reference model. |
