@@ -34,4 +34,5 @@ Scan capture          netlist sim    -       -       -        -         -       
 Views read back       views          -       -       -        -         -                      -                          r14_views.rst
 Pad list, bonding     pad list       -       -       -        -         -                      -                          r16_pads_bonding.rst
 r15, release 1.0      sign-off       +0.442  0       +0.096   0, 0      0 router, 0 deck       52.5% placed, 54.1% final  r15_release.rst
+Area and power, 1.0   release build  -       -       -        -         -                      1.85 mm² cells, 75.8 mW    r17_area_power.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
