@@ -254,3 +254,76 @@ These were found while the design was built and run, and were reviewed the same 
        been written once, and equivalence needed the RTL's unknowns taken as don't-care.
      - The register loads only while the FIFO word is valid.
      - equivalence with the RTL's unknowns free (runs/r11); bench
+
+Release 1.1 changes
+-------------------
+
+The changes of release 1.1 (area and power recovery, runs/r17) were read in the same way,
+independently of their design, from the requirements, the specification and the proposed change
+alone. Each change was also simulated against the 1.0 RTL. Rows E1 to E7 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - none shown
+     - Three real products for the lanes' complex product. Worked: both algebras (filter
+       ``w*x``, update ``e*conj(x)``), the widths with every input at -32768 or 32767 (a sum of
+       -65536 and a difference of 65535 fit 17 bits, the largest product 2^31 fits 33 bits,
+       the largest result 2,147,450,880 wraps exactly at 33 bits), and the alignment of the old
+       tap and of the first and update flags. A lane alone ran 400,004 cycles against the 1.0
+       lane with every extreme vector, with identical outputs in every cycle.
+     - none needed
+     - bench (workload cycle for cycle as 1.0, 22.49); equivalence of the netlist to the RTL
+   * - E2
+     - serious
+     - Dropping the seed beat registers gave the interpolator each burst's offset word one cycle
+       earlier, and the workload run took 22.51 cycles a symbol against 22.5. The first burst
+       ends were unchanged, the last ones came 9 to 11 cycles later.
+     - The interpolator keeps its 1.0 timing: its seed valid and beat index are delayed by one
+       cycle and its offset word is registered (124 flops), so 388 flops go instead of 512.
+     - bench workload (22.49)
+   * - E3
+     - minor
+     - The proposal for the seed beat registers named the tap file and the profile record as
+       their readers and missed the interpolator's offset word.
+     - The interpolator is listed and keeps its timing (E2).
+     - bench workload
+   * - E4
+     - minor
+     - The seed-latency table gave 9 cycles without contention and 12 with a write slot in the
+       way, while the RTL and the bench gave 8.
+     - The table is rewritten from the RTL with the strobe in cycle 0 (Seed-latency budget).
+     - bench strobes and workload (largest seed latency)
+   * - E5
+     - minor
+     - In 1.0, with bursts N and N+1 on the same profile and N's write-back requested one to
+       three cycles after N+1's seed read started, the write-back slot started the cycle before
+       the status beat arrived and the beat's stale count overwrote the carried count. After
+       both write-backs the burst count read 6 instead of 7. Without the seed beat registers the
+       beat arrives in the slot's first cycle and the count reads 7.
+     - Fixed by the timing of the change in E2. The count is status only.
+     - a simulation of the tap store alone, outside the repository; the locked bench has no
+       such case
+   * - E6
+     - minor
+     - Clock gating: registers written in the same block as gated ones must stay ungated where
+       they are pulses or cleared every cycle (FLUSH bits, staging write and profile-go pulses,
+       BIST start, burst done, the macros' enables). Gated by their write enable, FLUSH = 0x01
+       would keep channel 0's queue flushing.
+     - Pulse and self-clearing registers keep their enables. The record tables, queues and slot
+       tables that load every cycle in the RTL get an enable derived from the branches that
+       changed them.
+     - bench spi, errors (flush) and all runs; equivalence of the netlist to the RTL
+   * - E7
+     - minor
+     - Every clock gate's test enable is ``test_mode``, so scan capture clocks every flop and
+       cannot observe the gates' functional enables.
+     - No change: the gates keep the 1.0 scheme. Listed as a test weakness.
+     - none (listed in the README)

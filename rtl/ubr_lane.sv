@@ -58,85 +58,68 @@ module ubr_lane (
     end
   end
 
-  // HALF-PRODUCT STAGE
-  // Each 16 x 16 multiply is split on the sample operand into a signed high and an unsigned low byte, because
-  // the full multiply does not fit one cycle at the slow corner.
-  logic               half_update;
-  logic               half_first;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
-  logic signed [15:0] half_old_i;
-  logic signed [15:0] half_old_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_update <= 1'b0;
-      half_first  <= 1'b0;
-      ii_high     <= '0;
-      ii_low      <= '0;
-      qq_high     <= '0;
-      qq_low      <= '0;
-      iq_high     <= '0;
-      iq_low      <= '0;
-      qi_high     <= '0;
-      qi_low      <= '0;
-      half_old_i  <= '0;
-      half_old_q  <= '0;
-    end else begin
-      half_update <= operand_update;
-      half_first  <= operand_first;
-      ii_high     <= left_i * $signed(right_i[15:8]);
-      ii_low      <= left_i * $signed({1'b0, right_i[7:0]});
-      qq_high     <= left_q * $signed(right_q[15:8]);
-      qq_low      <= left_q * $signed({1'b0, right_q[7:0]});
-      iq_high     <= left_i * $signed(right_q[15:8]);
-      iq_low      <= left_i * $signed({1'b0, right_q[7:0]});
-      qi_high     <= left_q * $signed(right_i[15:8]);
-      qi_low      <= left_q * $signed({1'b0, right_i[7:0]});
-      half_old_i  <= held_i;
-      half_old_q  <= held_q;
-    end
-  end
-
-  // COMBINE STAGE
-  // The filter takes w * x and the update takes e * conj(x), so only the signs of two terms change.
-  logic signed [32:0] product_ii;
-  logic signed [32:0] product_qq;
-  logic signed [32:0] product_iq;
-  logic signed [32:0] product_qi;
+  // PRODUCT STAGE
+  // Three real products make the complex one. With a, b the left operand's I and Q and c, d the right's,
+  // k = c(a + b), m = a(d - c) and n = b(c + d) give ac - bd = k - n and ad + bc = k + m. The update's
+  // conjugate swaps the two sample sums and the signs of m and n.
+  logic signed [16:0] left_sum;
+  logic signed [16:0] right_sum;
+  logic signed [16:0] right_difference;
   logic               product_update;
   logic               product_first;
-  logic signed [32:0] combined_i;
-  logic signed [32:0] combined_q;
-  logic signed [15:0] old_i;
-  logic signed [15:0] old_q;
+  logic signed [32:0] product_k;
+  logic signed [32:0] product_m;
+  logic signed [32:0] product_n;
+  logic signed [15:0] product_old_i;
+  logic signed [15:0] product_old_q;
 
-  assign product_ii = 33'($signed({ii_high, 8'h00})) + 33'(ii_low);
-  assign product_qq = 33'($signed({qq_high, 8'h00})) + 33'(qq_low);
-  assign product_iq = 33'($signed({iq_high, 8'h00})) + 33'(iq_low);
-  assign product_qi = 33'($signed({qi_high, 8'h00})) + 33'(qi_low);
+  assign left_sum         = 17'(left_i) + 17'(left_q);
+  assign right_sum        = 17'(right_i) + 17'(right_q);
+  assign right_difference = 17'(right_q) - 17'(right_i);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_update <= 1'b0;
       product_first  <= 1'b0;
+      product_k      <= '0;
+      product_m      <= '0;
+      product_n      <= '0;
+      product_old_i  <= '0;
+      product_old_q  <= '0;
+    end else begin
+      product_update <= operand_update;
+      product_first  <= operand_first;
+      product_k      <= left_sum * right_i;
+      product_m      <= left_i * (operand_update ? right_sum : right_difference);
+      product_n      <= left_q * (operand_update ? right_difference : right_sum);
+      product_old_i  <= held_i;
+      product_old_q  <= held_q;
+    end
+  end
+
+  // COMBINE STAGE
+  logic               combine_update;
+  logic               combine_first;
+  logic signed [32:0] combined_i;
+  logic signed [32:0] combined_q;
+  logic signed [15:0] old_i;
+  logic signed [15:0] old_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_update <= 1'b0;
+      combine_first  <= 1'b0;
       combined_i     <= '0;
       combined_q     <= '0;
       old_i          <= '0;
       old_q          <= '0;
     end else begin
-      product_update <= half_update;
-      product_first  <= half_first;
-      combined_i     <= half_update ? product_ii + product_qq : product_ii - product_qq;
-      combined_q     <= half_update ? product_qi - product_iq : product_qi + product_iq;
-      old_i          <= half_old_i;
-      old_q          <= half_old_q;
+      combine_update <= product_update;
+      combine_first  <= product_first;
+      combined_i     <= product_update ? product_k + product_n : product_k - product_n;
+      combined_q     <= product_update ? product_k - product_m : product_k + product_m;
+      old_i          <= product_old_i;
+      old_q          <= product_old_q;
     end
   end
 
@@ -159,10 +142,10 @@ module ubr_lane (
     if (!rst_n) begin
       partial_i <= '0;
       partial_q <= '0;
-    end else if (product_update) begin
+    end else if (combine_update) begin
       partial_i <= 36'(updated_i);
       partial_q <= 36'(updated_q);
-    end else if (product_first) begin
+    end else if (combine_first) begin
       partial_i <= 36'(combined_i);
       partial_q <= 36'(combined_q);
     end else begin
