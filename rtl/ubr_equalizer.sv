@@ -221,6 +221,7 @@ module ubr_equalizer #(
   ) u_slicer (
       .clk                (clk),
       .rst_n              (dp_rst_n),
+      .test_mode          (test_mode),
       .sum_valid          (sum_valid),
       .sum_chan           (sum_chan),
       .sum_training       (sum_training),

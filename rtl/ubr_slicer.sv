@@ -4,6 +4,7 @@ module ubr_slicer #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          test_mode,
     input  logic                          sum_valid,
     input  logic [1:0]                    sum_chan,
     input  logic                          sum_training,    // preamble symbol
@@ -132,10 +133,19 @@ module ubr_slicer #(
   logic [31:0] channel_error [4];
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic error_clk;
+
+    ubr_clock_gate u_error_gate (
+        .clk        (clk),
+        .enable     (output_valid && output_training && output_chan == 2'(channel)),
+        .test_enable(test_mode),
+        .gated_clk  (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
       if (!rst_n) begin
         channel_error[channel] <= '0;
-      end else if (output_valid && output_training && output_chan == 2'(channel)) begin
+      end else begin
         channel_error[channel] <= {error_q, error_i};
       end
     end
