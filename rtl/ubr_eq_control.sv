@@ -5,6 +5,7 @@ module ubr_eq_control #(
     input  logic            clk,
     input  logic            rst_n,       // core reset, kept through soft reset
     input  logic            dp_rst_n,
+    input  logic            test_mode,
     input  logic [3:0]      burst_start,
     input  logic [3:0][48:0] burst_info,
     input  logic [3:0]      seed_valid,
@@ -518,19 +519,10 @@ module ubr_eq_control #(
         current_active[channel]    <= 1'b0;
         current_beats[channel]     <= '0;
         current_committed[channel] <= 1'b0;
-        current_profile[channel]   <= '0;
-        current_mod[channel]       <= '0;
-        current_offset[channel]    <= '0;
-        current_preamble[channel]  <= '0;
-        current_last[channel]      <= '0;
-        current_total[channel]     <= '0;
-        current_base[channel]      <= '0;
         pending_valid[channel]     <= 1'b0;
-        pending_info[channel]      <= '0;
         pending_beats[channel]     <= '0;
         pending_committed[channel] <= 1'b0;
         keep_allowed[channel]      <= 1'b0;
-        last_profile[channel]      <= '0;
         wb_pending[channel]        <= 1'b0;
         burst_done[channel]        <= 1'b0;
       end else begin
@@ -561,7 +553,6 @@ module ubr_eq_control #(
           current_active[channel] <= 1'b0;
           wb_pending[channel]     <= eligible[channel];
           keep_allowed[channel]   <= eligible[channel];
-          last_profile[channel]   <= current_profile[channel];
         end
 
         if (wb_finish[channel]) begin
@@ -570,13 +561,6 @@ module ubr_eq_control #(
 
         if (start_now[channel]) begin
           current_active[channel]    <= 1'b1;
-          current_profile[channel]   <= start_info[48:42];
-          current_mod[channel]       <= start_info[41:39];
-          current_offset[channel]    <= start_info[38:31];
-          current_preamble[channel]  <= start_info[30:24];
-          current_last[channel]      <= start_symbols - 17'd1;
-          current_total[channel]     <= {start_symbols, 1'b0} + 18'd4;
-          current_base[channel]      <= start_info[7:0];
           current_beats[channel]     <= move_now[channel] ? 3'd4 : 3'(beat_current[channel]);
           current_committed[channel] <= move_now[channel] && pending_committed[channel];
           if (start_direct[channel]) begin
@@ -590,17 +574,77 @@ module ubr_eq_control #(
 
         if (start_pending[channel]) begin
           pending_valid[channel]     <= 1'b1;
-          pending_info[channel]      <= burst_info[channel];
           pending_beats[channel]     <= 3'(beat_pending[channel]);
           pending_committed[channel] <= 1'b0;
         end
       end
     end
 
+    // Burst fields
+    logic burst_clk;
+    logic pending_clk;
+    logic profile_clk;
+
+    ubr_clock_gate u_burst_gate (
+        .clk        (clk),
+        .enable     (start_now[channel]),
+        .test_enable(test_mode),
+        .gated_clk  (burst_clk)
+    );
+
+    ubr_clock_gate u_pending_gate (
+        .clk        (clk),
+        .enable     (start_pending[channel]),
+        .test_enable(test_mode),
+        .gated_clk  (pending_clk)
+    );
+
+    ubr_clock_gate u_profile_gate (
+        .clk        (clk),
+        .enable     (end_now[channel]),
+        .test_enable(test_mode),
+        .gated_clk  (profile_clk)
+    );
+
+    always_ff @(posedge burst_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        current_profile[channel]  <= '0;
+        current_mod[channel]      <= '0;
+        current_offset[channel]   <= '0;
+        current_preamble[channel] <= '0;
+        current_last[channel]     <= '0;
+        current_total[channel]    <= '0;
+        current_base[channel]     <= '0;
+      end else begin
+        current_profile[channel]  <= start_info[48:42];
+        current_mod[channel]      <= start_info[41:39];
+        current_offset[channel]   <= start_info[38:31];
+        current_preamble[channel] <= start_info[30:24];
+        current_last[channel]     <= start_symbols - 17'd1;
+        current_total[channel]    <= {start_symbols, 1'b0} + 18'd4;
+        current_base[channel]     <= start_info[7:0];
+      end
+    end
+
+    always_ff @(posedge pending_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        pending_info[channel] <= '0;
+      end else begin
+        pending_info[channel] <= burst_info[channel];
+      end
+    end
+
+    always_ff @(posedge profile_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        last_profile[channel] <= '0;
+      end else begin
+        last_profile[channel] <= current_profile[channel];
+      end
+    end
+
     // Sample supply and window
     always_ff @(posedge clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
-        fetched[channel]      <= '0;
         staged[channel]       <= '0;
         outstanding[channel]  <= '0;
         primed[channel]       <= '0;
@@ -613,10 +657,6 @@ module ubr_eq_control #(
 
         if (guard[channel] != 2'd0) begin
           guard[channel] <= guard[channel] - 2'd1;
-        end
-
-        if (read_grant[channel]) begin
-          fetched[channel] <= fetched[channel] + 18'd1;
         end
 
         case ({read_grant[channel], read_return[channel]})
@@ -653,12 +693,10 @@ module ubr_eq_control #(
 
         // Hold used through the burst_done cycle so that it still describes the finished burst.
         if (burst_done[channel]) begin
-          fetched[channel] <= '0;
-          guard[channel]   <= AVAIL_GUARD;
+          guard[channel] <= AVAIL_GUARD;
         end
 
         if (start_now[channel]) begin
-          fetched[channel]      <= '0;
           staged[channel]       <= '0;
           primed[channel]       <= '0;
           window_ready[channel] <= 1'b0;
@@ -667,10 +705,29 @@ module ubr_eq_control #(
       end
     end
 
+    // Read position
+    logic fetch_clk;
+
+    ubr_clock_gate u_fetch_gate (
+        .clk        (clk),
+        .enable     (read_grant[channel] || burst_done[channel] || start_now[channel]),
+        .test_enable(test_mode),
+        .gated_clk  (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        fetched[channel] <= '0;
+      end else if (burst_done[channel] || start_now[channel]) begin
+        fetched[channel] <= '0;
+      end else begin
+        fetched[channel] <= fetched[channel] + 18'd1;
+      end
+    end
+
     // Symbols, training and output
     always_ff @(posedge clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
-        symbol_next[channel]    <= '0;
         in_flight[channel]      <= '0;
         error_ready[channel]    <= 1'b0;
         hold[channel]           <= '0;
@@ -692,10 +749,6 @@ module ubr_eq_control #(
 
         if (settle[channel] != 3'd0) begin
           settle[channel] <= settle[channel] - 3'd1;
-        end
-
-        if (issue_filter[channel]) begin
-          symbol_next[channel] <= symbol_next[channel] + 17'd1;
         end
 
         case ({issue_filter[channel], result_here[channel]})
@@ -741,7 +794,6 @@ module ubr_eq_control #(
         end
 
         if (start_now[channel]) begin
-          symbol_next[channel]   <= '0;
           in_flight[channel]     <= '0;
           error_ready[channel]   <= 1'b0;
           hold[channel]          <= '0;
@@ -751,6 +803,26 @@ module ubr_eq_control #(
           trunc_next[channel]    <= 1'b0;
           settle[channel]        <= TRUNC_SETTLE;
         end
+      end
+    end
+
+    // Symbol count
+    logic symbol_clk;
+
+    ubr_clock_gate u_symbol_gate (
+        .clk        (clk),
+        .enable     (issue_filter[channel] || start_now[channel]),
+        .test_enable(test_mode),
+        .gated_clk  (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        symbol_next[channel] <= '0;
+      end else if (start_now[channel]) begin
+        symbol_next[channel] <= '0;
+      end else begin
+        symbol_next[channel] <= symbol_next[channel] + 17'd1;
       end
     end
 

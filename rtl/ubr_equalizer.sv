@@ -96,6 +96,7 @@ module ubr_equalizer #(
       .clk                (clk),
       .rst_n              (rst_n),
       .dp_rst_n           (dp_rst_n),
+      .test_mode          (test_mode),
       .burst_start        (burst_start),
       .burst_info         (burst_info),
       .seed_valid         (seed_valid),
