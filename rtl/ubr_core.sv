@@ -144,6 +144,7 @@ module ubr_core #(
     .clk          (clk),
     .rst_n        (rst_n),
     .dp_rst_n     (dp_rst_n),
+    .test_mode    (test_mode),
     .smp_valid    (smp_valid),
     .smp_word     (smp_word),
     .frame_accept (frame_accept),

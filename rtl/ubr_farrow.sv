@@ -3,6 +3,7 @@ module ubr_farrow (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
+  input  logic         test_mode,
 
   // SAMPLE FIFO READ SIDE
   input  logic         smp_valid,
@@ -284,6 +285,11 @@ module ubr_farrow (
   logic        next_head     [4];
   logic [1:0]  next_fill     [4];
 
+  logic        load_burst    [4][2];
+  logic        load_offset   [4][2];
+  logic        load_count    [4][2];
+  logic        load_written  [4][2];
+
   logic [2:0]  overrun_new [4];
   logic [3:0]  trunc_next;
   logic [3:0]  inflight;
@@ -305,6 +311,10 @@ module ubr_farrow (
     for (int c = 0; c < 4; c++) begin
       overrun_new[c] = '0;
       for (int k = 0; k < 2; k++) begin
+        load_burst[c][k] = 1'b0;
+        load_offset[c][k] = 1'b0;
+        load_count[c][k] = 1'b0;
+        load_written[c][k] = 1'b0;
         next_used[c][k] = slot_used[c][k];
         next_gen[c][k] = slot_gen[c][k];
         next_base[c][k] = slot_base[c][k];
@@ -329,6 +339,7 @@ module ubr_farrow (
         next_active[stage_chan][stage_slot[order]] = stage_active[order];
         next_trunc[stage_chan][stage_slot[order]] = stage_trunc[order];
         next_count[stage_chan][stage_slot[order]] = stage_count[order];
+        load_count[stage_chan][stage_slot[order]] = 1'b1;
       end
       overrun_new[stage_chan] = stage_overrun;
     end
@@ -350,6 +361,7 @@ module ubr_farrow (
       for (int k = 0; k < 2; k++) begin
         if (write_done && wr_chan == 2'(c) && write_slot == 1'(k) && write_gen == slot_gen[c][k]) begin
           next_written[c][k] = slot_written[c][k] + 9'd1;
+          load_written[c][k] = 1'b1;
         end
       end
 
@@ -357,6 +369,7 @@ module ubr_farrow (
       if (seed_valid[c] && seed_index[2*c +: 2] == 2'd0) begin
         pick = (slot_used[c][head[c]] && !slot_offset[c][head[c]]) ? head[c] : !head[c];
         next_offset[c][pick] = 1'b1;
+        load_offset[c][pick] = 1'b1;
         next_frac[c][pick] = seed_offset[28*c +: 8];
         next_skip[c][pick] = seed_offset[28*c+8 +: 2];
         next_gain[c][pick] = seed_offset[28*c+16 +: 12];
@@ -389,6 +402,9 @@ module ubr_farrow (
         next_written[c][pick] = '0;
         next_trunc[c][pick] = skid_drop[c];
         next_reported[c][pick] = 1'b0;
+        load_burst[c][pick] = 1'b1;
+        load_count[c][pick] = 1'b1;
+        load_written[c][pick] = 1'b1;
         if (skid_drop[c]) begin
           overrun_new[c] = overrun_new[c] + 3'd1;
         end
@@ -404,17 +420,9 @@ module ubr_farrow (
         fill[c] <= '0;
         for (int k = 0; k < 2; k++) begin
           slot_used[c][k] <= 1'b0;
-          slot_gen[c][k] <= 1'b0;
-          slot_base[c][k] <= '0;
-          slot_length[c][k] <= '0;
           slot_offset[c][k] <= 1'b0;
-          slot_skip[c][k] <= '0;
-          slot_frac[c][k] <= '0;
-          slot_gain[c][k] <= '0;
           slot_started[c][k] <= 1'b0;
           slot_active[c][k] <= 1'b0;
-          slot_count[c][k] <= '0;
-          slot_written[c][k] <= '0;
           slot_trunc[c][k] <= 1'b0;
           slot_reported[c][k] <= 1'b0;
         end
@@ -425,19 +433,89 @@ module ubr_farrow (
         fill[c] <= next_fill[c];
         for (int k = 0; k < 2; k++) begin
           slot_used[c][k] <= next_used[c][k];
+          slot_offset[c][k] <= next_offset[c][k];
+          slot_started[c][k] <= next_started[c][k];
+          slot_active[c][k] <= next_active[c][k];
+          slot_trunc[c][k] <= next_trunc[c][k];
+          slot_reported[c][k] <= next_reported[c][k];
+        end
+      end
+    end
+  end
+
+  // SLOT FIELDS
+  for (genvar c = 0; c < 4; c++) begin : g_chan
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      logic burst_clk;
+      logic offset_clk;
+      logic count_clk;
+      logic written_clk;
+
+      ubr_clock_gate u_burst_gate (
+        .clk         (clk),
+        .enable      (load_burst[c][k]),
+        .test_enable (test_mode),
+        .gated_clk   (burst_clk)
+      );
+
+      ubr_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (load_offset[c][k]),
+        .test_enable (test_mode),
+        .gated_clk   (offset_clk)
+      );
+
+      ubr_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (load_count[c][k]),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+      );
+
+      ubr_clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (load_written[c][k]),
+        .test_enable (test_mode),
+        .gated_clk   (written_clk)
+      );
+
+      always_ff @(posedge burst_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          slot_gen[c][k] <= 1'b0;
+          slot_base[c][k] <= '0;
+          slot_length[c][k] <= '0;
+        end else begin
           slot_gen[c][k] <= next_gen[c][k];
           slot_base[c][k] <= next_base[c][k];
           slot_length[c][k] <= next_length[c][k];
-          slot_offset[c][k] <= next_offset[c][k];
+        end
+      end
+
+      always_ff @(posedge offset_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          slot_skip[c][k] <= '0;
+          slot_frac[c][k] <= '0;
+          slot_gain[c][k] <= '0;
+        end else begin
           slot_skip[c][k] <= next_skip[c][k];
           slot_frac[c][k] <= next_frac[c][k];
           slot_gain[c][k] <= next_gain[c][k];
-          slot_started[c][k] <= next_started[c][k];
-          slot_active[c][k] <= next_active[c][k];
+        end
+      end
+
+      always_ff @(posedge count_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          slot_count[c][k] <= '0;
+        end else begin
           slot_count[c][k] <= next_count[c][k];
+        end
+      end
+
+      always_ff @(posedge written_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          slot_written[c][k] <= '0;
+        end else begin
           slot_written[c][k] <= next_written[c][k];
-          slot_trunc[c][k] <= next_trunc[c][k];
-          slot_reported[c][k] <= next_reported[c][k];
         end
       end
     end
@@ -458,6 +536,24 @@ module ubr_farrow (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       stage_valid <= 1'b0;
+    end else if (select) begin
+      stage_valid <= 1'b1;
+    end else if (stage_advance) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  logic stage_clk;
+
+  ubr_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       stage_chan <= '0;
       stage_frame <= 1'b0;
       stage_accept <= 1'b0;
@@ -465,8 +561,7 @@ module ubr_farrow (
         stage_window_i[j] <= '0;
         stage_window_q[j] <= '0;
       end
-    end else if (select) begin
-      stage_valid <= 1'b1;
+    end else begin
       stage_chan <= select_chan;
       stage_frame <= select_entry[21];
       stage_accept <= select_entry[20];
@@ -478,8 +573,6 @@ module ubr_farrow (
       stage_window_q[1] <= history_q[select_chan][1];
       stage_window_q[2] <= history_q[select_chan][0];
       stage_window_q[3] <= select_entry[9:0];
-    end else if (stage_advance) begin
-      stage_valid <= 1'b0;
     end
   end
 
@@ -490,13 +583,6 @@ module ubr_farrow (
         skid_read[c] <= '0;
         skid_write[c] <= '0;
         skid_count[c] <= '0;
-        for (int j = 0; j < 4; j++) begin
-          skid[c][j] <= '0;
-        end
-        for (int j = 0; j < 3; j++) begin
-          history_i[c][j] <= '0;
-          history_q[c][j] <= '0;
-        end
       end
     end else begin
       if (select) begin
@@ -504,19 +590,58 @@ module ubr_farrow (
       end
       for (int c = 0; c < 4; c++) begin
         if (pushing[c]) begin
-          skid[c][skid_write[c]] <= {hold_frame, hold_accept, hold_i, word_data};
           skid_write[c] <= skid_write[c] + 2'd1;
         end
         if (popping[c]) begin
           skid_read[c] <= skid_read[c] + 2'd1;
-          history_i[c][0] <= select_entry[19:10];
-          history_i[c][1] <= history_i[c][0];
-          history_i[c][2] <= history_i[c][1];
-          history_q[c][0] <= select_entry[9:0];
-          history_q[c][1] <= history_q[c][0];
-          history_q[c][2] <= history_q[c][1];
         end
         skid_count[c] <= skid_count[c] + {2'd0, pushing[c]} - {2'd0, popping[c]};
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_skid
+    for (genvar j = 0; j < 4; j++) begin : g_entry
+      logic entry_clk;
+
+      ubr_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (pushing[c] && skid_write[c] == 2'(j)),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          skid[c][j] <= '0;
+        end else begin
+          skid[c][j] <= {hold_frame, hold_accept, hold_i, word_data};
+        end
+      end
+    end
+
+    logic history_clk;
+
+    ubr_clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (popping[c]),
+      .test_enable (test_mode),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        for (int j = 0; j < 3; j++) begin
+          history_i[c][j] <= '0;
+          history_q[c][j] <= '0;
+        end
+      end else begin
+        history_i[c][0] <= select_entry[19:10];
+        history_i[c][1] <= history_i[c][0];
+        history_i[c][2] <= history_i[c][1];
+        history_q[c][0] <= select_entry[9:0];
+        history_q[c][1] <= history_q[c][0];
+        history_q[c][2] <= history_q[c][1];
       end
     end
   end
@@ -541,6 +666,24 @@ module ubr_farrow (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       job_mask <= '0;
+    end else if (stage_advance) begin
+      job_mask <= new_mask;
+    end else begin
+      job_mask <= job_left;
+    end
+  end
+
+  logic job_clk;
+
+  ubr_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (stage_advance),
+    .test_enable (test_mode),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       job_chan <= '0;
       for (int j = 0; j < 4; j++) begin
         job_window_i[j] <= '0;
@@ -553,8 +696,7 @@ module ubr_farrow (
         job_frac[order] <= '0;
         job_gain[order] <= '0;
       end
-    end else if (stage_advance) begin
-      job_mask <= new_mask;
+    end else begin
       job_chan <= stage_chan;
       for (int j = 0; j < 4; j++) begin
         job_window_i[j] <= stage_window_i[j];
@@ -567,8 +709,6 @@ module ubr_farrow (
         job_frac[order] <= slot_frac[stage_chan][stage_slot[order]];
         job_gain[order] <= slot_gain[stage_chan][stage_slot[order]];
       end
-    end else begin
-      job_mask <= job_left;
     end
   end
 
@@ -850,7 +990,6 @@ module ubr_farrow (
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      result_i <= '0;
       wr_valid <= 1'b0;
       wr_chan <= '0;
       wr_addr <= '0;
@@ -858,15 +997,29 @@ module ubr_farrow (
       write_slot <= 1'b0;
       write_gen <= 1'b0;
     end else begin
-      if (s6_valid && !s6_q) begin
-        result_i <= saturated;
-      end
       wr_valid <= s6_valid && s6_q;
       wr_chan <= s6_chan;
       wr_addr <= s6_addr;
       wr_data <= {saturated, result_i};
       write_slot <= s6_slot;
       write_gen <= s6_gen;
+    end
+  end
+
+  logic result_clk;
+
+  ubr_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (s6_valid && !s6_q),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      result_i <= '0;
+    end else begin
+      result_i <= saturated;
     end
   end
 
