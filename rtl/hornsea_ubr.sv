@@ -334,6 +334,7 @@ module hornsea_ubr (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .dp_rst_n           (dp_rst_n),
+    .test_mode          (test_mode_in),
     .spi_req            (spi_req),
     .spi_write          (spi_write),
     .spi_prefetch       (spi_prefetch),

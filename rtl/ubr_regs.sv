@@ -3,6 +3,7 @@ module ubr_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
+  input  logic         test_mode,
 
   // SPI REQUEST CHANNEL
   input  logic         spi_req,
@@ -139,13 +140,22 @@ module ubr_regs (
   end
 
   // PREAMBLE STORE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 48; i++) begin
+  for (genvar i = 0; i < 48; i++) begin : g_preamble
+    logic preamble_clk;
+
+    ubr_clock_gate u_preamble_gate (
+      .clk         (clk),
+      .enable      (write_access && spi_addr >= 7'h40 && spi_addr <= 7'h6F && spi_addr[5:0] == 6'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (preamble_clk)
+    );
+
+    always_ff @(posedge preamble_clk or negedge rst_n) begin
+      if (!rst_n) begin
         preamble_byte[i] <= '0;
+      end else begin
+        preamble_byte[i] <= spi_wdata;
       end
-    end else if (write_access && spi_addr >= 7'h40 && spi_addr <= 7'h6F) begin
-      preamble_byte[spi_addr[5:0]] <= spi_wdata;
     end
   end
 
@@ -192,21 +202,38 @@ module ubr_regs (
       prof_pending <= 1'b0;
       prof_go <= 1'b0;
       prof_issued <= 1'b0;
-      prof_fetch <= 1'b0;
-      prof_chan <= '0;
-      prof_num <= '0;
     end else begin
       prof_go <= 1'b0;
       prof_issued <= prof_go;
       if (writes(PROF_CMD)) begin
         prof_pending <= 1'b1;
-        prof_fetch <= spi_wdata[7];
-        prof_chan <= spi_wdata[1:0];
-        prof_num <= profile_select;
       end else if (prof_pending && !prof_busy && !soft_reset && dp_rst_n) begin
         prof_pending <= 1'b0;
         prof_go <= 1'b1;
       end
+    end
+  end
+
+  // Gate enables are written out, because a function reading module signals is not re-evaluated in a
+  // continuous assignment when they change.
+  logic command_clk;
+
+  ubr_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (write_access && spi_addr == PROF_CMD),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_fetch <= 1'b0;
+      prof_chan <= '0;
+      prof_num <= '0;
+    end else begin
+      prof_fetch <= spi_wdata[7];
+      prof_chan <= spi_wdata[1:0];
+      prof_num <= profile_select;
     end
   end
 
@@ -221,12 +248,8 @@ module ubr_regs (
     if (!rst_n) begin
       stage_ptr <= '0;
       stage_wr <= 1'b0;
-      stage_wdata <= '0;
     end else begin
       stage_wr <= writes(STAGE_DATA);
-      if (writes(STAGE_DATA)) begin
-        stage_wdata <= spi_wdata;
-      end
       if (writes(STAGE_PTR)) begin
         stage_ptr <= spi_wdata[5:0];
       end else if (stage_wr) begin
@@ -234,6 +257,23 @@ module ubr_regs (
       end else if (read_access && spi_addr == STAGE_DATA && !spi_prefetch) begin
         stage_ptr <= stage_ptr + 1'b1;
       end
+    end
+  end
+
+  logic stage_data_clk;
+
+  ubr_clock_gate u_stage_data_gate (
+    .clk         (clk),
+    .enable      (write_access && spi_addr == STAGE_DATA),
+    .test_enable (test_mode),
+    .gated_clk   (stage_data_clk)
+  );
+
+  always_ff @(posedge stage_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_wdata <= '0;
+    end else begin
+      stage_wdata <= spi_wdata;
     end
   end
 
@@ -262,18 +302,28 @@ module ubr_regs (
   assign count_selected = (spi_addr >= 7'h14 && spi_addr <= 7'h27) || spi_addr[6:2] == 5'h0B;
   assign count_index = spi_addr[6:2] == 5'h0B ? {3'd5, spi_addr[1:0]} : 5'(spi_addr - 7'h14);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 24; k++) begin
+  for (genvar k = 0; k < 24; k++) begin : g_count
+    logic clear;
+    logic count;
+    logic count_clk;
+
+    assign clear = write_access && count_selected && count_index == 5'(k);
+    assign count = events[k] && event_count[k] != 8'hFF;
+
+    ubr_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (clear || count),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
         event_count[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 24; k++) begin
-        if (write_access && count_selected && count_index == 5'(k)) begin
-          event_count[k] <= {7'd0, events[k]};
-        end else if (events[k] && event_count[k] != 8'hFF) begin
-          event_count[k] <= event_count[k] + 1'b1;
-        end
+      end else if (clear) begin
+        event_count[k] <= {7'd0, events[k]};
+      end else begin
+        event_count[k] <= event_count[k] + 1'b1;
       end
     end
   end
@@ -325,10 +375,19 @@ module ubr_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  ubr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_access),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_rdata <= '0;
-    end else if (read_access) begin
+    end else begin
       spi_rdata <= read_value;
     end
   end
