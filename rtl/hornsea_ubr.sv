@@ -384,6 +384,7 @@ module hornsea_ubr (
   ubr_bist_ctrl u_bist_ctrl (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode_in),
     .start      (bist_start),
     .macro_fail (macro_fail),
     .bist_bus   (bist_bus),

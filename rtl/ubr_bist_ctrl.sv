@@ -2,6 +2,7 @@
 module ubr_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [11:0] macro_fail,
   output logic [15:0] bist_bus,
@@ -173,30 +174,63 @@ module ubr_bist_ctrl (
   assign bist_mode = bist_bus[13];
 
   // RESULTS
+  logic launch;
   logic finish;
+  logic count;
+  logic cycles_clk;
+  logic fail_bits_clk;
 
+  assign launch = state == IDLE && start;
   assign finish = state == LEAVE && wait_count == 3'd0;
+  assign count = running && cycles != 16'hFFFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycles <= '0;
       done <= 1'b0;
       fail <= 1'b0;
-      fail_bits <= '0;
     end else begin
-      if (state == IDLE && start) begin
-        cycles <= 16'd1;
+      if (launch) begin
         done <= 1'b0;
         fail <= 1'b0;
-        fail_bits <= '0;
-      end else if (running && cycles != 16'hFFFF) begin
-        cycles <= cycles + 1'b1;
       end
       if (finish) begin
         done <= 1'b1;
         fail <= |macro_fail;
-        fail_bits <= macro_fail;
       end
+    end
+  end
+
+  ubr_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (launch || count),
+    .test_enable (test_mode),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= '0;
+    end else if (launch) begin
+      cycles <= 16'd1;
+    end else begin
+      cycles <= cycles + 1'b1;
+    end
+  end
+
+  ubr_clock_gate u_fail_bits_gate (
+    .clk         (clk),
+    .enable      (launch || finish),
+    .test_enable (test_mode),
+    .gated_clk   (fail_bits_clk)
+  );
+
+  always_ff @(posedge fail_bits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_bits <= '0;
+    end else if (finish) begin
+      fail_bits <= macro_fail;
+    end else begin
+      fail_bits <= '0;
     end
   end
 
