@@ -288,6 +288,7 @@ module hornsea_ubr (
   ubr_spi u_spi (
     .spi_clk        (clk_spi),
     .rst_n          (rst_n_in),
+    .test_mode      (test_mode_in),
     .transfer_rst_n (spi_transfer_rst_n),
     .mosi           (spi_mosi_in),
     .miso           (spi_miso_out),

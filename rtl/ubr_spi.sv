@@ -2,6 +2,7 @@
 module ubr_spi (
   input  logic       spi_clk,
   input  logic       rst_n,           // chip reset alone
+  input  logic       test_mode,
   input  logic       transfer_rst_n,  // also low while spi_cs_n is high
   input  logic       mosi,
   output logic       miso,
@@ -79,16 +80,12 @@ module ubr_spi (
     if (!rst_n) begin
       shift_in <= '0;
       address <= '0;
-      read_buffer <= '0;
     end else begin
       shift_in <= byte_in[6:0];
       if (command_end) begin
         address <= byte_in[6:0] + {6'd0, byte_in[7]};
       end else if (data_end) begin
         address <= address + 1'b1;
-      end
-      if (req && ack_synced && !req_write) begin
-        read_buffer <= rdata;
       end
     end
   end
@@ -116,23 +113,54 @@ module ubr_spi (
   assign load_waiting = channel_free && waiting;
   assign load_issue = channel_free && !waiting && issue;
 
+  logic read_clk;
+  logic request_clk;
+  logic wait_clk;
+
+  ubr_clock_gate u_read_gate (
+    .clk         (spi_clk),
+    .enable      (req && ack_synced && !req_write),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_buffer <= '0;
+    end else begin
+      read_buffer <= rdata;
+    end
+  end
+
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       req <= 1'b0;
+    end else if (req && ack_synced) begin
+      req <= 1'b0;
+    end else if (load_waiting || load_issue) begin
+      req <= 1'b1;
+    end
+  end
+
+  ubr_clock_gate u_request_gate (
+    .clk         (spi_clk),
+    .enable      (load_waiting || load_issue),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_write <= 1'b0;
       req_prefetch <= 1'b0;
       req_addr <= '0;
       req_wdata <= '0;
-    end else if (req && ack_synced) begin
-      req <= 1'b0;
     end else if (load_waiting) begin
-      req <= 1'b1;
       req_write <= wait_write;
       req_prefetch <= wait_prefetch;
       req_addr <= wait_addr;
       req_wdata <= wait_wdata;
-    end else if (load_issue) begin
-      req <= 1'b1;
+    end else begin
       req_write <= issue_write;
       req_prefetch <= issue_prefetch;
       req_addr <= issue_addr;
@@ -145,18 +173,31 @@ module ubr_spi (
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
+    end else if (issue && !load_issue) begin
+      waiting <= 1'b1;
+    end else if (load_waiting) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  ubr_clock_gate u_wait_gate (
+    .clk         (spi_clk),
+    .enable      (issue && !load_issue),
+    .test_enable (test_mode),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wait_write <= 1'b0;
       wait_prefetch <= 1'b0;
       wait_addr <= '0;
       wait_wdata <= '0;
-    end else if (issue && !load_issue) begin
-      waiting <= 1'b1;
+    end else begin
       wait_write <= issue_write;
       wait_prefetch <= issue_prefetch;
       wait_addr <= issue_addr;
       wait_wdata <= byte_in;
-    end else if (load_waiting) begin
-      waiting <= 1'b0;
     end
   end
 
