@@ -288,6 +288,7 @@ module hornsea_ubr (
   ubr_spi u_spi (
     .spi_clk        (clk_spi),
     .rst_n          (rst_n_in),
+    .test_mode      (test_mode_in),
     .transfer_rst_n (spi_transfer_rst_n),
     .mosi           (spi_mosi_in),
     .miso           (spi_miso_out),
@@ -334,6 +335,7 @@ module hornsea_ubr (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .dp_rst_n           (dp_rst_n),
+    .test_mode          (test_mode_in),
     .spi_req            (spi_req),
     .spi_write          (spi_write),
     .spi_prefetch       (spi_prefetch),
@@ -383,6 +385,7 @@ module hornsea_ubr (
   ubr_bist_ctrl u_bist_ctrl (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode_in),
     .start      (bist_start),
     .macro_fail (macro_fail),
     .bist_bus   (bist_bus),
