@@ -146,8 +146,12 @@ for {set bit 0} {$bit < $scan_chains} {incr bit} {
   }
   lappend heads [list [centre_y $pad] $bit $net]
 
+  # Timing-driven placement may have buffered the pad's input.
   set pad [pad_of_port "sym_data\[$bit\]"]
   set mux [[driver_of [[$pad findITerm c2p] getNet]] getInst]
+  while {[string match sg13g2_buf_* [[$mux getMaster] getName]]} {
+    set mux [[driver_of [[$mux findITerm A] getNet]] getInst]
+  }
   if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
     error "sym_data\[$bit\] is not driven by a scan-output mux"
   }
