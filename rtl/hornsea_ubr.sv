@@ -211,6 +211,7 @@ module hornsea_ubr (
   wire [12:0] smp_word;
 
   ubr_sample_port u_sample_port (
+    .test_mode    (test_mode_in),
     .sample_clk   (clk_sample),
     .sample_rst_n (sample_rst_n),
     .sample_data  (sample_data_in),
@@ -229,6 +230,7 @@ module hornsea_ubr (
   wire        desc_pop;
 
   ubr_desc_port u_desc_port (
+    .test_mode  (test_mode_in),
     .mac_clk    (clk_mac),
     .mac_rst_n  (mac_rst_n),
     .desc_data  (desc_data_in),
@@ -249,6 +251,7 @@ module hornsea_ubr (
   wire [15:0] sym_data_port;
 
   ubr_symbol_port u_symbol_port (
+    .test_mode  (test_mode_in),
     .core_clk   (clk_core),
     .core_rst_n (core_rst_n),
     .sym_wr     (sym_wr),

@@ -3,6 +3,7 @@ module ubr_async_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH_LOG2 = 4
 ) (
+  input  logic             test_mode,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_en,
@@ -17,7 +18,7 @@ module ubr_async_fifo #(
 
   localparam DEPTH = 1 << DEPTH_LOG2;
 
-  logic [WIDTH-1:0]    storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;  // packed: one register an entry, not a memory
   logic [DEPTH_LOG2:0] wr_binary;
   logic [DEPTH_LOG2:0] wr_gray;
   logic [DEPTH_LOG2:0] rd_binary;
@@ -32,12 +33,23 @@ module ubr_async_fifo #(
   assign write = wr_en && !wr_full;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  // STORAGE
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ubr_clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (write && wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= wr_data;
     end
   end
 
+  // POINTERS
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_binary <= '0;

@@ -1,5 +1,6 @@
 // Descriptor byte receiver and the descriptor FIFO into the core clock.
 module ubr_desc_port (
+  input  logic        test_mode,
   input  logic        mac_clk,
   input  logic        mac_rst_n,
   input  logic [7:0]  desc_data,
@@ -35,14 +36,29 @@ module ubr_desc_port (
   always_ff @(posedge mac_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       byte_index <= '0;
-      assembly <= '0;
     end else if (accept) begin
-      assembly <= {desc_data, assembly[47:8]};
       if (byte_index == 3'd6) begin
         byte_index <= '0;
       end else begin
         byte_index <= byte_index + 1'b1;
       end
+    end
+  end
+
+  logic assembly_clk;
+
+  ubr_clock_gate u_assembly_gate (
+    .clk         (mac_clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      assembly <= '0;
+    end else begin
+      assembly <= {desc_data, assembly[47:8]};
     end
   end
 
@@ -53,16 +69,17 @@ module ubr_desc_port (
     .WIDTH      (56),
     .DEPTH_LOG2 (2)
   ) u_fifo (
-    .wr_clk   (mac_clk),
-    .wr_rst_n (mac_rst_n),
-    .wr_en    (accept && byte_index == 3'd6),
-    .wr_data  ({desc_data, assembly}),
-    .wr_full  (fifo_full),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_rst_n),
-    .rd_en    (word_pop),
-    .rd_data  (word),
-    .rd_empty (fifo_empty)
+    .test_mode (test_mode),
+    .wr_clk    (mac_clk),
+    .wr_rst_n  (mac_rst_n),
+    .wr_en     (accept && byte_index == 3'd6),
+    .wr_data   ({desc_data, assembly}),
+    .wr_full   (fifo_full),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n),
+    .rd_en     (word_pop),
+    .rd_data   (word),
+    .rd_empty  (fifo_empty)
   );
 
   assign word_valid = !fifo_empty;

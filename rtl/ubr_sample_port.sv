@@ -1,5 +1,6 @@
 // Sample bus capture and the sample FIFO into the core clock.
 module ubr_sample_port (
+  input  logic        test_mode,
   input  logic        sample_clk,
   input  logic        sample_rst_n,
   input  logic [9:0]  sample_data,
@@ -34,16 +35,17 @@ module ubr_sample_port (
     .WIDTH      (13),
     .DEPTH_LOG2 (4)
   ) u_fifo (
-    .wr_clk   (sample_clk),
-    .wr_rst_n (sample_rst_n),
-    .wr_en    (captured_valid),
-    .wr_data  (captured),
-    .wr_full  (),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_rst_n),
-    .rd_en    (!fifo_empty),
-    .rd_data  (smp_word),
-    .rd_empty (fifo_empty)
+    .test_mode (test_mode),
+    .wr_clk    (sample_clk),
+    .wr_rst_n  (sample_rst_n),
+    .wr_en     (captured_valid),
+    .wr_data   (captured),
+    .wr_full   (),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n),
+    .rd_en     (!fifo_empty),
+    .rd_data   (smp_word),
+    .rd_empty  (fifo_empty)
   );
 
   assign smp_valid = !fifo_empty;

@@ -1,5 +1,6 @@
 // Symbol FIFO from the core clock and the symbol output registers.
 module ubr_symbol_port (
+  input  logic        test_mode,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        sym_wr,
@@ -21,16 +22,17 @@ module ubr_symbol_port (
     .WIDTH      (19),
     .DEPTH_LOG2 (4)
   ) u_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_rst_n),
-    .wr_en    (sym_wr),
-    .wr_data  (sym_word),
-    .wr_full  (sym_full),
-    .rd_clk   (mac_clk),
-    .rd_rst_n (mac_rst_n),
-    .rd_en    (!fifo_empty),
-    .rd_data  (head),
-    .rd_empty (fifo_empty)
+    .test_mode (test_mode),
+    .wr_clk    (core_clk),
+    .wr_rst_n  (core_rst_n),
+    .wr_en     (sym_wr),
+    .wr_data   (sym_word),
+    .wr_full   (sym_full),
+    .rd_clk    (mac_clk),
+    .rd_rst_n  (mac_rst_n),
+    .rd_en     (!fifo_empty),
+    .rd_data   (head),
+    .rd_empty  (fifo_empty)
   );
 
   // OUTPUT REGISTERS
