@@ -63,10 +63,19 @@ module ubr_sram_256x32 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic din_clk;
+
+  ubr_clock_gate u_din_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (test_mode),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
     if (!rst_n) begin
       din_q <= '0;
-    end else if (wen) begin
+    end else begin
       din_q <= din;
     end
   end
