@@ -95,6 +95,7 @@ module ubr_core #(
     .clk            (clk),
     .rst_n          (rst_n),
     .dp_rst_n       (dp_rst_n),
+    .test_mode      (test_mode),
     .smp_valid      (smp_valid),
     .smp_frame      (smp_word[12]),
     .smp_tag        (smp_word[11:10]),

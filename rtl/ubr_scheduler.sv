@@ -3,6 +3,7 @@ module ubr_scheduler (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
+  input  logic         test_mode,
 
   // SAMPLE FIFO READ SIDE
   input  logic         smp_valid,
@@ -62,12 +63,25 @@ module ubr_scheduler (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       desc_held <= 1'b0;
-      desc_data <= '0;
     end else begin
       desc_held <= desc_valid;
-      if (desc_valid) begin
-        desc_data <= desc_word;
-      end
+    end
+  end
+
+  logic desc_clk;
+
+  ubr_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (desc_valid),
+    .test_enable (test_mode),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      desc_data <= '0;
+    end else begin
+      desc_data <= desc_word;
     end
   end
 
@@ -190,13 +204,35 @@ module ubr_scheduler (
     if (!dp_rst_n) begin
       for (int c = 0; c < 4; c++) begin
         queue_valid[c] <= '0;
-        for (int j = 0; j < 4; j++) begin
-          queue[c][j] <= '0;
-        end
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
         queue_valid[c] <= queue_valid_next[c];
+      end
+    end
+  end
+
+  // Valid entries always sit at the bottom of a queue, so its entries move only on a strobe, a flush or a
+  // push on their own channel.
+  for (genvar c = 0; c < 4; c++) begin : g_queue
+    logic queue_change;
+    logic queue_clk;
+
+    assign queue_change = (active_strobe && strobe_chan == 2'(c)) || flush[c] || (desc_push && desc_chan == 2'(c));
+
+    ubr_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_change),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        for (int j = 0; j < 4; j++) begin
+          queue[c][j] <= '0;
+        end
+      end else begin
         for (int j = 0; j < 4; j++) begin
           queue[c][j] <= queue_next[c][j];
         end
@@ -250,22 +286,48 @@ module ubr_scheduler (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       burst_start <= '0;
-      burst_info <= '0;
-      burst_base <= '0;
-      for (int c = 0; c < 4; c++) begin
-        next_base[c] <= '0;
-      end
     end else begin
       burst_start <= '0;
       if (frame_accept) begin
         burst_start[strobe_chan] <= 1'b1;
-        burst_info <= {head_entry[40:0], next_base[strobe_chan][7:0]};
-        burst_base <= next_base[strobe_chan];
       end
-      for (int c = 0; c < 4; c++) begin
-        if (burst_start[c]) begin
-          next_base[c] <= burst_base + burst_length;
-        end
+    end
+  end
+
+  logic burst_clk;
+
+  ubr_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (frame_accept),
+    .test_enable (test_mode),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      burst_info <= '0;
+      burst_base <= '0;
+    end else begin
+      burst_info <= {head_entry[40:0], next_base[strobe_chan][7:0]};
+      burst_base <= next_base[strobe_chan];
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_next_base
+    logic base_clk;
+
+    ubr_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (burst_start[c]),
+      .test_enable (test_mode),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        next_base[c] <= '0;
+      end else begin
+        next_base[c] <= burst_base + burst_length;
       end
     end
   end
@@ -291,17 +353,32 @@ module ubr_scheduler (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       wait_flag <= '0;
-      for (int c = 0; c < 4; c++) begin
-        wait_prof[c] <= '0;
-      end
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (seed_go[c]) begin
           wait_flag[c] <= 1'b0;
         end else if (frame_accept && strobe_chan == 2'(c)) begin
           wait_flag[c] <= 1'b1;
-          wait_prof[c] <= head_entry[40:34];
         end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_wait_prof
+    logic wait_clk;
+
+    ubr_clock_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (!seed_go[c] && frame_accept && strobe_chan == 2'(c)),
+      .test_enable (test_mode),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        wait_prof[c] <= '0;
+      end else begin
+        wait_prof[c] <= head_entry[40:34];
       end
     end
   end
@@ -315,18 +392,40 @@ module ubr_scheduler (
     if (!dp_rst_n) begin
       for (int c = 0; c < 4; c++) begin
         seed_open[c] <= 1'b0;
-        latency[c] <= '0;
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (frame_accept && strobe_chan == 2'(c)) begin
           seed_open[c] <= 1'b1;
-          latency[c] <= 8'd1;
         end else if (seed_valid[c] && seed_index[2*c +: 2] == 2'd3) begin
           seed_open[c] <= 1'b0;
-        end else if (seed_open[c] && latency[c] != 8'hFF) begin
-          latency[c] <= latency[c] + 8'd1;
         end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_latency
+    logic latency_start;
+    logic latency_count;
+    logic latency_clk;
+
+    assign latency_start = frame_accept && strobe_chan == 2'(c);
+    assign latency_count = !(seed_valid[c] && seed_index[2*c +: 2] == 2'd3) && seed_open[c] && latency[c] != 8'hFF;
+
+    ubr_clock_gate u_latency_gate (
+      .clk         (clk),
+      .enable      (latency_start || latency_count),
+      .test_enable (test_mode),
+      .gated_clk   (latency_clk)
+    );
+
+    always_ff @(posedge latency_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        latency[c] <= '0;
+      end else if (latency_start) begin
+        latency[c] <= 8'd1;
+      end else begin
+        latency[c] <= latency[c] + 8'd1;
       end
     end
   end
@@ -340,15 +439,22 @@ module ubr_scheduler (
   end
 
   // Kept through soft reset, cleared by chip reset alone.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seed_lat_max <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (seed_valid[c] && seed_index[2*c +: 2] == 2'd3 && seed_open[c]
-            && measured[c] > seed_lat_max[8*c +: 8]) begin
-          seed_lat_max[8*c +: 8] <= measured[c];
-        end
+  for (genvar c = 0; c < 4; c++) begin : g_lat_max
+    logic max_clk;
+
+    ubr_clock_gate u_max_gate (
+      .clk         (clk),
+      .enable      (seed_valid[c] && seed_index[2*c +: 2] == 2'd3 && seed_open[c]
+                    && measured[c] > seed_lat_max[8*c +: 8]),
+      .test_enable (test_mode),
+      .gated_clk   (max_clk)
+    );
+
+    always_ff @(posedge max_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seed_lat_max[8*c +: 8] <= '0;
+      end else begin
+        seed_lat_max[8*c +: 8] <= measured[c];
       end
     end
   end
