@@ -63,19 +63,37 @@ module ubr_tap_store (
   logic [6:0] command_prof;
   logic       command_finished;
 
+  logic       command_take;
+  logic       command_clk;
+
+  assign command_take = prof_go && !command_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
+    end else if (command_take) begin
+      command_pending <= 1'b1;
+    end else if (command_finished) begin
+      command_pending <= 1'b0;
+    end
+  end
+
+  ubr_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_take),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       command_fetch <= 1'b0;
       command_chan <= '0;
       command_prof <= '0;
-    end else if (prof_go && !command_pending) begin
-      command_pending <= 1'b1;
+    end else begin
       command_fetch <= prof_fetch;
       command_chan <= prof_chan;
       command_prof <= prof_num;
-    end else if (command_finished) begin
-      command_pending <= 1'b0;
     end
   end
 
@@ -90,20 +108,38 @@ module ubr_tap_store (
 
   assign stage_rdata = stage_word[stage_addr[5:3]][8*stage_addr[2:0] +: 8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 8; j++) begin
-        stage_word[j] <= '0;
+  // One gate a byte. A fetch beat overwrites a byte written over SPI in the same cycle.
+  for (genvar w = 0; w < 8; w++) begin : g_stage_word
+    for (genvar b = 0; b < 8; b++) begin : g_byte
+      logic       byte_write;
+      logic       byte_fetch;
+      logic [7:0] fetch_byte;
+      logic       byte_clk;
+
+      assign byte_write = stage_wr && stage_addr == 6'(8*w + b);
+      assign byte_fetch = fetch_capture && fetch_capture_index == 2'(w % 4);
+
+      if (w < 4) begin : g_word_a
+        assign fetch_byte = fetch_a[8*b +: 8];
+      end else begin : g_word_b
+        assign fetch_byte = fetch_b[8*b +: 8];
       end
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        if (stage_wr && stage_addr[2:0] == 3'(b)) begin
-          stage_word[stage_addr[5:3]][8*b +: 8] <= stage_wdata;
+
+      ubr_clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (byte_write || byte_fetch),
+        .test_enable (test_mode),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage_word[w][8*b +: 8] <= '0;
+        end else if (byte_fetch) begin
+          stage_word[w][8*b +: 8] <= fetch_byte;
+        end else begin
+          stage_word[w][8*b +: 8] <= stage_wdata;
         end
-      end
-      if (fetch_capture) begin
-        stage_word[{1'b0, fetch_capture_index}] <= fetch_a;
-        stage_word[{1'b1, fetch_capture_index}] <= fetch_b;
       end
     end
   end
@@ -311,9 +347,26 @@ module ubr_tap_store (
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int c = 0; c < 4; c++) begin
+  // A channel's records change only on the five events above.
+  for (genvar c = 0; c < 4; c++) begin : g_records
+    logic record_change;
+    logic record_clk;
+
+    assign record_change = (seed_valid[c] && seed_index[2*c +: 2] == 2'd1)
+                           || (command_start && !command_fetch && command_chan == 2'(c))
+                           || (wb_start && wb_chan == 2'(c))
+                           || (burst_done[c] && record_valid[c][0])
+                           || seed_go[c];
+
+    ubr_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_change),
+      .test_enable (test_mode),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
         done_valid[c] <= 1'b0;
         done_prof[c] <= '0;
         done_valid_bit[c] <= 1'b0;
@@ -328,9 +381,7 @@ module ubr_tap_store (
           record_cancel[c][j] <= 1'b0;
           record_consumed[c][j] <= 1'b0;
         end
-      end
-    end else begin
-      for (int c = 0; c < 4; c++) begin
+      end else begin
         done_valid[c] <= next_done_valid[c];
         done_prof[c] <= next_done_prof[c];
         done_valid_bit[c] <= next_done_valid_bit[c];
@@ -403,17 +454,16 @@ module ubr_tap_store (
     end
   end
 
+  logic slot_issue;
+
+  assign slot_issue = slot_load && !slot_load_discard;
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       macro_men_a <= '0;
       macro_men_b <= '0;
       macro_wen <= '0;
       macro_ren <= '0;
-      write_a <= '0;
-      write_b <= '0;
-      for (int c = 0; c < 4; c++) begin
-        macro_addr[c] <= '0;
-      end
     end else begin
       macro_men_a <= '0;
       macro_men_b <= '0;
@@ -422,29 +472,23 @@ module ubr_tap_store (
 
       for (int c = 0; c < 4; c++) begin
         if (seed_load[c]) begin
-          macro_addr[c] <= {seed_load_prof[c], seed_load_index[c]};
           macro_men_a[c] <= 1'b1;
           macro_men_b[c] <= 1'b1;
           macro_ren[c] <= 1'b1;
         end
       end
 
-      if (slot_load && !slot_load_discard) begin
-        macro_addr[slot_load_chan] <= {slot_load_prof, slot_load_index};
+      if (slot_issue) begin
         case (slot_load_kind)
           KIND_WRITE_BACK: begin
             macro_men_a[slot_load_chan] <= 1'b1;
             macro_men_b[slot_load_chan] <= slot_load_index != 2'd0;
             macro_wen[slot_load_chan] <= 1'b1;
-            write_a <= wb_a;
-            write_b <= (slot_load_index == 2'd1) ? {48'd0, slot_status[9:2], 6'd0, slot_status[1:0]} : wb_b;
           end
           KIND_COMMIT: begin
             macro_men_a[slot_load_chan] <= 1'b1;
             macro_men_b[slot_load_chan] <= 1'b1;
             macro_wen[slot_load_chan] <= 1'b1;
-            write_a <= stage_word[{1'b0, slot_load_index}];
-            write_b <= stage_word[{1'b1, slot_load_index}];
           end
           default: begin
             macro_men_a[slot_load_chan] <= 1'b1;
@@ -456,21 +500,64 @@ module ubr_tap_store (
     end
   end
 
+  // A slot's address wins over a seed read's on the same channel.
+  for (genvar c = 0; c < 4; c++) begin : g_macro_addr
+    logic slot_here;
+    logic addr_clk;
+
+    assign slot_here = slot_issue && slot_load_chan == 2'(c);
+
+    ubr_clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (seed_load[c] || slot_here),
+      .test_enable (test_mode),
+      .gated_clk   (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        macro_addr[c] <= '0;
+      end else if (slot_here) begin
+        macro_addr[c] <= {slot_load_prof, slot_load_index};
+      end else begin
+        macro_addr[c] <= {seed_load_prof[c], seed_load_index[c]};
+      end
+    end
+  end
+
+  // WRITE DATA
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = slot_issue && (slot_load_kind == KIND_WRITE_BACK || slot_load_kind == KIND_COMMIT);
+
+  ubr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      write_a <= '0;
+      write_b <= '0;
+    end else if (slot_load_kind == KIND_WRITE_BACK) begin
+      write_a <= wb_a;
+      write_b <= (slot_load_index == 2'd1) ? {48'd0, slot_status[9:2], 6'd0, slot_status[1:0]} : wb_b;
+    end else begin
+      write_a <= stage_word[{1'b0, slot_load_index}];
+      write_b <= stage_word[{1'b1, slot_load_index}];
+    end
+  end
+
   // SEQUENCER STATE
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       seed_active <= '0;
       for (int c = 0; c < 4; c++) begin
-        seed_active_prof[c] <= '0;
         seed_active_index[c] <= '0;
       end
-      slot_active <= 1'b0;
-      slot_kind <= KIND_WRITE_BACK;
-      slot_chan <= '0;
-      slot_prof <= '0;
-      slot_index <= '0;
-      slot_discard <= 1'b0;
-      slot_status <= '0;
       command_waited <= 1'b0;
     end else begin
       for (int c = 0; c < 4; c++) begin
@@ -481,21 +568,8 @@ module ubr_tap_store (
           end
         end else if (seed_go[c]) begin
           seed_active[c] <= 1'b1;
-          seed_active_prof[c] <= seed_go_prof[7*c +: 7];
           seed_active_index[c] <= 2'd1;
         end
-      end
-
-      if (slot_load) begin
-        slot_active <= slot_load_index != 2'd3;
-        slot_kind <= slot_load_kind;
-        slot_chan <= slot_load_chan;
-        slot_prof <= slot_load_prof;
-        slot_index <= slot_load_index + 2'd1;
-        slot_discard <= slot_load_discard;
-      end
-      if (wb_start) begin
-        slot_status <= {status_count, 1'b1, match_valid_bit};
       end
 
       if (wb_start && command_pending) begin
@@ -503,6 +577,69 @@ module ubr_tap_store (
       end else if (command_start) begin
         command_waited <= 1'b0;
       end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_seed_prof
+    logic prof_clk;
+
+    ubr_clock_gate u_prof_gate (
+      .clk         (clk),
+      .enable      (!seed_active[c] && seed_go[c]),
+      .test_enable (test_mode),
+      .gated_clk   (prof_clk)
+    );
+
+    always_ff @(posedge prof_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        seed_active_prof[c] <= '0;
+      end else begin
+        seed_active_prof[c] <= seed_go_prof[7*c +: 7];
+      end
+    end
+  end
+
+  logic slot_clk;
+
+  ubr_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (test_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      slot_active <= 1'b0;
+      slot_kind <= KIND_WRITE_BACK;
+      slot_chan <= '0;
+      slot_prof <= '0;
+      slot_index <= '0;
+      slot_discard <= 1'b0;
+    end else begin
+      slot_active <= slot_load_index != 2'd3;
+      slot_kind <= slot_load_kind;
+      slot_chan <= slot_load_chan;
+      slot_prof <= slot_load_prof;
+      slot_index <= slot_load_index + 2'd1;
+      slot_discard <= slot_load_discard;
+    end
+  end
+
+  logic status_clk;
+
+  ubr_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (wb_start),
+    .test_enable (test_mode),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      slot_status <= '0;
+    end else begin
+      slot_status <= {status_count, 1'b1, match_valid_bit};
     end
   end
 
@@ -562,8 +699,6 @@ module ubr_tap_store (
       end
       seed_valid <= '0;
       seed_index <= '0;
-      seed_a <= '0;
-      seed_b <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         seed_pipe_valid[c][0] <= seed_load[c];
@@ -575,10 +710,6 @@ module ubr_tap_store (
 
         seed_valid[c] <= seed_pipe_valid[c][2];
         seed_index[2*c +: 2] <= seed_pipe_index[c][2];
-        if (seed_pipe_valid[c][2]) begin
-          seed_a[64*c +: 64] <= read_a[c];
-          seed_b[64*c +: 64] <= read_b[c];
-        end
       end
 
       fetch_pipe_valid[0] <= slot_load && slot_load_kind == KIND_FETCH;
@@ -588,6 +719,27 @@ module ubr_tap_store (
         fetch_pipe_valid[j] <= fetch_pipe_valid[j-1];
         fetch_pipe_chan[j] <= fetch_pipe_chan[j-1];
         fetch_pipe_index[j] <= fetch_pipe_index[j-1];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_seed_beat
+    logic beat_clk;
+
+    ubr_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (seed_pipe_valid[c][2]),
+      .test_enable (test_mode),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        seed_a[64*c +: 64] <= '0;
+        seed_b[64*c +: 64] <= '0;
+      end else begin
+        seed_a[64*c +: 64] <= read_a[c];
+        seed_b[64*c +: 64] <= read_b[c];
       end
     end
   end
@@ -616,15 +768,28 @@ module ubr_tap_store (
     if (!dp_rst_n) begin
       command_finished <= 1'b0;
       commit_done <= 1'b0;
-      commit_chan <= '0;
-      commit_prof <= '0;
     end else begin
       command_finished <= commit_last || (fetch_capture && fetch_capture_index == 2'd3);
       commit_done <= commit_last;
-      if (commit_last) begin
-        commit_chan <= slot_load_chan;
-        commit_prof <= slot_load_prof;
-      end
+    end
+  end
+
+  logic commit_clk;
+
+  ubr_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_last),
+    .test_enable (test_mode),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      commit_chan <= '0;
+      commit_prof <= '0;
+    end else begin
+      commit_chan <= slot_load_chan;
+      commit_prof <= slot_load_prof;
     end
   end
 
