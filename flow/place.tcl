@@ -10,46 +10,6 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SYNTHESIS BUFFERS
-# Synthesis buffers its nets before any cell has a place, so its buffers are taken out and repair
-# builds the trees again from the placement. Only plain buffers off the clock network go; the kit
-# cells that the RTL places are muxes, gates and pads, and dont_touch cells stay.
-set block [ord::get_db_block]
-set clock_pins [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK] \
-  [get_pins -hierarchical */A_BIST_CLK]]
-set clock_network [dict create]
-foreach cell [get_fanin -to $clock_pins -only_cells] {
-  dict set clock_network [get_full_name $cell] 1
-}
-proc buffer_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    incr count [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
-  }
-  return $count
-}
-set synthesis_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  if {[dict exists $clock_network [$inst getName]]} {
-    continue
-  }
-  lappend synthesis_buffers [$inst getName]
-}
-# With an empty list remove_buffers takes every buffer of the design, the clock's too.
-if {[llength $synthesis_buffers] == 0} {
-  error "no synthesis buffers found to remove"
-}
-set before [buffer_count]
-remove_buffers {*}$synthesis_buffers
-set removed [expr {$before - [buffer_count]}]
-if {$removed > [llength $synthesis_buffers]} {
-  error "remove_buffers took $removed buffers, [llength $synthesis_buffers] were listed"
-}
-puts "synthesis buffers: $removed of [llength $synthesis_buffers] removed"
-
 # FIRST PLACEMENT
 global_placement -density $place_density
 write_db $results/2_1_global.odb
