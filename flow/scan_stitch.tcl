@@ -146,14 +146,18 @@ for {set bit 0} {$bit < $scan_chains} {incr bit} {
   }
   lappend heads [list [centre_y $pad] $bit $net]
 
-  # Timing-driven placement may have buffered the pad's input.
+  # Timing repair may have put buffers or inverter pairs before the pad.
   set pad [pad_of_port "sym_data\[$bit\]"]
   set mux [[driver_of [[$pad findITerm c2p] getNet]] getInst]
-  while {[string match sg13g2_buf_* [[$mux getMaster] getName]]} {
+  set inversions 0
+  while {[regexp {^sg13g2_(buf|inv)_} [[$mux getMaster] getName] -> kind]} {
+    if {$kind == "inv"} {
+      incr inversions
+    }
     set mux [[driver_of [[$mux findITerm A] getNet]] getInst]
   }
-  if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
-    error "sym_data\[$bit\] is not driven by a scan-output mux"
+  if {![string match sg13g2_mux2_* [[$mux getMaster] getName]] || $inversions % 2 == 1} {
+    error "sym_data\[$bit\] is driven by [[$mux getMaster] getName] through $inversions inverters, not by a scan-output mux"
   }
   dict set tails $bit $mux
 }
