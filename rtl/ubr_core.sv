@@ -137,8 +137,40 @@ module ubr_core #(
   logic [7:0]   wr_addr;
   logic [31:0]  wr_data;
 
+  // SEED TO THE INTERPOLATOR
+  // The tap registers take each seed beat straight from the macro's read register, but the
+  // interpolator keeps the offset word one cycle later, as it had it with a beat register. Taken a
+  // cycle earlier, its first outputs moved and the workload ran over 22.5 cycles a symbol.
+  logic [3:0] seed_valid_late;
+  logic [7:0] seed_index_late;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      seed_valid_late <= '0;
+      seed_index_late <= '0;
+    end else begin
+      seed_valid_late <= seed_valid;
+      seed_index_late <= seed_index;
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_offset
-    assign seed_offset[28*c +: 28] = seed_b[64*c +: 28];
+    logic offset_clk;
+
+    ubr_clock_gate u_offset_gate (
+      .clk         (clk),
+      .enable      (seed_valid[c]),
+      .test_enable (test_mode),
+      .gated_clk   (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        seed_offset[28*c +: 28] <= '0;
+      end else begin
+        seed_offset[28*c +: 28] <= seed_b[64*c +: 28];
+      end
+    end
   end
 
   ubr_farrow u_farrow (
@@ -153,8 +185,8 @@ module ubr_core #(
     .burst_info   (burst_info),
     .burst_base   (burst_base),
     .slot_free    (slot_free),
-    .seed_valid   (seed_valid),
-    .seed_index   (seed_index),
+    .seed_valid   (seed_valid_late),
+    .seed_index   (seed_index_late),
     .seed_offset  (seed_offset),
     .burst_done   (burst_done),
     .ring_release (ring_release),

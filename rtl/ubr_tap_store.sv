@@ -679,7 +679,7 @@ module ubr_tap_store (
 
   // READ RETURN
   // Read data is in the wrapper's read register two cycles after the request
-  // cycle; it is registered once more here and that register is the beat.
+  // cycle, and that register is the beat.
   logic       seed_pipe_valid [4][3];
   logic [1:0] seed_pipe_index [4][3];
   logic       fetch_pipe_valid [3];
@@ -697,8 +697,6 @@ module ubr_tap_store (
         fetch_pipe_chan[j] <= '0;
         fetch_pipe_index[j] <= '0;
       end
-      seed_valid <= '0;
-      seed_index <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         seed_pipe_valid[c][0] <= seed_load[c];
@@ -707,9 +705,6 @@ module ubr_tap_store (
           seed_pipe_valid[c][j] <= seed_pipe_valid[c][j-1];
           seed_pipe_index[c][j] <= seed_pipe_index[c][j-1];
         end
-
-        seed_valid[c] <= seed_pipe_valid[c][2];
-        seed_index[2*c +: 2] <= seed_pipe_index[c][2];
       end
 
       fetch_pipe_valid[0] <= slot_load && slot_load_kind == KIND_FETCH;
@@ -724,24 +719,10 @@ module ubr_tap_store (
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_seed_beat
-    logic beat_clk;
-
-    ubr_clock_gate u_beat_gate (
-      .clk         (clk),
-      .enable      (seed_pipe_valid[c][2]),
-      .test_enable (test_mode),
-      .gated_clk   (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk or negedge dp_rst_n) begin
-      if (!dp_rst_n) begin
-        seed_a[64*c +: 64] <= '0;
-        seed_b[64*c +: 64] <= '0;
-      end else begin
-        seed_a[64*c +: 64] <= read_a[c];
-        seed_b[64*c +: 64] <= read_b[c];
-      end
-    end
+    assign seed_valid[c] = seed_pipe_valid[c][2];
+    assign seed_index[2*c +: 2] = seed_pipe_index[c][2];
+    assign seed_a[64*c +: 64] = read_a[c];
+    assign seed_b[64*c +: 64] = read_b[c];
   end
 
   assign fetch_capture = fetch_pipe_valid[2];
