@@ -14,8 +14,8 @@ its counters over SPI.
 
 The chip is one flat level, ``hornsea_ubr``, in IHP SG13G2. The core runs at 115 MHz at the slow
 corner. Each channel carries 5.12 Msym/s, so a channel delivers one symbol every 22.46 core
-cycles. The design holds about 86,000 cells with four lanes, twelve SRAM macros and
-71 pads in an 80-lead QFN.
+cycles. The design holds about 74,000 cells with four lanes (86,000 in release 1.0), twelve SRAM
+macros and 71 pads in an 80-lead QFN.
 
 What is seen at the pins and registers is specified in the Interface specification.
 
@@ -214,6 +214,12 @@ the filter product ``w*x`` and the update product ``e*conj(x)``. Jobs of differe
 interleave, which hides the loop from filter through error to update (about 15 cycles). The
 update of symbol ``k`` completes before symbol ``k+1`` of the same channel is filtered.
 
+A lane has four stages: operands, products, combine and accumulate. The complex product takes
+three real products of 16 x 17 bits, ``k = c(a+b)``, ``m = a(d-c)`` and ``n = b(c+d)``, where
+``a``, ``b`` are the tap's (or the error's) I and Q and ``c``, ``d`` the sample's. The filter takes
+``k - n`` and ``k + m``. The update swaps the two sample sums and the signs of ``m`` and ``n``,
+which gives ``e*conj(x)``. Every product and result fits 33 bits, so the arithmetic is exact.
+
 Taps ``w[j]``, j = 0 to 11, are complex 16-bit signed values with unity at 8192. Symbol ``k``
 (k = 0 to K-1) uses ``x[j] = z[2k + j - 6]``::
 
@@ -406,6 +412,47 @@ period, hold uncertainty is 50 ps and on-chip variation is 5%. Crossings go thro
 ``ubr_sync`` (two stages) or an asynchronous FIFO with Gray pointers, and each crossing path
 keeps a bounded delay in the constraints.
 
+Clock gating
+------------
+
+A register bank that loads only on an enable stands behind a clock gate (``ubr_clock_gate``
+around ``sg13g2_slgcp_1``), with that enable on the gate and the test enable on ``test_mode``.
+The gate's enable is the condition under which the bank loaded without the gate, so every bank
+loads the same value on the same edge. Registers that load in nearly every cycle (pipelines,
+read registers, the burst buffers' address and control registers, sample capture, the symbol
+output registers), pulses and one-bit flags, synchronizers and Gray pointers keep the plain
+clock. A FIFO entry is gated on its own write clock. Release 1.1 has the gated banks below.
+
+.. list-table:: Gated register banks
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Unit
+     - Banks
+     - Gates
+   * - Tap file, window file
+     - working and seed banks, window and staging registers
+     - 108
+   * - Tap store
+     - staging bytes, write data, macro addresses, profile records, slot state, command
+     - 88 (see the netlist)
+   * - Scheduler
+     - descriptor queues, descriptor and burst registers, bases, waiting profiles, latency
+     - 27
+   * - Interpolator
+     - skid entries, histories, slot fields, stage and job banks, result
+     - 55
+   * - Equalizer control, slicer
+     - per-channel burst fields and counters, training error
+     - 24
+   * - Register file, SPI, BIST controller
+     - preamble bytes, event counters, profile command, staging data, read data, SPI request
+       and waiting slot, BIST cycle count and fail bits
+     - 80
+   * - FIFOs and ports, burst buffers, core
+     - FIFO entries, descriptor assembly, burst-buffer write data, interpolator offset words
+     - 60
+
 SPI register accesses reach the core through a four-phase request and acknowledge handshake.
 The SPI domain holds a completed write (address, data and request) in registers that only
 ``rst_n`` resets, until the core acknowledges it. Raising ``spi_cs_n`` therefore resets the shift
@@ -491,6 +538,8 @@ Scan
 ----
 
 The design is fully scanned, with clock gates that have a test enable (``sg13g2_slgcp_1``).
+Every gate's test enable is ``test_mode``, so in both test modes every flop takes every clock
+edge, and scan capture does not observe the gates' functional enables.
 There are eight chains of about 1,100 flops each (estimate), within 1% of each other in length.
 The chains enter on ``sample_data[7:0]`` and leave on ``sym_data[7:0]`` while ``test_mode`` is 1
 (pin map in the Interface specification, section Test mode). Flops are swapped for scan flops
@@ -524,9 +573,9 @@ tap store must be reloaded after it.
 Floorplan
 =========
 
-The die is square and core-limited. The core is 2,449.44 um square and the die 3,175.2 um (see
-Core and die size). Pads are 80 x 180 um, with 70 um bond pads outside them and the seal ring
-beyond. Signal ports sit on the bond pads' Metal5, supply ports on their TopMetal2.
+The die is square and core-limited. The core is 2,388.96 um square and the die 3,114.72 um (see
+Core and die size). Release 1.0 had a core of 2,449.44 um and a die of 3,175.2 um. Pads are
+80 x 180 um, with 70 um bond pads outside them and the seal ring beyond. Signal ports sit on the bond pads' Metal5, supply ports on their TopMetal2.
 
 Tap store rows
 --------------
@@ -542,7 +591,7 @@ The north pair is placed in the same columns as the south pair. Each pair's pins
 between its rows. The band holds the pair's read registers, staging buffer and write data,
 address registers and BIST collars. Each macro's read register, bypass mux and BIST collar are
 kept in a 45 um strip in front of its pins, so the read path stays short. With the south pair
-ending at 2,449.44 - 250 - 40 = 2,159.44 um, the rows start 290.5 um from the west core edge.
+ending at 2,388.96 - 250 - 40 = 2,098.96 um, the rows start 230 um from the west core edge.
 
 Routing channels
 ----------------
@@ -564,7 +613,7 @@ deep keep logic out of the gap mouths so the wires can fan out.
 Centre and edges
 ----------------
 
-The centre between the pairs is about 1,200 um tall. It
+The centre between the pairs is about 1,150 um tall. It
 holds the lanes, tap file and window file in the middle, the scheduler and slicer east of them,
 the four burst buffers in two facing pairs on the west side with the interpolator beside them, and
 the BIST controller central to the twelve collars.
@@ -660,8 +709,15 @@ Budgets
    * - Static IR drop
      - at most 3% a rail
      - sign-off
+   * - Standard-cell area, release 1.1
+     - at most 1,571,700 um², 15% below release 1.0
+     - sign-off (``cell_area_um2``)
+   * - Workload power at the typical corner, release 1.1
+     - at most 68.2 mW, 10% below release 1.0
+     - sign-off power
    * - Cell count
-     - about 86,000 after the first synthesis (33,000 planned), at most 1.5 x 66,000
+     - about 86,000 after the first synthesis (33,000 planned), 73,898 at the release 1.1
+       freeze, at most 1.5 x 66,000
      - synthesis report, sign-off
 
 Core and die size
@@ -682,14 +738,21 @@ times the 66,000 cells of the limits.
 
 Utilization is measured as sign-off measures it, with cells and macros over the whole core,
 keep-out included. Scan flops add about 15% to the cell area and placement repair about 5%, so
-the core is sized for 1.2 x 1,410,705 + 1,398,773 = 3,091,619 um² at 52%. That is 5.95 mm², a
-side of 2,438 um, which we round up to 2,449.44 um on the 30.24 um floorplan grid. The outline is
-frozen at RTL freeze.
+the core is sized for 1.2 times the synthesized cell area plus the macros, at 52%. Release 1.0
+took 1.2 x 1,410,705 + 1,398,773 = 3,091,619 um², a side of 2,438 um rounded up to 2,449.44 um on
+the 30.24 um floorplan grid. Its placed cells came to 1.21 times the synthesized area.
+
+Release 1.1 recovers area and power at the same function (run records r17 and r18). Its RTL
+freeze synthesizes to 73,898 cells and 1,298,509 um² of standard cells, so the core is sized for
+1.2 x 1,298,509 + 1,398,773 = 2,956,984 um² at 52%. That is 5.69 mm², a side of 2,384.6 um,
+rounded up to 2,388.96 um. The outline is frozen at RTL freeze.
 
 Around the core each side adds the core ring gap (40 um), the pad (180 um), the bond pad and the
 seal ring with its clearance, 362.88 um in all on the floorplan grid. The die is therefore
-3,175.2 um square. The pad row between the corner cells is about 2,815 um long and the longest
-edge (east, 22 pads) needs 1,760 um of it, so the die is core-limited.
+3,114.72 um square (9.70 mm², against 10.08 mm² for release 1.0). The pad row between the corner
+cells is about 2,755 um long and the longest edge (east, 22 pads) needs 1,760 um of it, so the die
+is core-limited. The bond wires of the smaller die still meet the package limits (Pads and
+bonding).
 
 Lane and buffer budget
 ----------------------
@@ -799,25 +862,22 @@ The budget is 13 cycles.
    * - Cycle
      - Step
    * - 0
-     - framed word read from the sample FIFO
+     - framed word read from the sample FIFO, paired with the queue head, seed address and read
+       enables registered at the end of the cycle
    * - 1
-     - strobe registered in the scheduler, frame number compared with all four queue entries,
-       seed address and read enables registered at the end of the cycle
+     - address of word 0 (offset word) of A and B at the macros
    * - 2
-     - macro access of A and B word 0 (offset word)
+     - macro access of word 0, address of word 1
    * - 3
-     - read registers at the macro pins capture word 0, access of word 1
-   * - 4
-     - word 0 registered in the tap store, access of word 2
-   * - 5
-     - beat 0 written into the tap registers, access of word 3
-   * - 6 to 8
+     - read registers at the macro pins hold word 0, beat 0 written into the tap registers
+   * - 4 to 6
      - beats 1 to 3 written
 
-The fourth beat is written at the end of cycle 8, so the latency is 9 cycles. A write-back or
-commit slot that started in cycle 1, before the scheduler saw the strobe, holds the macros
-through cycle 4 and delays the seed by three cycles, to 12. No later slot can start, because
-seed reads go first. The margin is one cycle.
+The fourth beat is written at the end of cycle 6, so the latency is 7 cycles, as the bench
+measures it. Release 1.0 held each beat in a register of the tap store for one more cycle and
+took 8. A write-back or commit slot that started before the seed read holds the channel's macros
+for up to four more cycles, which gives 11. No later slot can start, because seed reads go first.
+The margin is two cycles.
 
 Each channel has its own seed path from its tap store into its tap registers, and the seeds of
 different channels do not wait for each other. A single path shared by all channels, one beat a

@@ -45,10 +45,10 @@ set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4
 set threads 4
 
 # FLOORPLAN
-# Core side from the first synthesis: 1,410,705 um2 of cells, 20% more after the scan twins
-# (about 15%) and placement repair (about 5%), and 1,398,773 um2 of SRAMs, at 52% need a core of
-# 2,438 um. It is set to the nearest multiple of the floorplan grid.
-set core_side 2449.44
+# Core side at the release 1.1 freeze: 1,298,509 um2 of synthesized cells, 20% more after the scan
+# twins (about 15%) and placement repair (about 5%), and 1,398,773 um2 of SRAMs, at 52% need a
+# core of 2,384.6 um. It is rounded up to a multiple of the floorplan grid.
+set core_side 2388.96
 # Core corners sit on a common multiple of the site width and the row height.
 set floorplan_grid 30.24
 set core_utilization_target 52.0
