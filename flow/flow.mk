@@ -47,7 +47,7 @@ floorplan: $(PNR_DIR)/1_3_pdn.odb
 
 # PLACEMENT
 $(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_3_pdn.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 	$(call pnr_run,2_place,flow/place.tcl)

@@ -125,11 +125,6 @@ puts "registers at the macro pins: $moved cells moved"
 estimate_parasitics -placement
 repair_design
 
-# Repair gives each SRAM pin a tie cell of its own, so the constant pins share tie cells here. The
-# shared nets are marked dont_touch, which keeps later repairs from splitting them again.
-source flow/ties.tcl
-share_ties $tie_reach $max_fanout
-
 # WRAPPER BUFFERS
 # Buffers that repair puts on a wrapper's own nets join the wrapper's group, or legalization
 # pushes them out of the strip in front of the macro and the read path grows by the detour.

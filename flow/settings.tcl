@@ -141,9 +141,6 @@ set clock_layers Metal2-Metal5
 # route after the tree.
 set place_density 0.55
 set dont_use {sg13g2_IOPad* sg13g2_sighold}
-# A tie cell serves the constant pins within this reach (um), up to the fanout limit. Four bits
-# of an SRAM's bit mask, both ports, lie within it.
-set tie_reach 36.0
 
 # SCAN
 set scan_chains 8
@@ -153,7 +150,6 @@ set lockup_master sg13g2_dllrq_1
 # First stages of the synchronizers, by name, besides any flop fed straight from another domain.
 set first_stage_pattern {sync\.stage1}
 set tie_high_master sg13g2_tiehi
-set tie_low_master sg13g2_tielo
 
 # CLOCK TREE
 # The kit's fanout limit binds the clock tree too.
