@@ -225,10 +225,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # A chain must not end on a synchronizer's first stage.
-  if {[dict exists $first_stages [[lindex $sequence end] getName]]} {
-    error "chain $chain ends on the synchronizer first stage [[lindex $sequence end] getName]"
+  # A chain must not end on a synchronizer's first stage, so the last flop that is none moves to
+  # the end.
+  set index [expr {[llength $sequence] - 1}]
+  while {$index >= 0 && [dict exists $first_stages [[lindex $sequence $index] getName]]} {
+    incr index -1
   }
+  if {$index < 0} {
+    error "chain $chain holds only synchronizer first stages"
+  }
+  set sequence [concat [lreplace $sequence $index $index] [list [lindex $sequence $index]]]
   lappend chains $sequence
 }
 
