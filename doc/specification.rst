@@ -573,7 +573,7 @@ tap store must be reloaded after it.
 Floorplan
 =========
 
-The die is square and core-limited. The core is 2,388.96 um square and the die 3,114.72 um (see
+The die is square and core-limited. The core is 2,419.2 um square and the die 3,144.96 um (see
 Core and die size). Release 1.0 had a core of 2,449.44 um and a die of 3,175.2 um. Pads are
 80 x 180 um, with 70 um bond pads outside them and the seal ring beyond. Signal ports sit on the bond pads' Metal5, supply ports on their TopMetal2.
 
@@ -591,7 +591,7 @@ The north pair is placed in the same columns as the south pair. Each pair's pins
 between its rows. The band holds the pair's read registers, staging buffer and write data,
 address registers and BIST collars. Each macro's read register, bypass mux and BIST collar are
 kept in a 45 um strip in front of its pins, so the read path stays short. With the south pair
-ending at 2,388.96 - 250 - 40 = 2,098.96 um, the rows start 230 um from the west core edge.
+ending at 2,419.2 - 250 - 40 = 2,129.2 um, the rows start 260.2 um from the west core edge.
 
 Routing channels
 ----------------
@@ -745,12 +745,15 @@ the 30.24 um floorplan grid. Its placed cells came to 1.21 times the synthesized
 Release 1.1 recovers area and power at the same function (run records r17 and r18). Its RTL
 freeze synthesizes to 73,898 cells and 1,298,509 um² of standard cells, so the core is sized for
 1.2 x 1,298,509 + 1,398,773 = 2,956,984 um² at 52%. That is 5.69 mm², a side of 2,384.6 um,
-rounded up to 2,388.96 um. The outline is frozen at RTL freeze.
+which rounds up to 2,388.96 um. At that side global routing ended 700 to 1,200 tracks over
+capacity along both tap-store bands in every trial, with the placer filling the bands (run record
+r18). One grid step more, 2,419.2 um, routes with the bands clear and places at 51.1%. The outline
+is frozen at RTL freeze.
 
 Around the core each side adds the core ring gap (40 um), the pad (180 um), the bond pad and the
 seal ring with its clearance, 362.88 um in all on the floorplan grid. The die is therefore
-3,114.72 um square (9.70 mm², against 10.08 mm² for release 1.0). The pad row between the corner
-cells is about 2,755 um long and the longest edge (east, 22 pads) needs 1,760 um of it, so the die
+3,144.96 um square (9.89 mm², against 10.08 mm² for release 1.0). The pad row between the corner
+cells is about 2,785 um long and the longest edge (east, 22 pads) needs 1,760 um of it, so the die
 is core-limited. The bond wires of the smaller die still meet the package limits (Pads and
 bonding).
 

@@ -47,8 +47,9 @@ set threads 4
 # FLOORPLAN
 # Core side at the release 1.1 freeze: 1,298,509 um2 of synthesized cells, 20% more after the scan
 # twins (about 15%) and placement repair (about 5%), and 1,398,773 um2 of SRAMs, at 52% need a
-# core of 2,384.6 um. It is rounded up to a multiple of the floorplan grid.
-set core_side 2388.96
+# core of 2,384.6 um. At the next multiple of the floorplan grid, 2,388.96 um, global routing ended
+# 700 to 1,200 tracks over capacity along both tap-store bands, so the core is one grid step larger.
+set core_side 2419.2
 # Core corners sit on a common multiple of the site width and the row height.
 set floorplan_grid 30.24
 set core_utilization_target 52.0
