@@ -7,9 +7,10 @@ is square and core-limited (see the specification, section Core and die size), w
 metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
 down-bonded to the exposed pad.
 
-The design is signed off and released as release 1.0 (commit b41d4ff). Its release run r15 rebuilt
-everything from a fresh checkout and gave SIGNOFF PASS, and the figures below come from that build
-(run record Release run 1.0).
+The design is released as release 1.1 (commit f8bae6e). Its release run r19 rebuilt everything
+from a fresh checkout, and the figures below come from that build (run record Release run 1.1).
+Release 1.1 has the function, pins, modes and clocks of release 1.0 (commit b41d4ff, run r15) on a
+smaller die and at less than half its power.
 
 .. list-table:: Figures of the release build
    :header-rows: 1
@@ -19,31 +20,31 @@ everything from a fresh checkout and gave SIGNOFF PASS, and the figures below co
      - Value
      - Source
    * - Die
-     - 3,175.2 um square (10.08 mm²), with seal ring and fill
-     - floorplan; sign-off goals, r15
+     - 3,144.96 um square (9.89 mm²), with seal ring and fill
+     - floorplan; sign-off goals, r19
    * - Core
-     - 2,449.44 um square (6.00 mm²), 54.1% utilized
-     - floorplan check, r15
+     - 2,419.2 um square (5.85 mm²), 53.1% utilized
+     - floorplan check, r19
    * - Pads
      - 71: 55 signal pads, 16 supply pads
-     - pad list, r15
+     - pad list, r19
    * - Leads
      - 63 of 80 used, 8 ground pads down-bonded
-     - pad list, r15
+     - pad list, r19
    * - Core clock
-     - 115 MHz in every mode, worst setup slack +0.442 ns (slow corner), worst hold slack
-       +0.096 ns (fast corner)
-     - sign-off slack, r15
+     - 115 MHz in every mode, worst setup slack +0.091 ns (slow corner), worst hold slack
+       +0.099 ns (fast corner)
+     - sign-off slack, r19
    * - Power
-     - 75.8 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 23.6 mW of it in
-       the clock network
-     - sign-off power, r15
+     - 35.7 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 12.9 mW of it in
+       the clock network (75.8 mW in release 1.0)
+     - sign-off power, r19
    * - Static IR drop
-     - 0.77% on VDD, 0.57% on VSS, against 3% a rail
-     - sign-off ir, r15
+     - 0.37% on VDD, 0.27% on VSS, against 3% a rail
+     - sign-off ir, r19
    * - BIST session
      - 5,133 core cycles (44.6 us at 115 MHz); the netlist session passes
-     - bench bist run and sign-off gatesim, r15
+     - bench bist run and sign-off gatesim, r19
 
 Supplies
 ========
@@ -214,10 +215,10 @@ tighten them).
 
    * - Limit
      - Bound
-     - Drawing (r16)
+     - Drawing (release 1.1)
    * - Longest wire
      - 4.5 mm
-     - 4.24 mm, ``sym_last`` (lead 41)
+     - 4.26 mm, ``sym_last`` (lead 41)
    * - Largest angle to the edge normal
      - 45 deg
      - 42.7 deg, the east IOVSS down-bond and ``sym_last``
@@ -226,7 +227,7 @@ tighten them).
      - none
    * - Least gap between neighbouring wires
      - 50 um (two wire diameters)
-     - 86 um, ``sym_last`` and ``sym_valid``, at the pad end
+     - 85 um, ``sym_last`` and ``sym_valid``, at the pad end
 
 The gap is the least distance between two neighbouring wires in the plane. The wires fan out from
 the die, so it falls at the pad end. The east edge has the narrowest pad pitch (112 um) and the
@@ -322,7 +323,7 @@ when they all fall at once into 10 pF their load current returns through that pa
      - the current peaks within half the edge
    * - Down-bond of the east IOVSS pad
      - 0.82 mm in the plane, 1.12 mm with 0.3 mm for the loop and the drop to the exposed pad
-     - bond diagram (r16)
+     - bond diagram (release 1.1)
    * - Inductance
      - 1 nH/mm x 1.12 mm = 1.12 nH
      - 1 nH/mm for a 25 um gold wire
@@ -449,5 +450,7 @@ Not checked
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
   higher metal not counted as a driver) ran outside sign-off on the release GDS and found 0 markers.
+* Every clock gate is held open while ``test_mode`` is 1, so scan capture does not test the
+  gates' functional enables.
 * The package outline, the wire limits and the ground bounce above are assumptions and an
   estimate. They have not been checked against an assembly house's rules or a package model.

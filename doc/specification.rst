@@ -421,7 +421,8 @@ The gate's enable is the condition under which the bank loaded without the gate,
 loads the same value on the same edge. Registers that load in nearly every cycle (pipelines,
 read registers, the burst buffers' address and control registers, sample capture, the symbol
 output registers), pulses and one-bit flags, synchronizers and Gray pointers keep the plain
-clock. A FIFO entry is gated on its own write clock. Release 1.1 has the gated banks below.
+clock. A FIFO entry is gated on its own write clock. Release 1.1 has the gated banks below, 415
+gates in all at synthesis.
 
 .. list-table:: Gated register banks
    :header-rows: 1
@@ -435,10 +436,10 @@ clock. A FIFO entry is gated on its own write clock. Release 1.1 has the gated b
      - 108
    * - Tap store
      - staging bytes, write data, macro addresses, profile records, slot state, command
-     - 88 (see the netlist)
+     - 81
    * - Scheduler
      - descriptor queues, descriptor and burst registers, bases, waiting profiles, latency
-     - 27
+     - 22
    * - Interpolator
      - skid entries, histories, slot fields, stage and job banks, result
      - 55
@@ -451,7 +452,7 @@ clock. A FIFO entry is gated on its own write clock. Release 1.1 has the gated b
      - 80
    * - FIFOs and ports, burst buffers, core
      - FIFO entries, descriptor assembly, burst-buffer write data, interpolator offset words
-     - 60
+     - 45
 
 SPI register accesses reach the core through a four-phase request and acknowledge handshake.
 The SPI domain holds a completed write (address, data and request) in registers that only

@@ -35,4 +35,8 @@ Views read back       views          -       -       -        -         -       
 Pad list, bonding     pad list       -       -       -        -         -                      -                          r16_pads_bonding.rst
 r15, release 1.0      sign-off       +0.442  0       +0.096   0, 0      0 router, 0 deck       52.5% placed, 54.1% final  r15_release.rst
 Area and power, 1.0   release build  -       -       -        -         -                      1.85 mm² cells, 75.8 mW    r17_area_power.rst
+1.1 freeze            synthesis      -2.54   -       -        -         -                      73,898 cells, 1.30 mm²     r18_release_1v1_changes.rst
+Core 2,388.96         detail route   -       -       -        -, 1,148  0 router               52.4% placed               r18_release_1v1_changes.rst
+Core 2,419.2          detail route   +0.095  0       +0.099   10, 16    0 router               51.1% placed               r18_release_1v1_changes.rst
+Clock gates padded    detail route   -       -       -        2, 3      0 router               51.1% placed               r18_release_1v1_changes.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
