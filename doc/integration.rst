@@ -449,7 +449,8 @@ Not checked
 * The fill-to-fill spacing and minimum fill width rules, which only the extra deck holds, are met
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
-  higher metal not counted as a driver) ran outside sign-off on the release GDS and found 0 markers.
+  higher metal not counted as a driver) ran outside sign-off on the layout of each release and
+  found 0 markers (run records Release run 1.0 and Release run 1.1).
 * Every clock gate is held open while ``test_mode`` is 1, so scan capture does not test the
   gates' functional enables.
 * The package outline, the wire limits and the ground bounce above are assumptions and an
