@@ -27,25 +27,25 @@ Three changes were made, each reviewed before or beside its RTL (design review r
 Synthesis of 1.0 and of the 1.1 freeze, by unit (cells, registers, area including the macros of
 the tap store and burst buffer):
 
-==============================  ======  ======  =====  =====  =========  =========  =======
-Unit                            Cells   Cells   Regs   Regs   um² 1.0    um² 1.1    Change
-==============================  ======  ======  =====  =====  =========  =========  =======
-Lanes, four                     27,759  24,162  1,996  1,624  355,577    301,700    -53,877
-Tap store                       11,304  8,606   2,256  1,732  1,398,460  1,356,192  -42,267
-Interpolator                    11,836  10,215  2,036  2,036  190,332    176,882    -13,450
-Equalizer control               5,081   3,832   961    961    84,814     74,557     -10,257
-Register file                   3,729   2,879   645    645    59,493     53,645     -5,848
-Symbol port                     1,543   800     364    364    28,118     22,384     -5,735
-Descriptor port                 916     337     282    282    19,089     14,413     -4,675
-Scheduler                       5,889   5,422   1,079  1,079  97,722     93,159     -4,564
-Core glue                       2,225   2,231   44     144    21,950     26,657     +4,707
-Sample port                     852     400     262    262    17,735     14,382     -3,352
-Slicer                          2,301   1,977   195    195    29,851     27,168     -2,683
-Burst buffer wrappers           1,746   1,452   429    429    230,751    228,352    -2,400
-Tap and window files            9,864   9,935   4,864  4,864  286,726    287,540    +815
-Rest                            1,618   1,550   -      -      1,233,244  1,232,655  -589
-Total                           86,794  73,898  15,560 14,764 3,863,960  3,719,682  -144,279
-==============================  ======  ======  =====  =====  =========  =========  =======
+==================================  =======  =======  =======  =======  ==========  ==========  =========
+Unit                                Cells    Cells    Regs     Regs     um² 1.0     um² 1.1     Change
+==================================  =======  =======  =======  =======  ==========  ==========  =========
+Lanes, four                         27,759   24,162   1,996    1,624    355,577     301,700     -53,877
+Tap store                           11,304   8,606    2,256    1,732    1,398,460   1,356,192   -42,267
+Interpolator                        11,836   10,215   2,036    2,036    190,332     176,882     -13,450
+Equalizer control                   5,081    3,832    961      961      84,814      74,557      -10,257
+Register file                       3,729    2,879    645      645      59,493      53,645      -5,848
+Symbol port                         1,543    800      364      364      28,118      22,384      -5,735
+Descriptor port                     916      337      282      282      19,089      14,413      -4,675
+Scheduler                           5,889    5,422    1,079    1,079    97,722      93,159      -4,564
+Core glue                           2,225    2,231    44       144      21,950      26,657      +4,707
+Sample port                         852      400      262      262      17,735      14,382      -3,352
+Slicer                              2,301    1,977    195      195      29,850      27,168      -2,683
+Burst buffer wrappers               1,746    1,452    429      429      230,751     228,352     -2,400
+Tap and window files                9,864    9,935    4,864    4,864    286,726     287,540     +815
+Rest: top, pads, BIST, SPI, glue    1,749    1,650    147      147      1,043,344   1,042,650   -693
+Total                               86,794   73,898   15,560   14,764   3,863,960   3,719,682   -144,279
+==================================  =======  =======  =======  =======  ==========  ==========  =========
 
 Without pads and macros, the synthesized standard cells fell from 1,442,787 to 1,298,509 um²
 (-10.0%). The gates took the enable multiplexers away, so the gated units shrank although their

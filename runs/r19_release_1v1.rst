@@ -86,7 +86,7 @@ Clock tree buffers                     3,229                3,855
 Hold cells                             1,219                1,385
 Repair buffers                         about 18,600         about 18,300
 Die                                    3,175.2 um square    3,144.96 um square
-Utilization, placed and final          52.50%, 54.13%      51.12%, 53.07%
+Utilization, placed and final          52.50%, 54.13%       51.12%, 53.07%
 Worst setup, hold                      +0.442, +0.096 ns    +0.091, +0.099 ns
 Memory-path margin                     0.791 ns             0.721 ns
 IR drop, VDD and VSS                   0.77%, 0.57%         0.37%, 0.27%
