@@ -106,4 +106,4 @@ max = 6000
 
 [[goal]]
 figure = "die_area_um2"
-max = 10081896
+max = 9890774
