@@ -40,4 +40,5 @@ Core 2,388.96         detail route   -       -       -        -, 1,148  0 router
 Core 2,419.2          detail route   +0.095  0       +0.099   10, 16    0 router               51.1% placed               r18_release_1v1_changes.rst
 Clock gates padded    detail route   -       -       -        2, 3      0 router               51.1% placed               r18_release_1v1_changes.rst
 r19, release 1.1      sign-off       +0.091  0       +0.099   10, 16    0 router, 0 deck       51.1% placed, 53.1% final  r19_release_1v1.rst
+ECO 1.2 bench         RTL bench      -       -       -        -         -                      -                          r21_eco_bench.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
