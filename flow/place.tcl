@@ -24,6 +24,12 @@ global_placement -incremental -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 write_db $results/2_2_stitch.odb
 
+# SPARE CELLS
+# The clusters go in once the logic has its place, so that they leave the global placement of
+# release 1.1 as it was. Placed ahead of it as fixed cells, they left global routing 43 tracks over
+# capacity along a column of the centre, against 16.
+source flow/spares.tcl
+
 # REGISTERS AT THE MACRO PINS
 # The placer spreads a wrapper's registers along its strip, so a read register could sit hundreds
 # of um from its data pin, with a repair buffer on the way. Each register that takes a macro's

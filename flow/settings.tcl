@@ -135,6 +135,32 @@ set ring_spacing 3.0
 set ring_offset 6.0
 set rail_via_columns 2
 
+# SPARE CELLS
+# A cluster holds what a metal-only change most often needs: inversions, two-input logic of both
+# polarities, a complex gate of each kind, a parity gate, a select, a weak and a strong buffer, and
+# two registers with reset. Its ties stand beside it, at most eight loads each.
+set spare_mix {
+  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 2
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_dfrbpq_1 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_loads 8
+# Every standard cell lies within this Manhattan distance of a whole cluster. Clusters stand on a
+# staggered grid: rows of clusters spare_pitch apart, clusters twice that apart along a row, and
+# alternate rows offset by spare_pitch, so that no point of the open core is farther than
+# spare_pitch from a grid point. Around the macros a coverage pass adds clusters where the grid
+# leaves a row out of reach. A pitch of 170 um gave 122 clusters, over 2% of the area with their ties.
+set spare_reach 200.0
+set spare_pitch 200.0
+# A grid point moves up to this far to the spot with the least placed logic around it.
+set spare_shift 60.0
+# Step between the sample points of the coverage pass along each row.
+set spare_sample_step 10.0
+# Spares and their ties together take 1% to 2% of release 1.1's 1,706,871 um2 of standard cells.
+set spare_area_limits {17069 34137}
+
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

@@ -15,11 +15,15 @@ source [lindex $argv 0]
 foreach name {core_side core_margin core_utilization_target core_utilization_tolerance
               keepout_size keepout_gap macro_halo bank_gap pair_band south_row_lift
               tap_store_master burst_buffer_master channel_pattern lockup_master first_stage_pattern
-              scan_chains scan_balance_pct signal_layers clock_layers tech_lef bondpad_lef} {
+              scan_chains scan_balance_pct signal_layers clock_layers tech_lef bondpad_lef
+              spare_tie_low spare_tie_high spare_tie_loads spare_reach spare_area_limits} {
   puts "$name\t[set $name]"
 }
 foreach lef $cell_lefs {
   puts "cell_lef\t$lef"
+}
+foreach {master count} $spare_mix {
+  puts "spare_mix\t$master $count"
 }
 foreach {supply master} $supply_pad_masters {
   puts "supply_master\t$supply $master"
@@ -39,11 +43,14 @@ def read_settings(path):
                             capture_output=True)
     if result.returncode != 0:
         sys.exit(f"cannot read {path}: {result.stderr.strip()}")
-    settings = {"cell_lef": [], "supply_master": {}, "pads": []}
+    settings = {"cell_lef": [], "supply_master": {}, "pads": [], "spare_mix": {}}
     for line in result.stdout.splitlines():
         name, value = line.split("\t", 1)
         if name == "cell_lef":
             settings["cell_lef"].append(value)
+        elif name == "spare_mix":
+            master, count = value.split()
+            settings["spare_mix"][master] = int(count)
         elif name == "supply_master":
             supply, master = value.split()
             settings["supply_master"][supply] = master
@@ -54,9 +61,11 @@ def read_settings(path):
             settings[name] = value
     for name in ["core_side", "core_margin", "core_utilization_target", "core_utilization_tolerance",
                  "keepout_size", "keepout_gap", "macro_halo", "bank_gap", "pair_band", "south_row_lift",
-                 "scan_balance_pct"]:
+                 "scan_balance_pct", "spare_reach"]:
         settings[name] = float(settings[name])
     settings["scan_chains"] = int(settings["scan_chains"])
+    settings["spare_tie_loads"] = int(settings["spare_tie_loads"])
+    settings["spare_area_limits"] = [float(value) for value in settings["spare_area_limits"].split()]
     return settings
 
 
@@ -74,6 +83,8 @@ def read_lefs(paths):
                 "width": float(size.group(1)), "height": float(size.group(2)),
                 "class": kind.group(1).split() if kind else [],
                 "pins": set(re.findall(r"^\s*PIN (\S+)", body, re.M)),
+                "inputs": set(re.findall(r"^\s*PIN (\S+)\s*\n(?:(?!\s*END).*\n)*?\s*DIRECTION INPUT", body, re.M)),
+                "outputs": set(re.findall(r"^\s*PIN (\S+)\s*\n(?:(?!\s*END).*\n)*?\s*DIRECTION OUTPUT", body, re.M)),
             }
         for match in re.finditer(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.S | re.M):
             vias[match.group(1)] = via_from_rects(re.findall(
@@ -257,6 +268,7 @@ class Checker:
         self.settings = settings
         self.failures = []
         self.final = False
+        self.eco = False
         dbu = design.dbu
         low = settings["core_margin"]
         high = low + settings["core_side"]
@@ -524,6 +536,108 @@ class Checker:
         if loose:
             self.fail("scan", f"{len(loose)} scan enables are not on scan_en's buffer tree, first {sorted(loose)[0]}")
 
+    def check_spares(self):
+        settings = self.settings
+        mix = settings["spare_mix"]
+        ties = {settings["spare_tie_low"]: "low", settings["spare_tie_high"]: "high"}
+        clusters = {}
+        for name, component in self.placed():
+            match = re.match(r"(spare_\d+)_", name)
+            if match:
+                clusters.setdefault(match.group(1), []).append(name)
+        if not clusters:
+            self.fail("spares", "the layout has no spare cluster")
+            return
+        whole = []
+        used = []
+        spare_area = 0.0
+        tie_area = 0.0
+        for cluster, names in sorted(clusters.items()):
+            counts = {}
+            for name in names:
+                master = self.design.components[name]["master"]
+                size = self.design.masters[master]
+                if master in ties:
+                    tie_area += size["width"] * size["height"]
+                else:
+                    spare_area += size["width"] * size["height"]
+                    counts[master] = counts.get(master, 0) + 1
+            if counts != mix:
+                self.fail("spares", f"{cluster} does not hold the mix of the settings")
+            cluster_used = []
+            for name in names:
+                master = self.design.components[name]["master"]
+                pins = self.design.masters[master]
+                if master in ties:
+                    for pin in pins["outputs"]:
+                        net = self.design.net_of_pin.get((name, pin))
+                        loads = [inst for inst, _ in self.design.pins_of_net.get(net, []) if inst != name]
+                        strangers = [inst for inst in loads if not inst.startswith(cluster + "_")]
+                        if strangers and not self.eco:
+                            self.fail("spares", f"tie {name} drives {strangers[0]} outside its cluster")
+                        if len(loads) > settings["spare_tie_loads"]:
+                            self.fail("spares", f"tie {name} has {len(loads)} loads")
+                    continue
+                driving = []
+                for pin in pins["outputs"]:
+                    net = self.design.net_of_pin.get((name, pin))
+                    if net and len(self.design.pins_of_net.get(net, [])) > 1 or net in self.design.port_net.values():
+                        driving.append(net)
+                if driving:
+                    cluster_used.append(name)
+                    if not self.eco:
+                        self.fail("spares", f"{name} drives {driving[0]}")
+                    continue
+                for pin in pins["inputs"]:
+                    net = self.design.net_of_pin.get((name, pin))
+                    if net is None:
+                        self.fail("spares", f"{name}/{pin} is not tied")
+                        continue
+                    others = [inst for inst, _ in self.design.pins_of_net.get(net, []) if inst != name]
+                    drivers = [inst for inst in others
+                               if self.design.components.get(inst, {}).get("master") in ties]
+                    want = "high" if pin == "RESET_B" else "low"
+                    if (len(drivers) != 1 or not drivers[0].startswith(cluster + "_")
+                            or ties[self.design.components[drivers[0]]["master"]] != want):
+                        self.fail("spares", f"{name}/{pin} is not tied {want} by a tie of its cluster")
+                    elif any(not inst.startswith(cluster + "_") for inst in others):
+                        self.fail("spares", f"{name}/{pin} shares net {net} with cells outside its cluster")
+            used += cluster_used
+            if not cluster_used and counts == mix:
+                boxes = [self.design.box(name) for name in names]
+                whole.append([min(b[0] for b in boxes), min(b[1] for b in boxes),
+                              max(b[2] for b in boxes), max(b[3] for b in boxes)])
+        total = spare_area + tie_area
+        low, high = settings["spare_area_limits"]
+        print(f"spares: {len(clusters)} clusters, {len(whole)} whole, {len(used)} cells used; "
+              f"{spare_area:.0f} um2 of spares and {tie_area:.0f} um2 of ties, {total:.0f} um2 "
+              f"(limits {low:.0f} to {high:.0f})")
+        if not low <= total <= high:
+            self.fail("spares", f"{total:.0f} um2 of spares and ties is outside {low:.0f} to {high:.0f}")
+
+        # every standard cell within reach of a whole cluster
+        reach = settings["spare_reach"] * self.design.dbu
+        farthest = (0, None)
+        for name, component in self.placed():
+            master = self.design.masters[component["master"]]
+            if master["class"][:1] != ["CORE"] or name.startswith("spare_"):
+                continue
+            box = self.design.box(name)
+            x = (box[0] + box[2]) / 2
+            y = (box[1] + box[3]) / 2
+            distance = min(max(0, b[0] - x, x - b[2]) + max(0, b[1] - y, y - b[3]) for b in whole) \
+                if whole else float("inf")
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        print(f"spares: the farthest standard cell, {farthest[1]}, is {self.um(farthest[0]):.1f} um "
+              f"from a whole cluster (reach {settings['spare_reach']:.0f} um)")
+        if farthest[0] > reach:
+            message = f"{farthest[1]} is {self.um(farthest[0]):.1f} um from the nearest whole cluster"
+            if self.eco:
+                print(f"spares: after the ECO, {message}; not judged, since used clusters are no longer whole")
+            else:
+                self.fail("spares", message)
+
     def run(self):
         self.check_utilization()
         self.check_keepout()
@@ -531,6 +645,7 @@ class Checker:
         self.check_macros()
         self.check_layers()
         self.check_scan()
+        self.check_spares()
         for failure in self.failures:
             print(f"FAIL {failure}")
         print("floorplan check " + ("failed" if self.failures else "passed"))
@@ -542,6 +657,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--final", action="store_true", help="a finished layout: utilization is reported, not judged")
+    parser.add_argument("--eco", action="store_true",
+                        help="a layout after a metal-only change: used spares are listed, not failed")
     arguments = parser.parse_args()
     for path in (arguments.def_file, arguments.settings):
         if not os.path.exists(path):
@@ -551,6 +668,7 @@ def main():
     design = Design(arguments.def_file, masters, vias, widths)
     checker = Checker(design, settings)
     checker.final = arguments.final
+    checker.eco = arguments.eco
     return checker.run()
 
 

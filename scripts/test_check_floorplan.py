@@ -14,7 +14,8 @@ SETTINGS = os.path.join(HERE, "..", "flow", "settings.tcl")
 
 def bad_def(settings):
     # A floorplan with one of each fault: a cell in the keep-out, a Metal5 strap through it, a
-    # tap-store row turned the wrong way, a pad on the wrong edge and a broken scan chain.
+    # tap-store row turned the wrong way, a pad on the wrong edge, a broken scan chain, and a spare
+    # cluster of one inverter whose input is wired to the flop, so no whole cluster is in reach.
     dbu = 1000
     low = round(settings["core_margin"] * dbu)
     high = round((settings["core_margin"] + settings["core_side"]) * dbu)
@@ -36,13 +37,15 @@ def bad_def(settings):
     components.append(f"- stray sg13g2_buf_1 + PLACED ( {keepout_x + 1000} {low} ) N ;")
     components.append(f"- u_pad_core_clk sg13g2_IOPadIn + FIXED ( {low} {die - low + 40000} ) N ;")
     components.append(f"- flop sg13g2_sdfrbpq_1 + PLACED ( {low + 5000} {low} ) N ;")
+    components.append(f"- spare_000_inv_1_0 sg13g2_inv_1 + FIXED ( {low + 40000} {low} ) N ;")
     lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     lines += [
         "PINS 1 ;", "- core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
         "SPECIALNETS 1 ;",
         f"- VDD ( * VDD ) + ROUTED Metal5 1600 + SHAPE STRIPE ( {low} {low + 100000} ) ( {high} * ) ;",
         "END SPECIALNETS",
-        "NETS 1 ;", "- core_clk ( PIN core_clk ) ( u_pad_core_clk pad ) ;", "END NETS",
+        "NETS 2 ;", "- core_clk ( PIN core_clk ) ( u_pad_core_clk pad ) ;",
+        "- stray_net ( flop D ) ( spare_000_inv_1_0 A ) ;", "END NETS",
         "END DESIGN",
     ]
     return "\n".join(lines) + "\n"
@@ -58,7 +61,9 @@ def main():
                                  "--def", path, "--settings", SETTINGS], capture_output=True, text=True)
     print(result.stdout, end="")
     expected = ["keep-out: stray", "keep-out: Metal5 shape of VDD", "macros:", "pin sides: core_clk is on the north edge",
-                "scan:", "utilization:"]
+                "scan:", "utilization:", "spares: spare_000 does not hold the mix",
+                "spares: spare_000_inv_1_0/A is not tied low", "spares: stray is inf um",
+                "spares: 5 um2 of spares and ties is outside"]
     missing = [text for text in expected if f"FAIL {text}" not in result.stdout]
     if result.returncode != 1 or missing:
         print(f"check_floorplan.py missed faults: {missing} (exit {result.returncode})")
