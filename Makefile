@@ -4,12 +4,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 CONFIG := signoff/hornsea_ubr.toml
 SIGNOFF_CORES := 8
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: test model check-model synth equivalence early ci signoff FORCE
+.PHONY: test model check-model synth eco-synth equivalence early ci signoff own-checks FORCE
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and the text of its command. It is rewritten only when that
@@ -48,6 +49,21 @@ $(SYNTH_DIR)/hornsea_ubr.v: $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_DIR)/hornsea_ubr.v
 
+# SYNTHESIS OF THE ECO
+# The patched RTL, synthesized as the base is, is sign-off's reference for the layout after the ECO.
+ECO_CONFIG := signoff/hornsea_ubr_eco1.toml
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SOURCES = $(addprefix build/eco/src/,$(SOURCES))
+
+$(ECO_SYNTH_DIR)/inputs.sha256: eco-sources FORCE
+	$(call write_stamp,design.json $(ECO_SOURCES) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(call synth_command,$(ECO_SYNTH_DIR)/sources.txt,constraints/func.sdc,$(ECO_SYNTH_DIR)))
+
+$(ECO_SYNTH_DIR)/hornsea_ubr.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $(ECO_SOURCES) > $(ECO_SYNTH_DIR)/sources.txt
+	$(call synth_command,$(ECO_SYNTH_DIR)/sources.txt,constraints/func.sdc,$(ECO_SYNTH_DIR))
+
+eco-synth: $(ECO_SYNTH_DIR)/hornsea_ubr.v
+
 # EQUIVALENCE
 # The RTL is proved against the synthesized netlist, and that against the placed one, the last that the flow
 # writes. EQ_NETLIST=build/synth/hornsea_ubr.v proves the synthesized netlist alone.
@@ -71,8 +87,12 @@ early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/2_place.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
+# The ECO's patched RTL and bench are held to its lock, design and bench checks, which add about two
+# minutes; its coverage and mutants run in make signoff.
 ci:
 	$(MAKE) test
+	$(MAKE) eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_ci
 	$(MAKE) check-model
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -87,7 +107,7 @@ ci:
 # Scan shift through every chain, one capture into the macros' read registers, and known control
 # outputs after reset, on the final netlist unless NETLIST names another.
 NETLIST ?= build/pnr/6_final.v
-NETLIST_CHECK_DIR := build/own
+NETLIST_CHECK_DIR ?= build/own
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -150,16 +170,17 @@ bench-probes:
 MEMORY_MARGIN := 0.5
 MEMORY_DEF ?= build/pnr/6_final.def
 MEMORY_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+MEMORY_OUT ?= build/memory
 
 .PHONY: memory-check
 
 memory-check:
 	@test -f $(MEMORY_SPEF) || { echo "memory-check: no parasitics $(MEMORY_SPEF)"; exit 1; }
-	mkdir -p build/memory
+	mkdir -p $(MEMORY_OUT)
 	for mode in func bist; do \
 	  MODE=$$mode MARGIN=$(MEMORY_MARGIN) DEF=$(MEMORY_DEF) SPEF=$(MEMORY_SPEF) SDC=constraints/$$mode.sdc \
-	    $(PNR) scripts/memory_paths.tcl > build/memory/$$mode.log 2>&1 || { grep FAIL build/memory/$$mode.log; exit 1; }; \
-	  tail -n 1 build/memory/$$mode.log; \
+	    $(PNR) scripts/memory_paths.tcl > $(MEMORY_OUT)/$$mode.log 2>&1 || { grep FAIL $(MEMORY_OUT)/$$mode.log; exit 1; }; \
+	  tail -n 1 $(MEMORY_OUT)/$$mode.log; \
 	done
 
 # AREA AND POWER
@@ -198,23 +219,46 @@ bond-diagram:
 	python3 scripts/bond_diagram.py --def $(PAD_DEF) --netlist $(NETLIST) --settings $(PNR_SETTINGS) \
 	  --notes doc/integration.rst $(BOND_LIMITS) --png doc/bond_diagram.png --table doc/bond_wires.rst
 
-# SIGN-OFF
-# The own checks run even when the sign-off run fails, and the target fails if any of them does.
-# The pad list, bond diagram and scan chain table are written again from the final layout and
-# must equal the committed documents. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_FLAGS ?=
+# OWN CHECKS OF A FINISHED LAYOUT
+# Scan shift and capture, the reset run, memory-path margin, the floorplan and spare rules, the
+# views' read-back, and the generated pad list, bond diagram and scan chain table, which must equal
+# the committed documents. LAYOUT names the layout folder, CHECKED_SIGNOFF the sign-off run whose
+# parasitics and GDS it shares and CHECKED_VIEWS its views. The own checks all run even when one
+# fails, and the target then fails.
+LAYOUT ?= $(PNR_DIR)
+CHECKED_SIGNOFF ?= build/signoff/full
+FLOORPLAN_FLAGS ?=
+OWN_DIR ?= build/own
 GENERATED_DOCS := doc/pad_list.rst doc/bond_wires.rst doc/bond_diagram.png doc/scan_chains.rst
 
-signoff: views finish
+own-checks:
+	status=0; \
+	$(MAKE) scan-check NETLIST=$(LAYOUT)/6_final.v NETLIST_CHECK_DIR=$(OWN_DIR) || status=1; \
+	$(MAKE) reset-check NETLIST=$(LAYOUT)/6_final.v NETLIST_CHECK_DIR=$(OWN_DIR) || status=1; \
+	$(MAKE) memory-check MEMORY_DEF=$(LAYOUT)/6_final.def MEMORY_SPEF=$(CHECKED_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  MEMORY_OUT=$(OWN_DIR)/memory || status=1; \
+	python3 scripts/check_floorplan.py --final $(FLOORPLAN_FLAGS) --def $(LAYOUT)/6_final.def --settings flow/settings.tcl \
+	  || status=1; \
+	$(MAKE) views-check CHECKED_VIEWS=$(CHECKED_VIEWS) VIEW_CHECK_DIR=$(OWN_DIR)/views_check \
+	  VIEW_FLOW_GDS=$(LAYOUT)/6_final.gds VIEW_SIGNOFF_REPORT=$(CHECKED_SIGNOFF)/report.json || status=1; \
+	$(MAKE) pad-list bond-diagram scan-map PAD_DEF=$(LAYOUT)/6_final.def NETLIST=$(LAYOUT)/6_final.v \
+	  NETLIST_CHECK_DIR=$(OWN_DIR) || status=1; \
+	git diff --stat --exit-code -- $(GENERATED_DOCS) || { echo "generated documents differ from $(LAYOUT)"; status=1; }; \
+	exit $$status
+
+# SIGN-OFF
+# The base layout with its spare cells and the layout after the metal-only ECO are each signed off
+# under their own configuration, and the own checks run on both. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from both runs.
+SIGNOFF_FLAGS ?=
+
+signoff: views finish eco-synth eco-layout eco-views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) scan-check || status=1; \
-	$(MAKE) reset-check || status=1; \
-	$(MAKE) memory-check || status=1; \
-	python3 scripts/check_floorplan.py --final --def build/pnr/6_final.def --settings flow/settings.tcl || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) pad-list bond-diagram scan-map || status=1; \
-	git diff --stat --exit-code -- $(GENERATED_DOCS) || { echo "generated documents differ from the final layout"; status=1; }; \
+	$(MAKE) own-checks || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=1; \
+	$(MAKE) own-checks LAYOUT=$(ECO_DIR) CHECKED_SIGNOFF=build/signoff/eco1 CHECKED_VIEWS=$(ECO_VIEW_DIR) \
+	  FLOORPLAN_FLAGS=--eco OWN_DIR=build/eco/own || status=1; \
 	exit $$status
 
 FORCE:

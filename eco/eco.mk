@@ -1,20 +1,19 @@
 # ECO SOURCES
 # The locked RTL, bench, model and cases are copied to build/eco/src and patched there. The copy is made
 # again only when the content of those folders or of a patch changes.
-ECO_DIR := build/eco
-ECO_SOURCE_DIR := $(ECO_DIR)/src
+ECO_BUILD_DIR := build/eco
+ECO_SOURCE_DIR := $(ECO_BUILD_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_CONFIG := signoff/hornsea_ubr_eco1.toml
 
 # No fuzz, so that a hunk whose context has moved fails instead of landing on other lines.
 ECO_PATCH := patch -p1 --forward --batch --fuzz=0
 
 .PHONY: eco-sources eco-test
 
-$(ECO_DIR)/inputs.sha256: FORCE
+$(ECO_BUILD_DIR)/inputs.sha256: FORCE
 	$(call write_stamp,$$(find rtl tb model tests/cases -type f ! -name '*.pyc' | LC_ALL=C sort) $(ECO_PATCHES),$(ECO_PATCH))
 
-$(ECO_SOURCE_DIR)/patched: $(ECO_DIR)/inputs.sha256
+$(ECO_SOURCE_DIR)/patched: $(ECO_BUILD_DIR)/inputs.sha256
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)
 	cp -r rtl tb model tests $(ECO_SOURCE_DIR)/

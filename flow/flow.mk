@@ -5,7 +5,7 @@ PNR_MODES := func shift bist
 PICTURE_RESOLUTION ?= 3
 FINAL_PICTURE_RESOLUTION ?= 6
 
-.PHONY: floorplan place congestion check-floorplan picture cts route eco finish views views-check FORCE
+.PHONY: floorplan place congestion check-floorplan picture cts route eco finish eco-layout views eco-views views-check spares-picture FORCE
 .PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256 $(PNR_DIR)/6_final_%.sha256
 
 # CONTENT STAMPS
@@ -47,7 +47,7 @@ floorplan: $(PNR_DIR)/1_3_pdn.odb
 
 # PLACEMENT
 $(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_3_pdn.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 	$(call pnr_run,2_place,flow/place.tcl)
@@ -119,48 +119,75 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.sha256
 eco: $(PNR_DIR)/5_3_eco.odb
 
 # FINISH
+# The base layout and the layout after the metal-only ECO are finished by the same rules.
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-GDS_COMMAND = klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$(PNR_DIR)/6_final.gds -rd top=hornsea_ubr
+ECO_DIR := build/eco/pnr
+gds_command = klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(1)/6_final.def -rd gds_file=$(1)/6_final.gds -rd top=hornsea_ubr
 
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_3_eco.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/5_3_eco.odb $(PNR_SETTINGS) flow/pad_nets.tcl flow/finish.tcl,$(PNR) flow/finish.tcl)
+# $(1) layout folder
+define finish_rules
+$(1)/6_final.sha256: $(1)/5_3_eco.odb FORCE
+	$$(call pnr_stamp,$(1)/5_3_eco.odb $(PNR_SETTINGS) flow/pad_nets.tcl flow/finish.tcl,$(PNR) flow/finish.tcl)
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
-	$(call pnr_run,6_final,flow/finish.tcl)
+$(1)/6_final.odb: $(1)/6_final.sha256
+	PNR_RESULTS=$(1) $(PNR) flow/finish.tcl > $(1)/6_final.log 2>&1 || { tail -n 40 $(1)/6_final.log; exit 1; }
 
 # The seal ring comes from the kit's cell library, which KLayout loads with the technology.
-$(PNR_DIR)/6_final_gds.sha256: $(PNR_DIR)/6_final.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/6_final.def flow/gds.py,$(GDS_COMMAND))
+$(1)/6_final_gds.sha256: $(1)/6_final.odb FORCE
+	$$(call pnr_stamp,$(1)/6_final.def flow/gds.py,$(call gds_command,$(1)))
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sha256
-	KLAYOUT_PATH=$(KLAYOUT_TECH) $(GDS_COMMAND) > $(PNR_DIR)/6_final_gds.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/6_final_gds.log; exit 1; }
-	@grep '^fill' $(PNR_DIR)/6_final_gds.log
+$(1)/6_final.gds: $(1)/6_final_gds.sha256
+	KLAYOUT_PATH=$(KLAYOUT_TECH) $(call gds_command,$(1)) > $(1)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(1)/6_final_gds.log; exit 1; }
+	@grep '^fill' $(1)/6_final_gds.log
 
-$(PNR_DIR)/6_final_picture.sha256: $(PNR_DIR)/6_final.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/6_final.def $(PNR_SETTINGS) flow/picture.tcl,openroad flow/picture.tcl $(FINAL_PICTURE_RESOLUTION))
+$(1)/6_final_picture.sha256: $(1)/6_final.odb FORCE
+	$$(call pnr_stamp,$(1)/6_final.def $(PNR_SETTINGS) flow/picture.tcl,openroad flow/picture.tcl $(FINAL_PICTURE_RESOLUTION))
 
-$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final_picture.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$@ \
+$(1)/6_final.png: $(1)/6_final_picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_final.def PICTURE_PNG=$$@ \
 	  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) openroad -exit -no_init -threads 4 flow/picture.tcl \
-	  > $(PNR_DIR)/6_final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/6_final_picture.log; exit 1; }
+	  > $(1)/6_final_picture.log 2>&1 || { tail -n 20 $(1)/6_final_picture.log; exit 1; }
 
 # The final layout is timed on the parasitics that sign-off's extractor gives, in every mode.
-$(PNR_DIR)/6_final_rcx.sha256: $(PNR_DIR)/6_final.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/6_final.def $(PNR_SETTINGS) flow/pad_nets.tcl flow/extract.tcl,openroad flow/extract.tcl)
+$(1)/6_final_rcx.sha256: $(1)/6_final.odb FORCE
+	$$(call pnr_stamp,$(1)/6_final.def $(PNR_SETTINGS) flow/pad_nets.tcl flow/extract.tcl,openroad flow/extract.tcl)
 
-$(PNR_DIR)/6_final_rcx.spef: $(PNR_DIR)/6_final_rcx.sha256
-	PNR_RESULTS=$(PNR_DIR) openroad -exit -no_init -threads 1 flow/extract.tcl > $(PNR_DIR)/6_final_rcx.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/6_final_rcx.log; exit 1; }
+$(1)/6_final_rcx.spef: $(1)/6_final_rcx.sha256
+	PNR_RESULTS=$(1) openroad -exit -no_init -threads 1 flow/extract.tcl > $(1)/6_final_rcx.log 2>&1 \
+	  || { tail -n 20 $(1)/6_final_rcx.log; exit 1; }
 
-$(PNR_DIR)/6_final_%.sha256: $(PNR_DIR)/6_final_rcx.spef FORCE
-	$(call pnr_stamp,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final_rcx.spef $(PNR_TIMING_INPUTS) flow/timing.tcl,MODE=$* STAGE=6_final $(PNR) flow/timing.tcl)
+$(1)/6_final_%.sha256: $(1)/6_final_rcx.spef FORCE
+	$$(call pnr_stamp,$(1)/6_final.odb $(1)/6_final_rcx.spef $(PNR_TIMING_INPUTS) flow/timing.tcl,MODE=$$* STAGE=6_final $(PNR) flow/timing.tcl)
 
-$(PNR_DIR)/6_final_%.slack: $(PNR_DIR)/6_final_%.sha256
-	MODE=$* STAGE=6_final SPEF=$(PNR_DIR)/6_final_rcx.spef $(call pnr_run,6_final_$*,flow/timing.tcl)
-	@head -n 1 $@
+$(1)/6_final_%.slack: $(1)/6_final_%.sha256
+	MODE=$$* STAGE=6_final SPEF=$(1)/6_final_rcx.spef PNR_RESULTS=$(1) $(PNR) flow/timing.tcl > $(1)/6_final_$$*.log 2>&1 \
+	  || { tail -n 40 $(1)/6_final_$$*.log; exit 1; }
+	@head -n 1 $$@
+endef
+
+$(eval $(call finish_rules,$(PNR_DIR)))
+$(eval $(call finish_rules,$(ECO_DIR)))
 
 finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png $(foreach mode,$(PNR_MODES),$(PNR_DIR)/6_final_$(mode).slack)
+
+# METAL-ONLY ECO
+# The change is the script eco/eco1.tcl on the finished base database. It uses spare cells alone
+# and routes only the nets that it touched; the result is finished as the base is.
+# eco/count_function.py first finds the nets of the change by simulating the base netlist.
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_DIR)/5_3_eco.sha256: $(PNR_DIR)/6_final.odb FORCE
+	$(call pnr_stamp,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_TIMING_INPUTS) flow/capacity.tcl eco/count_function.py eco/eco1.tcl,$(PNR) eco/eco1.tcl)
+
+$(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_3_eco.sha256
+	python3 eco/count_function.py --netlist $(PNR_DIR)/6_final.v --liberty $(ECO_LIBERTY) \
+	  --out $(ECO_DIR)/count_nets.tcl | tee $(ECO_DIR)/count_function.log
+	BASE_RESULTS=$(PNR_DIR) PNR_RESULTS=$(ECO_DIR) $(PNR) eco/eco1.tcl > $(ECO_DIR)/5_3_eco.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/5_3_eco.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/5_3_eco.log
+
+eco-layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.png $(foreach mode,$(PNR_MODES),$(ECO_DIR)/6_final_$(mode).slack)
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb
@@ -177,28 +204,51 @@ $(PNR_DIR)/2_place.png: $(PNR_DIR)/2_place_picture.sha256
 
 picture: $(PNR_DIR)/2_place.png
 
+# SPARE CELLS
+# A picture of the base layout's spare clusters, each marked by a square, over its macros and pads.
+SPARES_PICTURE := doc/spare_clusters.png
+
+spares-picture: $(PNR_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(SPARES_PICTURE) \
+	  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) openroad -exit -no_init -threads 4 flow/spares_picture.tcl \
+	  > $(PNR_DIR)/spares_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/spares_picture.log; exit 1; }
+
 # HAND-OFF VIEWS
 # GDS, netlist, parasitics and constraints as built, with an abstract LEF and a timing view for each
-# corner, each written in a session of its own.
+# corner, each written in a session of its own. The release's views come from the layout after the
+# ECO; the base layout's are written too, for its own read-back.
 VIEW_DIR := build/views
+ECO_VIEW_DIR := build/eco/views
 
-$(VIEW_DIR)/hornsea_ubr_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl flow/rc_corners.tcl
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) PNR_RESULTS=$(PNR_DIR) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+# $(1) view folder, $(2) layout folder
+define view_rules
+$(1)/hornsea_ubr_%.lib: $(2)/6_final.odb flow/views.tcl flow/rc_corners.tcl
+	@mkdir -p $(1)
+	VIEW_CORNER=$$* VIEW_DIR=$(1) PNR_RESULTS=$(2) $(PNR) flow/views.tcl > $(1)/views_$$*.log 2>&1 \
+	  || { tail -n 20 $(1)/views_$$*.log; exit 1; }
 
-views: $(VIEW_DIR)/hornsea_ubr_slow.lib $(VIEW_DIR)/hornsea_ubr_fast.lib $(PNR_DIR)/6_final.gds
-	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/hornsea_ubr.gds
-	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/hornsea_ubr.v
-	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/hornsea_ubr.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VIEW_DIR)/
+$(1)/views.done: $(1)/hornsea_ubr_slow.lib $(1)/hornsea_ubr_fast.lib $(2)/6_final.gds
+	cp $(2)/6_final.gds $(1)/hornsea_ubr.gds
+	cp $(2)/6_final.v $(1)/hornsea_ubr.v
+	cp $(2)/6_final.spef $(1)/hornsea_ubr.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(1)/
+	touch $$@
+endef
+
+$(eval $(call view_rules,$(VIEW_DIR),$(PNR_DIR)))
+$(eval $(call view_rules,$(ECO_VIEW_DIR),$(ECO_DIR)))
+
+views: $(VIEW_DIR)/views.done
+
+eco-views: $(ECO_VIEW_DIR)/views.done
 
 # READ-BACK OF THE VIEWS
 # Each view is read once as a consumer would read it: the abstract and the netlist by the router, the
 # timing views by the timer against the port budgets of the Interface specification, the netlist with
 # its parasitics and each mode's constraints by the timer, and the GDS by KLayout. The GDS must also be,
 # byte for byte, the flow's GDS and the GDS that sign-off read.
-VIEW_CHECK_DIR := build/views_check
+CHECKED_VIEWS ?= $(VIEW_DIR)
+VIEW_CHECK_DIR ?= build/views_check
 VIEW_FLOW_GDS ?= $(PNR_DIR)/6_final.gds
 VIEW_SIGNOFF_REPORT ?= build/signoff/full/report.json
 VIEW_FILES := hornsea_ubr.gds hornsea_ubr.lef hornsea_ubr.v hornsea_ubr.spef hornsea_ubr_slow.lib hornsea_ubr_fast.lib \
@@ -211,16 +261,16 @@ define view_read
 endef
 
 views-check:
-	for file in $(VIEW_FILES); do test -f $(VIEW_DIR)/$$file || { echo "views-check: no $(VIEW_DIR)/$$file"; exit 1; }; done
+	for file in $(VIEW_FILES); do test -f $(CHECKED_VIEWS)/$$file || { echo "views-check: no $(CHECKED_VIEWS)/$$file"; exit 1; }; done
 	rm -rf $(VIEW_CHECK_DIR)
 	mkdir -p $(VIEW_CHECK_DIR)
-	$(call view_read,abstract,VIEW_DIR=$(VIEW_DIR) VIEW_READ=abstract $(PNR) flow/views_read.tcl)
-	$(call view_read,netlist,VIEW_DIR=$(VIEW_DIR) VIEW_READ=netlist $(PNR) flow/views_read.tcl)
-	$(call view_read,timing_slow,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_REPORT=$(VIEW_CHECK_DIR)/timing_slow.rpt $(TIMER) flow/views_timing.tcl)
-	$(call view_read,timing_fast,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast VIEW_REPORT=$(VIEW_CHECK_DIR)/timing_fast.rpt $(TIMER) flow/views_timing.tcl)
-	$(call view_read,flat_func,VIEW_DIR=$(VIEW_DIR) VIEW_MODE=func $(TIMER) flow/views_flat.tcl)
-	$(call view_read,flat_shift,VIEW_DIR=$(VIEW_DIR) VIEW_MODE=shift $(TIMER) flow/views_flat.tcl)
-	$(call view_read,flat_bist,VIEW_DIR=$(VIEW_DIR) VIEW_MODE=bist $(TIMER) flow/views_flat.tcl)
-	$(call view_read,gds,klayout -zz -r flow/views_gds.py -rd gds=$(VIEW_DIR)/hornsea_ubr.gds -rd lef=$(VIEW_DIR)/hornsea_ubr.lef -rd top=hornsea_ubr)
-	python3 flow/views_gds_match.py --gds $(VIEW_DIR)/hornsea_ubr.gds --flow-gds $(VIEW_FLOW_GDS) \
+	$(call view_read,abstract,VIEW_DIR=$(CHECKED_VIEWS) VIEW_READ=abstract $(PNR) flow/views_read.tcl)
+	$(call view_read,netlist,VIEW_DIR=$(CHECKED_VIEWS) VIEW_READ=netlist $(PNR) flow/views_read.tcl)
+	$(call view_read,timing_slow,VIEW_DIR=$(CHECKED_VIEWS) VIEW_CORNER=slow VIEW_REPORT=$(VIEW_CHECK_DIR)/timing_slow.rpt $(TIMER) flow/views_timing.tcl)
+	$(call view_read,timing_fast,VIEW_DIR=$(CHECKED_VIEWS) VIEW_CORNER=fast VIEW_REPORT=$(VIEW_CHECK_DIR)/timing_fast.rpt $(TIMER) flow/views_timing.tcl)
+	$(call view_read,flat_func,VIEW_DIR=$(CHECKED_VIEWS) VIEW_MODE=func $(TIMER) flow/views_flat.tcl)
+	$(call view_read,flat_shift,VIEW_DIR=$(CHECKED_VIEWS) VIEW_MODE=shift $(TIMER) flow/views_flat.tcl)
+	$(call view_read,flat_bist,VIEW_DIR=$(CHECKED_VIEWS) VIEW_MODE=bist $(TIMER) flow/views_flat.tcl)
+	$(call view_read,gds,klayout -zz -r flow/views_gds.py -rd gds=$(CHECKED_VIEWS)/hornsea_ubr.gds -rd lef=$(CHECKED_VIEWS)/hornsea_ubr.lef -rd top=hornsea_ubr)
+	python3 flow/views_gds_match.py --gds $(CHECKED_VIEWS)/hornsea_ubr.gds --flow-gds $(VIEW_FLOW_GDS) \
 	  --signoff-report $(VIEW_SIGNOFF_REPORT) | tee $(VIEW_CHECK_DIR)/gds_match.log

@@ -110,3 +110,29 @@ reason = "the board loads each output with up to 10 pF, above the output pad's L
 # over 10,000 cells.
 [decks]
 extra_rules = false
+
+# METAL-ONLY ECO
+# Release 1.2 is the base layout changed in metal alone: no cell is added, removed, moved or
+# resized, the fill cells stay, the clock tree, ports, pins and outline are the base layout's, and
+# the supply mesh on the top metals is untouched.
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the write-back count's saturation is built from spare cells of the base layout and joined by Metal1 to Metal5 alone"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
