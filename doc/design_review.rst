@@ -327,3 +327,147 @@ alone. Each change was also simulated against the 1.0 RTL. Rows E1 to E7 are the
        cannot observe the gates' functional enables.
      - No change: the gates keep the 1.0 scheme. Listed as a test weakness.
      - none (listed in the README)
+
+Release 1.2 spare cells and first ECO
+-------------------------------------
+
+The spare-cell plan, the saturating write-back count and its first mapping onto spares were read
+independently of their design, from the requirements, the specification, the RTL and the plan
+alone. Cases were worked on the RTL and on three netlists: the synthesized netlist of the 1.1 RTL,
+the routed base layout of the first spare placement (clusters fixed before global placement) and
+a later placement with the clusters placed after it. The planned mapping was applied to each
+netlist by a script outside the repository, and every register input was compared by biased
+random simulation (32,768 vectors or more) against a synthesis of the patched RTL. The routed base
+layout was timed with its extracted parasitics outside the flow. Rows F1 to F10 are the result.
+The mapping of the release (``eco/eco1.tcl``) was written after F1 and F2, and its own runs are in
+r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The mapping assumes that each count bit has one net R_i behind one inverter. In the routed
+       base layout bit 7 of ``status_count`` is on five nets. The plan takes R_7 as the input of the
+       inverter in front of ``slot_status[9]`` (``net13191``), so 10 loads of ``_04547_`` and
+       ``_04548_`` in the record and done count logic are never masked. Bit 6 misses six loads the
+       same way. A write-back at count 0xFF on channel 2 then carries 0x3F instead of 0xFF into the
+       next burst of that profile, and that burst writes back 0x40. Taken literally, the plan also
+       moves the load of R_0 that computes R_1 (``_09366_``), which closes a loop from ``nall``
+       through the new AND gate and ``_09366_`` back to ``nall``. The structure changes with every
+       build. In the synthesized netlist bits 0 and 6 miss 13 loads. In the later placement,
+       ``slot_status[7]`` is driven by a buffer, so R_5 has the wrong polarity, a count of 0x20
+       reads 0xDF and 0xFF never saturates.
+     - The ECO script traces each bit from its register to the gate that computes it on the
+       database that it edits, and takes the whole buffer and inverter tree behind that gate. Loads
+       inside the increment's own logic keep the old value, and every other load takes a mask, on
+       the gate's output or, where the tree feeds the increment, on each net of the tree (r22).
+     - random simulation of the register inputs, outside the repository (the planned form differs on
+       16 inputs of the routed layout, the corrected form on none); equivalence of the ECO layout to
+       the patched RTL (r22) and sign-off equiv and rtl on it (r23)
+   * - F2
+     - serious
+     - On the routed base layout the worst setup slack through the count nets is +1.13 ns (slow
+       corner, ``wb_channel`` through the match mux and the increment to ``record_count[0][1][7]``).
+       The count logic lies within x 1,113 to 1,232 um and y 1,244 to 1,569 um. The nearest clusters
+       are 151 um and 176 um away, on opposite sides, and eight masks need both, because a cluster
+       has four AND-capable spares. The NAND tree reads the increment's outputs, which come last
+       (8.49 ns on that path), and adds three levels and the mask. Timed with lumped wire loads
+       (0.2 fF/um on 1.2 times each net's bounding box), the corrected patch gives a worst slack of
+       -2.78 ns (-2.31 ns at ``slot_status``), and -1.36 ns at 0.12 fF/um. With all 17 gates in the
+       nearest cluster, which cannot hold them, it still gives -0.81 ns (-0.17 ns at 0.12 fF/um).
+       Hold is unchanged, since the patch only adds delay.
+     - The wrap is detected from the bits of ``match_count`` ahead of the increment's carries, found
+       by simulating the base netlist, with bits 0 and 1 read from the count's own nets so that no
+       weak carry driver takes a long wire. The tree stands in one cluster and the strong spare
+       buffer drives the inverted wrap. The top bit becomes one NOR2 of ``match_count[7]`` and its
+       carry, and each mask stands near its loads. The flow reads +0.021 ns of setup slack on the
+       ECO layout, so no margin is left (r22).
+     - timing of the routed base layout with the patch added, outside the repository; the flow's
+       timing of the ECO layout (r22, worst setup +0.021 ns) and sign-off slack (r23)
+   * - F3
+     - none
+     - A write-back with no matching record. Every accepted strobe makes a record. The next burst on
+       the channel cannot start before the write-back ends, and no strobe is accepted while the seed
+       bank is full, so the finished burst's record is in the done slot from the first cycle of
+       ``wb_valid`` until its write-back starts. Soft reset clears both sides with the same
+       ``dp_rst_n``, and BIST only delays the write-back. If it did happen, the host would read
+       count 0xFF (0x00 in 1.1), adapted 1 and valid 1 whatever the seed held, and the write-back
+       would not be discarded after a commit.
+     - None needed, since the case cannot occur. The mapped function ``inc | {8{inc == 0}}`` equals
+       the patched ``status_count`` for all 256 values of ``match_count``, the no-match default
+       included.
+     - a monitor in all 12 bench runs of the 1.1 RTL, outside the repository (73 write-backs, each
+       matched its finished record, no record was overwritten)
+   * - F4
+     - none
+     - Behaviour of the patched RTL. Two bursts in flight from 0xFE read back 0xFF, 0xFF, and a
+       third seeded later reads 0xFF (1.1 gives 0xFF, 0x00, 0x01). 0xFD steps to 0xFE. Two bursts in
+       flight from 0xFF read 0xFF, 0xFF. A commit of 0x10 during a burst from 0xFE leaves 0x10,
+       because the cancelled write-back neither writes nor carries. An untrained burst leaves 0xFF.
+       Fetch, soft reset and BIST do not use ``status_count``.
+     - None needed.
+     - a simulation of the tap store alone on the patched and the 1.1 RTL, outside the repository
+   * - F5
+     - minor
+     - The planned bench checks read the profile back after each burst, so no two bursts on the
+       profile are in flight together. The carry into a later burst at count 0xFF
+       (``next_record_count``), which is where F1 fails, is then never reached. In the 12 runs of
+       the 1.1 bench no write-back starts at 0xFF and none carries at 0xFF.
+     - The profiles run also commits 0xFF, seeds a second burst on that profile before the first
+       one's write-back, and reads back 0xFF after both. The netlist after the ECO is held to the
+       RTL by equivalence, since the bench runs on the RTL only.
+     - not covered by the bench: the ECO's bench cases read back after each burst (r21), so the
+       carry at 0xFF is held only by the equivalence of the ECO layout to the patched RTL (r22, r23)
+       and by the simulation of the tap store alone, outside the repository (F4); listed as open
+   * - F6
+     - minor
+     - The Interface specification, section Flops off the chains, says that no flop is left off the
+       chains. The base layout holds 196 spare ``sg13g2_dfrbpq_1`` flops, none on a chain, and the
+       generated chain table will count them as flops without scan. A register that an ECO makes
+       from a spare flop cannot be scanned.
+     - The section names the spare registers and states that an ECO register has no test access. The
+       latter is listed as a test weakness.
+     - the Interface specification (Flops off the chains) and the chain table, which counts the
+       210 spare registers apart
+   * - F7
+     - minor
+     - The floorplan check measures the reach to the nearest cell of a whole cluster. A cluster is
+       81.6 um long with the registers at one end, so a needed kind can be up to about 80 um beyond
+       the 200 um. The check passes on the routed base layout (farthest cell 193.8 um, a filler),
+       and yet the count logic of F2 has no usable cluster in reach of its slack.
+     - Not changed: the check keeps the 200 um reach to a whole cluster. The first ECO needed three
+       clusters and the masks of eight bits to meet its slack (r22), which is listed as a weakness of
+       the plan for wide changes.
+     - floorplan check on the routed base layout, run outside the repository
+   * - F8
+     - minor
+     - The specification, section Spare cells, says that clusters stand inside the burst-buffer
+       bands. In the routed base layout no cluster overlaps any of the 12 wrapper strips. Clusters
+       027 to 029 and 030 to 032 are stacked at the bands' east ends (x 899.5 um), three within
+       46 um of each other.
+     - The specification now says that the bands' cells are reached from clusters at their ends.
+     - floorplan check on the release layouts (r23)
+   * - F9
+     - none
+     - Ties, fanout and the clock tree. 38 low inputs share five low ties (8, 8, 8, 8, 6) and the
+       two reset pins one high tie. In the routed base layout all 2,450 spare cells are fixed, every
+       spare register's clock pin is on its own cluster's low tie, and no spare is on a chain or on
+       the clock tree.
+     - None needed.
+     - floorplan check on the routed base layout; netlist read outside the repository
+   * - F10
+     - none
+     - The mix against likely changes. An inverted condition takes an inverter, a gated enable an
+       AND2 into a clock gate's enable, and one more register bit a spare register with a MUX2 for
+       its hold and a wire to its domain's gated clock and reset. A cluster holds these. Only an
+       8-bit-wide change such as this ECO outgrows one cluster (four AND-capable spares), which is
+       part of F2.
+     - None needed beyond F2.
+     - reading only

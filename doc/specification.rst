@@ -17,6 +17,9 @@ corner. Each channel carries 5.12 Msym/s, so a channel delivers one symbol every
 cycles. The design holds about 74,000 cells with four lanes (86,000 in release 1.0), twelve SRAM
 macros and 71 pads in an 80-lead QFN.
 
+This specification describes release 1.2: the RTL of release 1.1 on a base layout with spare
+cells, and one metal-only change on that layout that stops the profile's write-back count at 255.
+
 What is seen at the pins and registers is specified in the Interface specification.
 
 Overview
@@ -312,8 +315,10 @@ specification, section Profiles and staging.
 * **Seed read.** Words 0 to 3 of A and B are read in parallel, word 0 first, so the offset word
   reaches the interpolator first.
 * **Write-back.** At the end of a trained burst the equalizer writes A words 0 to 3 and B words 1
-  to 3. B word 1, the status word, has adapted = 1, the write-back count incremented (it wraps)
-  and the valid bit copied from the seed's status word. The offset word is not written.
+  to 3. B word 1, the status word, has adapted = 1, the write-back count incremented and the
+  valid bit copied from the seed's status word. From release 1.2 the count stops at 255, so a
+  profile that has adapted many times never reads as fresh. Releases 1.0 and 1.1 wrap it to 0.
+  The offset word is not written.
 * **Commit and fetch.** The host fills a 64-byte staging buffer over SPI. A commit writes its
   eight words into one profile of one channel in a single slot of four consecutive cycles (A and
   B in parallel), so a seed never mixes old and new words. A fetch reads a profile into the
@@ -640,6 +645,96 @@ The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pin
 ring. The supply pads connect to the ring. Signals route on Metal1 to Metal5 only. Static IR drop
 must stay within 3% on each rail.
 
+Spare cells
+-----------
+
+From release 1.2 the base layout carries spare cells, so that a later fix can be made by changing
+metal alone. They stand in clusters of 19 cells, each with the ties that hold its inputs:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted condition or polarity
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function, with the inverters
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 2 each
+     - a gated enable or a forced bit
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an added term in a condition
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - a compare or a parity bit
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a select, or an AND or OR with one input shared
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a weak delay and a strong driver
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - a register bit with reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5, 1
+     - ties, at most eight loads each
+
+Spare inputs are tied low, the spare registers' reset pins high, and their clock and data pins
+low, so no spare register is clocked, reset or scanned. Outputs are left open. Repair may not
+resize or buffer the spares or their tie nets. The registers are not on any chain, because a
+spare that an ECO turns into a register is clocked by the ECO and needs no test access in its
+first use.
+
+A cluster is 81.6 um long and one row high. The clusters stand on a staggered grid: rows of
+clusters 200 um apart, clusters 400 um apart along a row, and alternate rows offset by 200 um. No
+point of the open core is then more than 200 um (Manhattan) from a grid point, so the wires of a
+patch stay short against the 8.696 ns cycle. A grid point that falls on a macro, its halo, the keep-out,
+a bank gap or a wrapper strip moves to the nearest free row spot within 200 um, or is dropped. Of
+the free spots within 60 um of that one, the cluster takes the one with the least placed logic
+around it, since every cell there must make way. A second pass adds a cluster wherever a row is
+still out of reach, and may use a wrapper strip where nothing else is in reach. The burst-buffer
+bands are wrapper strips from end to end and 416 um wide, so their cells are reached from
+clusters at the bands' ends. The clusters go in after the timing-driven placement, so the logic
+keeps its place and only the cells under a cluster are moved aside. The layout holds 105 clusters
+(72 from the grid and 33 from the second pass), with 27,815 um² of spares and 4,572 um² of ties.
+Together that is 1.90% of release 1.1's 1,706,871 um² of standard cells, inside the 1% to 2% that
+we allow. The floorplan check holds the layout to the mix, the ties, the area and the 200 um reach.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 stops the profile's write-back count at 255 (section Tap store) by a change of metal
+alone on the base layout. The patched RTL is ``(match_count == 8'hFF) ? 8'hFF : match_count + 1``,
+so each bit of the new count is the old increment's bit with the wrap (``match_count`` all ones)
+ORed in. The increment sits on a path with about 0.84 ns of slack at the slow corner, and the
+nearest clusters stand 130 to 170 um from its gates, so the mapping is laid out for time:
+
+* ``eco/count_function.py`` traces each count bit from its ``slot_status`` register back through
+  buffers and inverters to the gate that computes it, simulates the logic behind those gates on
+  4,096 random patterns, and finds the earliest nets that carry bits 2 to 7 of ``match_count`` and
+  the carry into bit 7. Bit 0 of ``match_count`` is the count's bit 0 inverted, and where it is high
+  bit 1 is the count's bit 1 inverted, so those two are read from the count's own nets. The
+  increment's own low nets are left alone, because their weak drivers set the timing of every
+  carry above them.
+* The wrap is the AND of the eight bits, a tree of NAND2, NOR2 and OR2 in one cluster (A21OI with
+  its third input tied low and O21AI with its third input tied high stand in for NAND2 and NOR2).
+  The cluster's strong buffer drives the inverted wrap to the masks.
+* The saturated top bit is the OR of ``match_count[7]`` and its carry, one gate in place of the
+  increment's own.
+* Each other bit's gate output gets a mask, an AND2 with the inverted wrap for an inverted bit or an
+  OR2 with the wrap for a true one, which takes every load of that net except the increment's own
+  gates. A MUX2 whose select takes the bit stands in for AND2.
+
+Only the touched nets and the ties whose loads changed are routed again, and the result is finished,
+filled and written out as the base layout is.
+
 Pads and bonding
 ----------------
 
@@ -716,6 +811,17 @@ Budgets
    * - Workload power at the typical corner, release 1.1
      - at most 68.2 mW, 10% below release 1.0
      - sign-off power
+   * - Spare cells with their ties, release 1.2
+     - 1% to 2% of release 1.1's standard-cell area, every standard cell within 200 um of a
+       whole cluster
+     - floorplan check script
+   * - Global-route overflow of the base layout, release 1.2
+     - no more than release 1.1's 16 tracks (none is the aim)
+     - routing stage
+   * - The metal-only change of release 1.2
+     - no cell added, removed, moved or resized; base layers, clock tree, pins and outline as
+       in the base layout
+     - ECO sign-off (``frozen``, goals)
    * - Cell count
      - about 86,000 after the first synthesis (33,000 planned), 73,898 at the release 1.1
        freeze, at most 1.5 x 66,000
