@@ -41,4 +41,10 @@ Core 2,419.2          detail route   +0.095  0       +0.099   10, 16    0 router
 Clock gates padded    detail route   -       -       -        2, 3      0 router               51.1% placed               r18_release_1v1_changes.rst
 r19, release 1.1      sign-off       +0.091  0       +0.099   10, 16    0 router, 0 deck       51.1% placed, 53.1% final  r19_release_1v1.rst
 ECO 1.2 bench         RTL bench      -       -       -        -         -                      -                          r21_eco_bench.rst
+Spares fixed first    global route   -       -       -        39, 43    -                      98 clusters                r20_spare_cells.rst
+Spares after placing  global route   -       -       -        19, 20    -                      98 clusters                r20_spare_cells.rst
+Least crowded spot    global route   -       -       -        20, 16    -                      107 clusters               r20_spare_cells.rst
+1.2 base layout       detail route   +0.150  0       +0.059   14, 16    0 router               51.7%, 105 clusters        r20_spare_cells.rst
+ECO, first mapping    ECO layout     -2.772  -       +0.059   -         0 router               17 spare cells             r22_eco_layout.rst
+ECO, release mapping  ECO layout     +0.021  0       +0.059   -         0 router               17 spares, 40 nets         r22_eco_layout.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
