@@ -45,20 +45,20 @@ Timing trials
 The base layout leaves about 0.84 ns of setup slack on the increment's path at the slow corner.
 Each trial was timed on OpenROAD's extraction of the finished ECO layout, func mode, slow corner:
 
-=====================================================================  ==========
-Mapping                                                                Setup (ns)
-=====================================================================  ==========
-Wrap from the count bits (three levels), gates taken cluster by cluster  -2.772
-Wrap from ``match_count[7]`` and its carry, one NAND2, masks of MUX2      -1.104
-The same with the BUF4 on the inverted wrap, masks beside their loads    -0.488
-Wrap from the eight bits of ``match_count`` in a tree                    -0.263
-The two low bits as their carry                                          -0.214
-Top bit as one NOR2, beside the tree's gate on the same input            -0.071
-Low bits from the count's nets, tree split over two clusters             -0.316
-The tree in one cluster                                                   -0.061
-MUX2 masks with the bit on the select and the wrap on a data pin          -0.037
-The true bit's wrap from an inverter beside its mask                     +0.021
-=====================================================================  ==========
+=========================================================================  ==========
+Mapping                                                                    Setup (ns)
+=========================================================================  ==========
+Wrap from the count bits (three levels), gates taken cluster by cluster    -2.772
+Wrap from ``match_count[7]`` and its carry, one NAND2, masks of MUX2       -1.104
+The same with the BUF4 on the inverted wrap, masks beside their loads      -0.488
+Wrap from the eight bits of ``match_count`` in a tree                      -0.263
+The two low bits as their carry                                            -0.214
+Top bit as one NOR2, beside the tree's gate on the same input              -0.071
+Low bits from the count's nets, tree split over two clusters               -0.316
+The tree in one cluster                                                    -0.061
+MUX2 masks with the bit on the select and the wrap on a data pin           -0.037
+The true bit's wrap from an inverter beside its mask                       +0.021
+=========================================================================  ==========
 
 Two causes set the figures: the ``match_count`` nets and the low carries are driven by weak
 NOR4 and OR4 gates, and a tap on them 130 um away slowed the increment's carries by up to 0.45 ns;
