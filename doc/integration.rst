@@ -80,8 +80,9 @@ CMOS on IOVDD.
 Hand-off views
 ==============
 
-``make views`` builds the views from the last routed database into ``build/views``, and ``make
-views-check`` reads each one back (runs/r14). Users of the views should note:
+``make eco-views`` builds the views of release 1.2 from the layout after its metal-only change
+into ``build/eco/views`` (``make views`` writes the base layout's into ``build/views``), and ``make
+views-check`` reads each one back (runs/r14); ``make signoff`` reads back both sets. Users of the views should note:
 
 * The hand-off SDC files do not set propagated clocks. The Liberty views count the chip's own
   clock trees, so a timer that reads them with ideal clocks subtracts those trees once more; set
@@ -215,7 +216,7 @@ tighten them).
 
    * - Limit
      - Bound
-     - Drawing (release 1.1)
+     - Drawing (releases 1.1 and 1.2)
    * - Longest wire
      - 4.5 mm
      - 4.26 mm, ``sym_last`` (lead 41)
@@ -323,7 +324,7 @@ when they all fall at once into 10 pF their load current returns through that pa
      - the current peaks within half the edge
    * - Down-bond of the east IOVSS pad
      - 0.82 mm in the plane, 1.12 mm with 0.3 mm for the loop and the drop to the exposed pad
-     - bond diagram (release 1.1)
+     - bond diagram (releases 1.1 and 1.2)
    * - Inductance
      - 1 nH/mm x 1.12 mm = 1.12 nH
      - 1 nH/mm for a 25 um gold wire
@@ -442,6 +443,18 @@ Scan test uses ``test_mode`` = 1, with eight chains entering on ``sample_data[7:
 Interface specification, section Test mode. A tester needs no memory set-up, because the macros
 are disabled in scan test and their read registers capture a bypass of the macro inputs.
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 the base layers carry 105 clusters of spare cells (the specification, section
+Spare cells, gives the mix and where they stand), so a later fix can be made by changing metal
+alone. Release 1.2 is itself such a change on the release 1.2 base layout: its base layers
+(front-end and the cells) are those of the base layout, and only Metal1 to Metal5 and their vias
+differ (``make signoff`` holds this in sign-off's ``frozen`` check). The pads, pins, pin order and
+outline are unchanged, so the pad list, bond diagram and test-mode map of the base hold for it.
+
+A register that a later change builds from a spare register is on no scan chain.
+
 Not checked
 ===========
 
@@ -453,5 +466,9 @@ Not checked
   found 0 markers (run records Release run 1.0 and Release run 1.1).
 * Every clock gate is held open while ``test_mode`` is 1, so scan capture does not test the
   gates' functional enables.
+* The metal-only change of release 1.2 leaves about 0.02 ns of setup slack at the slow corner on
+  the write-back count's path (runs/r22). The bench checks the saturated count on bursts read back
+  one at a time; the count carried from a write-back at 255 into a later burst already in flight
+  is held by the equivalence of the layout to the patched RTL, not by a bench case.
 * The package outline, the wire limits and the ground bounce above are assumptions and an
   estimate. They have not been checked against an assembly house's rules or a package model.
