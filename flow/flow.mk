@@ -273,4 +273,4 @@ views-check:
 	$(call view_read,flat_bist,VIEW_DIR=$(CHECKED_VIEWS) VIEW_MODE=bist $(TIMER) flow/views_flat.tcl)
 	$(call view_read,gds,klayout -zz -r flow/views_gds.py -rd gds=$(CHECKED_VIEWS)/hornsea_ubr.gds -rd lef=$(CHECKED_VIEWS)/hornsea_ubr.lef -rd top=hornsea_ubr)
 	python3 flow/views_gds_match.py --gds $(CHECKED_VIEWS)/hornsea_ubr.gds --flow-gds $(VIEW_FLOW_GDS) \
-	  --signoff-report $(VIEW_SIGNOFF_REPORT) | tee $(VIEW_CHECK_DIR)/gds_match.log
+	  --signoff-report $(VIEW_SIGNOFF_REPORT) --signoff-name $(VIEW_FLOW_GDS) | tee $(VIEW_CHECK_DIR)/gds_match.log
