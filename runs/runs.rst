@@ -47,4 +47,6 @@ Least crowded spot    global route   -       -       -        20, 16    -       
 1.2 base layout       detail route   +0.150  0       +0.059   14, 16    0 router               51.7%, 105 clusters        r20_spare_cells.rst
 ECO, first mapping    ECO layout     -2.772  -       +0.059   -         0 router               17 spare cells             r22_eco_layout.rst
 ECO, release mapping  ECO layout     +0.021  0       +0.059   -         0 router               17 spares, 40 nets         r22_eco_layout.rst
+r23, 1.2 base         sign-off       +0.151  0       +0.060   14, 16    0 router, 0 deck       51.7%, 105 clusters        r23_release_1v2.rst
+r23, 1.2 after ECO    sign-off       +0.022  0       +0.060   14, 16    0 router, 0 deck       17 spares, 45 nets         r23_release_1v2.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================

@@ -16,7 +16,7 @@ runs/r23_release_1v2.rst), drawn without its supply straps: the four tap-store r
 south, the burst buffers on the west side, the keep-out at the south-east corner. Its 105
 spare-cell clusters are marked in [doc/spare_clusters.png](doc/spare_clusters.png).
 
-**Release 1.2.** Commit 5f682b7 is release 1.2. It is the RTL of release 1.1 (frozen at
+**Release 1.2.** Commit e5a5657 is release 1.2. It is the RTL of release 1.1 (frozen at
 61b34ae) on a base layout that carries spare cells, and one metal-only change on that layout that
 stops the profile status word's write-back count at 255 instead of wrapping it to 0 (records r20 to
 r23):
@@ -28,7 +28,7 @@ r23):
   `make eco-sources`. The script `eco/eco1.tcl` builds it on the finished base database from 17
   spares and reroutes 40 nets; no cell is added, removed, moved or resized (r22).
 - Release run r23 was `make signoff SIGNOFF_FLAGS=--record` in a fresh checkout placed beside the
-  locked limits. The base layout gave SIGNOFF PASS (29 passed) and every own check passed; the sign-off of the layout after the change was still running when this was written, and its figures below come from the checks of r22 in the working checkout.
+  locked limits. Sign-off gave SIGNOFF PASS on both configurations: 29 checks passed on the base layout and 30 on the layout after the change, with the lock compared. The project's own checks passed on the base layout. On the layout after the change one own check failed: the views' read-back looked for the GDS that sign-off read under the base layout's path. That was mended in commit e5a5657 (the only change since 5f682b7, in `flow/flow.mk`), and the own checks of that layout were run again on the same build and passed (r23).
 
 **Release 1.1.** Commit f8bae6e is release 1.1, signed off by its release run r19
 (runs/r19_release_1v1.rst) with SIGNOFF PASS and the project's own checks passing. It recovered
@@ -50,27 +50,27 @@ frozen at commit fc7239f with a core of 2,449.44 um.
 Release 1.2 is measured on its release build and sign-off runs r23 (the base layout with its
 spares, and the layout after the change), release 1.1 on r19, unless a cell names another run.
 
-| Target | Bound | Release 1.1 (r19) | Release 1.2 base layout (r23) | Release 1.2 after the ECO | Where |
+| Target | Bound | Release 1.1 (r19) | Release 1.2 base layout (r23) | Release 1.2 after the ECO (r23) | Where |
 |---|---|---|---|---|---|
-| Core clock 115 MHz, every mode, slow and fast corners | setup and hold slack at least 0 | setup +0.091 ns, hold +0.099 ns; 63 of 63 items | setup +0.151 ns, hold +0.060 ns; 63 of 63 items | setup +0.022 ns, hold +0.060 ns; 63 of 63 items (r22) | sign-off slack |
-| Throughput, cycles per symbol per channel | at most 22.5 | 22.49 | 22.49 | bench passes on the patched RTL (r21) | bench workload run |
-| Seed in the tap registers after the strobe | at most 13 cycles | 7 | 7 | as the base (r21) | bench workload run |
-| BIST session | at most 6,000 cycles | 5,133; netlist session passes | 5,133; netlist session passes | as the base (r21) | bench bist run, sign-off gatesim |
-| Memory-path setup slack, func and bist | at least 0.5 ns | 0.721 ns | 0.628 ns | not yet measured | `make memory-check` |
-| Scan chains | 8 chains within 1% | 8 x 1,845 or 1,846 flops (0.05%); shift and capture pass | the same chains; shift and capture pass | shift and capture pass (r22) | `make scan-check` |
+| Core clock 115 MHz, every mode, slow and fast corners | setup and hold slack at least 0 | setup +0.091 ns, hold +0.099 ns; 63 of 63 items | setup +0.151 ns, hold +0.060 ns; 63 of 63 items | setup +0.022 ns, hold +0.060 ns; 63 of 63 items | sign-off slack |
+| Throughput, cycles per symbol per channel | at most 22.5 | 22.49 | 22.49 | 22.49 | bench workload run |
+| Seed in the tap registers after the strobe | at most 13 cycles | 7 | 7 | 7 | bench workload run |
+| BIST session | at most 6,000 cycles | 5,133; netlist session passes | 5,133; netlist session passes | 5,133; netlist session passes | bench bist run, sign-off gatesim |
+| Memory-path setup slack, func and bist | at least 0.5 ns | 0.721 ns | 0.628 ns | 0.628 ns | `make memory-check` |
+| Scan chains | 8 chains within 1% | 8 x 1,845 or 1,846 flops (0.05%); shift and capture pass | the same chains; shift and capture pass | the same chains; shift and capture pass | `make scan-check` |
 | Core utilization at placement | 52% | 51.12% (53.07% final) | 51.65% (53.70% final) | as the base | floorplan check |
-| Keep-out, pin sides, macro rows, layers | as planned | pass | pass | not yet run | floorplan check |
+| Keep-out, pin sides, macro rows, layers | as planned | pass | pass | pass; spare rules with the 17 used spares listed | floorplan check |
 | Spare cells | 1% to 2% of 1.1's cell area, every cell within 200 um of a whole cluster | none | 105 clusters, 32,387 um² (1.90%), farthest cell 194.7 um | 17 of 1,995 spares used, in 2 clusters | floorplan check |
-| Metal-only change | no cell added, removed, moved or resized; base layers, clock tree, pins, outline kept | - | - | 0, 0, 0, 0; 45 nets rerouted; frozen 11 of 11 items (r22) | ECO sign-off frozen and goals |
-| Die area | at most 9,890,774 um² | 9,890,773 um² | 9,890,773 um² | as the base | sign-off goals |
-| Static IR drop | at most 3% a rail | 0.37% VDD, 0.27% VSS | 0.37% VDD, 0.27% VSS | not yet run | sign-off ir |
-| Standard-cell area, release 1.1 | at most 1,571,700 um² | 1,706,871 um², **missed** (open) | 1,743,785 um² with the spares | as the base | sign-off `cell_area_um2` |
-| Workload power, typical corner | at most 68.2 mW | 35.7 mW (clock 12.9) | 36.1 mW (clock 13.3) | not yet run | sign-off power |
-| Cells | about 33,000 planned | 73,898 at synthesis (69,202 by sign-off's count, ceiling 99,000) | the same netlist (69,202) | as the base | synthesis; sign-off size |
-| Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | 28 of 28 items | 28 of 28 items (r22) | sign-off electrical |
-| DRC and LVS | clean | 0 markers; LVS 25 of 25 | 0 markers; LVS 25 of 25 | not yet run | sign-off drc and lvs |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of the mutants | 97.6%, 96.7%; 27 of 30, 16 of 20 | 97.6%, 96.7%; 26 of 30, 16 of 20 | 97.6%, 96.7%; 26 of 30, 16 of 20 on the patched RTL (r21) | sign-off |
-| Equivalence, compare points on random cycles only | no more than 1.1 | 418 of 46,635 | 420 of 46,645 | equiv passes against the patched RTL (r22); rtl not yet run | sign-off rtl |
+| Metal-only change | no cell added, removed, moved or resized; base layers, clock tree, pins, outline kept | - | - | 0, 0, 0, 0; 45 nets rerouted; frozen 11 of 11 items | ECO sign-off frozen and goals |
+| Die area | at most 9,890,774 um² | 9,890,773 um² | 9,890,773 um² | 9,890,773 um² | sign-off goals |
+| Static IR drop | at most 3% a rail | 0.37% VDD, 0.27% VSS | 0.37% VDD, 0.27% VSS | 0.37% VDD, 0.27% VSS | sign-off ir |
+| Standard-cell area, release 1.1 | at most 1,571,700 um² | 1,706,871 um², **missed** (open) | 1,743,785 um² with the spares | 1,743,785 um² | sign-off `cell_area_um2` |
+| Workload power, typical corner | at most 68.2 mW | 35.7 mW (clock 12.9) | 36.1 mW (clock 13.3) | 36.1 mW (clock 13.3) | sign-off power |
+| Cells | about 33,000 planned | 73,898 at synthesis (69,202 by sign-off's count, ceiling 99,000) | the same netlist (69,202) | 74,137 at the patched RTL's synthesis (68,896 by sign-off's count) | synthesis; sign-off size |
+| Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | 28 of 28 items | 28 of 28 items | sign-off electrical |
+| DRC and LVS | clean | 0 markers; LVS 25 of 25 | 0 markers; LVS 25 of 25 | 0 markers; LVS 25 of 25 | sign-off drc and lvs |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of the mutants | 97.6%, 96.7%; 27 of 30, 16 of 20 | 97.6%, 96.7%; 26 of 30, 16 of 20 | 97.6%, 96.7%; 26 of 30, 16 of 20, on the patched RTL and bench | sign-off |
+| Equivalence, compare points on random cycles only | no more than 1.1 | 418 of 46,635 | 420 of 46,645 | 420 of 46,645, against the patched RTL | sign-off rtl |
 | Global-route overflow before detailed routing | none, and for 1.2 no more than 1.1 | 16 tracks (10 at the first route), **missed** (open) | 16 tracks (14 at the first route), **missed** (open); 0 routing violations | the base's; 0 routing violations after the ECO | routing stage |
 
 
@@ -138,7 +138,7 @@ OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the lock, design and bench checks of the ECO's patched sources, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan, spare and scan checks, the bond diagram's own test, equivalence of the placed netlist to the RTL, and the early sign-off checks. The ECO's checks add about two minutes; its coverage and mutants run only in `make signoff`, which keeps CI near its earlier nine to eighteen minutes. |
 | `make test` | The sign-off checks lock, design, bench, coverage and mutants alone (about ten minutes on eight cores). |
 | `make eco-test` | The same five checks on the ECO's patched sources (about 25 minutes at four jobs, r21). |
-| `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO and the spare cells included, and the hand-off views of the base layout; then the patched RTL's synthesis, the metal-only ECO on the finished base database and its finishing, GDS and views; then the full sign-off of the base layout and of the layout after the ECO, each followed by the project's own checks on that layout: scan shift and capture through every chain, the four-state reset simulation, memory-path setup margin, the floorplan and spare rules, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About four hours (a first estimate while the release run r23 runs) on this machine's 15 cores with sign-off running eight jobs (release run r23); take it as a rough figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from both sign-off runs. |
+| `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO and the spare cells included, and the hand-off views of the base layout; then the patched RTL's synthesis, the metal-only ECO on the finished base database and its finishing, GDS and views; then the full sign-off of the base layout and of the layout after the ECO, each followed by the project's own checks on that layout: scan shift and capture through every chain, the four-state reset simulation, memory-path setup margin, the floorplan and spare rules, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About four hours on this machine's 15 cores with sign-off running eight jobs (release run r23, which shared the machine with a CI run for half an hour); take it as a rough figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from both sign-off runs. |
 | `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-views` | The patched copy of the sources in `build/eco/src`, its synthesis, the metal-only ECO on the finished base layout in `build/eco/pnr`, and the hand-off views after it in `build/eco/views`. |
 | `make spares-picture` | Draws the base layout's spare clusters over its macros and pads into `doc/spare_clusters.png`. |
 | `make views` | The base layout's views in `build/views/` (the release's views, after the ECO, are in `build/eco/views/`): GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the three SDC files. |
