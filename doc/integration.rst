@@ -7,10 +7,11 @@ is square and core-limited (see the specification, section Core and die size), w
 metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
 down-bonded to the exposed pad.
 
-The design is released as release 1.1 (commit f8bae6e). Its release run r19 rebuilt everything
-from a fresh checkout, and the figures below come from that build (run record Release run 1.1).
-Release 1.1 has the function, pins, modes and clocks of release 1.0 (commit b41d4ff, run r15) on a
-smaller die and at less than half its power.
+The design is released as release 1.2 (commit e5a5657). Its release run r23 rebuilt everything
+from a fresh checkout, and the figures below come from that build (run record Release run 1.2).
+Release 1.2 has the RTL, pins, modes and clocks of release 1.1 (commit f8bae6e, run r19) on a base
+layout with spare cells, and one metal-only change on that layout: the profile's write-back count
+stops at 255 (Interface specification, section Profiles and staging).
 
 .. list-table:: Figures of the release build
    :header-rows: 1
@@ -21,30 +22,33 @@ smaller die and at less than half its power.
      - Source
    * - Die
      - 3,144.96 um square (9.89 mm²), with seal ring and fill
-     - floorplan; sign-off goals, r19
+     - floorplan; sign-off goals, r23
    * - Core
-     - 2,419.2 um square (5.85 mm²), 53.1% utilized
-     - floorplan check, r19
+     - 2,419.2 um square (5.85 mm²), 53.7% utilized
+     - floorplan check, r23
    * - Pads
      - 71: 55 signal pads, 16 supply pads
-     - pad list, r19
+     - pad list, r23
    * - Leads
      - 63 of 80 used, 8 ground pads down-bonded
-     - pad list, r19
+     - pad list, r23
    * - Core clock
-     - 115 MHz in every mode, worst setup slack +0.091 ns (slow corner), worst hold slack
-       +0.099 ns (fast corner)
-     - sign-off slack, r19
+     - 115 MHz in every mode, worst setup slack +0.022 ns (slow corner), worst hold slack
+       +0.060 ns (fast corner)
+     - sign-off slack, r23
    * - Power
-     - 35.7 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 12.9 mW of it in
-       the clock network (75.8 mW in release 1.0)
-     - sign-off power, r19
+     - 36.1 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 13.3 mW of it in
+       the clock network (35.7 mW in release 1.1)
+     - sign-off power, r23
    * - Static IR drop
      - 0.37% on VDD, 0.27% on VSS, against 3% a rail
-     - sign-off ir, r19
+     - sign-off ir, r23
    * - BIST session
      - 5,133 core cycles (44.6 us at 115 MHz); the netlist session passes
-     - bench bist run and sign-off gatesim, r19
+     - bench bist run and sign-off gatesim, r23
+   * - Spare cells
+     - 105 clusters in the base layers; 17 spares used by release 1.2, 103 clusters whole
+     - floorplan check, r23
 
 Supplies
 ========
@@ -462,8 +466,9 @@ Not checked
 * The fill-to-fill spacing and minimum fill width rules, which only the extra deck holds, are met
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
-  higher metal not counted as a driver) ran outside sign-off on the layout of each release and
-  found 0 markers (run records Release run 1.0 and Release run 1.1).
+  higher metal not counted as a driver) ran outside sign-off on the layouts of releases 1.0 and
+  1.1 and found 0 markers (run records Release run 1.0 and Release run 1.1); it was not run on
+  release 1.2.
 * Every clock gate is held open while ``test_mode`` is 1, so scan capture does not test the
   gates' functional enables.
 * The metal-only change of release 1.2 leaves about 0.02 ns of setup slack at the slow corner on
