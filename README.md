@@ -26,7 +26,8 @@ r23):
   cluster (r20). Its global routing ends 16 tracks over capacity, as 1.1's did.
 - The change is a patch of the RTL, the model and the bench in `eco/`, applied to a copy by
   `make eco-sources`. The script `eco/eco1.tcl` builds it on the finished base database from 17
-  spares and reroutes 40 nets; no cell is added, removed, moved or resized (r22).
+  spares and routes its 40 nets again (sign-off counts 45 rerouted, with the neighbours that the
+  router moved); no cell is added, removed, moved or resized (r22, r23).
 - Release run r23 was `make signoff SIGNOFF_FLAGS=--record` in a fresh checkout placed beside the
   locked limits. Sign-off gave SIGNOFF PASS on both configurations: 29 checks passed on the base layout and 30 on the layout after the change, with the lock compared. The project's own checks passed on the base layout. On the layout after the change one own check failed: the views' read-back looked for the GDS that sign-off read under the base layout's path. That was mended in commit e5a5657 (the only change since 5f682b7, in `flow/flow.mk`), and the own checks of that layout were run again on the same build and passed (r23).
 
