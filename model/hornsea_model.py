@@ -255,7 +255,7 @@ class Profile:
 
     def written_back(self, taps_i, taps_q):
         return Profile(np.array(taps_i), np.array(taps_q), self.skip, self.fraction, self.gain,
-                       valid=self.valid, adapted=1, count=(self.count + 1) & 0xFF)
+                       valid=self.valid, adapted=1, count=min(self.count + 1, 0xFF))
 
 
 # DESCRIPTORS
