@@ -6,7 +6,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # MODE
 # In scan test the clock muxes give every domain scan_clk and every reset comes straight from rst_n. scan_en
-# keeps no case value, so shift and capture paths are both timed, capture between domains included.
+# keeps no case value, so shift and capture paths are both timed, capture between domains included. The
+# clock gates take their test enable from scan_en, so their functional enables are timed for capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

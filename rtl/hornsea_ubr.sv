@@ -45,7 +45,7 @@ module hornsea_ubr (
   wire        rst_n_in;
   wire        test_mode_in;
   (* keep *)
-  wire        scan_en_in;       // connected by the scan stitcher
+  wire        scan_en_in;       // clock gates, and the scan flops once stitched
   wire        bist_done_out;
   wire        bist_fail_out;
 
@@ -211,7 +211,7 @@ module hornsea_ubr (
   wire [12:0] smp_word;
 
   ubr_sample_port u_sample_port (
-    .test_mode    (test_mode_in),
+    .scan_en      (scan_en_in),
     .sample_clk   (clk_sample),
     .sample_rst_n (sample_rst_n),
     .sample_data  (sample_data_in),
@@ -230,7 +230,7 @@ module hornsea_ubr (
   wire        desc_pop;
 
   ubr_desc_port u_desc_port (
-    .test_mode  (test_mode_in),
+    .scan_en    (scan_en_in),
     .mac_clk    (clk_mac),
     .mac_rst_n  (mac_rst_n),
     .desc_data  (desc_data_in),
@@ -251,7 +251,7 @@ module hornsea_ubr (
   wire [15:0] sym_data_port;
 
   ubr_symbol_port u_symbol_port (
-    .test_mode  (test_mode_in),
+    .scan_en    (scan_en_in),
     .core_clk   (clk_core),
     .core_rst_n (core_rst_n),
     .sym_wr     (sym_wr),
@@ -291,7 +291,7 @@ module hornsea_ubr (
   ubr_spi u_spi (
     .spi_clk        (clk_spi),
     .rst_n          (rst_n_in),
-    .test_mode      (test_mode_in),
+    .scan_en        (scan_en_in),
     .transfer_rst_n (spi_transfer_rst_n),
     .mosi           (spi_mosi_in),
     .miso           (spi_miso_out),
@@ -338,7 +338,7 @@ module hornsea_ubr (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .dp_rst_n           (dp_rst_n),
-    .test_mode          (test_mode_in),
+    .scan_en            (scan_en_in),
     .spi_req            (spi_req),
     .spi_write          (spi_write),
     .spi_prefetch       (spi_prefetch),
@@ -388,7 +388,7 @@ module hornsea_ubr (
   ubr_bist_ctrl u_bist_ctrl (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .test_mode  (test_mode_in),
+    .scan_en    (scan_en_in),
     .start      (bist_start),
     .macro_fail (macro_fail),
     .bist_bus   (bist_bus),
@@ -406,6 +406,7 @@ module hornsea_ubr (
     .rst_n              (core_rst_n),
     .dp_rst_n           (dp_rst_n),
     .test_mode          (test_mode_in),
+    .scan_en            (scan_en_in),
     .smp_valid          (smp_valid),
     .smp_word           (smp_word),
     .desc_valid         (desc_word_valid),

@@ -3,7 +3,7 @@ module ubr_async_fifo #(
   parameter WIDTH = 8,
   parameter DEPTH_LOG2 = 4
 ) (
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_en,
@@ -40,7 +40,7 @@ module ubr_async_fifo #(
     ubr_clock_gate u_entry_gate (
       .clk         (wr_clk),
       .enable      (write && wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -2,7 +2,7 @@
 module ubr_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [11:0] macro_fail,
   output logic [15:0] bist_bus,
@@ -203,7 +203,7 @@ module ubr_bist_ctrl (
   ubr_clock_gate u_cycles_gate (
     .clk         (clk),
     .enable      (launch || count),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (cycles_clk)
   );
 
@@ -220,7 +220,7 @@ module ubr_bist_ctrl (
   ubr_clock_gate u_fail_bits_gate (
     .clk         (clk),
     .enable      (launch || finish),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (fail_bits_clk)
   );
 

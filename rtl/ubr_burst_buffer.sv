@@ -4,6 +4,7 @@ module ubr_burst_buffer (
   input  logic         rst_n,
   input  logic         dp_rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         bist_mode,
 
   // INTERPOLATOR WRITE
@@ -52,6 +53,7 @@ module ubr_burst_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .men       (writing || reading),
       .wen       (writing),
       .ren       (reading),

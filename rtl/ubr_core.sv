@@ -6,6 +6,7 @@ module ubr_core #(
   input  logic          rst_n,
   input  logic          dp_rst_n,
   input  logic          test_mode,
+  input  logic          scan_en,
 
   // SAMPLE FIFO
   input  logic          smp_valid,
@@ -95,7 +96,7 @@ module ubr_core #(
     .clk            (clk),
     .rst_n          (rst_n),
     .dp_rst_n       (dp_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .smp_valid      (smp_valid),
     .smp_frame      (smp_word[12]),
     .smp_tag        (smp_word[11:10]),
@@ -160,7 +161,7 @@ module ubr_core #(
     ubr_clock_gate u_offset_gate (
       .clk         (clk),
       .enable      (seed_valid[c]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (offset_clk)
     );
 
@@ -177,7 +178,7 @@ module ubr_core #(
     .clk          (clk),
     .rst_n        (rst_n),
     .dp_rst_n     (dp_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_word     (smp_word),
     .frame_accept (frame_accept),
@@ -214,6 +215,7 @@ module ubr_core #(
     .rst_n        (rst_n),
     .dp_rst_n     (dp_rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .bist_mode    (bist_mode),
     .wr_valid     (wr_valid),
     .wr_chan      (wr_chan),
@@ -251,6 +253,7 @@ module ubr_core #(
     .rst_n              (rst_n),
     .dp_rst_n           (dp_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .bist_mode          (bist_mode),
     .seed_go            (seed_go),
     .seed_go_prof       (seed_go_prof),
@@ -295,7 +298,7 @@ module ubr_core #(
     .clk                (clk),
     .rst_n              (rst_n),
     .dp_rst_n           (dp_rst_n),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .burst_start        (burst_start),
     .burst_info         ({4{burst_info}}),
     .seed_valid         (seed_valid),

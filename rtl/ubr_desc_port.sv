@@ -1,6 +1,6 @@
 // Descriptor byte receiver and the descriptor FIFO into the core clock.
 module ubr_desc_port (
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        mac_clk,
   input  logic        mac_rst_n,
   input  logic [7:0]  desc_data,
@@ -50,7 +50,7 @@ module ubr_desc_port (
   ubr_clock_gate u_assembly_gate (
     .clk         (mac_clk),
     .enable      (accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (assembly_clk)
   );
 
@@ -69,7 +69,7 @@ module ubr_desc_port (
     .WIDTH      (56),
     .DEPTH_LOG2 (2)
   ) u_fifo (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_clk    (mac_clk),
     .wr_rst_n  (mac_rst_n),
     .wr_en     (accept && byte_index == 3'd6),

@@ -5,7 +5,7 @@ module ubr_eq_control #(
     input  logic            clk,
     input  logic            rst_n,       // core reset, kept through soft reset
     input  logic            dp_rst_n,
-    input  logic            test_mode,
+    input  logic            scan_en,
     input  logic [3:0]      burst_start,
     input  logic [3:0][48:0] burst_info,
     input  logic [3:0]      seed_valid,
@@ -588,21 +588,21 @@ module ubr_eq_control #(
     ubr_clock_gate u_burst_gate (
         .clk        (clk),
         .enable     (start_now[channel]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (burst_clk)
     );
 
     ubr_clock_gate u_pending_gate (
         .clk        (clk),
         .enable     (start_pending[channel]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (pending_clk)
     );
 
     ubr_clock_gate u_profile_gate (
         .clk        (clk),
         .enable     (end_now[channel]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (profile_clk)
     );
 
@@ -711,7 +711,7 @@ module ubr_eq_control #(
     ubr_clock_gate u_fetch_gate (
         .clk        (clk),
         .enable     (read_grant[channel] || burst_done[channel] || start_now[channel]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (fetch_clk)
     );
 
@@ -812,7 +812,7 @@ module ubr_eq_control #(
     ubr_clock_gate u_symbol_gate (
         .clk        (clk),
         .enable     (issue_filter[channel] || start_now[channel]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (symbol_clk)
     );
 

@@ -5,7 +5,7 @@ module ubr_equalizer #(
     input  logic             clk,
     input  logic             rst_n,               // core reset
     input  logic             dp_rst_n,            // data-path reset
-    input  logic             test_mode,
+    input  logic             scan_en,
 
     input  logic [3:0]       burst_start,
     input  logic [3:0][48:0] burst_info,
@@ -96,7 +96,7 @@ module ubr_equalizer #(
       .clk                (clk),
       .rst_n              (rst_n),
       .dp_rst_n           (dp_rst_n),
-      .test_mode          (test_mode),
+      .scan_en            (scan_en),
       .burst_start        (burst_start),
       .burst_info         (burst_info),
       .seed_valid         (seed_valid),
@@ -161,7 +161,7 @@ module ubr_equalizer #(
   ) u_tap_file (
       .clk          (clk),
       .rst_n        (dp_rst_n),
-      .test_mode    (test_mode),
+      .scan_en      (scan_en),
       .seed_valid   (seed_valid),
       .seed_index   (seed_index),
       .seed_a       (seed_a),
@@ -187,7 +187,7 @@ module ubr_equalizer #(
   ) u_window_file (
       .clk         (clk),
       .rst_n       (dp_rst_n),
-      .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .shift       (window_shift),
       .shift_zero  (window_zero),
       .stage_write (stage_write),
@@ -222,7 +222,7 @@ module ubr_equalizer #(
   ) u_slicer (
       .clk                (clk),
       .rst_n              (dp_rst_n),
-      .test_mode          (test_mode),
+      .scan_en            (scan_en),
       .sum_valid          (sum_valid),
       .sum_chan           (sum_chan),
       .sum_training       (sum_training),

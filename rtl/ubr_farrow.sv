@@ -3,7 +3,7 @@ module ubr_farrow (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   // SAMPLE FIFO READ SIDE
   input  logic         smp_valid,
@@ -454,28 +454,28 @@ module ubr_farrow (
       ubr_clock_gate u_burst_gate (
         .clk         (clk),
         .enable      (load_burst[c][k]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (burst_clk)
       );
 
       ubr_clock_gate u_offset_gate (
         .clk         (clk),
         .enable      (load_offset[c][k]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (offset_clk)
       );
 
       ubr_clock_gate u_count_gate (
         .clk         (clk),
         .enable      (load_count[c][k]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
 
       ubr_clock_gate u_written_gate (
         .clk         (clk),
         .enable      (load_written[c][k]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (written_clk)
       );
 
@@ -548,7 +548,7 @@ module ubr_farrow (
   ubr_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (select),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
@@ -607,7 +607,7 @@ module ubr_farrow (
       ubr_clock_gate u_entry_gate (
         .clk         (clk),
         .enable      (pushing[c] && skid_write[c] == 2'(j)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
@@ -625,7 +625,7 @@ module ubr_farrow (
     ubr_clock_gate u_history_gate (
       .clk         (clk),
       .enable      (popping[c]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (history_clk)
     );
 
@@ -678,7 +678,7 @@ module ubr_farrow (
   ubr_clock_gate u_job_gate (
     .clk         (clk),
     .enable      (stage_advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (job_clk)
   );
 
@@ -1011,7 +1011,7 @@ module ubr_farrow (
   ubr_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (s6_valid && !s6_q),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 

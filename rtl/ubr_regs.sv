@@ -3,7 +3,7 @@ module ubr_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   // SPI REQUEST CHANNEL
   input  logic         spi_req,
@@ -146,7 +146,7 @@ module ubr_regs (
     ubr_clock_gate u_preamble_gate (
       .clk         (clk),
       .enable      (write_access && spi_addr >= 7'h40 && spi_addr <= 7'h6F && spi_addr[5:0] == 6'(i)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (preamble_clk)
     );
 
@@ -221,7 +221,7 @@ module ubr_regs (
   ubr_clock_gate u_command_gate (
     .clk         (clk),
     .enable      (write_access && spi_addr == PROF_CMD),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
@@ -265,7 +265,7 @@ module ubr_regs (
   ubr_clock_gate u_stage_data_gate (
     .clk         (clk),
     .enable      (write_access && spi_addr == STAGE_DATA),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (stage_data_clk)
   );
 
@@ -313,7 +313,7 @@ module ubr_regs (
     ubr_clock_gate u_count_gate (
       .clk         (clk),
       .enable      (clear || count),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
 
@@ -380,7 +380,7 @@ module ubr_regs (
   ubr_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_access),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 

@@ -1,6 +1,6 @@
 // Sample bus capture and the sample FIFO into the core clock.
 module ubr_sample_port (
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        sample_clk,
   input  logic        sample_rst_n,
   input  logic [9:0]  sample_data,
@@ -35,7 +35,7 @@ module ubr_sample_port (
     .WIDTH      (13),
     .DEPTH_LOG2 (4)
   ) u_fifo (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_clk    (sample_clk),
     .wr_rst_n  (sample_rst_n),
     .wr_en     (captured_valid),

@@ -3,7 +3,7 @@ module ubr_scheduler (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         dp_rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   // SAMPLE FIFO READ SIDE
   input  logic         smp_valid,
@@ -73,7 +73,7 @@ module ubr_scheduler (
   ubr_clock_gate u_desc_gate (
     .clk         (clk),
     .enable      (desc_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (desc_clk)
   );
 
@@ -223,7 +223,7 @@ module ubr_scheduler (
     ubr_clock_gate u_queue_gate (
       .clk         (clk),
       .enable      (queue_change),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
 
@@ -299,7 +299,7 @@ module ubr_scheduler (
   ubr_clock_gate u_burst_gate (
     .clk         (clk),
     .enable      (frame_accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (burst_clk)
   );
 
@@ -319,7 +319,7 @@ module ubr_scheduler (
     ubr_clock_gate u_base_gate (
       .clk         (clk),
       .enable      (burst_start[c]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (base_clk)
     );
 
@@ -370,7 +370,7 @@ module ubr_scheduler (
     ubr_clock_gate u_wait_gate (
       .clk         (clk),
       .enable      (!seed_go[c] && frame_accept && strobe_chan == 2'(c)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (wait_clk)
     );
 
@@ -415,7 +415,7 @@ module ubr_scheduler (
     ubr_clock_gate u_latency_gate (
       .clk         (clk),
       .enable      (latency_start || latency_count),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (latency_clk)
     );
 
@@ -446,7 +446,7 @@ module ubr_scheduler (
       .clk         (clk),
       .enable      (seed_valid[c] && seed_index[2*c +: 2] == 2'd3 && seed_open[c]
                     && measured[c] > seed_lat_max[8*c +: 8]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (max_clk)
     );
 

@@ -4,7 +4,7 @@ module ubr_slicer #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
-    input  logic                          test_mode,
+    input  logic                          scan_en,
     input  logic                          sum_valid,
     input  logic [1:0]                    sum_chan,
     input  logic                          sum_training,    // preamble symbol
@@ -138,7 +138,7 @@ module ubr_slicer #(
     ubr_clock_gate u_error_gate (
         .clk        (clk),
         .enable     (output_valid && output_training && output_chan == 2'(channel)),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (error_clk)
     );
 

@@ -2,7 +2,7 @@
 module ubr_spi (
   input  logic       spi_clk,
   input  logic       rst_n,           // chip reset alone
-  input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       transfer_rst_n,  // also low while spi_cs_n is high
   input  logic       mosi,
   output logic       miso,
@@ -120,7 +120,7 @@ module ubr_spi (
   ubr_clock_gate u_read_gate (
     .clk         (spi_clk),
     .enable      (req && ack_synced && !req_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
@@ -145,7 +145,7 @@ module ubr_spi (
   ubr_clock_gate u_request_gate (
     .clk         (spi_clk),
     .enable      (load_waiting || load_issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -183,7 +183,7 @@ module ubr_spi (
   ubr_clock_gate u_wait_gate (
     .clk         (spi_clk),
     .enable      (issue && !load_issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (wait_clk)
   );
 

@@ -3,6 +3,7 @@ module ubr_sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -68,7 +69,7 @@ module ubr_sram_256x32 (
   ubr_clock_gate u_din_gate (
     .clk         (clk),
     .enable      (wen),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (din_clk)
   );
 

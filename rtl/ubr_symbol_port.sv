@@ -1,6 +1,6 @@
 // Symbol FIFO from the core clock and the symbol output registers.
 module ubr_symbol_port (
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        sym_wr,
@@ -22,7 +22,7 @@ module ubr_symbol_port (
     .WIDTH      (19),
     .DEPTH_LOG2 (4)
   ) u_fifo (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
     .wr_en     (sym_wr),

@@ -4,7 +4,7 @@ module ubr_tap_file #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
-    input  logic                   test_mode,
+    input  logic                   scan_en,
     input  logic [3:0]             seed_valid,
     input  logic [3:0][1:0]        seed_index,
     input  logic [3:0][63:0]       seed_a,
@@ -70,14 +70,14 @@ module ubr_tap_file #(
       ubr_clock_gate u_working_gate (
           .clk        (clk),
           .enable     (working_enable),
-          .test_enable(test_mode),
+          .test_enable(scan_en),
           .gated_clk  (working_clk)
       );
 
       ubr_clock_gate u_seed_gate (
           .clk        (clk),
           .enable     (seed_enable),
-          .test_enable(test_mode),
+          .test_enable(scan_en),
           .gated_clk  (seed_clk)
       );
 

@@ -4,6 +4,7 @@ module ubr_tap_store (
   input  logic         rst_n,
   input  logic         dp_rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         bist_mode,
 
   // SEED READ
@@ -81,7 +82,7 @@ module ubr_tap_store (
   ubr_clock_gate u_command_gate (
     .clk         (clk),
     .enable      (command_take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
@@ -128,7 +129,7 @@ module ubr_tap_store (
       ubr_clock_gate u_byte_gate (
         .clk         (clk),
         .enable      (byte_write || byte_fetch),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (byte_clk)
       );
 
@@ -361,7 +362,7 @@ module ubr_tap_store (
     ubr_clock_gate u_record_gate (
       .clk         (clk),
       .enable      (record_change),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
 
@@ -510,7 +511,7 @@ module ubr_tap_store (
     ubr_clock_gate u_addr_gate (
       .clk         (clk),
       .enable      (seed_load[c] || slot_here),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (addr_clk)
     );
 
@@ -534,7 +535,7 @@ module ubr_tap_store (
   ubr_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
@@ -586,7 +587,7 @@ module ubr_tap_store (
     ubr_clock_gate u_prof_gate (
       .clk         (clk),
       .enable      (!seed_active[c] && seed_go[c]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (prof_clk)
     );
 
@@ -604,7 +605,7 @@ module ubr_tap_store (
   ubr_clock_gate u_slot_gate (
     .clk         (clk),
     .enable      (slot_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
@@ -631,7 +632,7 @@ module ubr_tap_store (
   ubr_clock_gate u_status_gate (
     .clk         (clk),
     .enable      (wb_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
 
@@ -760,7 +761,7 @@ module ubr_tap_store (
   ubr_clock_gate u_commit_gate (
     .clk         (clk),
     .enable      (commit_last),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (commit_clk)
   );
 

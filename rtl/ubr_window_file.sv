@@ -4,7 +4,7 @@ module ubr_window_file #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
-    input  logic                   test_mode,
+    input  logic                   scan_en,
     input  logic [3:0]             shift,
     input  logic [3:0]             shift_zero,
     input  logic                   stage_write,
@@ -29,7 +29,7 @@ module ubr_window_file #(
     ubr_clock_gate u_window_gate (
         .clk        (clk),
         .enable     (shift[channel]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (window_clk)
     );
 
@@ -62,7 +62,7 @@ module ubr_window_file #(
       ubr_clock_gate u_staging_gate (
           .clk        (clk),
           .enable     (stage_write && stage_chan == 2'(channel) && stage_entry == 1'(entry)),
-          .test_enable(test_mode),
+          .test_enable(scan_en),
           .gated_clk  (staging_clk)
       );
 
