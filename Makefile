@@ -4,13 +4,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 
 CONFIG := signoff/hornsea_ubr.toml
 SIGNOFF_CORES := 8
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: test model check-model synth eco-synth equivalence early ci signoff own-checks FORCE
+.PHONY: test model check-model synth equivalence early ci signoff own-checks FORCE
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and the text of its command. It is rewritten only when that
@@ -49,21 +48,6 @@ $(SYNTH_DIR)/hornsea_ubr.v: $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_DIR)/hornsea_ubr.v
 
-# SYNTHESIS OF THE ECO
-# The patched RTL, synthesized as the base is, is sign-off's reference for the layout after the ECO.
-ECO_CONFIG := signoff/hornsea_ubr_eco1.toml
-ECO_SYNTH_DIR := build/eco/synth
-ECO_SOURCES = $(addprefix build/eco/src/,$(SOURCES))
-
-$(ECO_SYNTH_DIR)/inputs.sha256: eco-sources FORCE
-	$(call write_stamp,design.json $(ECO_SOURCES) constraints/func.sdc tools/synth.tcl,$(SYNTH_VERSION) $(call synth_command,$(ECO_SYNTH_DIR)/sources.txt,constraints/func.sdc,$(ECO_SYNTH_DIR)))
-
-$(ECO_SYNTH_DIR)/hornsea_ubr.v: $(ECO_SYNTH_DIR)/inputs.sha256
-	printf '%s\n' $(ECO_SOURCES) > $(ECO_SYNTH_DIR)/sources.txt
-	$(call synth_command,$(ECO_SYNTH_DIR)/sources.txt,constraints/func.sdc,$(ECO_SYNTH_DIR))
-
-eco-synth: $(ECO_SYNTH_DIR)/hornsea_ubr.v
-
 # EQUIVALENCE
 # The RTL is proved against the synthesized netlist, and that against the placed one, the last that the flow
 # writes. EQ_NETLIST=build/synth/hornsea_ubr.v proves the synthesized netlist alone.
@@ -87,12 +71,8 @@ early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/2_place.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# The ECO's patched RTL and bench are held to its lock, design and bench checks, which add about two
-# minutes; its coverage and mutants run in make signoff.
 ci:
 	$(MAKE) test
-	$(MAKE) eco-sources
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_ci
 	$(MAKE) check-model
 	$(MAKE) synth
 	$(MAKE) floorplan
@@ -227,7 +207,6 @@ bond-diagram:
 # fails, and the target then fails.
 LAYOUT ?= $(PNR_DIR)
 CHECKED_SIGNOFF ?= build/signoff/full
-FLOORPLAN_FLAGS ?=
 OWN_DIR ?= build/own
 GENERATED_DOCS := doc/pad_list.rst doc/bond_wires.rst doc/bond_diagram.png doc/scan_chains.rst
 
@@ -237,7 +216,7 @@ own-checks:
 	$(MAKE) reset-check NETLIST=$(LAYOUT)/6_final.v NETLIST_CHECK_DIR=$(OWN_DIR) || status=1; \
 	$(MAKE) memory-check MEMORY_DEF=$(LAYOUT)/6_final.def MEMORY_SPEF=$(CHECKED_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  MEMORY_OUT=$(OWN_DIR)/memory || status=1; \
-	python3 scripts/check_floorplan.py --final $(FLOORPLAN_FLAGS) --def $(LAYOUT)/6_final.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --final --def $(LAYOUT)/6_final.def --settings flow/settings.tcl \
 	  || status=1; \
 	$(MAKE) views-check CHECKED_VIEWS=$(CHECKED_VIEWS) VIEW_CHECK_DIR=$(OWN_DIR)/views_check \
 	  VIEW_FLOW_GDS=$(LAYOUT)/6_final.gds VIEW_SIGNOFF_REPORT=$(CHECKED_SIGNOFF)/report.json || status=1; \
@@ -247,18 +226,14 @@ own-checks:
 	exit $$status
 
 # SIGN-OFF
-# The base layout with its spare cells and the layout after the metal-only ECO are each signed off
-# under their own configuration, and the own checks run on both. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from both runs.
+# The sign-off command on the finished layout, then the own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: views finish eco-synth eco-layout eco-views
+signoff: views finish
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=1; \
-	$(MAKE) own-checks LAYOUT=$(ECO_DIR) CHECKED_SIGNOFF=build/signoff/eco1 CHECKED_VIEWS=$(ECO_VIEW_DIR) \
-	  FLOORPLAN_FLAGS=--eco OWN_DIR=build/eco/own || status=1; \
 	exit $$status
 
 FORCE:

@@ -5,7 +5,7 @@ PNR_MODES := func shift bist
 PICTURE_RESOLUTION ?= 3
 FINAL_PICTURE_RESOLUTION ?= 6
 
-.PHONY: floorplan place congestion check-floorplan picture cts route eco finish eco-layout views eco-views views-check spares-picture FORCE
+.PHONY: floorplan place congestion check-floorplan picture cts route eco finish views views-check spares-picture FORCE
 .PRECIOUS: $(PNR_DIR)/2_place_%.sha256 $(PNR_DIR)/3_cts_%.sha256 $(PNR_DIR)/5_route_%.sha256 $(PNR_DIR)/6_final_%.sha256
 
 # CONTENT STAMPS
@@ -119,9 +119,7 @@ $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_3_eco.sha256
 eco: $(PNR_DIR)/5_3_eco.odb
 
 # FINISH
-# The base layout and the layout after the metal-only ECO are finished by the same rules.
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-ECO_DIR := build/eco/pnr
 gds_command = klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(1)/6_final.def -rd gds_file=$(1)/6_final.gds -rd top=hornsea_ubr
 
 # $(1) layout folder
@@ -167,27 +165,8 @@ $(1)/6_final_%.slack: $(1)/6_final_%.sha256
 endef
 
 $(eval $(call finish_rules,$(PNR_DIR)))
-$(eval $(call finish_rules,$(ECO_DIR)))
 
 finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.png $(foreach mode,$(PNR_MODES),$(PNR_DIR)/6_final_$(mode).slack)
-
-# METAL-ONLY ECO
-# The change is the script eco/eco1.tcl on the finished base database. It uses spare cells alone
-# and routes only the nets that it touched; the result is finished as the base is.
-# eco/count_function.py first finds the nets of the change by simulating the base netlist.
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-$(ECO_DIR)/5_3_eco.sha256: $(PNR_DIR)/6_final.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_TIMING_INPUTS) flow/capacity.tcl eco/count_function.py eco/eco1.tcl,$(PNR) eco/eco1.tcl)
-
-$(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_3_eco.sha256
-	python3 eco/count_function.py --netlist $(PNR_DIR)/6_final.v --liberty $(ECO_LIBERTY) \
-	  --out $(ECO_DIR)/count_nets.tcl | tee $(ECO_DIR)/count_function.log
-	BASE_RESULTS=$(PNR_DIR) PNR_RESULTS=$(ECO_DIR) $(PNR) eco/eco1.tcl > $(ECO_DIR)/5_3_eco.log 2>&1 \
-	  || { tail -n 40 $(ECO_DIR)/5_3_eco.log; exit 1; }
-	@grep '^eco:' $(ECO_DIR)/5_3_eco.log
-
-eco-layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.png $(foreach mode,$(PNR_MODES),$(ECO_DIR)/6_final_$(mode).slack)
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/2_place.odb
@@ -215,10 +194,8 @@ spares-picture: $(PNR_DIR)/6_final.odb
 
 # HAND-OFF VIEWS
 # GDS, netlist, parasitics and constraints as built, with an abstract LEF and a timing view for each
-# corner, each written in a session of its own. The release's views come from the layout after the
-# ECO; the base layout's are written too, for its own read-back.
+# corner, each written in a session of its own.
 VIEW_DIR := build/views
-ECO_VIEW_DIR := build/eco/views
 
 # $(1) view folder, $(2) layout folder
 define view_rules
@@ -236,11 +213,8 @@ $(1)/views.done: $(1)/hornsea_ubr_slow.lib $(1)/hornsea_ubr_fast.lib $(2)/6_fina
 endef
 
 $(eval $(call view_rules,$(VIEW_DIR),$(PNR_DIR)))
-$(eval $(call view_rules,$(ECO_VIEW_DIR),$(ECO_DIR)))
 
 views: $(VIEW_DIR)/views.done
-
-eco-views: $(ECO_VIEW_DIR)/views.done
 
 # READ-BACK OF THE VIEWS
 # Each view is read once as a consumer would read it: the abstract and the netlist by the router, the

@@ -1,138 +1,0 @@
-include = "signoff/hornsea_ubr.limits.toml"
-design = "eco/design.json"
-patience = 4
-
-[vars]
-synth = "build/eco/synth/hornsea_ubr.v"
-layout = "build/eco/pnr"
-
-[files]
-synth = "$synth"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["sym_data[0]", "sym_data[1]", "sym_data[2]", "sym_data[3]", "sym_data[4]", "sym_data[5]", "sym_data[6]", "sym_data[7]"]
-stage = "layout"
-reason = "scan chains are stitched after global placement; their outputs share sym_data[7:0] in test mode"
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-
-# The pad ring's cells and bond pads join the kit's cell views.
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the next"
-
-# CLOCK-DOMAIN CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sample_port.u_fifo.wr_gray", "u_sample_port.u_fifo.rd_gray", "u_desc_port.u_fifo.wr_gray", "u_desc_port.u_fifo.rd_gray", "u_symbol_port.u_fifo.wr_gray", "u_symbol_port.u_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, two-stage synchronizers on the far side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_spi.req", "u_regs.spi_ack", "u_regs.datapath_ready"]
-reason = "request and acknowledge of the SPI handshake, and the core's readiness behind desc_ready, each a level through two stages"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sample_port.u_fifo.storage", "u_desc_port.u_fifo.storage", "u_symbol_port.u_fifo.storage"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_spi.req_addr", "u_spi.req_wdata", "u_spi.req_write", "u_spi.req_prefetch", "u_regs.spi_rdata"]
-reason = "SPI command and read data, held stable from before the request or acknowledge that the other side synchronizes"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.*", "u_sample_reset_sync.*", "u_mac_reset_sync.*", "u_dp_reset_sync.*"]
-modes = ["func", "bist"]
-reason = "the chip reset pin, asserted asynchronously and released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_spi.*"]
-modes = ["func", "bist"]
-reason = "the SPI logic has no free-running clock: it is reset by rst_n or spi_cs_n high and released at the fall of spi_cs_n, while SCK is low, so no edge comes near the release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode every reset comes straight from rst_n through the bypass mux of its synchronizer, and rst_n is held static while a scan pattern runs"
-
-[[timing.macro_pin]]
-name = ["u_pad_sym_*.u_cell/pad", "u_pad_desc_ready.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_bist_*.u_cell/pad"]
-reason = "the board loads each output with up to 10 pF, above the output pad's Liberty limit but inside its delay tables"
-
-# The extra rules run on one core and take hours on a die of this size; a release leaves them out
-# over 10,000 cells.
-[decks]
-extra_rules = false
-
-# METAL-ONLY ECO
-# Release 1.2 is the base layout changed in metal alone: no cell is added, removed, moved or
-# resized, the fill cells stay, the clock tree, ports, pins and outline are the base layout's, and
-# the supply mesh on the top metals is untouched.
-[frozen]
-start = "build/pnr/6_final.def"
-keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the write-back count's saturation is built from spare cells of the base layout and joined by Metal1 to Metal5 alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
