@@ -104,8 +104,8 @@ ci:
 	$(MAKE) early
 
 # NETLIST CHECKS
-# Scan shift through every chain, one capture into the macros' read registers, and known control
-# outputs after reset, on the final netlist unless NETLIST names another.
+# Scan shift through every chain, one capture into the macros' read registers and the registers behind
+# clock gates, and known control outputs after reset, on the final netlist unless NETLIST names another.
 NETLIST ?= build/pnr/6_final.v
 NETLIST_CHECK_DIR ?= build/own
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -123,11 +123,13 @@ scan-check:
 	mkdir -p $(NETLIST_CHECK_DIR)/scan
 	python3 scripts/scan_chains.py --netlist $(NETLIST) --settings $(PNR_SETTINGS) --models $(CELL_MODELS) \
 	  --out $(NETLIST_CHECK_DIR)/scan
-	printf '%s\n' $(CELL_MODELS) $(NETLIST) tests/netlist/scan_shift_tb.sv > $(NETLIST_CHECK_DIR)/scan/files.f
+	printf '%s\n' $(CELL_MODELS) $(NETLIST) $(NETLIST_CHECK_DIR)/scan/gate_probes.sv tests/netlist/scan_shift_tb.sv \
+	  > $(NETLIST_CHECK_DIR)/scan/files.f
 	$(call netlist_sim_command,$(NETLIST_CHECK_DIR)/scan/files.f,scan_shift_tb,-f $(NETLIST_CHECK_DIR)/scan/chains.f) \
 	  > $(NETLIST_CHECK_DIR)/scan/simulation.log 2>&1 || { tail -n 30 $(NETLIST_CHECK_DIR)/scan/simulation.log; exit 1; }
 	grep '^scan shift passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
 	grep '^scan capture passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
+	grep '^scan gated capture passed' $(NETLIST_CHECK_DIR)/scan/simulation.log
 
 # The chain table of the Interface specification. It fails, and leaves the table as it was, on a netlist
 # whose chains do not trace.

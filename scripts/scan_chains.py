@@ -325,6 +325,53 @@ def chain_crossings(bit, sequence, instances, drivers):
     return domains, crossings
 
 
+# CLOCK GATES
+# Every register and latch that a gate's output reaches through the clock tree. A gate that clocks
+# another gate, or a register on the inverted clock, is refused, because the capture case judges
+# one rising edge through one gate.
+def gated_registers(gates, instances, loads):
+    registers = {}
+    latches = {}
+    for gate in gates:
+        frontier = [(instances[gate][1]["GCLK"], 0)]
+        while frontier:
+            net, inversions = frontier.pop()
+            for name, pin in loads.get(net, []):
+                cell, pins = instances[name]
+                if re.match(r"sg13g2_(buf|dlygate|inv)", cell):
+                    frontier.append((pins.get("X") or pins.get("Y"), inversions + cell.startswith("sg13g2_inv")))
+                elif re.match(r"sg13g2_s?dfrbpq", cell) and pin == "CLK":
+                    if inversions % 2:
+                        raise ChainError(f"register {name} takes the inverted clock of gate {gate}")
+                    registers[name] = gate
+                elif cell.startswith("sg13g2_dllrq") and pin == "GATE_N":
+                    latches[name] = gate
+                else:
+                    raise ChainError(f"clock gate {gate} drives {cell} {name} at pin {pin}")
+    return registers, latches
+
+
+def probe_name(name):
+    return f"{name} " if name.startswith("\\") else name
+
+
+def write_probes(path, gates, registers, off_chain):
+    lines = [
+        "module scan_gate_probes;",
+        "",
+        f"  wire [{len(gates) - 1}:0] enable;",
+        f"  wire [{len(registers) - 1}:0] data;",
+        "  // One spare bit, tied low, because a vector cannot be empty.",
+        f"  wire [{len(off_chain)}:0] held;",
+        "",
+    ]
+    lines += [f"  assign enable[{index}] = scan_shift_tb.dut.{probe_name(gate)}.GATE;" for index, gate in enumerate(gates)]
+    lines += [f"  assign data[{index}] = scan_shift_tb.dut.{probe_name(name)}.D;" for index, name in enumerate(registers)]
+    lines += [f"  assign held[{index}] = scan_shift_tb.dut.{probe_name(name)}.Q;" for index, name in enumerate(off_chain)]
+    lines += [f"  assign held[{len(off_chain)}] = 1'b0;", "", "endmodule", ""]
+    Path(path).write_text("\n".join(lines))
+
+
 # TABLE
 def write_table(path, chains, digest, others):
     def cell(items):
@@ -384,7 +431,7 @@ def write_table(path, chains, digest, others):
         f"The chains hold {total:,} scan flops. Besides them and the lockup latches the netlist holds "
         f"{others['plain']} flops without scan, {others['spares']} spare registers, which are on no chain, "
         f"{others['latches']} other latches, {others['gates']} clock gates "
-        f"with their test enable on ``test_mode`` and {others['macros']} memory macros.",
+        f"with their test enable on {others['gate_enable']} and {others['macros']} memory macros.",
         "",
     ]
     Path(path).write_text("\n".join(lines))
@@ -422,8 +469,9 @@ def main():
         print(f"scan trace failed: {error}", file=sys.stderr)
         return 1
 
+    loads = load_map(instances, outputs)
     try:
-        macros, read_bits = read_register_bits(instances, drivers, load_map(instances, outputs))
+        macros, read_bits = read_register_bits(instances, drivers, loads)
     except (ChainError, KeyError) as error:
         print(f"capture map failed: {error}", file=sys.stderr)
         return 1
@@ -448,12 +496,21 @@ def main():
     if unenabled:
         errors.append(f"{len(unenabled)} scan flops do not take SCE from scan_en, first {unenabled[0]}")
 
-    # clock gates open in test mode
+    # clock gates open in shift
+    # A gate on test_mode is open in capture as well. That passes here and fails the gated capture.
     gates = sorted(name for name, (cell, _) in instances.items() if re.match(r"sg13g2_s?lgcp", cell))
-    closed = [name for name in gates
-              if through_buffers(instances[name][1].get("SCE", ""), instances, drivers) != (test_mode, 0)]
-    if closed:
-        errors.append(f"{len(closed)} clock gates do not take their test enable from test_mode, first {closed[0]}")
+    gate_enables = {}
+    for name in gates:
+        source = through_buffers(instances[name][1].get("SCE", ""), instances, drivers)
+        net = {(scan_en, 0): "scan_en", (test_mode, 0): "test_mode"}.get(source, "another net")
+        if net == "another net":
+            errors.append(f"clock gate {name} takes its test enable from neither scan_en nor test_mode")
+        gate_enables.setdefault(net, []).append(name)
+    try:
+        registers, gated_latches = gated_registers(gates, instances, loads)
+    except (ChainError, KeyError) as error:
+        print(f"gate map failed: {error}", file=sys.stderr)
+        return 1
 
     # balance
     lengths = [len(flops) for flops, _, _ in chains]
@@ -478,6 +535,7 @@ def main():
     for bit, (flops, _, flipped) in enumerate(chains):
         position.update((flop, (bit, index)) for index, flop in enumerate(flops))
         inverted |= flipped
+    gate_index = {gate: index for index, gate in enumerate(gates)}
     with open(out / "capture.txt", "w") as capture:
         for macro, bit, read, data, control in read_bits:
             sources = [read, data] + ([control] if control else [])
@@ -490,17 +548,43 @@ def main():
             name = read.lstrip("\\")
             capture.write(f"{macros.index(macro)} {bit} {position[read][0]} {position[read][1]} "
                           f"{position[data][0]} {position[data][1]} {control_place[0]} {control_place[1]} "
-                          f"{invert} {name}\n")
+                          f"{gate_index.get(registers.get(read), -1)} {invert} {name}\n")
+
+    # gate map, one line a gated register, with its gate, its chain position and, for a register on
+    # no chain, its place among the states that the bench reads directly
+    gated = sorted(registers, key=lambda name: (gate_index[registers[name]], position.get(name, (-1, -1))))
+    off_chain = [name for name in gated if name not in position]
+    with open(out / "gates.txt", "w") as gate_map:
+        for index, gate in enumerate(gates):
+            name = gate.lstrip("\\")
+            gate_map.write(f"{index} {name}\n")
+    with open(out / "gated.txt", "w") as gated_map:
+        for name in gated:
+            chain, place = position.get(name, (-1, -1))
+            held = off_chain.index(name) if name in off_chain else -1
+            plain = name.lstrip("\\")
+            gated_map.write(f"{gate_index[registers[name]]} {chain} {place} {held} {int(name in inverted)} {plain}\n")
+    if gates and gated:
+        write_probes(out / "gate_probes.sv", gates, gated, off_chain)
+    else:
+        errors.append(f"{len(gates)} clock gates and {len(gated)} registers behind them, nothing for the gated capture")
+
     with open(out / "chains.f", "w") as plusargs:
         for bit, length in enumerate(lengths):
             plusargs.write(f"+chain_length{bit}={length}\n")
         plusargs.write(f"+capture_map={out / 'capture.txt'}\n")
+        plusargs.write(f"+gate_map={out / 'gates.txt'}\n")
+        plusargs.write(f"+gated_map={out / 'gated.txt'}\n")
 
     for bit, ((flops, lockups, _), (domains, _)) in enumerate(zip(chains, crossings)):
         print(f"chain {bit}: {len(flops)} flops, {len(lockups)} lockup latches, domains {' '.join(domains)}")
     print(f"scan trace: {sum(lengths)} of {len(scan_flops)} scan flops in {chain_count} chains, spread {spread}")
     print(f"capture map: {len(read_bits)} read-register bits of {len(macros)} macros, "
-          f"{sum(control is not None for *_, control in read_bits)} with a control bit folded in")
+          f"{sum(control is not None for *_, control in read_bits)} with a control bit folded in, "
+          f"{sum(read in registers for _, _, read, _, _ in read_bits)} behind a clock gate")
+    enable_text = ", ".join(f"{len(names)} on {net}" for net, names in sorted(gate_enables.items()))
+    print(f"gate map: {len(gates)} clock gates ({enable_text or 'none'}), {len(registers)} registers behind them, "
+          f"{len(off_chain)} of them on no chain, {len(gated_latches)} latches")
     for error in errors:
         print(f"scan trace failed: {error}", file=sys.stderr)
     if errors:
@@ -517,6 +601,7 @@ def main():
             "latches": sum(1 for name, (cell, _) in instances.items()
                            if re.match(r"sg13g2_dl(?!ygate)", cell) and name not in lockup_names),
             "gates": len(gates),
+            "gate_enable": " and ".join(f"``{net}``" for net in sorted(gate_enables)) or "none",
             "macros": len(macros),
         }
         # The chains, not the whole netlist, name the table: a metal-only change leaves them as they are.
