@@ -664,7 +664,8 @@ With ``test_mode`` = 1 the chip is in scan test. Every register is a scan flop o
 chains, and all of them run on ``scan_clk``, which the tester drives on ``core_clk``. The test
 clock muxes (``ubr_clock_mux``) give the sample, MAC and SPI domains ``core_clk`` in place of
 ``sample_clk``, ``mac_clk`` and ``spi_sclk``. Every clock gate (``sg13g2_slgcp_1``) has its test
-enable on ``test_mode`` and passes the clock. The reset synchronizers pass ``rst_n`` straight
+enable on ``scan_en``: it passes every clock edge in shift and follows its functional enable in
+capture, as it does in functional mode. The reset synchronizers pass ``rst_n`` straight
 through, soft reset (CTRL[0]) is gated off and ``spi_cs_n`` no longer resets the SPI shift logic,
 so ``rst_n`` alone resets the chip and shifting never resets a register.
 
@@ -706,8 +707,9 @@ Pins
      - functional outputs
      - show their flops, and are strobed after capture
 
-``scan_en`` drives the scan enable of every flop directly, without ``test_mode``. It must be 0
-whenever ``test_mode`` is 0, in functional mode and in a BIST session, or the flops shift.
+``scan_en`` drives the scan enable of every flop and the test enable of every clock gate
+directly, without ``test_mode``. It must be 0 whenever ``test_mode`` is 0, in functional mode and
+in a BIST session, or the flops shift.
 
 Scan chains
 -----------
@@ -753,7 +755,10 @@ Shift and capture
      - stopped
 
 A pattern sets ``test_mode`` to 1, shifts the chains in, drops ``scan_en`` for capture and raises
-it again to shift the result out while the next pattern shifts in. ``scan_en`` and every other
+it again to shift the result out while the next pattern shifts in. In capture a register behind
+a clock gate loads only when the gate's functional enable, computed from the shifted state and
+the inputs, is 1, and otherwise keeps its shifted value. Releases 1.0 to 1.2 held every gate open
+while ``test_mode`` was 1, so every register loaded in capture. ``scan_en`` and every other
 input change in the input window, so no extra cycle is needed between shift and capture. The
 capture edge reaches every domain at once, and the shift constraints time the capture paths
 between domains as well as the shift paths.

@@ -199,7 +199,7 @@ working bank when the equalizer reaches the new burst. The keep rule under Tap s
 whether the adapted working taps are kept instead. A strobe on a channel whose seed bank is full
 is dropped after pairing and counted in ``OVERRUN[c]``.
 
-The banks stand behind clock gates (``ubr_clock_gate``, test enable tied to ``test_mode``).
+The banks stand behind clock gates (``ubr_clock_gate``, test enable on ``scan_en``).
 Each lane reads any channel's taps and samples through a (channel x tap) mux tree on each operand
 port. We follow the reasoning of "A Design Study of a 0.25-um Video Signal Processor" (Dutta,
 O'Connor, Wolf and Wolfe, IEEE Transactions on Circuits and Systems for Video Technology, 1998),
@@ -421,7 +421,7 @@ Clock gating
 ------------
 
 A register bank that loads only on an enable stands behind a clock gate (``ubr_clock_gate``
-around ``sg13g2_slgcp_1``), with that enable on the gate and the test enable on ``test_mode``.
+around ``sg13g2_slgcp_1``), with that enable on the gate and the test enable on ``scan_en``.
 The gate's enable is the condition under which the bank loaded without the gate, so every bank
 loads the same value on the same edge. Registers that load in nearly every cycle (pipelines,
 read registers, the burst buffers' address and control registers, sample capture, the symbol
@@ -533,7 +533,9 @@ Modes
 
 In the ``shift`` constraints ``test_mode`` is set to 1 and ``scan_en`` has no case value. Timing
 therefore covers both the shift paths and the capture paths (``scan_en`` = 0), across all domains
-on ``scan_clk`` and through the macros' bypass paths. Hold is fixed in this mode at the slow and
+on ``scan_clk`` and through the macros' bypass paths, with the clock gates' enables timed as in
+capture. In ``func`` and ``bist`` ``scan_en`` is held at 0, so the gates' test enables are
+constant. Hold is fixed in this mode at the slow and
 fast corners, because a capture race between two clock trees would fail good parts on the tester.
 The ``bist`` constraints time the BIST controller's paths at 115 MHz.
 
@@ -544,8 +546,11 @@ Scan
 ----
 
 The design is fully scanned, with clock gates that have a test enable (``sg13g2_slgcp_1``).
-Every gate's test enable is ``test_mode``, so in both test modes every flop takes every clock
-edge, and scan capture does not observe the gates' functional enables.
+From release 1.3 every gate's test enable is ``scan_en``. In shift every gate is open, so the
+chains shift through gated registers. In capture each gate follows its functional enable, so a
+pattern observes the enable logic: a register whose gate is closed keeps its shifted value.
+Releases 1.0 to 1.2 tied the test enable to ``test_mode``, which opened every gate in capture
+too and left the enables untested.
 There are eight chains of about 1,100 flops each (estimate), within 1% of each other in length.
 The chains enter on ``sample_data[7:0]`` and leave on ``sym_data[7:0]`` while ``test_mode`` is 1
 (pin map in the Interface specification, section Test mode). Flops are swapped for scan flops
