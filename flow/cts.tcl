@@ -96,6 +96,12 @@ dict for {inst pins} $macro_clocks {
         continue
       }
       set net [clock_ancestor [[$register findITerm CLK] getNet] $levels]
+      # A full net hands the buffer to its parent, which still feeds these registers. Skipped
+      # instead, it let the nearest other net win, which was up to 700 um away and fed only the
+      # latest of the read registers.
+      if {$net != "NULL" && [clock_fanout $net] >= $max_fanout} {
+        set net [clock_ancestor $net 1]
+      }
       if {$net == "NULL" || [clock_fanout $net] >= $max_fanout} {
         continue
       }

@@ -30,6 +30,58 @@ write_db $results/2_2_stitch.odb
 # capacity along a column of the centre, against 16.
 source flow/spares.tcl
 
+# WRAPPER BUFFERS
+# Buffers that placement or repair puts on a wrapper's own nets join the wrapper's group, or
+# legalization pushes them out of the strip in front of the macro and the read path grows by the
+# detour. The timing-driven placement leaves such buffers on some read data nets, so the buffers
+# join before the registers are moved to the pins, and again after each repair.
+proc join_wrapper_buffers {} {
+  set block [ord::get_db_block]
+  set group_of_macro [dict create]
+  foreach group [$block getGroups] {
+    set macro [$block findInst [string range [$group getName] 0 end-[string length _wrapper]]]
+    if {$macro != "NULL"} {
+      dict set group_of_macro [$macro getName] $group
+    }
+  }
+  set joined 1
+  while {$joined > 0} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] != "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer == $inst} {
+            continue
+          }
+          if {[$peer getGroup] != "NULL"} {
+            lappend groups [$peer getGroup]
+          } elseif {[dict exists $group_of_macro [$peer getName]]} {
+            lappend groups [dict get $group_of_macro [$peer getName]]
+          } else {
+            lappend groups NULL
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups != "NULL"} {
+        $groups addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+
+join_wrapper_buffers
+
 # REGISTERS AT THE MACRO PINS
 # The placer spreads a wrapper's registers along its strip, so a read register could sit hundreds
 # of um from its data pin, with a repair buffer on the way. Each register that takes a macro's
@@ -95,17 +147,31 @@ foreach macro [$block getInsts] {
       if {![$iterm isOutputSignal]} {
         continue
       }
-      lappend targets $inst $near
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal]} {
-          continue
-        }
-        foreach load [signal_peers $output] {
-          set register [$load getInst]
-          if {[$register getGroup] == $group && [sequential $register]} {
-            lappend targets $register $far
+      # Read data reaches its register through the bypass gate, and at times through a buffer or
+      # an inverter of the group as well, so the cone is followed for up to three gates.
+      set front [list $inst]
+      for {set level 0} {$level < 3 && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach gate $front {
+          lappend targets $gate $near
+          foreach output [$gate getITerms] {
+            if {![$output isOutputSignal]} {
+              continue
+            }
+            foreach load [signal_peers $output] {
+              set cell [$load getInst]
+              if {[$cell getGroup] != $group} {
+                continue
+              }
+              if {[sequential $cell]} {
+                lappend targets $cell $far
+              } else {
+                lappend next $cell
+              }
+            }
           }
         }
+        set front [lsort -unique $next]
       }
     }
     if {[$iterm isInputSignal]} {
@@ -130,54 +196,6 @@ puts "registers at the macro pins: $moved cells moved"
 # kit's fanout limit of 8.
 estimate_parasitics -placement
 repair_design
-
-# WRAPPER BUFFERS
-# Buffers that repair puts on a wrapper's own nets join the wrapper's group, or legalization
-# pushes them out of the strip in front of the macro and the read path grows by the detour.
-proc join_wrapper_buffers {} {
-  set block [ord::get_db_block]
-  set group_of_macro [dict create]
-  foreach group [$block getGroups] {
-    set macro [$block findInst [string range [$group getName] 0 end-[string length _wrapper]]]
-    if {$macro != "NULL"} {
-      dict set group_of_macro [$macro getName] $group
-    }
-  }
-  set joined 1
-  while {$joined > 0} {
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] != "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set groups {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set peer [$other getInst]
-          if {$peer == $inst} {
-            continue
-          }
-          if {[$peer getGroup] != "NULL"} {
-            lappend groups [$peer getGroup]
-          } elseif {[dict exists $group_of_macro [$peer getName]]} {
-            lappend groups [dict get $group_of_macro [$peer getName]]
-          } else {
-            lappend groups NULL
-          }
-        }
-      }
-      set groups [lsort -unique $groups]
-      if {[llength $groups] == 1 && $groups != "NULL"} {
-        $groups addInst $inst
-        incr joined
-      }
-    }
-  }
-}
 
 join_wrapper_buffers
 detailed_placement
