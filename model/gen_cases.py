@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import sys
 from dataclasses import dataclass, field
@@ -63,6 +64,19 @@ def small_taps(channel, number):
         sign = rng.choice((-1, 1), len(taps))
         taps += size * sign
     return taps_i, taps_q
+
+
+def staging_writes(old, new):
+    writes = []
+    pointer = None
+    for index, (before, after) in enumerate(zip(old, new)):
+        if before == after:
+            continue
+        if pointer != index:
+            writes.append((REG_STAGE_PTR, index))
+        writes.append((REG_STAGE_DATA, after))
+        pointer = index + 1
+    return writes
 
 
 def make_superstring():
@@ -132,6 +146,7 @@ class Scenario:
         self.modems = {}
         self.plans = []
         self.frame_count = [0] * CHANNELS
+        self.compact = False        # stage only the bytes in which a profile differs from the one before
 
     def modem(self, channel, number, skip, fraction):
         scale = int(self.rng.integers(44, 51))
@@ -184,19 +199,16 @@ class Scenario:
             counters[("UNTRAINED", plan.channel)] = counters.get(("UNTRAINED", plan.channel), 0) + 1
         return counters, {(plan.channel, plan.number) for plan in self.plans}
 
+    def share(self, channel, number, source):
+        # Same channel model and profile content as the source modem, so that one staging serves both
+        modem = self.modems[source]
+        self.modems[(channel, number)] = Modem(modem.scale, modem.timing, modem.echo_i, modem.echo_q,
+                                               copy.deepcopy(modem.profile))
+
     def staging_actions(self, word, profile):
         # Only the bytes that differ from what configuration left in the staging buffer are written
         staged = receiver_for(self.registers()).staging
-        actions = []
-        pointer = None
-        for index, (old, new) in enumerate(zip(staged, profile.staging())):
-            if old == new:
-                continue
-            if pointer != index:
-                actions.append((word, REG_STAGE_PTR, index))
-            actions.append((word, REG_STAGE_DATA, new))
-            pointer = index + 1
-        return actions
+        return [(word, address, data) for address, data in staging_writes(staged, profile.staging())]
 
     def build(self, writeback=(), counters=None, untrained=(), actions=(), cancelled=(), listed=COUNTER_NAMES):
         length = max(plan.frame + 2 * plan.symbols() for plan in self.plans) + TAIL
@@ -257,9 +269,15 @@ class Scenario:
     def registers(self):
         writes = [(REG_MU, MU), (REG_TRAIN_THRESH, self.train_thresh)]
         writes += [(REG_PREAMBLE + index, data) for index, data in enumerate(SUPERSTRING_BYTES)]
+        staged = None
         for (channel, number), modem in sorted(self.modems.items()):
-            writes.append((REG_STAGE_PTR, 0))
-            writes += [(REG_STAGE_DATA, data) for data in modem.profile.staging()]
+            content = modem.profile.staging()
+            if self.compact and staged is not None:
+                writes += staging_writes(staged, content)
+            else:
+                writes.append((REG_STAGE_PTR, 0))
+                writes += [(REG_STAGE_DATA, data) for data in content]
+            staged = content
             writes += [(REG_PROF_NUM, number), (REG_PROF_CMD, channel)]
         writes.append((REG_CTRL, 0xF0))
         return writes
@@ -494,8 +512,49 @@ def keep():
     return case
 
 
+# Channel 3 runs pairs of short bursts, a profile for each pair, with the second frame a few samples after the
+# first burst's end. On a quiet chip the first burst's write-back would then be requested 4 cycles before the
+# second burst's seed read. Long preambles on channels 0 to 2 keep the lanes busy and delay the end of the first
+# burst. With the bench's fixed start phase the pairs below were placed by simulation so that the write-backs
+# are requested 1, 3, 2 and 3 cycles after the seed reads start. Channel 0's two bursts run on a profile
+# committed at count 0xFF.
+COUNT_LOAD = (96, 16)       # preamble and payload on channels 0 to 2
+COUNT_PAIR = (8, 8)         # preamble and payload on channel 3
+COUNT_GAP = 8               # samples from the end of a pair's first burst to its second frame
+COUNT_PAIRS = (51, 127, 215, 293)     # first frame of each pair on channel 3, in samples
+COUNT_PROFILE = 93          # profile of the first pair, one more for each later pair
+SATURATED_PROFILE = 90
+
+
+def counts():
+    scenario = Scenario("counts", seed=206, train_thresh=0x40)
+    scenario.compact = True
+    scenario.modem(3, COUNT_PROFILE, 0, 100)
+    source = (3, COUNT_PROFILE)
+    for channel in range(3):
+        scenario.share(channel, SATURATED_PROFILE + channel, source)
+    scenario.modems[(0, SATURATED_PROFILE)].profile.count = 0xFF
+
+    for channel in range(3):
+        frame = LEAD + channel
+        for index in range(2):
+            frame = scenario.burst(channel, frame, SATURATED_PROFILE + channel, index + channel, 24 * channel,
+                                   *COUNT_LOAD)
+
+    preamble, payload = COUNT_PAIR
+    for index, first in enumerate(COUNT_PAIRS):
+        profile = COUNT_PROFILE + index
+        if index:
+            scenario.share(3, profile, source)
+        second = scenario.burst(3, first, profile, index % 5, 8 * index, preamble, payload) + COUNT_GAP
+        scenario.burst(3, second, profile, (index + 2) % 5, 8 * index + 40, preamble, payload)
+    pairs = [(3, COUNT_PROFILE + index) for index in range(len(COUNT_PAIRS))]
+    return scenario.build(writeback=[(0, SATURATED_PROFILE)] + pairs, listed=())
+
+
 CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors,
-         "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation, "keep": keep}
+         "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation, "keep": keep,
+         "counts": counts}
 
 
 # EXPECTED RESULTS

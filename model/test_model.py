@@ -362,13 +362,51 @@ def test_fetch_during_traffic_is_refused():
 def test_generator_is_deterministic():
     import gen_cases
 
-    for name in ("strobes", "errors", "profiles"):
+    for name in ("strobes", "errors", "profiles", "counts"):
         first = gen_cases.CASES[name]()
         second = gen_cases.CASES[name]()
         assert first.words == second.words
         assert first.descriptors == second.descriptors
         assert first.registers == second.registers
         assert first.actions == second.actions
+
+
+def test_compact_staging_commits_every_profile():
+    import gen_cases
+
+    scenario = gen_cases.Scenario("compact", seed=7, train_thresh=0x40)
+    scenario.compact = True
+    scenario.modem(1, 20, 1, 50)
+    scenario.share(2, 21, (1, 20))
+    scenario.modem(3, 22, 2, 80)
+    scenario.modems[(2, 21)].profile.count = 0xFF
+    registers = scenario.registers()
+    receiver = gen_cases.receiver_for(registers)
+    for key, modem in scenario.modems.items():
+        assert receiver.store[key].staging() == modem.profile.staging()
+
+    # the shared profile differs in its count byte alone, the third in most bytes
+    staged = [data for address, data in registers if address == model.REG_STAGE_DATA]
+    assert 64 + 1 < len(staged) < 3 * 64
+    assert receiver.store[(2, 21)].count == 0xFF and receiver.store[(1, 20)].count == 0
+
+
+def test_counts_case_steps_each_pair_by_two():
+    import gen_cases
+
+    case = gen_cases.counts()
+    result = gen_cases.receiver_for(case.registers).run(case.words, case.descriptors)
+    for channel, number in case.writeback:
+        bursts = [burst for burst in result.bursts if burst.channel == channel and burst.descriptor.profile == number]
+        assert len(bursts) == 2 and all(burst.written_back for burst in bursts)
+        first, second = bursts
+        end = first.frame_sample + 2 * first.descriptor.symbols()
+        if number == gen_cases.SATURATED_PROFILE:
+            assert second.frame_sample == end
+            assert result.store[(channel, number)].count == 0xFF
+        else:
+            assert second.frame_sample == end + gen_cases.COUNT_GAP
+            assert result.store[(channel, number)].count == 2
 
 
 def main():
