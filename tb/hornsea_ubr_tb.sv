@@ -1127,6 +1127,7 @@ module hornsea_ubr_tb;
   task automatic run_profiles();
     run_case("profiles", 0);
     close_case(0, 0);
+    run_counts();
   endtask
 
   task automatic run_untrained();
@@ -1251,6 +1252,88 @@ module hornsea_ubr_tb;
       bytes = profile_memory[0][511:0];
       bytes[8 * COUNT_BYTE +: 8] = count;
       fetch_and_compare(channel, profile, bytes);
+    end
+  endtask
+
+  // BURSTS IN FLIGHT TOGETHER
+  // The counts case follows the profiles case after a soft reset. Its stream starts at a fixed offset from
+  // core_clk, so that every word meets the core in the same cycles as when its frames were placed. In each
+  // pair on channel 3 the first burst's write-back is then requested 1 to 3 cycles after the second burst's
+  // seed read has started, and the count that it carries into the second burst's record must outlast that
+  // read's status beat. Channel 0's profile is committed at 0xFF, and its two bursts are in flight together.
+  // A retiming of the sample port, the equalizer or the tap store moves the offsets, which only a probe of the
+  // tap store shows.
+  localparam real COUNT_PHASE = 5.268;     // ns from a core_clk edge to the stream's first sample_clk edge
+
+  // count that the register list commits to a profile
+  function automatic int committed_count(logic [1:0] channel, logic [6:0] profile);
+    logic [7:0] staged;
+    logic [6:0] number;
+    int pointer;
+    int count;
+    staged = 8'h00;
+    number = 7'h00;
+    pointer = 0;
+    count = -1;
+    for (int i = 0; i < register_count; i++) begin
+      case (register_memory[i][14:8])
+        ADDR_STAGE_PTR: pointer = int'(register_memory[i][5:0]);
+        ADDR_STAGE_DATA: begin
+          if (pointer == COUNT_BYTE) staged = register_memory[i][7:0];
+          pointer = (pointer + 1) % 64;
+        end
+        ADDR_PROF_NUM: number = register_memory[i][6:0];
+        ADDR_PROF_CMD: begin
+          if (!register_memory[i][7] && register_memory[i][1:0] == channel && number == profile)
+            count = int'(staged);
+        end
+        default: ;
+      endcase
+    end
+    return count;
+  endfunction
+
+  task automatic run_counts();
+    logic [1:0] channel;
+    logic [6:0] profile;
+    logic [7:0] status;
+    logic [7:0] count;
+    logic [7:0] expected;
+    int committed;
+    int bursts;
+
+    load_case("counts");
+    cut_limit_word = -1;
+    replay_after_soft_reset(COUNT_PHASE);
+    wait_traffic_done(0);
+
+    // status word of each listed profile
+    for (int i = 0; i < profile_count; i++) begin
+      channel = profile_memory[i][521:520];
+      profile = profile_memory[i][518:512];
+      committed = committed_count(channel, profile);
+      expected = profile_memory[i][8 * COUNT_BYTE +: 8];
+      bursts = 0;
+      for (int j = 0; j < desc_count; j++) begin
+        if (desc_memory[j][1:0] == channel && desc_memory[j][22:16] == profile) bursts++;
+      end
+
+      profile_command(channel, profile, 1);
+      reg_write(ADDR_STAGE_PTR, 8'(STATUS_BYTE));
+      reg_read(ADDR_STAGE_DATA, status);
+      reg_read(ADDR_STAGE_DATA, count);
+      $display("profile %0d of channel %0d: count %0d after %0d bursts from %0d", profile, channel, count, bursts,
+               committed);
+      if (status !== profile_memory[i][8 * STATUS_BYTE +: 8])
+        fail($sformatf("profile %0d of channel %0d: status byte 0x%02h after its bursts, expected 0x%02h",
+                       profile, channel, status, profile_memory[i][8 * STATUS_BYTE +: 8]));
+      if (count !== expected && committed == 255)
+        fail($sformatf("profile %0d of channel %0d, committed at count 0xFF: %0d bursts in flight together %s",
+                       profile, channel, bursts, $sformatf("leave 0x%02h, expected 0x%02h", count, expected)));
+      else if (count !== expected)
+        fail($sformatf("profile %0d of channel %0d: %0d bursts in flight together from count %0d leave %0d, %s",
+                       profile, channel, bursts, committed, count,
+                       $sformatf("expected %0d, so the count carried into the later burst was lost", expected)));
     end
   endtask
 
@@ -1545,8 +1628,10 @@ module hornsea_ubr_tb;
   endtask
 
   // clean restart of the case: profiles restored, equalizer cleared by a soft reset, and the
-  // first descriptor waiting on the port so that it moves in the first cycle desc_ready is high
-  task automatic replay_after_soft_reset();
+  // first descriptor waiting on the port so that it moves in the first cycle desc_ready is high.
+  // A phase of 0 or more starts the stream at a sample_clk edge that lies that far after a core_clk edge.
+  task automatic replay_after_soft_reset(input realtime phase = -1.0);
+    realtime core_edge;
     for (int c = 0; c < 4; c++) sequence_offset[c] = model_frames[c];
     apply_register_list();
     clear_progress();
@@ -1563,7 +1648,12 @@ module hornsea_ubr_tb;
     reg_write(ADDR_CTRL, ctrl_value & 8'hFE);
     for (int i = 0; i < 400 && desc_ready !== 1'b1; i++) #(2.0);
     if (desc_ready !== 1'b1) fail("desc_ready stays low after soft reset ends");
-    stream_request = 1;
+    if (phase < 0.0) begin
+      stream_request = 1;
+    end else begin
+      stream_phase = phase;
+      start_stream_in_phase(core_edge);
+    end
     action_request = 1;
   endtask
 
