@@ -129,9 +129,10 @@ reset-check:
 
 # BENCH PROBES
 # Sign-off keeps the bench at the pins. This build binds tb/hornsea_ubr_probes.sv into it and prints what
-# the pins cannot show: the write cycles that soft reset meets, the keep decisions and the buffer fills.
+# the pins cannot show: the write cycles that soft reset meets, the keep decisions, the buffer fills and the
+# write-backs requested just after a seed read of their profile.
 PROBE_DIR := build/probes
-PROBE_RUNS := workload bist keep
+PROBE_RUNS := workload bist keep profiles
 
 .PHONY: bench-probes
 

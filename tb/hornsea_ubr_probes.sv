@@ -23,6 +23,11 @@ module hornsea_ubr_probes;
   wire [3:0]  seed_move      = hornsea_ubr_tb.dut.u_core.u_equalizer.u_control.move_now;
   wire [3:0]  taps_kept      = hornsea_ubr_tb.dut.u_core.u_equalizer.u_control.keep_now;
   wire [3:0]  seed_read      = hornsea_ubr_tb.dut.u_core.u_tap_store.seed_go;
+  wire [27:0] seed_profiles  = hornsea_ubr_tb.dut.u_core.u_tap_store.seed_go_prof;
+  wire        wb_valid       = hornsea_ubr_tb.dut.u_core.u_tap_store.wb_valid;
+  wire [1:0]  wb_index       = hornsea_ubr_tb.dut.u_core.u_tap_store.wb_index;
+  wire [1:0]  wb_channel     = hornsea_ubr_tb.dut.u_core.u_tap_store.wb_chan;
+  wire [6:0]  wb_profile     = hornsea_ubr_tb.dut.u_core.u_tap_store.wb_profile;
 
   localparam int SKID_WORDS = 8;
   localparam int RING_SAMPLES = 256;
@@ -120,6 +125,55 @@ module hornsea_ubr_probes;
     end
   end
 
+  // WRITE-BACK AGAINST SEED READ
+  // A write-back is requested when the equalizer raises its first beat, whether or not the tap store takes
+  // it at once. Pairs within 16 cycles are listed, and the window is 1 to 3 cycles after the seed read start.
+  localparam int NEAR_CYCLES = 16;
+
+  longint seed_start [4][128];
+  longint wb_request [4][128];
+  bit     wb_first_before = 0;
+  int     window_pairs = 0;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 128; p++) begin
+        seed_start[c][p] = -1000;
+        wb_request[c][p] = -1000;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    bit wb_first;
+    int profile;
+    longint offset;
+
+    for (int c = 0; c < 4; c++) begin
+      if (seed_read[c]) begin
+        profile = int'(seed_profiles[7 * c +: 7]);
+        seed_start[c][profile] = cycle;
+        offset = wb_request[c][profile] - cycle;
+        if (offset >= -NEAR_CYCLES)
+          $display("PROBE e5: channel %0d, profile %0d, seed read at cycle %0d, write-back requested at %0d, offset %0d, outside the window",
+                   c, profile, cycle, wb_request[c][profile], offset);
+      end
+    end
+
+    wb_first = wb_valid && wb_index == 2'd0;
+    if (wb_first && !wb_first_before) begin
+      profile = int'(wb_profile);
+      wb_request[wb_channel][profile] = cycle;
+      offset = cycle - seed_start[wb_channel][profile];
+      if (offset >= 1 && offset <= 3) window_pairs++;
+      if (offset <= NEAR_CYCLES)
+        $display("PROBE e5: channel %0d, profile %0d, seed read at cycle %0d, write-back requested at %0d, offset +%0d, %s",
+                 wb_channel, profile, seed_start[wb_channel][profile], cycle, offset,
+                 offset >= 1 && offset <= 3 ? "in the window" : "outside the window");
+    end
+    wb_first_before = wb_first;
+  end
+
   // REPORT
   string test_name;
 
@@ -141,6 +195,17 @@ module hornsea_ubr_probes;
       end
       $display("symbol FIFO holds %0d words", SYMBOL_WORDS);
       $display("FIGURE symbol_fifo_max_fill %0d", symbol_most);
+    end
+
+    // The counts case places four pairs in the window. A retiming that moves them out would let the
+    // stale-count fault of row E5 in the Hornsea-UBR design review pass at the pins.
+    if (test_name == "profiles") begin
+      $display("FIGURE e5_window_pairs %0d", window_pairs);
+      if (window_pairs < 2) begin
+        $display("PROBE e5 FAIL: %0d write-backs requested 1 to 3 cycles after a seed read of their profile, at least 2 needed",
+                 window_pairs);
+        $error("too few write-backs in the E5 window");
+      end
     end
   end
 
