@@ -197,12 +197,13 @@ module hornsea_ubr_probes;
       $display("FIGURE symbol_fifo_max_fill %0d", symbol_most);
     end
 
-    // The counts case places four pairs in the window. A retiming that moves them out would let the
-    // stale-count fault of row E5 in the Hornsea-UBR design review pass at the pins.
+    // The counts case places four pairs in the window, one to three cycles apart. A retiming that
+    // moves them out would let the stale-count fault of row E5 in the Hornsea-UBR design review
+    // pass at the pins, so every pair must stay in.
     if (test_name == "profiles") begin
       $display("FIGURE e5_window_pairs %0d", window_pairs);
-      if (window_pairs < 2) begin
-        $display("PROBE e5 FAIL: %0d write-backs requested 1 to 3 cycles after a seed read of their profile, at least 2 needed",
+      if (window_pairs < 4) begin
+        $display("PROBE e5 FAIL: %0d write-backs requested 1 to 3 cycles after a seed read of their profile, 4 needed",
                  window_pairs);
         $error("too few write-backs in the E5 window");
       end
