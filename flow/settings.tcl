@@ -136,28 +136,32 @@ set ring_offset 6.0
 set rail_via_columns 2
 
 # SPARE CELLS
-# A cluster holds what a metal-only change most often needs: inversions, two-input logic of both
-# polarities, a complex gate of each kind, a parity gate, a select, a weak and a strong buffer, and
-# two registers with reset. Its ties stand beside it, at most eight loads each.
+# A cluster holds an inverter, NAND2 and NOR2 in a small and a double drive, two AND2 of double
+# drive for masks, an OR2, a complex gate of each kind, a parity gate, a select, a strong buffer
+# and two registers with reset. The double drives and the BUF8 are for nets that leave the cluster:
+# at the slow corner and 30 fF (about 150 um of wire) a NAND2 switches in 0.22 ns against 0.33,
+# a NOR2 in 0.26 against 0.39, and a BUF8 drives 100 fF in 0.23 ns against 0.32 for a BUF4. Its
+# ties stand beside it, at most eight loads each.
 set spare_mix {
-  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 2
-  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nand2_2 1 sg13g2_nor2_1 1 sg13g2_nor2_2 1 sg13g2_and2_2 2
+  sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 1
   sg13g2_dfrbpq_1 2
 }
+# least drive of a function in every cluster
+set spare_drives {nand2 2 nor2 2 and2 2 buf 8}
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_loads 8
-# Every standard cell lies within this Manhattan distance of a whole cluster. Clusters stand on a
-# staggered grid: rows of clusters spare_pitch apart, clusters twice that apart along a row, and
-# alternate rows offset by spare_pitch, so that no point of the open core is farther than
-# spare_pitch from a grid point. Around the macros a coverage pass adds clusters where the grid
-# leaves a row out of reach. A pitch of 170 um gave 122 clusters, over 2% of the area with their ties.
+# Every standard cell lies within this Manhattan distance of a spare of each kind. No cluster may
+# stand in a wrapper strip, and the middle of a burst-buffer band lies 208 um from the band's ends
+# and 187 to 191 um from the nearest rows beyond its macros, so cells inside a strip are held to
+# the second figure.
 set spare_reach 200.0
-set spare_pitch 200.0
-# A grid point moves up to this far to the spot with the least placed logic around it.
-set spare_shift 60.0
-# Step between the sample points of the coverage pass along each row.
-set spare_sample_step 10.0
+set spare_strip_reach 210.0
+# Clusters stand on a staggered grid with points on the core's edges, x and y pitch. The kinds
+# of a cluster lie up to 19 um from its centre, so the pitch stays below the reach. A coverage pass
+# adds clusters where the grid leaves a kind out of reach.
+set spare_pitch {172.8 172.8}
 # Spares and their ties together take 1% to 2% of release 1.1's 1,706,871 um2 of standard cells.
 set spare_area_limits {17069 34137}
 

@@ -6,8 +6,11 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# CLUSTER
-# One row of cells, spares first and then their ties.
+proc width_of {master} {
+  return [[$::db findMaster $master] getWidth]
+}
+
+# CLUSTER CELLS
 set spare_cells {}
 foreach {master count} $spare_mix {
   for {set index 0} {$index < $count} {incr index} {
@@ -31,38 +34,125 @@ foreach master $spare_cells {
 set low_ties [expr {($low_loads + $spare_tie_loads - 1) / $spare_tie_loads}]
 set high_ties [expr {($high_loads + $spare_tie_loads - 1) / $spare_tie_loads}]
 set tie_cells [concat [lrepeat $low_ties $spare_tie_low] [lrepeat $high_ties $spare_tie_high]]
-set cluster_width 0
-foreach master [concat $spare_cells $tie_cells] {
-  incr cluster_width [[$db findMaster $master] getWidth]
+
+# CLUSTER LAYOUT
+# Two rows. A kind with two copies has one at the west end of a row and one at the east end of the
+# other, so that the copies stand apart. The single kinds fill the middle of both rows, within a few
+# um of the centre, and the ties stand between them and the ends.
+set west {0 {} 1 {}}
+set east {0 {} 1 {}}
+set middle {0 {} 1 {}}
+set ties {0 {} 1 {}}
+set row_widths {0 0 1 0}
+proc lighter_row {} {
+  return [expr {[dict get $::row_widths 0] <= [dict get $::row_widths 1] ? 0 : 1}]
+}
+set row 0
+foreach {master count} $spare_mix {
+  for {set index 0} {$index < $count / 2} {incr index} {
+    dict lappend west $row $master
+    dict set east [expr {1 - $row}] [linsert [dict get $east [expr {1 - $row}]] 0 $master]
+    dict incr row_widths 0 [width_of $master]
+    dict incr row_widths 1 [width_of $master]
+    set row [expr {1 - $row}]
+  }
+}
+set singles {}
+foreach {master count} $spare_mix {
+  if {$count % 2} {
+    lappend singles [list $master [width_of $master]]
+  }
+}
+foreach single [lsort -integer -decreasing -index 1 $singles] {
+  set row [lighter_row]
+  dict lappend middle $row [lindex $single 0]
+  dict incr row_widths $row [lindex $single 1]
+}
+foreach tie $tie_cells {
+  set row [lighter_row]
+  dict lappend ties $row $tie
+  dict incr row_widths $row [width_of $tie]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cluster_width [expr {max([dict get $row_widths 0], [dict get $row_widths 1])}]
+set cluster_width [expr {(($cluster_width + $site_width - 1) / $site_width) * $site_width}]
+set cluster_height [expr {2 * $row_height}]
+
+proc total_width {masters} {
+  set total 0
+  foreach master $masters {
+    incr total [width_of $master]
+  }
+  return $total
+}
+
+# Each cell as {master x row}, x from the cluster's west edge. The shorter row is centred, and as
+# many ties go west of the single kinds as bring these nearest the centre.
+set cluster_cells {}
+foreach row {0 1} {
+  set x [expr {(($cluster_width - [dict get $row_widths $row]) / 2 / $site_width) * $site_width}]
+  set row_ties [dict get $ties $row]
+  set west_space [expr {$cluster_width / 2 - $x - [total_width [dict get $west $row]] \
+    - [total_width [dict get $middle $row]] / 2}]
+  set west_ties 0
+  if {[llength $row_ties] > 0} {
+    set tie_width [width_of [lindex $row_ties 0]]
+    set west_ties [expr {max(0, min([llength $row_ties], round($west_space / double($tie_width))))}]
+  }
+  set order [concat [dict get $west $row] [lrange $row_ties 0 $west_ties-1] [dict get $middle $row] \
+    [lrange $row_ties $west_ties end] [dict get $east $row]]
+  foreach master $order {
+    lappend cluster_cells [list $master $x $row]
+    incr x [width_of $master]
+  }
 }
 
 # PLACEABLE ROWS
 # Rows already stop at the macros' halos, the keep-out and the inner bank gaps. The wrapper strips
-# in front of the macros and any hard blockage are taken out here as well. Only where no other spot
-# is within reach does a cluster go into a strip: the burst-buffer bands are strips from end to end.
-set held_boxes(hard) {}
+# in front of the macros and any hard blockage are held as well, so no cluster stands between a
+# macro and its wrapper registers.
+set held_boxes {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     set box [$blockage getBBox]
-    lappend held_boxes(hard) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set held_boxes(strips) $held_boxes(hard)
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    lappend held_boxes(strips) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set held strips
 
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lassign [$row getOrigin] origin_x origin_y
-  lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
 }
 set rows [lsort -integer -index 0 $rows]
-set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
+set row_base [lindex $rows 0 0]
+foreach row $rows {
+  lappend rows_from([lindex $row 0]) $row
+}
+
+# Two stacked rows that share a stretch at least a cluster long.
+set double_rows {}
+foreach lower $rows {
+  lassign $lower y1 y2 x1 x2 orient
+  if {![info exists rows_from($y2)]} {
+    continue
+  }
+  foreach upper $rows_from($y2) {
+    lassign $upper upper_y1 upper_y2 upper_x1 upper_x2 upper_orient
+    set left [expr {max($x1, $upper_x1)}]
+    set right [expr {min($x2, $upper_x2)}]
+    if {$right - $left >= $cluster_width} {
+      lappend double_rows [list $y1 $upper_y2 $left $right $orient $upper_orient]
+    }
+  }
+}
 
 proc overlapping {x1 y1 x2 y2 boxes} {
   set found {}
@@ -75,238 +165,353 @@ proc overlapping {x1 y1 x2 y2 boxes} {
   return $found
 }
 
-# The legal spot for a cluster closest to (x, y), as {distance x y orient}, within reach. Distance
-# is taken to the nearest point of the cluster.
+# The legal spot for a cluster closest to (x, y), as {distance x y orients}, within reach.
+# Distance is taken to the nearest point of the cluster.
 set cluster_boxes {}
 proc nearest_spot {x y reach} {
   set best {}
   set half [expr {$::cluster_width / 2}]
   set clearance [um 2.0]
-  foreach row $::rows {
-    lassign $row y1 y2 x1 x2 site orient
-    set dy [expr {abs(($y1 + $y2) / 2 - $y)}]
-    if {$dy > $reach || $x2 - $x1 < $::cluster_width} {
+  set blocked [concat $::held_boxes [lmap box $::cluster_boxes {
+    lassign $box bx1 by1 bx2 by2
+    list [expr {$bx1 - $clearance}] $by1 [expr {$bx2 + $clearance}] $by2
+  }]]
+  foreach double $::double_rows {
+    lassign $double y1 y2 x1 x2 lower_orient upper_orient
+    set dy [expr {max(0, $y1 - $y, $y - $y2)}]
+    if {$dy > $reach} {
       continue
     }
     set candidates [list [expr {$x - $half}]]
-    set blocked [concat $::held_boxes($::held) [lmap box $::cluster_boxes {
-      lassign $box bx1 by1 bx2 by2
-      list [expr {$bx1 - $clearance}] $by1 [expr {$bx2 + $clearance}] $by2
-    }]]
-    foreach box [overlapping $x1 $y1 $x2 $y2 $blocked] {
+    set in_rows [overlapping $x1 $y1 $x2 $y2 $blocked]
+    foreach box $in_rows {
       lappend candidates [expr {[lindex $box 0] - $::cluster_width}] [lindex $box 2]
     }
     set sites {}
     foreach left $candidates {
       set left [expr {max($x1, min($x2 - $::cluster_width, $left))}]
-      set first [expr {$x1 + (($left - $x1) / $site) * $site}]
-      lappend sites $first [expr {$first + $site}]
+      set first [expr {$x1 + (($left - $x1) / $::site_width) * $::site_width}]
+      lappend sites $first [expr {$first + $::site_width}]
     }
     foreach left $sites {
       if {$left < $x1 || $left + $::cluster_width > $x2} {
         continue
       }
-      if {[llength [overlapping $left $y1 [expr {$left + $::cluster_width}] $y2 $blocked]] > 0} {
+      if {[llength [overlapping $left $y1 [expr {$left + $::cluster_width}] $y2 $in_rows]] > 0} {
         continue
       }
       set distance [expr {$dy + max(0, $left - $x, $x - $left - $::cluster_width)}]
       if {$distance <= $reach && ($best == {} || $distance < [lindex $best 0])} {
-        set best [list $distance $left $y1 $orient]
+        set best [list $distance $left $y1 [list $lower_orient $upper_orient]]
       }
     }
   }
   return $best
 }
 
-# PLACED LOGIC
-# Standard-cell area in bins of 10 um, from the global placement.
-set bin [um 10.0]
-array set occupied {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] != "CORE" || ![$inst isPlaced]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set key "[expr {$x / $bin}],[expr {$y / $bin}]"
-  if {![info exists occupied($key)]} {
-    set occupied($key) 0
-  }
-  set occupied($key) [expr {$occupied($key) + double([$master getWidth]) * [$master getHeight]}]
-}
-
-proc crowding {left bottom} {
-  set margin $::bin
-  set total 0.0
-  for {set x [expr {($left - $margin) / $::bin}]} {$x <= ($left + $::cluster_width + $margin) / $::bin} {incr x} {
-    for {set y [expr {($bottom - $margin) / $::bin}]} {$y <= ($bottom + $::row_height + $margin) / $::bin} {incr y} {
-      if {[info exists ::occupied($x,$y)]} {
-        set total [expr {$total + $::occupied($x,$y)}]
-      }
-    }
-  }
-  return $total
-}
-
-# PLACEMENT OF THE CLUSTERS
-# A grid point on a macro or in a strip moves to the nearest legal spot within a pitch, or is
-# dropped. Of the legal spots near each point, within spare_shift, the one with the least logic
-# around it is taken, since every cell there must make way for the cluster. A coverage pass then
-# adds a cluster next to any row point left out of reach.
+# GRID
+# A staggered grid with points on the core's edges: rows of points pitch_y apart, points twice
+# pitch_x apart along a row, and alternate rows offset by pitch_x. Both pitches are rounded so that
+# they divide the core. A point on a macro, a halo or a strip moves to the nearest legal spot
+# within a pitch, or is dropped.
 set core [$block getCoreArea]
-set pitch [um $spare_pitch]
-set shift [um $spare_shift]
+lassign $spare_pitch pitch_x pitch_y
+set columns [expr {max(1, round(([$core xMax] - [$core xMin]) / double([um $pitch_x])))}]
+set grid_rows [expr {max(1, round(([$core yMax] - [$core yMin]) / double([um $pitch_y])))}]
+set pitch_x [expr {([$core xMax] - [$core xMin]) / $columns}]
+set pitch_y [expr {([$core yMax] - [$core yMin]) / $grid_rows}]
 set spots {}
-set grid_row 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  set offset [expr {($grid_row % 2) * $pitch}]
-  for {set x [expr {[$core xMin] + $pitch / 2 + $offset}]} {$x < [$core xMax]} {incr x [expr {2 * $pitch}]} {
-    set spot [nearest_spot $x $y $pitch]
+for {set grid_row 0} {$grid_row <= $grid_rows} {incr grid_row} {
+  set y [expr {[$core yMin] + $grid_row * $pitch_y}]
+  for {set column [expr {$grid_row % 2}]} {$column <= $columns} {incr column 2} {
+    set x [expr {[$core xMin] + $column * $pitch_x}]
+    set spot [nearest_spot $x $y [expr {max($pitch_x, $pitch_y)}]]
     if {$spot == {}} {
       continue
     }
-    lassign $spot distance left bottom orient
-    set best [list [crowding $left $bottom] $left $bottom $orient]
-    foreach dx [list -$shift [expr {-$shift / 2}] 0 [expr {$shift / 2}] $shift] {
-      foreach dy [list -$shift [expr {-$shift / 2}] 0 [expr {$shift / 2}] $shift] {
-        set near [nearest_spot [expr {$left + $cluster_width / 2 + $dx}] [expr {$bottom + $dy}] $shift]
-        if {$near == {}} {
-          continue
-        }
-        lassign $near distance near_left near_bottom near_orient
-        if {abs($near_left - $left) + abs($near_bottom - $bottom) > $shift} {
-          continue
-        }
-        set score [crowding $near_left $near_bottom]
-        if {$score < [lindex $best 0]} {
-          set best [list $score $near_left $near_bottom $near_orient]
-        }
-      }
-    }
-    lassign $best score left bottom orient
-    lappend spots [list $left $bottom $orient]
-    lappend cluster_boxes [list $left $bottom [expr {$left + $cluster_width}] [expr {$bottom + $row_height}]]
+    lassign $spot distance left bottom orients
+    lappend spots [list $left $bottom $orients]
+    lappend cluster_boxes [list $left $bottom [expr {$left + $cluster_width}] [expr {$bottom + $cluster_height}]]
   }
-  incr grid_row
 }
 set grid_clusters [llength $spots]
 
-# Every row is sampled along its middle, where the cells' centres lie, and at its end. The samples
-# are held a half step inside the reach, so that a cell between two samples is still within it.
-set step [um $spare_sample_step]
-set target [expr {[um $spare_reach] - $step / 2}]
+# REACH OF EACH KIND
+# A cell's centre lies on the middle line of its row, at least half the narrowest cell from the
+# row's ends, so reach is kept along those lines. Each line is split where it crosses a wrapper
+# strip, since the lines inside a strip are held to spare_strip_reach. For each line and kind,
+# what no spare of that kind reaches is a gap.
+set reach [um $spare_reach]
+set strip_reach [um $spare_strip_reach]
+set kinds [lsort -unique $spare_cells]
 
-proc distance_to {box x y} {
-  lassign $box x1 y1 x2 y2
-  return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
-}
-
-proc uncovered {points boxes} {
-  set left {}
-  foreach point $points {
-    lassign $point x y
-    set reached 0
-    foreach box $boxes {
-      if {[distance_to $box $x $y] <= $::target} {
-        set reached 1
-        break
-      }
-    }
-    if {!$reached} {
-      lappend left $point
-    }
+set narrowest {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] == "CORE" && ($narrowest == {} || [$master getWidth] < $narrowest)} {
+    set narrowest [$master getWidth]
   }
-  return $left
+}
+set strips {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
-set samples {}
+# lines as {row index, start, end, limit}
+set lines {}
 foreach row $rows {
   lassign $row y1 y2 x1 x2
-  for {set x $x1} {$x < $x2} {incr x $step} {
-    lappend samples [list $x [expr {($y1 + $y2) / 2}]]
+  set index [expr {($y1 - $row_base) / $row_height}]
+  set start [expr {$x1 + $narrowest / 2}]
+  set end [expr {$x2 - $narrowest / 2}]
+  set cuts {}
+  foreach strip [overlapping $start $y1 $end $y2 $strips] {
+    lassign $strip strip_x1 strip_y1 strip_x2 strip_y2
+    lappend cuts [list [expr {max($start, $strip_x1)}] [expr {min($end, $strip_x2)}]]
   }
-  lappend samples [list $x2 [expr {($y1 + $y2) / 2}]]
+  set position $start
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_start cut_end
+    if {$cut_start > $position} {
+      lappend lines [list $index $position $cut_start $reach]
+    }
+    lappend lines [list $index [expr {max($position, $cut_start)}] $cut_end $strip_reach]
+    set position [expr {max($position, $cut_end)}]
+  }
+  if {$position < $end} {
+    lappend lines [list $index $position $end $reach]
+  }
 }
 
-# The first point out of reach gets a cluster. Of the legal spots near it, and near points half
-# a reach away on each side, the one that brings most of the other points into reach is taken.
-set added 0
-set open_points [uncovered $samples $cluster_boxes]
-set shift [expr {$target / 2}]
-while {[llength $open_points] > 0} {
-  lassign [lindex $open_points 0] x y
-  set best {}
-  set best_count -1
-  foreach {dx dy} [list 0 0 $shift 0 -$shift 0 0 $shift 0 -$shift $shift $shift -$shift $shift $shift -$shift -$shift -$shift] {
-    foreach held {strips hard} {
-      set spot [nearest_spot [expr {$x + $dx}] [expr {$y + $dy}] $target]
-      if {$spot != {}} {
-        break
+proc kind_boxes {left bottom} {
+  set boxes [dict create]
+  foreach cell $::cluster_cells {
+    lassign $cell master x row
+    if {$master ni $::kinds} {
+      continue
+    }
+    set x1 [expr {$left + $x}]
+    set y1 [expr {$bottom + $row * $::row_height}]
+    dict lappend boxes $master [list $x1 $y1 [expr {$x1 + [width_of $master]}] [expr {$y1 + $::row_height}]]
+  }
+  return $boxes
+}
+
+# The stretch of a line that a box reaches, or {}.
+proc stretch {box index limit} {
+  lassign $box x1 y1 x2 y2
+  set middle [expr {$::row_base + $index * $::row_height + $::row_height / 2}]
+  set slack [expr {$limit - max(0, $y1 - $middle, $middle - $y2)}]
+  if {$slack < 0} {
+    return {}
+  }
+  return [list [expr {$x1 - $slack}] [expr {$x2 + $slack}]]
+}
+
+# Each kind's boxes by row index, for the rows within the larger limit of them.
+set far [expr {max($reach, $strip_reach)}]
+proc cover {left bottom} {
+  dict for {master boxes} [kind_boxes $left $bottom] {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set first [expr {max(0, ($y1 - $::far - $::row_base) / $::row_height - 1)}]
+      set last [expr {($y2 + $::far - $::row_base) / $::row_height + 1}]
+      for {set index $first} {$index <= $last} {incr index} {
+        lappend ::covered($master,$index) $box
       }
     }
-    if {$spot == {}} {
-      continue
+  }
+}
+
+foreach spot $spots {
+  cover {*}[lrange $spot 0 1]
+}
+
+# gaps as {master, row index, start, end, limit}
+set gaps {}
+foreach line $lines {
+  lassign $line index line_start line_end limit
+  foreach master $kinds {
+    set stretches {}
+    if {[info exists covered($master,$index)]} {
+      foreach box $covered($master,$index) {
+        set reached [stretch $box $index $limit]
+        if {$reached != {}} {
+          lappend stretches $reached
+        }
+      }
     }
-    lassign $spot distance left bottom orient
-    set box [list $left $bottom [expr {$left + $cluster_width}] [expr {$bottom + $row_height}]]
-    if {[distance_to $box $x $y] > $target} {
-      continue
+    set position $line_start
+    foreach reached [lsort -integer -index 0 $stretches] {
+      lassign $reached start end
+      if {$start > $position && $position < $line_end} {
+        lappend gaps [list $master $index $position [expr {min($start, $line_end)}] $limit]
+      }
+      set position [expr {max($position, $end)}]
     }
-    set count [expr {[llength $open_points] - [llength [uncovered $open_points [list $box]]]}]
-    if {$count > $best_count} {
-      set best_count $count
-      set best [list $left $bottom $orient $box]
+    if {$position < $line_end} {
+      lappend gaps [list $master $index $position $line_end $limit]
     }
   }
-  set held strips
+}
+
+# Length of the gaps that a cluster at (left, bottom) would close, and the gaps left after it.
+proc closing {left bottom gaps} {
+  set closed 0
+  set boxes [kind_boxes $left $bottom]
+  set left_over {}
+  foreach gap $gaps {
+    lassign $gap master index start end limit
+    set pieces [list [list $start $end]]
+    foreach box [dict get $boxes $master] {
+      set reached [stretch $box $index $limit]
+      if {$reached == {}} {
+        continue
+      }
+      lassign $reached reach_start reach_end
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece piece_start piece_end
+        if {$reach_end <= $piece_start || $reach_start >= $piece_end} {
+          lappend cut $piece
+          continue
+        }
+        if {$reach_start > $piece_start} {
+          lappend cut [list $piece_start $reach_start]
+        }
+        if {$reach_end < $piece_end} {
+          lappend cut [list $reach_end $piece_end]
+        }
+      }
+      set pieces $cut
+    }
+    set length 0
+    foreach piece $pieces {
+      lassign $piece piece_start piece_end
+      incr length [expr {$piece_end - $piece_start}]
+      lappend left_over [list $master $index $piece_start $piece_end $limit]
+    }
+    incr closed [expr {$end - $start - $length}]
+  }
+  return [list $closed $left_over]
+}
+
+# COVERAGE
+# The first gap gets a cluster that reaches its middle, or else one of its ends. Of the legal spots
+# near that point, and near points a quarter, a half, three quarters and nearly the whole limit
+# away in sixteen directions, the one that closes the most gap length is taken. A gap that no spot
+# reaches is reported and left, and the floorplan check then fails on it.
+proc offsets {limit} {
+  set found [list 0 0]
+  foreach share {0.25 0.5 0.75 0.95} {
+    set radius [expr {round($share * $limit)}]
+    foreach part {0 0.25 0.5 0.75} {
+      set along [expr {round($part * $radius)}]
+      set across [expr {$radius - $along}]
+      lappend found $across $along [expr {-$along}] $across [expr {-$across}] [expr {-$along}] $along [expr {-$across}]
+    }
+  }
+  return $found
+}
+
+set added 0
+set unreached {}
+while {[llength $gaps] > 0} {
+  set gaps [lsort -integer -index 2 [lsort -integer -index 1 $gaps]]
+  lassign [lindex $gaps 0] master index start end limit
+  set y [expr {$row_base + $index * $row_height + $row_height / 2}]
+  set best {}
+  foreach x [list [expr {($start + $end) / 2}] $start [expr {$end - 1}]] {
+    set point [list [list $master $index $x [expr {$x + 1}] $limit]]
+    foreach {dx dy} [offsets $limit] {
+      set spot [nearest_spot [expr {$x + $dx}] [expr {$y + $dy}] $limit]
+      if {$spot == {}} {
+        continue
+      }
+      lassign $spot distance left bottom orients
+      if {[lindex [closing $left $bottom $point] 0] == 0} {
+        continue
+      }
+      lassign [closing $left $bottom $gaps] closed left_over
+      if {$best == {} || $closed > [lindex $best 0]} {
+        set best [list $closed $left $bottom $orients $left_over]
+      }
+    }
+    if {$best != {}} {
+      break
+    }
+  }
   if {$best == {}} {
-    error "no legal spot for a spare cluster within [expr {$target / double($dbu)}] um of ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    lappend unreached [lindex $gaps 0]
+    set gaps [lrange $gaps 1 end]
+    continue
   }
-  lassign $best left bottom orient box
-  lappend spots [list $left $bottom $orient]
-  lappend cluster_boxes $box
-  set open_points [uncovered $open_points [list $box]]
+  lassign $best closed left bottom orients gaps
+  lappend spots [list $left $bottom $orients]
+  lappend cluster_boxes [list $left $bottom [expr {$left + $cluster_width}] [expr {$bottom + $cluster_height}]]
   incr added
+}
+foreach gap $unreached {
+  lassign $gap master index start end limit
+  puts [format "spares: no spot reaches %s from row %d, x %.1f to %.1f um" $master $index \
+    [expr {$start / double($dbu)}] [expr {$end / double($dbu)}]]
 }
 
 # CELLS AND TIES
 # Spares are fixed in place, and the logic that stood there is moved aside by legalization. Repair
-# leaves the spares untouched. Their registers keep no such mark, since
-# the tree builder stops on a register that it may not touch.
+# leaves the spares untouched. Their registers keep no such mark, since the tree builder stops on a
+# register that it may not touch.
 set spots [lsort -integer -index 0 [lsort -integer -index 1 $spots]]
 set cluster 0
 set spare_area 0
 set tie_area 0
 foreach spot $spots {
-  lassign $spot x y orient
+  lassign $spot x y orients
   set prefix [format "spare_%03d" $cluster]
   set kind_count [dict create]
   set low_nets {}
   set high_nets {}
   set placed {}
-  foreach master $tie_cells {
+  set tie_high 0
+  set tie_low 0
+  foreach cell $cluster_cells {
+    lassign $cell master offset row
     if {$master == $spare_tie_high} {
-      set net [odb::dbNet_create $block "${prefix}_high[llength $high_nets]"]
-      set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_tiehi[llength $high_nets]"]
+      set net [odb::dbNet_create $block "${prefix}_high$tie_high"]
+      set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_tiehi$tie_high"]
       [$inst findITerm L_HI] connect $net
       lappend high_nets $net
-    } else {
-      set net [odb::dbNet_create $block "${prefix}_low[llength $low_nets]"]
-      set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_tielo[llength $low_nets]"]
+      incr tie_high
+      set tie_area [expr {$tie_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    } elseif {$master == $spare_tie_low} {
+      set net [odb::dbNet_create $block "${prefix}_low$tie_low"]
+      set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_tielo$tie_low"]
       [$inst findITerm L_LO] connect $net
       lappend low_nets $net
+      incr tie_low
+      set tie_area [expr {$tie_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    } else {
+      set kind [regsub {^sg13g2_} $master {}]
+      set index [expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}]
+      dict set kind_count $kind [expr {$index + 1}]
+      set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_${kind}_$index"]
+      set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     }
+    $inst setOrient [lindex $orients $row]
+    $inst setLocation [expr {$x + $offset}] [expr {$y + $row * $row_height}]
+    $inst setPlacementStatus FIRM
     lappend placed $inst
-    set tie_area [expr {$tie_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   }
 
+  # Inputs take the ties in cluster order, so each row's loads mostly share the ties of that row.
   set low_used 0
   set high_used 0
-  foreach master $spare_cells {
-    set kind [regsub {^sg13g2_} $master {}]
-    set index [expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}]
-    dict set kind_count $kind [expr {$index + 1}]
-    set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_${kind}_$index"]
+  foreach inst $placed {
+    if {[[$inst getMaster] getName] in [list $spare_tie_low $spare_tie_high]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] != "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
@@ -323,23 +528,9 @@ foreach spot $spots {
     if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1
     }
-    lappend placed $inst
-    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   }
-
   foreach net [concat $low_nets $high_nets] {
     $net setDoNotTouch 1
-  }
-
-  # ties in the middle, next to most of their loads
-  set order [concat [lrange $placed [llength $tie_cells] end-2] [lrange $placed 0 [llength $tie_cells]-1] \
-    [lrange $placed end-1 end]]
-  set left $x
-  foreach inst $order {
-    $inst setOrient $orient
-    $inst setLocation $left $y
-    $inst setPlacementStatus FIRM
-    incr left [[$inst getMaster] getWidth]
   }
   incr cluster
 }
@@ -347,7 +538,8 @@ foreach spot $spots {
 global_connect
 
 set area_unit [expr {double($dbu) * $dbu}]
-puts [format "spares: %d clusters (%d on the grid, %d for coverage), %d cells and %d ties a cluster" \
-  $cluster $grid_clusters $added [llength $spare_cells] [llength $tie_cells]]
+puts [format "spares: %d clusters (%d on the grid, %d for reach), %d cells and %d ties a cluster, %.2f x %.2f um" \
+  $cluster $grid_clusters $added [llength $spare_cells] [llength $tie_cells] \
+  [expr {$cluster_width / double($dbu)}] [expr {$cluster_height / double($dbu)}]]
 puts [format "spares: %.0f um2 of spare cells and %.0f um2 of ties" \
   [expr {$spare_area / $area_unit}] [expr {$tie_area / $area_unit}]]

@@ -5,6 +5,8 @@ import re
 import subprocess
 import sys
 
+import numpy
+
 LOWER_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLIES = ["VDD", "VSS", "IOVDD", "IOVSS"]
 EDGES = ["west", "east", "north", "south"]
@@ -16,7 +18,8 @@ foreach name {core_side core_margin core_utilization_target core_utilization_tol
               keepout_size keepout_gap macro_halo bank_gap pair_band south_row_lift
               tap_store_master burst_buffer_master channel_pattern lockup_master first_stage_pattern
               scan_chains scan_balance_pct signal_layers clock_layers tech_lef bondpad_lef
-              spare_tie_low spare_tie_high spare_tie_loads spare_reach spare_area_limits} {
+              spare_tie_low spare_tie_high spare_tie_loads spare_reach spare_strip_reach spare_area_limits
+              spare_drives} {
   puts "$name\t[set $name]"
 }
 foreach lef $cell_lefs {
@@ -61,11 +64,13 @@ def read_settings(path):
             settings[name] = value
     for name in ["core_side", "core_margin", "core_utilization_target", "core_utilization_tolerance",
                  "keepout_size", "keepout_gap", "macro_halo", "bank_gap", "pair_band", "south_row_lift",
-                 "scan_balance_pct", "spare_reach"]:
+                 "scan_balance_pct", "spare_reach", "spare_strip_reach"]:
         settings[name] = float(settings[name])
     settings["scan_chains"] = int(settings["scan_chains"])
     settings["spare_tie_loads"] = int(settings["spare_tie_loads"])
     settings["spare_area_limits"] = [float(value) for value in settings["spare_area_limits"].split()]
+    drives = settings["spare_drives"].split()
+    settings["spare_drives"] = {function: int(drive) for function, drive in zip(drives[::2], drives[1::2])}
     return settings
 
 
@@ -104,6 +109,11 @@ def via_from_rects(rects, scale):
         layers[layer] = box if old is None else [min(old[0], box[0]), min(old[1], box[1]),
                                                  max(old[2], box[2]), max(old[3], box[3])]
     return layers
+
+
+def function_and_drive(master):
+    match = re.fullmatch(r"sg13g2_(\w+)_(\d+)", master)
+    return (match.group(1), int(match.group(2))) if match else (master, 0)
 
 
 def clean(name):
@@ -145,6 +155,10 @@ class Design:
         self.blockages = re.findall(r"- (LAYER \S+|PLACEMENT)[^(]*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                     section(text, "BLOCKAGES"))
         self.rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+        self.regions = {}
+        for tokens in statements(section(text, "REGIONS")):
+            numbers = [int(token) for token in tokens[1:] if re.fullmatch(r"-?\d+", token)]
+            self.regions[clean(tokens[0])] = [numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4)]
         self.pins_of_net = {}
         self.net_of_pin = {}
         self.port_net = {}
@@ -548,8 +562,9 @@ class Checker:
         if not clusters:
             self.fail("spares", "the layout has no spare cluster")
             return
-        whole = []
         used = []
+        free = {master: [] for master in mix}
+        weak = {}
         spare_area = 0.0
         tie_area = 0.0
         for cluster, names in sorted(clusters.items()):
@@ -564,7 +579,13 @@ class Checker:
                     counts[master] = counts.get(master, 0) + 1
             if counts != mix:
                 self.fail("spares", f"{cluster} does not hold the mix of the settings")
-            cluster_used = []
+            strongest = {}
+            for master in counts:
+                function, drive = function_and_drive(master)
+                strongest[function] = max(strongest.get(function, 0), drive)
+            for function, drive in settings["spare_drives"].items():
+                if strongest.get(function, 0) < drive:
+                    weak.setdefault(function, []).append(cluster)
             for name in names:
                 master = self.design.components[name]["master"]
                 pins = self.design.masters[master]
@@ -584,10 +605,12 @@ class Checker:
                     if net and len(self.design.pins_of_net.get(net, [])) > 1 or net in self.design.port_net.values():
                         driving.append(net)
                 if driving:
-                    cluster_used.append(name)
+                    used.append(name)
                     if not self.eco:
                         self.fail("spares", f"{name} drives {driving[0]}")
                     continue
+                if master in free:
+                    free[master].append(self.design.box(name))
                 for pin in pins["inputs"]:
                     net = self.design.net_of_pin.get((name, pin))
                     if net is None:
@@ -602,41 +625,73 @@ class Checker:
                         self.fail("spares", f"{name}/{pin} is not tied {want} by a tie of its cluster")
                     elif any(not inst.startswith(cluster + "_") for inst in others):
                         self.fail("spares", f"{name}/{pin} shares net {net} with cells outside its cluster")
-            used += cluster_used
-            if not cluster_used and counts == mix:
-                boxes = [self.design.box(name) for name in names]
-                whole.append([min(b[0] for b in boxes), min(b[1] for b in boxes),
-                              max(b[2] for b in boxes), max(b[3] for b in boxes)])
         total = spare_area + tie_area
         low, high = settings["spare_area_limits"]
-        print(f"spares: {len(clusters)} clusters, {len(whole)} whole, {len(used)} cells used; "
+        print(f"spares: {len(clusters)} clusters, {len(used)} cells used; "
               f"{spare_area:.0f} um2 of spares and {tie_area:.0f} um2 of ties, {total:.0f} um2 "
               f"(limits {low:.0f} to {high:.0f})")
         if not low <= total <= high:
             self.fail("spares", f"{total:.0f} um2 of spares and ties is outside {low:.0f} to {high:.0f}")
 
-        # every standard cell within reach of a whole cluster
-        reach = settings["spare_reach"] * self.design.dbu
-        farthest = (0, None)
+        # drive
+        required = ", ".join(f"{function} x{drive}" for function, drive in settings["spare_drives"].items())
+        print(f"spares: every cluster holds at least {required}")
+        for function, names in sorted(weak.items()):
+            self.fail("spares", f"no {function} of drive {settings['spare_drives'][function]} or more "
+                                f"in {len(names)} clusters, first {names[0]}")
+
+        # wrapper strips
+        strips = [(region, box) for region, boxes in self.design.regions.items() for box in boxes]
+        if not strips:
+            self.fail("spares", "the layout has no wrapper strips to hold the clusters out of")
+        for cluster, names in sorted(clusters.items()):
+            boxes = [self.design.box(name) for name in names]
+            outline = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+            inside = [region for region, box in strips if overlaps(outline, box)]
+            if inside:
+                self.fail("spares", f"{cluster} lies in the wrapper strip {inside[0]}")
+
+        # reach of each kind
+        # A standard cell is a placed core cell that has a function: fillers, decaps, antenna diodes,
+        # ties and the spares themselves do not count. Its centre is measured to the nearest point of
+        # the nearest unused spare of each kind. A cell inside a wrapper strip, where no cluster may
+        # stand, is held to the strip reach instead.
+        names = []
+        centres = []
         for name, component in self.placed():
             master = self.design.masters[component["master"]]
-            if master["class"][:1] != ["CORE"] or name.startswith("spare_"):
+            if (master["class"][:1] != ["CORE"] or len(master["class"]) > 1 or component["master"] in ties
+                    or re.match(r"spare_\d+_", name)):
                 continue
             box = self.design.box(name)
-            x = (box[0] + box[2]) / 2
-            y = (box[1] + box[3]) / 2
-            distance = min(max(0, b[0] - x, x - b[2]) + max(0, b[1] - y, y - b[3]) for b in whole) \
-                if whole else float("inf")
-            if distance > farthest[0]:
-                farthest = (distance, name)
-        print(f"spares: the farthest standard cell, {farthest[1]}, is {self.um(farthest[0]):.1f} um "
-              f"from a whole cluster (reach {settings['spare_reach']:.0f} um)")
-        if farthest[0] > reach:
-            message = f"{farthest[1]} is {self.um(farthest[0]):.1f} um from the nearest whole cluster"
-            if self.eco:
-                print(f"spares: after the ECO, {message}; not judged, since used clusters are no longer whole")
-            else:
-                self.fail("spares", message)
+            names.append(name)
+            centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        if not names:
+            self.fail("spares", "the layout has no standard cell to measure the reach from")
+            return
+        x, y = numpy.array(centres, dtype=float).T
+        in_strip = numpy.zeros(len(names), dtype=bool)
+        for region, (x1, y1, x2, y2) in strips:
+            in_strip |= (x1 <= x) & (x <= x2) & (y1 <= y) & (y <= y2)
+        limits = [("", ~in_strip, settings["spare_reach"]), ("in a wrapper strip, ", in_strip, settings["spare_strip_reach"])]
+        for master in sorted(mix):
+            nearest = numpy.full(len(names), numpy.inf)
+            for x1, y1, x2, y2 in free[master]:
+                distance = numpy.maximum(0, numpy.maximum(x1 - x, x - x2)) + numpy.maximum(0, numpy.maximum(y1 - y, y - y2))
+                numpy.minimum(nearest, distance, out=nearest)
+            report = []
+            for place, selected, limit in limits:
+                if not selected.any():
+                    continue
+                far = int(numpy.flatnonzero(selected)[numpy.argmax(nearest[selected])])
+                report.append(f"{place}{names[far]} at {self.um(nearest[far]):.1f} um (reach {limit:.0f} um)")
+                if nearest[far] > limit * self.design.dbu:
+                    message = f"{place}{names[far]} is {self.um(nearest[far]):.1f} um from the nearest unused {master}"
+                    if self.eco:
+                        print(f"spares: after the ECO, {message}; not judged, since the ECO took spares")
+                    else:
+                        self.fail("spares", message)
+            print(f"spares: {master}, {len(free[master])} unused, farthest " + ", ".join(report))
 
     def run(self):
         self.check_utilization()

@@ -15,7 +15,7 @@ SETTINGS = os.path.join(HERE, "..", "flow", "settings.tcl")
 def bad_def(settings):
     # A floorplan with one of each fault: a cell in the keep-out, a Metal5 strap through it, a
     # tap-store row turned the wrong way, a pad on the wrong edge, a broken scan chain, and a spare
-    # cluster of one inverter whose input is wired to the flop, so no whole cluster is in reach.
+    # cluster of one inverter whose input is wired to the flop, so no spare is free to reach.
     dbu = 1000
     low = round(settings["core_margin"] * dbu)
     high = round((settings["core_margin"] + settings["core_side"]) * dbu)
@@ -51,24 +51,76 @@ def bad_def(settings):
     return "\n".join(lines) + "\n"
 
 
-def main():
-    settings = check_floorplan.read_settings(SETTINGS)
+def spares_def(settings):
+    # Three clusters of the settings' mix: spare_001 lacks the XNOR2, so the cell beside it is
+    # 317 um from the nearest one in spare_000 while every other kind is close; spare_002 has a
+    # second single-drive NAND2 in place of its double-drive one and stands in a wrapper strip.
+    dbu = 1000
+    low = round(settings["core_margin"] * dbu)
+    high = round((settings["core_margin"] + settings["core_side"]) * dbu)
+    mix = settings["spare_mix"]
+    without_xnor = {master: count for master, count in mix.items() if master != "sg13g2_xnor2_1"}
+    weak_nand = {master: count for master, count in mix.items() if master != "sg13g2_nand2_2"}
+    weak_nand["sg13g2_nand2_1"] += mix["sg13g2_nand2_2"]
+    components = []
+    for cluster, (x, y, masters) in enumerate([(100, 100, mix), (400, 100, without_xnor), (400, 600, weak_nand)]):
+        for master, count in masters.items():
+            for index in range(count):
+                components.append(f"- spare_{cluster:03d}_{master[len('sg13g2_'):]}_{index} {master} "
+                                  f"+ FIXED ( {low + x * dbu} {low + y * dbu} ) N ;")
+    components.append(f"- far_cell sg13g2_buf_1 + PLACED ( {low + 420 * dbu} {low + 100 * dbu} ) N ;")
+    lines = [
+        "VERSION 5.8 ;", "DESIGN hornsea_ubr ;", "UNITS DISTANCE MICRONS 1000 ;",
+        f"DIEAREA ( 0 0 ) ( {high + low} {high + low} ) ;",
+        f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+        "REGIONS 1 ;", f"- strip ( {low + 380 * dbu} {low + 590 * dbu} ) ( {low + 800 * dbu} {low + 620 * dbu} ) ;",
+        "END REGIONS",
+        "END DESIGN",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def run_check(text):
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "bad.def")
         with open(path, "w") as handle:
-            handle.write(bad_def(settings))
+            handle.write(text)
         result = subprocess.run([sys.executable, os.path.join(HERE, "check_floorplan.py"),
                                  "--def", path, "--settings", SETTINGS], capture_output=True, text=True)
     print(result.stdout, end="")
+    print(result.stderr, end="", file=sys.stderr)
+    return result
+
+
+def main():
+    settings = check_floorplan.read_settings(SETTINGS)
+    failed = False
+
+    result = run_check(bad_def(settings))
     expected = ["keep-out: stray", "keep-out: Metal5 shape of VDD", "macros:", "pin sides: core_clk is on the north edge",
                 "scan:", "utilization:", "spares: spare_000 does not hold the mix",
-                "spares: spare_000_inv_1_0/A is not tied low", "spares: stray is inf um",
-                "spares: 5 um2 of spares and ties is outside"]
+                "spares: spare_000_inv_1_0/A is not tied low", "spares: stray is inf um from the nearest unused",
+                "spares: 5 um2 of spares and ties is outside", "spares: the layout has no wrapper strips"]
     missing = [text for text in expected if f"FAIL {text}" not in result.stdout]
     if result.returncode != 1 or missing:
         print(f"check_floorplan.py missed faults: {missing} (exit {result.returncode})")
+        failed = True
+
+    result = run_check(spares_def(settings))
+    expected = ["spares: far_cell is 317.1 um from the nearest unused sg13g2_xnor2_1",
+                "spares: no nand2 of drive 2 or more in 1 clusters, first spare_002",
+                "spares: spare_002 lies in the wrapper strip strip"]
+    missing = [text for text in expected if f"FAIL {text}" not in result.stdout]
+    wrong = [line for line in result.stdout.splitlines()
+             if line.startswith("FAIL spares: far_cell") and "sg13g2_xnor2_1" not in line]
+    if result.returncode != 1 or missing or wrong:
+        print(f"check_floorplan.py missed spare faults: {missing}, or failed kinds in reach: {wrong} "
+              f"(exit {result.returncode})")
+        failed = True
+
+    if failed:
         return 1
-    print("check_floorplan.py caught every fault of the bad floorplan")
+    print("check_floorplan.py caught every fault of the bad floorplans")
     return 0
 
 
