@@ -36,9 +36,9 @@ set high_ties [expr {($high_loads + $spare_tie_loads - 1) / $spare_tie_loads}]
 set tie_cells [concat [lrepeat $low_ties $spare_tie_low] [lrepeat $high_ties $spare_tie_high]]
 
 # CLUSTER LAYOUT
-# Two rows. A kind with two copies has one at the west end of a row and one at the east end of the
-# other, so that the copies stand apart. The single kinds fill the middle of both rows, within a few
-# um of the centre, and the ties stand between them and the ends.
+# Two rows. A kind with two copies has one at the west end of one row and one at the east end of
+# the other. The single kinds fill the middle of both rows, so every kind comes within 16 um of the
+# cluster's centre, and the ties stand between them and the ends.
 set west {0 {} 1 {}}
 set east {0 {} 1 {}}
 set middle {0 {} 1 {}}
@@ -88,8 +88,7 @@ proc total_width {masters} {
   return $total
 }
 
-# Each cell as {master x row}, x from the cluster's west edge. The shorter row is centred, and as
-# many ties go west of the single kinds as bring these nearest the centre.
+# cells as {master x row}, x from the west edge
 set cluster_cells {}
 foreach row {0 1} {
   set x [expr {(($cluster_width - [dict get $row_widths $row]) / 2 / $site_width) * $site_width}]
@@ -111,8 +110,7 @@ foreach row {0 1} {
 
 # PLACEABLE ROWS
 # Rows already stop at the macros' halos, the keep-out and the inner bank gaps. The wrapper strips
-# in front of the macros and any hard blockage are held as well, so no cluster stands between a
-# macro and its wrapper registers.
+# and any hard blockage are held as well, so no cluster stands between a macro and its registers.
 set held_boxes {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -137,7 +135,7 @@ foreach row $rows {
   lappend rows_from([lindex $row 0]) $row
 }
 
-# Two stacked rows that share a stretch at least a cluster long.
+# row pairs that share a stretch a cluster long
 set double_rows {}
 foreach lower $rows {
   lassign $lower y1 y2 x1 x2 orient
@@ -165,8 +163,7 @@ proc overlapping {x1 y1 x2 y2 boxes} {
   return $found
 }
 
-# The legal spot for a cluster closest to (x, y), as {distance x y orients}, within reach.
-# Distance is taken to the nearest point of the cluster.
+# nearest legal spot as {distance x y orients}, distance to the cluster's outline
 set cluster_boxes {}
 proc nearest_spot {x y reach} {
   set best {}
@@ -210,10 +207,8 @@ proc nearest_spot {x y reach} {
 }
 
 # GRID
-# A staggered grid with points on the core's edges: rows of points pitch_y apart, points twice
-# pitch_x apart along a row, and alternate rows offset by pitch_x. Both pitches are rounded so that
-# they divide the core. A point on a macro, a halo or a strip moves to the nearest legal spot
-# within a pitch, or is dropped.
+# Points lie on the core's edges, so both pitches are rounded to divide the core. A point on a
+# macro, a halo or a strip moves to the nearest legal spot within a pitch, or is dropped.
 set core [$block getCoreArea]
 lassign $spare_pitch pitch_x pitch_y
 set columns [expr {max(1, round(([$core xMax] - [$core xMin]) / double([um $pitch_x])))}]
@@ -238,9 +233,8 @@ set grid_clusters [llength $spots]
 
 # REACH OF EACH KIND
 # A cell's centre lies on the middle line of its row, at least half the narrowest cell from the
-# row's ends, so reach is kept along those lines. Each line is split where it crosses a wrapper
-# strip, since the lines inside a strip are held to spare_strip_reach. For each line and kind,
-# what no spare of that kind reaches is a gap.
+# row's ends, so reach is kept along those lines. A line is split where it runs inside a wrapper
+# strip, which has a reach of its own. What no spare of a kind reaches is a gap of that kind.
 set reach [um $spare_reach]
 set strip_reach [um $spare_strip_reach]
 set kinds [lsort -unique $spare_cells]
@@ -266,10 +260,13 @@ foreach row $rows {
   set index [expr {($y1 - $row_base) / $row_height}]
   set start [expr {$x1 + $narrowest / 2}]
   set end [expr {$x2 - $narrowest / 2}]
+  set middle [expr {($y1 + $y2) / 2}]
   set cuts {}
-  foreach strip [overlapping $start $y1 $end $y2 $strips] {
+  foreach strip $strips {
     lassign $strip strip_x1 strip_y1 strip_x2 strip_y2
-    lappend cuts [list [expr {max($start, $strip_x1)}] [expr {min($end, $strip_x2)}]]
+    if {$strip_y1 <= $middle && $middle <= $strip_y2 && $strip_x1 < $end && $strip_x2 > $start} {
+      lappend cuts [list [expr {max($start, $strip_x1)}] [expr {min($end, $strip_x2)}]]
+    }
   }
   set position $start
   foreach cut [lsort -integer -index 0 $cuts] {
@@ -299,7 +296,7 @@ proc kind_boxes {left bottom} {
   return $boxes
 }
 
-# The stretch of a line that a box reaches, or {}.
+# stretch of a line that a box reaches, or {}
 proc stretch {box index limit} {
   lassign $box x1 y1 x2 y2
   set middle [expr {$::row_base + $index * $::row_height + $::row_height / 2}]
@@ -310,7 +307,7 @@ proc stretch {box index limit} {
   return [list [expr {$x1 - $slack}] [expr {$x2 + $slack}]]
 }
 
-# Each kind's boxes by row index, for the rows within the larger limit of them.
+# each kind's boxes by row index, for the rows within reach
 set far [expr {max($reach, $strip_reach)}]
 proc cover {left bottom} {
   dict for {master boxes} [kind_boxes $left $bottom] {
@@ -357,7 +354,7 @@ foreach line $lines {
   }
 }
 
-# Length of the gaps that a cluster at (left, bottom) would close, and the gaps left after it.
+# gap length that a cluster at (left, bottom) closes, and the gaps left
 proc closing {left bottom gaps} {
   set closed 0
   set boxes [kind_boxes $left $bottom]
@@ -505,7 +502,7 @@ foreach spot $spots {
     lappend placed $inst
   }
 
-  # Inputs take the ties in cluster order, so each row's loads mostly share the ties of that row.
+  # ties in cluster order, so most loads share a tie of their row
   set low_used 0
   set high_used 0
   foreach inst $placed {
