@@ -309,8 +309,8 @@ alone. Each change was also simulated against the 1.0 RTL. Rows E1 to E7 are the
        both write-backs the burst count read 6 instead of 7. Without the seed beat registers the
        beat arrives in the slot's first cycle and the count reads 7.
      - Fixed by the timing of the change in E2. The count is status only.
-     - a simulation of the tap store alone, outside the repository; the locked bench has no
-       such case
+     - bench profiles, counts case (from release 1.3, runs/r24): fails on the 1.0 RTL; the
+       bench probes hold its four pairs in the window (G6)
    * - E6
      - minor
      - Clock gating: registers written in the same block as gated ones must stay ungated where
@@ -325,8 +325,9 @@ alone. Each change was also simulated against the 1.0 RTL. Rows E1 to E7 are the
      - minor
      - Every clock gate's test enable is ``test_mode``, so scan capture clocks every flop and
        cannot observe the gates' functional enables.
-     - No change: the gates keep the 1.0 scheme. Listed as a test weakness.
-     - none (listed in the README)
+     - Releases 1.1 and 1.2 kept the 1.0 scheme. From release 1.3 every gate's test enable is
+       ``scan_en`` (G1 to G4).
+     - ``make scan-check``, gated capture case (runs/r24)
 
 Release 1.2 spare cells and first ECO
 -------------------------------------
@@ -423,9 +424,9 @@ r22.
      - The profiles run also commits 0xFF, seeds a second burst on that profile before the first
        one's write-back, and reads back 0xFF after both. The netlist after the ECO is held to the
        RTL by equivalence, since the bench runs on the RTL only.
-     - not covered by the bench: the ECO's bench cases read back after each burst (r21), so the
-       carry at 0xFF is held only by the equivalence of the ECO layout to the patched RTL (r22, r23)
-       and by the simulation of the tap store alone, outside the repository (F4); listed as open
+     - in release 1.2 only by the equivalence of the ECO layout to the patched RTL (r22, r23) and
+       by the simulation of the tap store alone (F4); from release 1.3 by the bench profiles run,
+       counts case, which fails on the 1.1 RTL and on a carry that wraps (runs/r24)
    * - F6
      - minor
      - The Interface specification, section Flops off the chains, says that no flop is left off the
@@ -442,9 +443,8 @@ r22.
        81.6 um long with the registers at one end, so a needed kind can be up to about 80 um beyond
        the 200 um. The check passes on the routed base layout (farthest cell 193.8 um, a filler),
        and yet the count logic of F2 has no usable cluster in reach of its slack.
-     - Not changed: the check keeps the 200 um reach to a whole cluster. The first ECO needed three
-       clusters and the masks of eight bits to meet its slack (r22), which is listed as a weakness of
-       the plan for wide changes.
+     - Not changed in release 1.2. From release 1.3 the check measures the reach of each kind, and
+       the cluster carries double drives (G8, G9, runs/r25).
      - floorplan check on the routed base layout, run outside the repository
    * - F8
      - minor

@@ -17,8 +17,10 @@ corner. Each channel carries 5.12 Msym/s, so a channel delivers one symbol every
 cycles. The design holds about 74,000 cells with four lanes (86,000 in release 1.0), twelve SRAM
 macros and 71 pads in an 80-lead QFN.
 
-This specification describes release 1.2: the RTL of release 1.1 on a base layout with spare
-cells, and one metal-only change on that layout that stops the profile's write-back count at 255.
+This specification describes release 1.3, the full build that follows the metal-only change of
+release 1.2. Its RTL stops the profile's write-back count at 255, as release 1.2 did in metal, and
+takes every clock gate's test enable from ``scan_en``. Its layout carries spare cells within reach
+of every cell by kind.
 
 What is seen at the pins and registers is specified in the Interface specification.
 
@@ -715,30 +717,10 @@ we allow. The floorplan check holds the layout to the mix, the ties, the area an
 Metal-only change of release 1.2
 --------------------------------
 
-Release 1.2 stops the profile's write-back count at 255 (section Tap store) by a change of metal
-alone on the base layout. The patched RTL is ``(match_count == 8'hFF) ? 8'hFF : match_count + 1``,
-so each bit of the new count is the old increment's bit with the wrap (``match_count`` all ones)
-ORed in. The increment sits on a path with about 0.84 ns of slack at the slow corner, and the
-nearest clusters stand 130 to 170 um from its gates, so the mapping is laid out for time:
-
-* ``eco/count_function.py`` traces each count bit from its ``slot_status`` register back through
-  buffers and inverters to the gate that computes it, simulates the logic behind those gates on
-  4,096 random patterns, and finds the earliest nets that carry bits 2 to 7 of ``match_count`` and
-  the carry into bit 7. Bit 0 of ``match_count`` is the count's bit 0 inverted, and where it is high
-  bit 1 is the count's bit 1 inverted, so those two are read from the count's own nets. The
-  increment's own low nets are left alone, because their weak drivers set the timing of every
-  carry above them.
-* The wrap is the AND of the eight bits, a tree of NAND2, NOR2 and OR2 in one cluster (A21OI with
-  its third input tied low and O21AI with its third input tied high stand in for NAND2 and NOR2).
-  The cluster's strong buffer drives the inverted wrap to the masks.
-* The saturated top bit is the OR of ``match_count[7]`` and its carry, one gate in place of the
-  increment's own.
-* Each other bit's gate output gets a mask, an AND2 with the inverted wrap for an inverted bit or an
-  OR2 with the wrap for a true one, which takes every load of that net except the increment's own
-  gates. A MUX2 whose select takes the bit stands in for AND2.
-
-Only the touched nets and the ties whose loads changed are routed again, and the result is finished,
-filled and written out as the base layout is.
+Release 1.2 stopped the write-back count at 255 by a change of metal alone on its base layout,
+built from 17 spares of two clusters, and signed off with no cell added, removed, moved or
+resized (run records r20 to r23). Its patch, mapping script and sign-off configuration belong to
+release 1.2 (commit e5a5657). From release 1.3 the change is part of the RTL.
 
 Pads and bonding
 ----------------
@@ -816,17 +798,14 @@ Budgets
    * - Workload power at the typical corner, release 1.1
      - at most 68.2 mW, 10% below release 1.0
      - sign-off power
-   * - Spare cells with their ties, release 1.2
+   * - Spare cells with their ties, from release 1.3
      - 1% to 2% of release 1.1's standard-cell area, every standard cell within 200 um of a
-       whole cluster
+       spare of each kind, a double-drive NAND2, NOR2 and AND2 and an eight-fold buffer in every
+       cluster
      - floorplan check script
-   * - Global-route overflow of the base layout, release 1.2
-     - no more than release 1.1's 16 tracks (none is the aim)
+   * - Global-route overflow before detailed routing, from release 1.2
+     - no more than release 1.2's 16 tracks (none is the aim)
      - routing stage
-   * - The metal-only change of release 1.2
-     - no cell added, removed, moved or resized; base layers, clock tree, pins and outline as
-       in the base layout
-     - ECO sign-off (``frozen``, goals)
    * - Cell count
      - about 86,000 after the first synthesis (33,000 planned), 73,898 at the release 1.1
        freeze, at most 1.5 x 66,000
