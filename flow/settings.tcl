@@ -153,11 +153,10 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_loads 8
 # Every standard cell lies within this Manhattan distance of a spare of each kind. No cluster may
-# stand in a wrapper strip, and the middle of a burst-buffer band lies 208 um from the band's ends
-# and 187 to 191 um from the nearest rows beyond its macros, so cells inside a strip are held to
-# the second figure.
+# stand in a tap-store strip. The middle of a burst-buffer band lies 208 um from the band's ends
+# and 187 to 191 um from the nearest rows beyond its macros, so each band holds one cluster at its
+# middle, inside the strips, where the read paths keep over 2 ns of slack.
 set spare_reach 200.0
-set spare_strip_reach 210.0
 # Clusters stand on a staggered grid, x and y pitch: rows of points a pitch apart, points two
 # pitches apart along a row, alternate rows offset by one. No point of the open core is then more
 # than a pitch from a grid point, and every kind comes within 16 um of its cluster's centre. A

@@ -118,9 +118,18 @@ foreach blockage [$block getBlockages] {
     lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set tap_store_held $held_boxes
+set buffer_strips {}
 foreach region [$block getRegions] {
+  set macro [$block findInst [string range [$region getName] 0 end-[string length _pins]]]
   foreach box [$region getBoundaries] {
-    lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend held_boxes $held
+    if {$macro == "NULL" || [[$macro getMaster] getName] != $burst_buffer_master} {
+      lappend tap_store_held $held
+    } else {
+      lappend buffer_strips $held
+    }
   }
 }
 
@@ -165,11 +174,14 @@ proc overlapping {x1 y1 x2 y2 boxes} {
 
 # nearest legal spot as {distance x y orients}, distance to the cluster's outline
 set cluster_boxes {}
-proc nearest_spot {x y reach} {
+proc nearest_spot {x y reach {held {}}} {
+  if {$held == {}} {
+    set held $::held_boxes
+  }
   set best {}
   set half [expr {$::cluster_width / 2}]
   set clearance [um 2.0]
-  set blocked [concat $::held_boxes [lmap box $::cluster_boxes {
+  set blocked [concat $held [lmap box $::cluster_boxes {
     lassign $box bx1 by1 bx2 by2
     list [expr {$bx1 - $clearance}] $by1 [expr {$bx2 + $clearance}] $by2
   }]]
@@ -231,12 +243,42 @@ for {set grid_row 0} {$grid_row <= $grid_rows} {incr grid_row} {
 }
 set grid_clusters [llength $spots]
 
+# BURST-BUFFER BANDS
+# The strips of a pair of burst buffers fill the band between them from end to end. Its middle
+# lies 208 um from the band's ends and 187 to 191 um from the rows beyond the macros, which leaves
+# a kind there 9 to 13 um in x, so each band gets a cluster at its middle, inside the strips. The
+# burst buffers' read paths keep over 2 ns of slack, and no cluster goes into a tap-store strip.
+set bands {}
+foreach strip [lsort -integer -index 1 $buffer_strips] {
+  lassign $strip x1 y1 x2 y2
+  lassign [lindex $bands end] last_x1 last_y1 last_x2 last_y2
+  if {[llength $bands] > 0 && $last_x1 == $x1 && $last_x2 == $x2 && $last_y2 == $y1} {
+    set bands [lreplace $bands end end [list $x1 $last_y1 $x2 $y2 2]]
+  } else {
+    lappend bands [list $x1 $y1 $x2 $y2 1]
+  }
+}
+set band_clusters 0
+foreach band $bands {
+  lassign $band x1 y1 x2 y2 strip_count
+  if {$strip_count < 2} {
+    continue
+  }
+  set spot [nearest_spot [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $pitch_y $tap_store_held]
+  if {$spot == {}} {
+    continue
+  }
+  lassign $spot distance left bottom orients
+  lappend spots [list $left $bottom $orients]
+  lappend cluster_boxes [list $left $bottom [expr {$left + $cluster_width}] [expr {$bottom + $cluster_height}]]
+  incr band_clusters
+}
+
 # REACH OF EACH KIND
 # A cell's centre lies on the middle line of its row, at least half the narrowest cell from the
-# row's ends, so reach is kept along those lines. A line is split where it runs inside a wrapper
-# strip, which has a reach of its own. What no spare of a kind reaches is a gap of that kind.
+# row's ends, so reach is kept along those lines. What no spare of a kind reaches is a gap of that
+# kind.
 set reach [um $spare_reach]
-set strip_reach [um $spare_strip_reach]
 set kinds [lsort -unique $spare_cells]
 
 set narrowest {}
@@ -246,40 +288,12 @@ foreach inst [$block getInsts] {
     set narrowest [$master getWidth]
   }
 }
-set strips {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
 # lines as {row index, start, end, limit}
 set lines {}
 foreach row $rows {
   lassign $row y1 y2 x1 x2
   set index [expr {($y1 - $row_base) / $row_height}]
-  set start [expr {$x1 + $narrowest / 2}]
-  set end [expr {$x2 - $narrowest / 2}]
-  set middle [expr {($y1 + $y2) / 2}]
-  set cuts {}
-  foreach strip $strips {
-    lassign $strip strip_x1 strip_y1 strip_x2 strip_y2
-    if {$strip_y1 <= $middle && $middle <= $strip_y2 && $strip_x1 < $end && $strip_x2 > $start} {
-      lappend cuts [list [expr {max($start, $strip_x1)}] [expr {min($end, $strip_x2)}]]
-    }
-  }
-  set position $start
-  foreach cut [lsort -integer -index 0 $cuts] {
-    lassign $cut cut_start cut_end
-    if {$cut_start > $position} {
-      lappend lines [list $index $position $cut_start $reach]
-    }
-    lappend lines [list $index [expr {max($position, $cut_start)}] $cut_end $strip_reach]
-    set position [expr {max($position, $cut_end)}]
-  }
-  if {$position < $end} {
-    lappend lines [list $index $position $end $reach]
-  }
+  lappend lines [list $index [expr {$x1 + $narrowest / 2}] [expr {$x2 - $narrowest / 2}] $reach]
 }
 
 proc kind_boxes {left bottom} {
@@ -308,13 +322,12 @@ proc stretch {box index limit} {
 }
 
 # each kind's boxes by row index, for the rows within reach
-set far [expr {max($reach, $strip_reach)}]
 proc cover {left bottom} {
   dict for {master boxes} [kind_boxes $left $bottom] {
     foreach box $boxes {
       lassign $box x1 y1 x2 y2
-      set first [expr {max(0, ($y1 - $::far - $::row_base) / $::row_height - 1)}]
-      set last [expr {($y2 + $::far - $::row_base) / $::row_height + 1}]
+      set first [expr {max(0, ($y1 - $::reach - $::row_base) / $::row_height - 1)}]
+      set last [expr {($y2 + $::reach - $::row_base) / $::row_height + 1}]
       for {set index $first} {$index <= $last} {incr index} {
         lappend ::covered($master,$index) $box
       }
@@ -398,8 +411,9 @@ proc closing {left bottom gaps} {
 # COVERAGE
 # The first gap gets a cluster that reaches its middle, or else one of its ends. Of the legal spots
 # near that point, and near points a quarter, a half, three quarters and nearly the whole limit
-# away in sixteen directions, the one that closes the most gap length is taken. A gap that no spot
-# reaches is reported and left, and the floorplan check then fails on it.
+# away in sixteen directions, the one that closes the most gap length is taken. Where no spot
+# outside the strips reaches the gap's middle, spots in the burst-buffer strips are tried as well.
+# A gap that no spot reaches is reported and left, and the floorplan check then fails on it.
 proc offsets {limit} {
   set found [list 0 0]
   foreach share {0.25 0.5 0.75 0.95} {
@@ -420,10 +434,11 @@ while {[llength $gaps] > 0} {
   lassign [lindex $gaps 0] master index start end limit
   set y [expr {$row_base + $index * $row_height + $row_height / 2}]
   set best {}
-  foreach x [list [expr {($start + $end) / 2}] $start [expr {$end - 1}]] {
+  foreach {x held} [list [expr {($start + $end) / 2}] $held_boxes $start $held_boxes [expr {$end - 1}] $held_boxes \
+      [expr {($start + $end) / 2}] $tap_store_held] {
     set point [list [list $master $index $x [expr {$x + 1}] $limit]]
     foreach {dx dy} [offsets $limit] {
-      set spot [nearest_spot [expr {$x + $dx}] [expr {$y + $dy}] $limit]
+      set spot [nearest_spot [expr {$x + $dx}] [expr {$y + $dy}] $limit $held]
       if {$spot == {}} {
         continue
       }
@@ -535,8 +550,8 @@ foreach spot $spots {
 global_connect
 
 set area_unit [expr {double($dbu) * $dbu}]
-puts [format "spares: %d clusters (%d on the grid, %d for reach), %d cells and %d ties a cluster, %.2f x %.2f um" \
-  $cluster $grid_clusters $added [llength $spare_cells] [llength $tie_cells] \
+puts [format "spares: %d clusters (%d on the grid, %d in burst-buffer bands, %d for reach), %d cells and %d ties a cluster, %.2f x %.2f um" \
+  $cluster $grid_clusters $band_clusters $added [llength $spare_cells] [llength $tie_cells] \
   [expr {$cluster_width / double($dbu)}] [expr {$cluster_height / double($dbu)}]]
 puts [format "spares: %.0f um2 of spare cells and %.0f um2 of ties" \
   [expr {$spare_area / $area_unit}] [expr {$tie_area / $area_unit}]]

@@ -18,7 +18,7 @@ foreach name {core_side core_margin core_utilization_target core_utilization_tol
               keepout_size keepout_gap macro_halo bank_gap pair_band south_row_lift
               tap_store_master burst_buffer_master channel_pattern lockup_master first_stage_pattern
               scan_chains scan_balance_pct signal_layers clock_layers tech_lef bondpad_lef
-              spare_tie_low spare_tie_high spare_tie_loads spare_reach spare_strip_reach spare_area_limits
+              spare_tie_low spare_tie_high spare_tie_loads spare_reach spare_area_limits
               spare_drives} {
   puts "$name\t[set $name]"
 }
@@ -64,7 +64,7 @@ def read_settings(path):
             settings[name] = value
     for name in ["core_side", "core_margin", "core_utilization_target", "core_utilization_tolerance",
                  "keepout_size", "keepout_gap", "macro_halo", "bank_gap", "pair_band", "south_row_lift",
-                 "scan_balance_pct", "spare_reach", "spare_strip_reach"]:
+                 "scan_balance_pct", "spare_reach"]:
         settings[name] = float(settings[name])
     settings["scan_chains"] = int(settings["scan_chains"])
     settings["spare_tie_loads"] = int(settings["spare_tie_loads"])
@@ -641,21 +641,28 @@ class Checker:
                                 f"in {len(names)} clusters, first {names[0]}")
 
         # wrapper strips
+        # A strip is named after its macro. Clusters may stand in a burst buffer's strip, never in any
+        # other, and a strip whose macro is not found counts as another.
         strips = [(region, box) for region, boxes in self.design.regions.items() for box in boxes]
         if not strips:
             self.fail("spares", "the layout has no wrapper strips to hold the clusters out of")
+        buffer_master = settings["burst_buffer_master"]
+        held = [(region, box) for region, box in strips
+                if self.design.components.get(region[:-len("_pins")], {}).get("master") != buffer_master
+                or not region.endswith("_pins")]
         for cluster, names in sorted(clusters.items()):
             boxes = [self.design.box(name) for name in names]
             outline = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
-            inside = [region for region, box in strips if overlaps(outline, box)]
+            inside = [region for region, box in held if overlaps(outline, box)]
             if inside:
                 self.fail("spares", f"{cluster} lies in the wrapper strip {inside[0]}")
+            elif any(overlaps(outline, box) for _, box in strips):
+                print(f"spares: {cluster} stands in a burst-buffer strip")
 
         # reach of each kind
         # A standard cell is a placed core cell that has a function: fillers, decaps, antenna diodes,
         # ties and the spares themselves do not count. Its centre is measured to the nearest point of
-        # the nearest unused spare of each kind. A cell inside a wrapper strip, where no cluster may
-        # stand, is held to the strip reach instead.
+        # the nearest unused spare of each kind.
         names = []
         centres = []
         for name, component in self.placed():
@@ -670,28 +677,21 @@ class Checker:
             self.fail("spares", "the layout has no standard cell to measure the reach from")
             return
         x, y = numpy.array(centres, dtype=float).T
-        in_strip = numpy.zeros(len(names), dtype=bool)
-        for region, (x1, y1, x2, y2) in strips:
-            in_strip |= (x1 <= x) & (x <= x2) & (y1 <= y) & (y <= y2)
-        limits = [("", ~in_strip, settings["spare_reach"]), ("in a wrapper strip, ", in_strip, settings["spare_strip_reach"])]
+        limit = settings["spare_reach"]
         for master in sorted(mix):
             nearest = numpy.full(len(names), numpy.inf)
             for x1, y1, x2, y2 in free[master]:
                 distance = numpy.maximum(0, numpy.maximum(x1 - x, x - x2)) + numpy.maximum(0, numpy.maximum(y1 - y, y - y2))
                 numpy.minimum(nearest, distance, out=nearest)
-            report = []
-            for place, selected, limit in limits:
-                if not selected.any():
-                    continue
-                far = int(numpy.flatnonzero(selected)[numpy.argmax(nearest[selected])])
-                report.append(f"{place}{names[far]} at {self.um(nearest[far]):.1f} um (reach {limit:.0f} um)")
-                if nearest[far] > limit * self.design.dbu:
-                    message = f"{place}{names[far]} is {self.um(nearest[far]):.1f} um from the nearest unused {master}"
-                    if self.eco:
-                        print(f"spares: after the ECO, {message}; not judged, since the ECO took spares")
-                    else:
-                        self.fail("spares", message)
-            print(f"spares: {master}, {len(free[master])} unused, farthest " + ", ".join(report))
+            far = int(numpy.argmax(nearest))
+            print(f"spares: {master}, {len(free[master])} unused, farthest {names[far]} at "
+                  f"{self.um(nearest[far]):.1f} um (reach {limit:.0f} um)")
+            if nearest[far] > limit * self.design.dbu:
+                message = f"{names[far]} is {self.um(nearest[far]):.1f} um from the nearest unused {master}"
+                if self.eco:
+                    print(f"spares: after the ECO, {message}; not judged, since the ECO took spares")
+                else:
+                    self.fail("spares", message)
 
     def run(self):
         self.check_utilization()

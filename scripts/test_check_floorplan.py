@@ -52,9 +52,10 @@ def bad_def(settings):
 
 
 def spares_def(settings):
-    # Three clusters of the settings' mix: spare_001 lacks the XNOR2, so the cell beside it is
+    # Four clusters of the settings' mix: spare_001 lacks the XNOR2, so the cell beside it is
     # 317 um from the nearest one in spare_000 while every other kind is close; spare_002 has a
-    # second single-drive NAND2 in place of its double-drive one and stands in a wrapper strip.
+    # second single-drive NAND2 in place of its double-drive one and stands in a tap store's strip;
+    # spare_003 stands in a burst buffer's strip, where the cell 205 um west of it is out of reach.
     dbu = 1000
     low = round(settings["core_margin"] * dbu)
     high = round((settings["core_margin"] + settings["core_side"]) * dbu)
@@ -63,17 +64,22 @@ def spares_def(settings):
     weak_nand = {master: count for master, count in mix.items() if master != "sg13g2_nand2_2"}
     weak_nand["sg13g2_nand2_1"] += mix["sg13g2_nand2_2"]
     components = []
-    for cluster, (x, y, masters) in enumerate([(100, 100, mix), (400, 100, without_xnor), (400, 600, weak_nand)]):
+    for cluster, (x, y, masters) in enumerate([(100, 100, mix), (400, 100, without_xnor), (400, 600, weak_nand),
+                                               (1000, 1000, mix)]):
         for master, count in masters.items():
             for index in range(count):
                 components.append(f"- spare_{cluster:03d}_{master[len('sg13g2_'):]}_{index} {master} "
                                   f"+ FIXED ( {low + x * dbu} {low + y * dbu} ) N ;")
     components.append(f"- far_cell sg13g2_buf_1 + PLACED ( {low + 420 * dbu} {low + 100 * dbu} ) N ;")
+    components.append(f"- band_cell sg13g2_buf_1 + PLACED ( {low + 794040} {low + 1000 * dbu} ) N ;")
+    components.append(f"- tap {settings['tap_store_master']} + FIXED ( {low + 380 * dbu} {low + 620 * dbu} ) N ;")
+    components.append(f"- buffer {settings['burst_buffer_master']} + FIXED ( {low + 700 * dbu} {low + 1030 * dbu} ) N ;")
     lines = [
         "VERSION 5.8 ;", "DESIGN hornsea_ubr ;", "UNITS DISTANCE MICRONS 1000 ;",
         f"DIEAREA ( 0 0 ) ( {high + low} {high + low} ) ;",
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
-        "REGIONS 1 ;", f"- strip ( {low + 380 * dbu} {low + 590 * dbu} ) ( {low + 800 * dbu} {low + 620 * dbu} ) ;",
+        "REGIONS 2 ;", f"- tap_pins ( {low + 380 * dbu} {low + 590 * dbu} ) ( {low + 800 * dbu} {low + 620 * dbu} ) ;",
+        f"- buffer_pins ( {low + 700 * dbu} {low + 990 * dbu} ) ( {low + 1100 * dbu} {low + 1030 * dbu} ) ;",
         "END REGIONS",
         "END DESIGN",
     ]
@@ -108,11 +114,13 @@ def main():
 
     result = run_check(spares_def(settings))
     expected = ["spares: far_cell is 317.1 um from the nearest unused sg13g2_xnor2_1",
+                "spares: band_cell is 205.0 um from the nearest unused sg13g2_inv_1",
                 "spares: no nand2 of drive 2 or more in 1 clusters, first spare_002",
-                "spares: spare_002 lies in the wrapper strip strip"]
+                "spares: spare_002 lies in the wrapper strip tap_pins"]
     missing = [text for text in expected if f"FAIL {text}" not in result.stdout]
     wrong = [line for line in result.stdout.splitlines()
-             if line.startswith("FAIL spares: far_cell") and "sg13g2_xnor2_1" not in line]
+             if line.startswith("FAIL spares: far_cell") and "sg13g2_xnor2_1" not in line
+             or line.startswith("FAIL spares: spare_003 lies")]
     if result.returncode != 1 or missing or wrong:
         print(f"check_floorplan.py missed spare faults: {missing}, or failed kinds in reach: {wrong} "
               f"(exit {result.returncode})")
