@@ -471,3 +471,113 @@ r22.
        part of F2.
      - None needed beyond F2.
      - reading only
+
+Release 1.3 changes
+-------------------
+
+Three changes of release 1.3 were read independently of their design, from the requirements, the
+specification, the constraints, the sign-off configuration and the changes alone: the clock gates'
+test enable on ``scan_en``, the bench cases for E5 and F5, and the spare cells in reach by kind.
+Cases were worked on the RTL, on a placed netlist of the 1.3 RTL, on the routed layouts of release
+1.2 and of the first spare placement of 1.3, and with mutants of the tap store in the bench. Rows G1
+to G10 are the result. Each row's fix is in the release (runs/r24 to r26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Gates on ``scan_en``. On the 1.3 RTL placed and stitched by the flow, ``make scan-check``
+       stopped in the chain tracer before its simulation (``415 clock gates do not take their test
+       enable from test_mode``), because the tracer still required every gate's test enable to
+       trace to ``test_mode``. ``make scan-map`` runs the same script, so the own checks of
+       ``make signoff`` would fail on every 1.3 layout, while ``make ci`` runs neither.
+     - The tracer accepts a gate on ``scan_en`` or ``test_mode`` and names the net in the chain
+       table, and the gated capture case fails a gate left on ``test_mode``.
+     - ``make scan-check`` and ``make scan-map`` on the release layout
+   * - G2
+     - minor
+     - Gates on ``scan_en``. The RTL change came with no change of the documents. The
+       specification, the Interface specification, the integration notes, the README and row E7
+       said that the test enable is ``test_mode`` and that capture clocks every flop. A pattern
+       written from them expects every gated register to load in capture.
+     - The specification, the Interface specification (Test mode), the integration notes (Scan
+       test), the README and row E7 describe the 1.3 behaviour.
+     - reading only
+   * - G3
+     - none shown
+     - Timing of ``scan_en`` at the gates. On the 1.2 routed layout with every gate's test enable
+       moved to the root of ``scan_en``'s tree, hold at the gates fails by 0.51 ns in shift at the
+       fast corner. On the tree as the flow's hold repair leaves it for the flops, ``scan_en``
+       arrives no earlier than 1.51 ns, which leaves about +0.44 ns at a gate. In func and bist
+       ``scan_en`` is held at 0.
+     - None needed, as long as hold repair in shift reaches the gates' test-enable pins as it
+       reaches the flops'.
+     - sign-off slack in shift at the fast corner on the release layout
+   * - G4
+     - none shown
+     - Capture through the gates. On a placed 1.3 netlist the shift and capture simulation gives
+       no unknown in 14,764 unloaded bits, so no enable is unknown after shift. No read register,
+       synchronizer or scan-output mux is behind a gate. A lockup latch after a gated flop stays
+       transparent while that gate is closed, which changes nothing. Soft reset and the macros are
+       held off by ``test_mode``, not by a gate, and the reset check passes.
+     - None needed.
+     - ``make scan-check``
+   * - G5
+     - none shown
+     - Cases E5 and F5. A probe of the tap store shows the four pairs' write-backs requested +1,
+       +3, +2 and +3 cycles after the second seed read starts, and the second burst on the 0xFF
+       profile seeded 96 cycles before the first write-back. Three mutants of the tap store (the
+       status beat one cycle late as in 1.0, the beat applied after the carry, and a carry that
+       wraps) pass the other eleven runs and fail the profiles run.
+     - None needed.
+     - bench profiles
+   * - G6
+     - minor
+     - Cases E5 and F5. The E5 window is reached by cycle timing that nothing in the repository
+       observed. At a core period of 8.6 ns two of the four pairs leave the window, and a retiming
+       that moves the request by three cycles would take them all out, so the profiles run would
+       pass on the E5 fault.
+     - The bench probes count the write-backs requested 1 to 3 cycles after a seed read of their
+       channel and profile in the profiles run, and fail below four. At 8.6 ns they fail.
+     - ``make bench-probes``
+   * - G7
+     - minor
+     - Cases E5 and F5. The README, the integration notes and rows E5 and F5 still said that the
+       bench has no case for E5 or F5.
+     - All three name the profiles run's counts case.
+     - reading only
+   * - G8
+     - minor
+     - Spares in reach by kind. On the first 1.3 spare placement, 122 cells in the burst-buffer
+       strips lay more than 200 um from some kind, the farthest 207.3 um from an INV. The floorplan
+       check passed because cells in a wrapper strip were held to 210 um, while the Budgets table
+       says 200 um.
+     - The 210 um reach is gone. Each burst-buffer band holds one cluster at its middle, inside
+       its strips, where the read paths keep over 2 ns. Clusters on the rows beyond the macros, as
+       first proposed, left gaps at 200 um and went over 2% of the area (runs/r25). No cluster
+       stands in a tap-store strip, and the farthest cell is 199.1 um from an INV.
+     - floorplan check on the release layout
+   * - G9
+     - none shown
+     - Spares, the rest. The mix covers the changes of F10: an inverted condition, a gated enable
+       from a double-drive AND2, a new register bit from a spare register with the MUX2 for its
+       hold. The 1.2 mapping (a tree of seven, a buffer, a NOR2, six masks) still fits two
+       clusters, with every AND-capable spare of both in use. Ties have at most eight loads,
+       every spare register's clock, data and reset are on its ties, every spare is fixed, and no
+       spare is on a chain or a clock net.
+     - None needed.
+     - floorplan check
+   * - G10
+     - minor
+     - Spares, the documents. Only the section Spare cells was rewritten. The Budgets table, the
+       README, the integration notes and row F7 kept the 1.2 scheme, and the chain table counted
+       210 spare registers.
+     - They take the figures of the release run, and ``make scan-map`` writes the chain table.
+     - own checks (generated documents); reading for the rest

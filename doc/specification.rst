@@ -655,8 +655,9 @@ must stay within 3% on each rail.
 Spare cells
 -----------
 
-From release 1.2 the base layout carries spare cells, so that a later fix can be made by changing
-metal alone. They stand in clusters of 19 cells, each with the ties that hold its inputs:
+From release 1.2 the layout carries spare cells, so that a later fix can be made by changing metal
+alone. Release 1.3 puts every kind within reach of every cell and adds stronger drives.
+They stand in clusters of 15 cells, each with the ties that hold its inputs:
 
 .. list-table:: Spare cluster
    :header-rows: 1
@@ -666,14 +667,20 @@ metal alone. They stand in clusters of 19 cells, each with the ties that hold it
      - Count
      - Use
    * - ``sg13g2_inv_1``
-     - 2
+     - 1
      - an inverted condition or polarity
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
-     - any small function, with the inverters
-   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
-     - 2 each
-     - a gated enable or a forced bit
+     - 1 each
+     - any small function with the inverter, inside the cluster
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 1 each
+     - the same for a net that leaves the cluster
+   * - ``sg13g2_and2_2``
+     - 2
+     - a gated enable, or a mask on a net with many loads
+   * - ``sg13g2_or2_1``
+     - 1
+     - a forced bit
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 1 each
      - an added term in a condition
@@ -681,38 +688,55 @@ metal alone. They stand in clusters of 19 cells, each with the ties that hold it
      - 1
      - a compare or a parity bit
    * - ``sg13g2_mux2_1``
-     - 2
-     - a select, or an AND or OR with one input shared
-   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
-     - 1 each
-     - a weak delay and a strong driver
+     - 1
+     - a select, or the hold of a new register
+   * - ``sg13g2_buf_8``
+     - 1
+     - a net with a wide fanout
    * - ``sg13g2_dfrbpq_1``
      - 2
      - a register bit with reset
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 5, 1
+     - 4, 1
      - ties, at most eight loads each
 
-Spare inputs are tied low, the spare registers' reset pins high, and their clock and data pins
-low, so no spare register is clocked, reset or scanned. Outputs are left open. Repair may not
-resize or buffer the spares or their tie nets. The registers are not on any chain, because a
-spare that an ECO turns into a register is clocked by the ECO and needs no test access in its
-first use.
+Every cluster holds at least a double-drive NAND2, NOR2 and AND2 and an eight-fold buffer. At the
+slow corner a gate that drives 150 um of wire and a few pins (about 30 fF) switches in 0.22 ns as
+a NAND2 of double drive against 0.33 ns for the small one, and in 0.26 ns against 0.39 ns as a
+NOR2. The BUF8 drives 100 fF in 0.23 ns, where a BUF4 takes 0.32 ns. The small NAND2 and NOR2
+stay for gates inside the cluster, since they load their drivers half as much.
 
-A cluster is 81.6 um long and one row high. The clusters stand on a staggered grid: rows of
-clusters 200 um apart, clusters 400 um apart along a row, and alternate rows offset by 200 um. No
-point of the open core is then more than 200 um (Manhattan) from a grid point, so the wires of a
-patch stay short against the 8.696 ns cycle. A grid point that falls on a macro, its halo, the keep-out,
-a bank gap or a wrapper strip moves to the nearest free row spot within 200 um, or is dropped. Of
-the free spots within 60 um of that one, the cluster takes the one with the least placed logic
-around it, since every cell there must make way. A second pass adds a cluster wherever a row is
-still out of reach, and may use a wrapper strip where nothing else is in reach. The burst-buffer
-bands are wrapper strips from end to end and 416 um wide, so their cells are reached from
-clusters at the bands' ends. The clusters go in after the timing-driven placement, so the logic
-keeps its place and only the cells under a cluster are moved aside. The layout holds 105 clusters
-(72 from the grid and 33 from the second pass), with 27,815 um² of spares and 4,572 um² of ties.
-Together that is 1.90% of release 1.1's 1,706,871 um² of standard cells, inside the 1% to 2% that
-we allow. The floorplan check holds the layout to the mix, the ties, the area and the 200 um reach.
+Spare inputs are tied low, the spare registers' reset pins high, and their clock and data pins
+low, so no spare register is clocked, reset or scanned. Outputs are left open. The spares are
+fixed, and repair may not resize or buffer the spare gates or the tie nets. The registers are on
+no chain and outside the clock tree, because a spare that an ECO turns into a register is clocked
+by the ECO and needs no test access in its first use.
+
+A cluster is two rows high and 37.44 um long. A kind with two copies has one at the west end of
+one row and the other at the east end of the other row, and the single kinds fill the middle, so
+every kind comes within 16 um of the cluster's centre. The clusters stand on a staggered grid
+whose points lie on the core's edges: rows of points 172.8 um apart, points 345.6 um apart along
+a row, and alternate rows offset by 172.8 um. No point of the open core is then more than
+172.8 um (Manhattan) from a grid point. A grid point on a macro, its halo, the keep-out, a bank
+gap or a wrapper strip moves to the nearest free spot, or is dropped. A second pass then follows
+the middle line of every row, where the cells' centres lie, and adds a cluster wherever a kind is
+still out of reach. The clusters go in after the timing-driven placement, so the logic keeps its
+place and only the cells under a cluster are moved aside.
+
+Every standard cell lies within 200 um (Manhattan) of a spare of each kind, measured from the
+cell's centre to the nearest point of the nearest unused spare of that kind. Fillers, decaps,
+antenna diodes, ties and the spares themselves do not count as standard cells. No cluster stands
+in a tap-store strip, so none lies between a tap-store macro and its read registers. The
+burst-buffer bands are strips from end to end, and the middle of a band lies 208 um from its ends
+and 187 to 191 um from the nearest rows beyond its macros, so each band holds one cluster at its
+middle, inside the strips, where the read paths keep over 2 ns of slack. Clusters on the rows
+beyond the macros could not reach the band's middle within 2% of the area (runs/r25).
+
+The layout holds 113 clusters (110 from the grid, one in each burst-buffer band and one from the
+second pass), with 27,679 um² of spares and 4,101 um² of ties. Together that is 1.86% of release
+1.1's 1,706,871 um² of standard cells, inside the 1% to 2% that we allow. The floorplan check
+holds the layout to the mix, the drives, the ties, the area, the strips and the reach of each
+kind.
 
 Metal-only change of release 1.2
 --------------------------------
