@@ -7,11 +7,12 @@ is square and core-limited (see the specification, section Core and die size), w
 metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
 down-bonded to the exposed pad.
 
-The design is released as release 1.2 (commit e5a5657). Its release run r23 rebuilt everything
-from a fresh checkout, and the figures below come from that build (run record Release run 1.2).
-Release 1.2 has the RTL, pins, modes and clocks of release 1.1 (commit f8bae6e, run r19) on a base
-layout with spare cells, and one metal-only change on that layout: the profile's write-back count
-stops at 255 (Interface specification, section Profiles and staging).
+The design is released as release 1.3 (commit a37feda). Its release run r28 rebuilt everything
+from a fresh checkout, and the figures below come from that build (run record Release run 1.3).
+Release 1.3 has the pins, modes and clocks of releases 1.1 and 1.2. Its RTL stops the profile's
+write-back count at 255 (Interface specification, section Profiles and staging), as release 1.2
+did by a metal-only change, and its clock gates take their test enable from ``scan_en`` (section
+Scan test below).
 
 .. list-table:: Figures of the release build
    :header-rows: 1
@@ -22,33 +23,33 @@ stops at 255 (Interface specification, section Profiles and staging).
      - Source
    * - Die
      - 3,144.96 um square (9.89 mm²), with seal ring and fill
-     - floorplan; sign-off goals, r23
+     - floorplan; sign-off goals, r28
    * - Core
-     - 2,419.2 um square (5.85 mm²), 53.7% utilized
-     - floorplan check, r23
+     - 2,419.2 um square (5.85 mm²), 53.8% utilized
+     - floorplan check, r28
    * - Pads
      - 71: 55 signal pads, 16 supply pads
-     - pad list, r23
+     - pad list, r28
    * - Leads
      - 63 of 80 used, 8 ground pads down-bonded
-     - pad list, r23
+     - pad list, r28
    * - Core clock
-     - 115 MHz in every mode, worst setup slack +0.022 ns (slow corner), worst hold slack
-       +0.060 ns (fast corner)
-     - sign-off slack, r23
+     - 115 MHz in every mode, worst setup slack +0.126 ns (slow corner), worst hold slack
+       +0.099 ns (fast corner)
+     - sign-off slack, r28
    * - Power
-     - 36.1 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 13.3 mW of it in
-       the clock network (35.7 mW in release 1.1)
-     - sign-off power, r23
+     - 35.9 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 13.0 mW of it in
+       the clock network (36.1 mW in release 1.2)
+     - sign-off power, r28
    * - Static IR drop
-     - 0.37% on VDD, 0.27% on VSS, against 3% a rail
-     - sign-off ir, r23
+     - 0.38% on VDD, 0.27% on VSS, against 3% a rail
+     - sign-off ir, r28
    * - BIST session
      - 5,133 core cycles (44.6 us at 115 MHz); the netlist session passes
-     - bench bist run and sign-off gatesim, r23
+     - bench bist run and sign-off gatesim, r28
    * - Spare cells
-     - 105 clusters in the base layers; 17 spares used by release 1.2, 103 clusters whole
-     - floorplan check, r23
+     - 113 clusters of 15 spares, every standard cell within 200 um of each kind
+     - floorplan check, r28
 
 Supplies
 ========
@@ -84,9 +85,8 @@ CMOS on IOVDD.
 Hand-off views
 ==============
 
-``make eco-views`` builds the views of release 1.2 from the layout after its metal-only change
-into ``build/eco/views`` (``make views`` writes the base layout's into ``build/views``), and ``make
-views-check`` reads each one back (runs/r14); ``make signoff`` reads back both sets. Users of the views should note:
+``make views`` writes the views into ``build/views``, and ``make views-check`` reads each one back
+(runs/r14); ``make signoff`` runs both. Users of the views should note:
 
 * The hand-off SDC files do not set propagated clocks. The Liberty views count the chip's own
   clock trees, so a timer that reads them with ideal clocks subtracts those trees once more; set
@@ -220,7 +220,7 @@ tighten them).
 
    * - Limit
      - Bound
-     - Drawing (releases 1.1 and 1.2)
+     - Drawing (releases 1.1 to 1.3)
    * - Longest wire
      - 4.5 mm
      - 4.26 mm, ``sym_last`` (lead 41)
@@ -328,7 +328,7 @@ when they all fall at once into 10 pF their load current returns through that pa
      - the current peaks within half the edge
    * - Down-bond of the east IOVSS pad
      - 0.82 mm in the plane, 1.12 mm with 0.3 mm for the loop and the drop to the exposed pad
-     - bond diagram (releases 1.1 and 1.2)
+     - bond diagram (releases 1.1 to 1.3)
    * - Inductance
      - 1 nH/mm x 1.12 mm = 1.12 nH
      - 1 nH/mm for a 25 um gold wire
@@ -447,15 +447,20 @@ Scan test uses ``test_mode`` = 1, with eight chains entering on ``sample_data[7:
 Interface specification, section Test mode. A tester needs no memory set-up, because the macros
 are disabled in scan test and their read registers capture a bypass of the macro inputs.
 
+From release 1.3 the clock gates take their test enable from ``scan_en``. In capture a register
+behind a gate loads only when the gate's functional enable is 1 and otherwise keeps its shifted
+value, so a pattern generator must model the gates. Releases 1.0 to 1.2 opened every gate in
+capture.
+
 Spare cells and metal-only changes
 ==================================
 
-From release 1.2 the base layers carry 105 clusters of spare cells (the specification, section
+The base layers of release 1.3 carry 113 clusters of spare cells (the specification, section
 Spare cells, gives the mix and where they stand), so a later fix can be made by changing metal
-alone. Release 1.2 is itself such a change on the release 1.2 base layout: its base layers
-(front-end and the cells) are those of the base layout, and only Metal1 to Metal5 and their vias
-differ (``make signoff`` holds this in sign-off's ``frozen`` check). The pads, pins, pin order and
-outline are unchanged, so the pad list, bond diagram and test-mode map of the base hold for it.
+alone. Every standard cell lies within 200 um of a spare of each kind, and every cluster holds a
+double-drive NAND2, NOR2 and AND2 and an eight-fold buffer. Release 1.2 was such a change on the
+release 1.2 base layout. Release 1.3 carries that change in its RTL, so none of its spares is
+used.
 
 A register that a later change builds from a spare register is on no scan chain.
 
@@ -466,14 +471,12 @@ Not checked
 * The fill-to-fill spacing and minimum fill width rules, which only the extra deck holds, are met
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
-  higher metal not counted as a driver) ran outside sign-off on the layouts of releases 1.0 and
-  1.1 and found 0 markers (run records Release run 1.0 and Release run 1.1); it was not run on
-  release 1.2.
-* Every clock gate is held open while ``test_mode`` is 1, so scan capture does not test the
-  gates' functional enables.
-* The metal-only change of release 1.2 leaves about 0.02 ns of setup slack at the slow corner on
-  the write-back count's path (runs/r22). The bench checks the saturated count on bursts read back
-  one at a time; the count carried from a write-back at 255 into a later burst already in flight
-  is held by the equivalence of the layout to the patched RTL, not by a bench case.
+  higher metal not counted as a driver) ran outside sign-off on a GDS of the release 1.3 DEF and
+  found 0 markers (run record Release run 1.3).
+* Scan capture is checked with one random pattern (``make scan-check``), and no ATPG pattern set
+  has been made.
+* The bench places four pairs of bursts so that a write-back is requested one to three cycles
+  after a seed read of its profile (design review E5). The bench probes check that the pairs stay
+  in that window, but sign-off's bench does not.
 * The package outline, the wire limits and the ground bounce above are assumptions and an
   estimate. They have not been checked against an assembly house's rules or a package model.

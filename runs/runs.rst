@@ -49,4 +49,13 @@ ECO, first mapping    ECO layout     -2.772  -       +0.059   -         0 router
 ECO, release mapping  ECO layout     +0.021  0       +0.059   -         0 router               17 spares, 40 nets         r22_eco_layout.rst
 r23, 1.2 base         sign-off       +0.151  0       +0.060   14, 16    0 router, 0 deck       51.7%, 105 clusters        r23_release_1v2.rst
 r23, 1.2 after ECO    sign-off       +0.022  0       +0.060   14, 16    0 router, 0 deck       17 spares, 45 nets         r23_release_1v2.rst
+Gated scan capture    netlist sim    -       -       -        -         -                      415 gates, 10,729 flops    r24_release_1v3_rtl.rst
+Counts case, E5, F5   RTL bench      -       -       -        -         -                      -                          r24_release_1v3_rtl.rst
+1.3 RTL, 1.2 spares   detail route   +0.224  0       +0.104   9, 10     0 router               105 clusters               r26_memory_paths.rst
+Read cone, macro clk  detail route   +0.246  0       +0.100   4, 8      0 router               105 clusters               r26_memory_paths.rst
+Spares by kind        GDS            +0.252  0       +0.099   7, 10     0 router               119 clusters, 1.96%        r25_spare_cells_by_kind.rst
+Band clusters         detail route   +0.112  0       +0.103   3, 6      0 router               113 clusters, 1.86%        r25_spare_cells_by_kind.rst
+1.3 candidate         GDS            +0.126  0       +0.099   3, 6      0 router               113 clusters, 53.8% final  r28_release_1v3.rst
+Mutant verdicts       RTL mutants    -       -       -        -         -                      -                          r27_mutants.rst
+r28, release 1.3      sign-off       +0.126  0       +0.099   3, 6      0 router, 0 deck       51.7%, 113 clusters        r28_release_1v3.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
