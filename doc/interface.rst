@@ -8,7 +8,7 @@ MAC as soft symbols. A host configures the chip, loads the modem profiles and re
 over SPI. The down-converter frames each granted burst from the same MAP that the MAC uses,
 whether or not a modem transmits, and the MAC numbers its descriptors by the same frames.
 
-This document gives what is seen at the pins and registers of release 1.2. Releases 1.0 and 1.1
+This document gives what is seen at the pins and registers of release 1.3. Releases 1.0 to 1.2
 behave the same except where a section names them. The clock periods, the arithmetic and the
 internal structure are in the Hornsea-UBR specification.
 
@@ -497,7 +497,8 @@ channel occupies words 4p to 4p+3 of that channel's macros A and B.
 Staging byte ``b`` is byte ``b mod 8`` of word ``b / 8``, little-endian (byte 0 is bits [7:0]).
 The chip does not act on the valid bit. A write-back sets adapted, increments the count and copies
 valid from the seed. The count stops at 255: a write-back that finds it at 255 leaves it at 255.
-A commit writes the count that the host staged. Releases 1.0 and 1.1 wrap the count from 255 to 0.
+A commit writes the count that the host staged. Releases 1.0 and 1.1 wrap the count from 255 to 0,
+and releases 1.2 and 1.3 stop it at 255.
 
 To load a profile the host writes STAGE_PTR = 0, then the 64 staging bytes, then PROF_NUM, then
 PROF_CMD with [7] = 0 and the channel, and waits for STATUS[1] = 0. To read one back it writes

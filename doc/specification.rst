@@ -319,7 +319,8 @@ specification, section Profiles and staging.
 * **Write-back.** At the end of a trained burst the equalizer writes A words 0 to 3 and B words 1
   to 3. B word 1, the status word, has adapted = 1, the write-back count incremented and the
   valid bit copied from the seed's status word. From release 1.2 the count stops at 255, so a
-  profile that has adapted many times never reads as fresh. Releases 1.0 and 1.1 wrap it to 0.
+  profile that has adapted many times never reads as fresh (by metal in 1.2, in the RTL from
+  1.3). Releases 1.0 and 1.1 wrap it to 0.
   The offset word is not written.
 * **Commit and fetch.** The host fills a 64-byte staging buffer over SPI. A commit writes its
   eight words into one profile of one channel in a single slot of four consecutive cycles (A and

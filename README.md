@@ -129,7 +129,7 @@ Open, noticed or not checked, each with its record:
   one clip. The stricter antenna deck found 0 markers on a GDS of the release DEF, outside
   sign-off (r28).
 - The throughput margin is 0.01 cycles a symbol, set by the sample port's line rate. The bench
-  runs take about 80 s in all against the 40 s that sign-off advises.
+  runs took 66 s in all in the release run, against the 40 s that sign-off advises.
 - The macros' read registers take the SRAM model's unknown output until a word is first written;
   every reader waits for its valid flag (r11, tools/README.rst).
 - The ground bounce on the east edge is an estimate, and the package outline behind the bond
