@@ -88,7 +88,7 @@ after its metal-only change, unless the cell says the base layout).
 | Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | 28 of 28 items | sign-off electrical |
 | DRC and LVS | clean | 0 markers; LVS 25 of 25 | 0 markers; LVS 25 of 25 | sign-off drc and lvs |
 | Bench, coverage, mutants | 90% lines and branches; 85% and 70% of the mutants | 97.6%, 96.7%; 26 of 30, 16 of 20 | 97.6%, 96.7%; 27 of 30, 17 of 20 | sign-off |
-| Equivalence, compare points on random cycles only | no more than 1.0's 656 (1.1: 418) | 420 of 46,645 | 421 of 46,636 | sign-off rtl |
+| Equivalence, compare points on random cycles only | no more than 1.1's 418 | 420 of 46,645, **missed** | 421 of 46,636, **missed** (open) | sign-off rtl |
 | Global-route overflow before detailed routing | none, and no more than 1.2's 16 tracks | 14 at the first route, 16 after repair (base layout), **missed** (open) | 3 at the first route, 6 after repair, **missed** (open); 0 routing violations | routing stage |
 
 ## Closed and open in release 1.3
@@ -113,8 +113,9 @@ Open, noticed or not checked, each with its record:
   is also the cause of 27 in r19 against 26 in r23 (r27). Both pass the bar. The other survivors
   keep their reasons (r27), except two control mutants in write-back record matching, whose reason
   from r03 no longer holds now that the counts case reaches that timing; they are open.
-- Equivalence of the RTL rests on random cycles for 421 of 46,636 compare points (the lanes'
-  products), as in earlier releases.
+- **Equivalence of the RTL rests on random cycles for 421 of 46,636 compare points** (the lanes'
+  products), three more than release 1.1's 418 and one more than release 1.2's 420, so the bound
+  set in release 1.2 is missed by both. The cause was not looked into.
 - The E5 pairs reach their window only by the cycle timing of the sample port, the equalizer and
   the tap store, from a fixed clock phase. `make bench-probes` fails when a pair leaves it, but
   sign-off's bench does not see it (r24, design review G6).
