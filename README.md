@@ -149,7 +149,7 @@ OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan, spare and scan checks, the floorplan check's and the bond diagram's own tests, equivalence of the placed netlist to the RTL, and the early sign-off checks. In a clean checkout of a37feda it took 32 minutes at four sign-off jobs and nice 19 beside the release run (r28); alone it takes about 20. |
+| `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan, spare and scan checks, the floorplan check's and the bond diagram's own tests, equivalence of the placed netlist to the RTL, and the early sign-off checks. It passed in a clean checkout of ed85ca5 in 19 minutes with the machine to itself, and in a clean checkout of a37feda in 32 minutes at four sign-off jobs and nice 19 beside the release run (r28). |
 | `make test` | The sign-off checks lock, design, bench, coverage and mutants alone (about ten minutes on eight cores). |
 | `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO and the spare cells included, and the hand-off views; then the full sign-off and the project's own checks on the final layout: scan shift and capture through every chain (the registers behind the clock gates included), the four-state reset simulation, memory-path setup margin, the floorplan and spare rules, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About 95 minutes on this machine's 15 cores with sign-off running eight jobs (release run r28, which shared the machine with a CI run for half an hour); take it as a rough figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make spares-picture` | Draws the layout's spare clusters over its macros and pads into `doc/spare_clusters.png`. |
