@@ -66,6 +66,18 @@ bit 60                                         capture; the netlist scan check c
 The control draw caught 17 of 20 against 16 in 1.2: mutant 90 (the write-back beat condition in
 the tap store) is now caught by the counts case of the profiles run (r24).
 
+A better test for survivor 23 was tried after the release: the bist run fetched every channel's
+profile with ``test_mode`` high around the fetch, so that the read registers' bypass brings the
+last write data into the staged words. On the RTL it caught 23 (28 of 30 and 17 of 20, with a
+watchdog for each run that also turned the hung verdicts into failures). On the final netlist of
+the release, sign-off's gate-level run of that bist run failed from every start::
+
+    BENCH ERROR: sym_* not 0 without sym_valid: data 0x0090 tag 0 last 0
+
+because with ``test_mode`` high the stitched chains drive ``sym_data[7:0]``, which the RTL ties low.
+The test was not landed, and neither was the per-run watchdog, which was not run through the
+gate-level check on its own. Survivor 23 keeps its reason.
+
 Not checked
 -----------
 

@@ -112,7 +112,9 @@ Open, noticed or not checked, each with its record:
   counted as a survivor in a CI run on the same commit, so the first bar reads 27 or 26 of 30; that
   is also the cause of 27 in r19 against 26 in r23 (r27). Both pass the bar. The other survivors
   keep their reasons (r27), except two control mutants in write-back record matching, whose reason
-  from r03 no longer holds now that the counts case reaches that timing; they are open.
+  from r03 no longer holds now that the counts case reaches that timing; they are open. A test-mode
+  fetch in the bist run caught the read-register bypass survivor on the RTL but failed sign-off's
+  gate-level run on the stitched netlist, so it was not landed (r27).
 - **Equivalence of the RTL rests on random cycles for 421 of 46,636 compare points** (the lanes'
   products), three more than release 1.1's 418 and one more than release 1.2's 420, so the bound
   set in release 1.2 is missed by both. The cause was not looked into.
