@@ -36,7 +36,7 @@
     {
       "port": "core_clk",
       "period_ns": 8.696,
-      "target_ns": 8.696
+      "target_ns": 8.138
     },
     {
       "port": "sample_clk",

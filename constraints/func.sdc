@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 8.696 [get_ports core_clk]
+# The core is timed at the 122.88 MHz grade, above the specification's 115 MHz, and keeps the setup
+# uncertainty of the 115 MHz clock.
+set core_period 8.138
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name sample_clk -period 12.207 [get_ports sample_clk]
 create_clock -name mac_clk -period 24.414 [get_ports mac_clk]
 create_clock -name spi_clk -period 50.0 [get_ports spi_sclk]
@@ -51,11 +54,11 @@ set_input_delay -clock sample_clk -min 1.0 $sample_inputs
 
 # Every crossing is bounded to one core period, the shorter period of each pair, so that the bits of a Gray
 # pointer arrive within one capture edge of each other. The sample FIFO write pointer and words cross here.
-set_max_delay 8.696 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk]
 # Unrelated clocks, so hold has no meaning on the sample to core crossing.
 set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
 # Sample FIFO read pointer returns to the sample domain in Gray code through synchronizers.
-set_max_delay 8.696 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sample_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sample_clk]
 # Unrelated clocks, so hold has no meaning on the core to sample crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sample_clk]
 
@@ -69,11 +72,11 @@ set_output_delay -clock mac_clk -max 12.414 $mac_outputs
 set_output_delay -clock mac_clk -min 0.0 $mac_outputs
 
 # Descriptor FIFO write side and symbol FIFO read pointer cross in Gray code through synchronizers.
-set_max_delay 8.696 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks core_clk]
 # Unrelated clocks, so hold has no meaning on the MAC to core crossing.
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks core_clk]
 # Symbol FIFO write side, descriptor FIFO read pointer and the reset state behind desc_ready cross the same way.
-set_max_delay 8.696 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
 # Unrelated clocks, so hold has no meaning on the core to MAC crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
 
@@ -87,18 +90,18 @@ set_output_delay -clock spi_clk -max 25.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
 # The held write request, address and data wait in registers until the core acknowledges them.
-set_max_delay 8.696 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
 # Unrelated clocks, so hold has no meaning on the SPI to core crossing.
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 # Acknowledge and read data are held stable until the SPI side has taken them.
-set_max_delay 8.696 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 # Unrelated clocks, so hold has no meaning on the core to SPI crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
 # RESET AND STATUS
 # rst_n is asynchronous and reaches the reset synchronizers and the SPI resets, so it keeps a bound of one
 # core period.
-set_max_delay 8.696 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to every clock, so hold has no meaning on it.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -106,4 +109,4 @@ set bist_outputs [get_ports {bist_done bist_fail}]
 set_output_delay -clock core_clk 0.0 $bist_outputs
 # bist_done and bist_fail change once at the end of a session and stay static while the host reads them, so
 # two core periods bound them.
-set_max_delay 17.392 -to $bist_outputs
+set_max_delay [expr {2 * $core_period}] -to $bist_outputs

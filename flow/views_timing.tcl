@@ -14,7 +14,7 @@ read_verilog flow/views_top.v
 link_design views_top
 
 # CLOCKS
-create_clock -name core_clk -period 8.696 [get_ports core_clk]
+create_clock -name core_clk -period 8.138 [get_ports core_clk]
 create_clock -name sample_clk -period 12.207 [get_ports sample_clk]
 create_clock -name mac_clk -period 24.414 [get_ports mac_clk]
 create_clock -name spi_clk -period 50.0 [get_ports spi_sclk]
@@ -53,7 +53,7 @@ set_output_delay -clock spi_clk -min 0.0 $spi_outputs
 # bist_done and bist_fail are static after a session, and the hand-off constraints give them two core periods.
 set bist_outputs [get_ports {bist_done bist_fail}]
 set_output_delay -clock core_clk 0.0 $bist_outputs
-set_max_delay 17.392 -to $bist_outputs
+set_max_delay 16.276 -to $bist_outputs
 
 # CHECKS
 check_setup -verbose -unconstrained_endpoints
