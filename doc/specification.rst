@@ -22,6 +22,11 @@ release 1.2. Its RTL stops the profile's write-back count at 255, as release 1.2
 takes every clock gate's test enable from ``scan_en``. Its layout carries spare cells within reach
 of every cell by kind.
 
+Release 1.4 is a speed grade of the same chip. Its core is timed for up to 122.88 MHz, at which a
+channel delivers one symbol every 24 core cycles, and it keeps the function, pins, pads, outline,
+memories and floorplan of release 1.3. A figure that follows from the core period is given at
+both clocks (section Clocks).
+
 What is seen at the pins and registers is specified in the Interface specification.
 
 Overview
@@ -109,8 +114,8 @@ Sample port
 The sample domain registers the bus at the pads and writes each word, with its tag and frame bit,
 into an asynchronous FIFO of 16 words of 13 bits with Gray-coded pointers. The port has no
 back-pressure. Four channels at full rate fill each ``sample_clk`` cycle (81.92 M words/s), and
-the core reads up to 115 M words/s, so the FIFO stays nearly empty. The bus format is given in the
-Interface specification, section Sample bus.
+the core reads up to 115 M words/s (122.88 M at the grade), so the FIFO stays nearly empty. The
+bus format is given in the Interface specification, section Sample bus.
 
 Full is checked on the write side, and a word never overwrites one that the core has not read.
 If ``core_clk`` stops while ``sample_clk`` runs, the FIFO fills with the oldest 16 unread words
@@ -133,9 +138,9 @@ Interpolator
 ------------
 
 One cubic Farrow interpolator serves all four channels. It produces one real output a cycle, so
-57.5 M complex samples/s against the 40.96 M that four channels need. For each channel it keeps
-the last three input samples at all times, so the first output of a burst has its history. The
-history is cleared to 0 by ``rst_n`` and by soft reset.
+57.5 M complex samples/s (61.44 M at the grade) against the 40.96 M that four channels need. For
+each channel it keeps the last three input samples at all times, so the first output of a burst
+has its history. The history is cleared to 0 by ``rst_n`` and by soft reset.
 
 The framed sample of a burst is ``x[0]``, earlier samples are ``x[-1]``, ``x[-2]`` and later
 ones ``x[1]``, ``x[2]`` and so on. Inputs are 10-bit signed. The profile gives the skip ``s``
@@ -295,7 +300,9 @@ Symbol port
 Symbols are written in the core domain into an asynchronous FIFO of 16 words of 19 bits
 (``{last, tag[1:0], data[15:0]}``) and read in the ``mac_clk`` domain. The lanes produce at most
 115/3 = 38.3 M symbols/s against the port's 40.96 M, so the FIFO fills only when ``mac_clk``
-stops or slows. Full is checked on the write side, and the equalizer does not write a full FIFO.
+stops or slows. At the grade the peak is 122.88/3 = 40.96 M symbols/s, equal to the port's rate,
+so this still holds but with no rate to spare. Full is checked on the write side, and the
+equalizer does not write a full FIFO.
 
 When a symbol of channel ``c`` meets a full FIFO, that symbol and the rest of its burst are
 dropped and ``SYM_DROP[c]`` counts the burst. The equalizer closes a burst cut in this way, or by
@@ -396,7 +403,7 @@ Clocks
      - Domain
    * - ``core_clk``
      - ``core_clk``
-     - 8.696 ns
+     - 8.138 ns (8.696 ns at 115 MHz)
      - everything not listed below
    * - ``sample_clk``
      - ``sample_clk``
@@ -415,10 +422,45 @@ Clocks
      - 40 ns
      - every register, in shift mode only
 
-The four functional clocks are asynchronous to each other. Setup uncertainty is 3% of each
-period, hold uncertainty is 50 ps and on-chip variation is 5%. Crossings go through
-``ubr_sync`` (two stages) or an asynchronous FIFO with Gray pointers, and each crossing path
-keeps a bounded delay in the constraints.
+The specification's core clock is 115 MHz (8.696 ns). Release 1.4 is the 122.88 MHz grade
+(8.138 ns), twelve times the 10.24 MHz DOCSIS master clock, and the core may run at any clock up
+to that. The ``func`` and ``bist`` constraints time ``core_clk`` at 8.138 ns. The testbench still
+runs the core at 8.696 ns, and the throughput goal of 22.5 cycles a symbol stays the line rate at
+115 MHz. Scan shift stays at 25 MHz (40 ns), so ``scan_en`` and the other tester inputs keep
+their shift timing, and in ``func`` and ``bist`` ``scan_en`` is held at 0. The sample, MAC and SPI
+clocks are unchanged.
+
+The four functional clocks are asynchronous to each other. The setup uncertainty of ``core_clk``
+stays at the 0.261 ns of the 115 MHz clock, which is 3% of 8.696 ns and 3.2% of 8.138 ns. The
+other clocks keep 3% of their periods. Hold uncertainty is 50 ps and on-chip variation is 5%.
+Crossings go through ``ubr_sync`` (two stages) or an asynchronous FIFO with Gray pointers.
+
+Every crossing is between the core and one of the other three clocks, and its delay is bounded by
+the shorter period of the pair, which is always the core's. The bits of a Gray pointer then reach
+the capture side within one edge of each other. The bounds below follow from the core period and
+are timed at the grade.
+
+.. list-table:: Bounds from the core period
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Paths
+     - Bound
+     - 115 MHz
+     - Grade
+   * - Crossings between the core and the sample, MAC and SPI clocks, both ways, without clock
+       latency
+     - one core period
+     - 8.696 ns
+     - 8.138 ns
+   * - ``rst_n`` to the reset synchronizers and the SPI resets
+     - one core period
+     - 8.696 ns
+     - 8.138 ns
+   * - ``bist_done`` and ``bist_fail`` to their pins, static after a session
+     - two core periods
+     - 17.392 ns
+     - 16.276 ns
 
 Clock gating
 ------------
@@ -540,7 +582,7 @@ on ``scan_clk`` and through the macros' bypass paths, with the clock gates' enab
 capture. In ``func`` and ``bist`` ``scan_en`` is held at 0, so the gates' test enables are
 constant. Hold is fixed in this mode at the slow and
 fast corners, because a capture race between two clock trees would fail good parts on the tester.
-The ``bist`` constraints time the BIST controller's paths at 115 MHz.
+The ``bist`` constraints time the BIST controller's paths at 8.138 ns, as ``func`` does.
 
 Test
 ====
@@ -793,12 +835,15 @@ Budgets
    * - Target
      - Limit
      - Checked by
-   * - Core clock at the slow corner, every mode
-     - 8.696 ns, setup and hold met
+   * - Core clock at the slow corner, ``func`` and ``bist``
+     - 8.138 ns at the 122.88 MHz grade (8.696 ns the specification's), setup and hold met
+     - sign-off timing
+   * - Scan clock at the slow corner, ``shift``
+     - 40 ns, setup and hold met
      - sign-off timing
    * - Core cycles per symbol per channel, preamble and payload
-     - at most 22.5
-     - workload bench run
+     - at most 22.5 at 115 MHz, 24.0 at the grade
+     - workload bench run at 8.696 ns, arithmetic at the grade (Lane and buffer budget)
    * - Seed in the tap registers after the strobe
      - at most 13 cycles
      - workload and strobes bench runs
@@ -806,7 +851,7 @@ Budgets
      - at most 6,000 cycles
      - bist bench run, netlist BIST session
    * - Setup slack of macro paths
-     - at least 0.5 ns
+     - at least 0.5 ns at 8.138 ns
      - sign-off timing, memory-path script
    * - Scan chain lengths
      - within 1%
@@ -876,21 +921,48 @@ bonding).
 Lane and buffer budget
 ----------------------
 
-A channel delivers one symbol every 115 / 5.12 = 22.46 core cycles. With four lanes a filter job
-and an update job take three cycles each.
+A channel delivers one symbol every 115 / 5.12 = 22.46 core cycles at 115 MHz and every
+122.88 / 5.12 = 24 cycles at the grade. With four lanes a filter job and an update job take three
+cycles each, so four channels training at once need 4 x (3 + 3) = 24 cycles a round and four
+channels in payload need 4 x 3 = 12.
 
-* **Training.** Four channels training at once need 4 x (3 + 3) = 24 cycles a round against
-  22.46. The equalizer falls behind by 1.54 cycles a symbol, or 148 cycles (6.6 symbols) over a
-  96-symbol preamble.
-* **Payload.** Four channels in payload need 4 x 3 = 12 cycles a round, which recovers 10.46
-  cycles a symbol. The 148 cycles are recovered in 14.1 payload symbols.
-* **Sustained condition.** Back-to-back bursts on all four channels are sustained when payload
-  plus guard is at least 16 symbols for every 96 preamble symbols. The workload bench run uses
-  this worst case (96 + 16-symbol bursts with no gap).
+.. list-table:: Lane budget, four channels
+   :header-rows: 1
+   :widths: 46 27 27
 
-Under the sustained condition the lag stays within 6.6 symbols. The ring then holds at most the
-lag (13 samples) and the window (12 samples), about 25 of its 256 samples plus the few in the
-read pipeline. The lag is also less than one burst, so a channel has at most one
+   * - Figure
+     - 115 MHz
+     - Grade
+   * - Core cycles a symbol
+     - 22.46
+     - 24
+   * - Lag added a training symbol
+     - 24 - 22.46 = 1.54 cycles
+     - 24 - 24 = 0
+   * - Lag after a 96-symbol preamble
+     - 148 cycles (6.6 symbols)
+     - none
+   * - Lag recovered a payload symbol
+     - 22.46 - 12 = 10.46 cycles
+     - 24 - 12 = 12 cycles
+   * - Payload symbols that recover the preamble's lag
+     - 148 / 10.46 = 14.1
+     - none needed
+   * - Lanes busy with 96 + 16-symbol bursts back to back, by job count (estimate)
+     - 2,496 / 2,516 = 99.2%
+     - 2,496 / 2,688 = 92.9%
+
+At 115 MHz back-to-back bursts on all four channels are sustained when payload plus guard is at
+least 16 symbols for every 96 preamble symbols. The workload bench run uses this worst case
+(96 + 16-symbol bursts with no gap). At the grade four channels training at once no longer fall
+behind, so the condition falls away. A round still fills every lane cycle, however, and a cycle
+that the lanes lose while all four channels train is made up only when one of them reaches its
+payload or guard.
+
+Under the sustained condition the lag stays within 6.6 symbols at 115 MHz. The ring then holds at
+most the lag (13 samples) and the window (12 samples), about 25 of its 256 samples plus the few in
+the read pipeline. At the grade it holds the window and the read pipeline, with a lag only from
+cycles that the lanes lose. The lag is also less than one burst, so a channel has at most one
 seed waiting, and one seed bank a channel is enough. Beyond the sustained condition a burst that
 would overrun its ring, or whose strobe finds the seed bank full, is truncated or dropped and
 counted.
@@ -899,7 +971,8 @@ The workload bench run measures this case at 22.49 cycles a symbol against 22.5,
 of the sample port itself. The margin left in each shared resource was measured in the same run
 with the bench's internal probes (``make bench-probes``, run r12). The lanes are the resource that
 sets the sustained condition, busy in 99% of the cycles, so the headroom of the design is that
-1%; the buffers stay far from full.
+1%; the buffers stay far from full. At the grade the job count leaves the lanes about 7% of their
+cycles on the same workload. The bench has not been run at 8.138 ns.
 
 .. list-table:: Headroom in the workload run
    :header-rows: 1
@@ -925,38 +998,65 @@ Three lanes are rejected. A job then takes four cycles, training needs 32 cycles
 lag grows by 9.54 cycles a symbol, 916 cycles (40.8 symbols) over a 96-symbol preamble. The
 payload recovers only 6.46 cycles a symbol. Back-to-back 96 + 64-symbol bursts leave 502 cycles
 (22.4 symbols) of lag after each burst, and the fifth burst needs 4 x 22.4 + 40.8 = 130 symbols of
-ring against 128. Five lanes give the same three-cycle job as four (ceil(12/5) = 3), so they add
-cells without adding throughput. ``LANES`` stays a parameter.
+ring against 128. At the grade three lanes still fall behind, by 32 - 24 = 8 cycles a training
+symbol or 768 cycles (32 symbols) over the preamble, and recover 24 - 16 = 8 cycles a payload
+symbol. Each 96 + 64-symbol burst then leaves 768 - 512 = 256 cycles (10.67 symbols) more lag,
+and the tenth burst needs 9 x 10.67 + 32 = 128 symbols, the whole ring before its window. The
+lane count is set at the specification's 115 MHz in any case. Five lanes give the same three-cycle
+job as four (ceil(12/5) = 3), so they add cells without adding throughput. ``LANES`` stays a
+parameter.
 
 Memory read-path margin
 -----------------------
 
 The 512x64 macro's clock-to-output at the slow corner is 6.42 ns in the kit's Liberty, with a
-sharp clock edge and light load, and 6.74 ns with 5% OCV. The core cycle less 3% setup uncertainty
-is 8.696 - 0.261 = 8.435 ns. That leaves 1.69 ns for wire, the test-bypass mux, setup and clock
-skew. With the required 0.5 ns of slack, 1.19 ns remain. We allow these shares (estimates):
+sharp clock edge and light load, and 6.74 ns with 5% OCV. At the grade the core cycle less the
+0.261 ns setup uncertainty is 8.138 - 0.261 = 7.877 ns. That leaves 7.877 - 6.74 = 1.137 ns for
+the path after the macro, and with the required 0.5 ns of slack 1.137 - 0.5 = 0.637 ns remain. At
+115 MHz the same sums gave 8.435 ns, 1.695 ns and 1.195 ns. Because the uncertainty is kept, every
+read path loses exactly 8.696 - 8.138 = 0.558 ns of slack at the grade.
 
-.. list-table:: Read path after the macro output
+Release 1.3 (record r28) kept 0.995 ns of memory-path margin at 8.696 ns, so its worst read path
+took 1.695 - 0.995 = 0.70 ns after the macro. At the grade that path would keep
+0.995 - 0.558 = 0.437 ns, under the 0.5 ns, so the read paths must come down by 0.063 ns to about
+0.64 ns. The burst buffers' read paths and the paths into the macros kept over 2.2 ns and 4 ns in
+record r26, which leaves over 1.6 ns and 3.4 ns at the grade, so only the tap stores' read paths
+are near the limit.
+
+Three things decide the tap-store read path. The read register and its bypass mux must stand at
+the macro pins, with no buffer between. In record r26, timed on the flow's extraction, the paths
+of releases 1.1 and 1.2 whose registers stood at the pins took about 0.53 ns (1.695 - 1.161 and
+1.695 - 1.173), while those whose register and bypass gate stood 200 to 570 um away took 0.93 ns
+(1.695 - 0.765). The bypass is the largest share after the register's setup, so it must stay a
+single cell (a mux2 in the table below) with no further logic beside it. The clock must
+reach the read registers no earlier than the macro, because any lead of the registers' clock
+comes off the margin. We allow these shares (estimates from the kit's slow Liberty):
+
+.. list-table:: Read path after the macro output at the grade
    :header-rows: 1
    :widths: 60 20
 
    * - Item
      - Allowance
-   * - Test-bypass mux
-     - 0.40 ns
-   * - Clock skew between macro and read register
-     - 0.30 ns
-   * - Wire from macro pin to read register
+   * - Macro output above 6.74 ns with the tree's clock edge and the strip's load
+     - 0.08 ns
+   * - Test-bypass mux (one mux2)
      - 0.20 ns
+   * - Wire from macro pin to read register, inside the 45 um strip
+     - 0.02 ns
    * - Read register setup
-     - 0.20 ns
+     - 0.32 ns
+   * - Read register clock ahead of the macro clock
+     - 0.00 ns
    * - Total
-     - 1.10 ns
+     - 0.62 ns
 
-The total fits in 1.19 ns only with the read register placed at the macro pins and nothing else
-in that cycle, so the read registers sit in the bands beside the pins. The macro's output delay
-also rises with load (6.56 ns at 64 fF), which is another reason to keep a single register on
-each output.
+The total fits in 0.637 ns with 17 ps to spare, so the read registers sit in the strips beside
+the pins and nothing else goes into that cycle. A lead of the macro's clock over its registers,
+which was 0.07 and 0.17 ns on the worst paths of record r26, is margin beyond the table. The
+macro's output delay also rises with load (6.56 ns at 64 fF), which is another reason to keep a
+single register on each output. The margin at the grade will be measured on the release 1.4
+layout, which has not been built.
 
 BIST cycle count
 ----------------
