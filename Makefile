@@ -240,3 +240,55 @@ signoff: views finish
 	exit $$status
 
 FORCE:
+
+# SPEED GRADE
+# The bench runs of design.json on the RTL at the 122.88 MHz grade's core period, and the bist run on the
+# final netlist unless NETLIST names another. Every run goes ahead when another fails, and the target then
+# fails. The probe module raises an error when fewer than four E5 pairs fall in their window, and at the
+# shorter period they can leave it. The profiles run therefore goes twice: plain for the bench verdict, and
+# with the probes bound for the pair count, which is printed and not judged.
+GRADE_PERIOD ?= 8.138
+GRADE_DIR ?= build/grade
+GRADE_JOBS := 3
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+GRADE_RUNS := $(shell python3 -c 'import json; \
+	print(" ".join(a.removeprefix("+test=") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# longest run first
+GRADE_STATUS := $(GRADE_DIR)/netlist/bist.status $(GRADE_DIR)/probes/profiles.status \
+	$(GRADE_RUNS:%=$(GRADE_DIR)/rtl/%.status)
+
+.PHONY: grade-bench
+
+grade-bench:
+	rm -rf $(GRADE_DIR)/rtl $(GRADE_DIR)/probes $(GRADE_DIR)/netlist
+	mkdir -p $(GRADE_DIR)/rtl $(GRADE_DIR)/probes $(GRADE_DIR)/netlist
+	printf '%s\n' $(CELL_MODELS) $(SOURCES) $(BENCH_FILES) > $(GRADE_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SOURCES) $(BENCH_FILES) tb/hornsea_ubr_probes.sv > $(GRADE_DIR)/probes.f
+	printf '%s\n' $(CELL_MODELS) $(NETLIST) $(BENCH_FILES) > $(GRADE_DIR)/netlist.f
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(GRADE_JOBS) $(GRADE_STATUS) || status=1; \
+	python3 scripts/grade_bench.py --dir $(GRADE_DIR) --period $(GRADE_PERIOD) --rtl $(GRADE_RUNS) || status=1; \
+	echo "grade-bench took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A status file holds the simulator's exit status and the run's time in milliseconds.
+$(GRADE_DIR)/rtl/%.status:
+	start=$$(date +%s%N); status=0; \
+	$(call bench_sim_command,$(GRADE_DIR)/rtl.f,$(BENCH_TOP),+test=$* +period_ns=$(GRADE_PERIOD)) \
+	  > $(@D)/$*.log 2>&1 || status=$$?; \
+	echo "$$status $$(( ($$(date +%s%N) - start) / 1000000 ))" > $@
+
+$(GRADE_DIR)/probes/%.status:
+	start=$$(date +%s%N); status=0; \
+	$(call bench_sim_command,$(GRADE_DIR)/probes.f,$(BENCH_TOP),+test=$* +period_ns=$(GRADE_PERIOD)) \
+	  > $(@D)/$*.log 2>&1 || status=$$?; \
+	echo "$$status $$(( ($$(date +%s%N) - start) / 1000000 ))" > $@
+
+$(GRADE_DIR)/netlist/%.status:
+	@test -f $(NETLIST) || { echo "grade-bench: no netlist $(NETLIST)"; exit 1; }
+	start=$$(date +%s%N); status=0; \
+	$(call netlist_sim_command,$(GRADE_DIR)/netlist.f,$(BENCH_TOP),+test=$* +period_ns=$(GRADE_PERIOD)) \
+	  > $(@D)/$*.log 2>&1 || status=$$?; \
+	echo "$$status $$(( ($$(date +%s%N) - start) / 1000000 ))" > $@
