@@ -6,6 +6,7 @@
     "rtl/ubr_clock_mux.sv",
     "rtl/ubr_clock_gate.sv",
     "rtl/ubr_scan_mux.sv",
+    "rtl/ubr_bypass_mux.sv",
     "rtl/ubr_pad_in.sv",
     "rtl/ubr_pad_out.sv",
     "rtl/ubr_async_fifo.sv",

@@ -65,18 +65,27 @@ module ubr_sram_512x64 (
 
   // READ REGISTER
   // In test mode the macro output is unknown, so the register captures its
-  // inputs instead and scan never loads an X.
+  // inputs instead and scan never loads an X. The bypass is one kit mux, because
+  // the read path has the least margin of the core clock.
   logic [63:0] bypass;
+  logic [63:0] read_data;
 
   assign bypass = din ^ {52'd0, men, wen, ren, addr};
+
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_bypass
+    ubr_bypass_mux u_bypass (
+      .functional (macro_dout[bit_index]),
+      .bypass     (bypass[bit_index]),
+      .test_mode  (test_mode),
+      .out        (read_data[bit_index])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout <= '0;
-    end else if (test_mode) begin
-      dout <= bypass;
     end else begin
-      dout <= macro_dout;
+      dout <= read_data;
     end
   end
 
