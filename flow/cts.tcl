@@ -86,6 +86,7 @@ proc clock_ancestor {net levels} {
 }
 
 set clock_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers [dict create]
 dict for {inst pins} $macro_clocks {
   set prefix [regsub {\.u_macro$} [$inst getName] .dout]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -132,6 +133,7 @@ dict for {inst pins} $macro_clocks {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells [$buffer getName]]
+  dict set macro_buffers $inst [list $buffer $prefix $levels]
   puts "[$inst getName]: clock buffer on [$chosen getName], $levels levels above the read registers"
 }
 
@@ -197,7 +199,7 @@ join_wrapper_groups
 # read again with the tree marked as built.
 set ::clock_tree_built 1
 source flow/scenes.tcl
-set_mode func
+source flow/memory_margin.tcl
 
 # The tree is built on the platform's nominal wire values: at the slow corner's capacitance the
 # builder halved its leaf clusters (4,485 buffers against 3,219), which sign-off's clock slew
@@ -205,6 +207,84 @@ set_mode func
 set_corner_rc
 detailed_placement
 estimate_parasitics -placement
+
+# MACRO CLOCK LEAD
+# Two levels above the leaves is not always ahead: a branch far from the macro, or its own wire,
+# left the A macros of the tap store clocked up to 85 ps after their read registers. A macro whose
+# read paths keep less than the margin has its buffer fed one level further up, and the paths are
+# timed again. A level can also lose slack, through a slower branch or a longer wire.
+proc macro_read_slack {inst} {
+  set worst none
+  foreach path [find_timing_paths -path_delay max -scenes func_slow -through [get_pins "[$inst getName]/A_DOUT*"] \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst == "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst == "none"} {
+    error "no read path from [$inst getName]"
+  }
+  return $worst
+}
+
+proc feed_macro_buffer {buffer net} {
+  unset_dont_touch [get_cells [$buffer getName]]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
+# Each macro keeps the level that gave it the most slack.
+set best [dict create]
+dict for {inst entry} $macro_buffers {
+  lassign $entry buffer prefix levels
+  dict set best $inst [list [macro_read_slack $inst] [[$buffer findITerm A] getNet] $levels]
+}
+set climbing [dict keys $macro_buffers]
+for {set round 0} {$round < $macro_clock_levels && [llength $climbing] > 0} {incr round} {
+  set moved {}
+  foreach inst $climbing {
+    lassign [dict get $macro_buffers $inst] buffer prefix levels
+    if {[lindex [dict get $best $inst] 0] >= $macro_read_target || $levels >= $macro_clock_levels} {
+      continue
+    }
+    set parent [clock_ancestor [[$buffer findITerm A] getNet] 1]
+    if {$parent != "NULL" && [clock_fanout $parent] >= $max_fanout} {
+      set parent [clock_ancestor $parent 1]
+    }
+    if {$parent == "NULL" || [clock_fanout $parent] >= $max_fanout} {
+      continue
+    }
+    feed_macro_buffer $buffer $parent
+    dict set macro_buffers $inst [list $buffer $prefix [expr {$levels + 1}]]
+    lappend moved $inst
+  }
+  estimate_parasitics -placement
+  foreach inst $moved {
+    lassign [dict get $macro_buffers $inst] buffer prefix levels
+    set slack [macro_read_slack $inst]
+    if {$slack > [lindex [dict get $best $inst] 0]} {
+      dict set best $inst [list $slack [[$buffer findITerm A] getNet] $levels]
+    }
+  }
+  set climbing $moved
+}
+dict for {inst entry} $best {
+  lassign $entry slack net levels
+  lassign [dict get $macro_buffers $inst] buffer prefix
+  if {[[$buffer findITerm A] getNet] != $net} {
+    feed_macro_buffer $buffer $net
+  }
+  dict set macro_buffers $inst [list $buffer $prefix $levels]
+}
+estimate_parasitics -placement
+dict for {inst entry} $macro_buffers {
+  lassign $entry buffer prefix levels
+  puts [format "%s: read slack %.3f ns with the margin, clock buffer fed %d levels above the read registers" \
+    [$inst getName] [macro_read_slack $inst] $levels]
+}
 
 # TIMING REPAIR
 repair_timing -setup

@@ -47,7 +47,7 @@ floorplan: $(PNR_DIR)/1_3_pdn.odb
 
 # PLACEMENT
 $(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_3_pdn.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/1_3_pdn.odb $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/memory_margin.tcl constraints/func.sdc,$(PNR) flow/place.tcl)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sha256
 	$(call pnr_run,2_place,flow/place.tcl)
@@ -68,6 +68,17 @@ $(PNR_DIR)/2_place_congestion.rpt: $(PNR_DIR)/2_place_congestion.sha256
 
 congestion: $(PNR_DIR)/2_place_congestion.rpt
 
+# The worst path of each pair of units, start and end, below PATHS_SLACK_MAX at a stage.
+PATHS_STAGE ?= 2_place
+PATHS_SLACK_MAX ?= 1.0
+
+.PHONY: paths-by-unit
+
+paths-by-unit:
+	STAGE=$(PATHS_STAGE) SLACK_MAX=$(PATHS_SLACK_MAX) $(PNR) flow/paths_by_unit.tcl \
+	  > $(PNR_DIR)/$(PATHS_STAGE)_paths_by_unit.log 2>&1 || { tail -n 20 $(PNR_DIR)/$(PATHS_STAGE)_paths_by_unit.log; exit 1; }
+	cat $(PNR_DIR)/$(PATHS_STAGE)_paths_by_unit.txt
+
 place: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/2_place_$(mode).slack) congestion
 
 # CLOCK TREE
@@ -76,7 +87,7 @@ place: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/2_place_$(mode).slack) congestion
 PNR_TIMING_INPUTS := $(PNR_SETTINGS) flow/scenes.tcl flow/pad_nets.tcl flow/rc_corners.tcl $(wildcard constraints/*.sdc)
 
 $(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_place.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/cts.tcl,CTS_ARGS=$(CTS_ARGS) $(PNR) flow/cts.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/2_place.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/memory_margin.tcl flow/cts.tcl,CTS_ARGS=$(CTS_ARGS) $(PNR) flow/cts.tcl)
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha256
 	CTS_ARGS="$(CTS_ARGS)" $(call pnr_run,3_cts,flow/cts.tcl)
@@ -92,7 +103,7 @@ cts: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/3_cts_$(mode).slack)
 
 # ROUTING
 $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/3_cts.odb FORCE
-	$(call pnr_stamp,$(PNR_DIR)/3_cts.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/route.tcl,$(PNR) flow/route.tcl)
+	$(call pnr_stamp,$(PNR_DIR)/3_cts.odb $(PNR_TIMING_INPUTS) flow/capacity.tcl flow/read_paths.tcl flow/memory_margin.tcl flow/route.tcl,$(PNR) flow/route.tcl)
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	$(call pnr_run,5_route,flow/route.tcl)

@@ -203,6 +203,7 @@ detailed_placement
 # SETUP REPAIR
 # The read paths from the SRAMs leave little margin, so setup is repaired here rather than left
 # for the clock tree stage.
+source flow/memory_margin.tcl
 estimate_parasitics -placement
 repair_timing -setup
 join_wrapper_buffers

@@ -7,7 +7,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_db $results/3_cts.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
-set_mode func
+source flow/memory_margin.tcl
 source flow/rc_corners.tcl
 set_corner_rc
 set_dont_use $dont_use

@@ -188,12 +188,22 @@ set tie_high_master sg13g2_tiehi
 set max_fanout 8
 set cts_cluster_size $max_fanout
 set macro_clock_buffer sg13g2_buf_8
+# At 8.138 ns the read path after a 512x64 macro has 0.64 ns besides the 0.5 ns margin, so a
+# macro's clock may be taken up to this many levels above its read registers' leaf buffers, until
+# its read paths keep this slack on top of the margin.
+set macro_clock_levels 8
+set macro_read_target 0.2
 # Hold into the SRAMs' pins needs this margin at the fast corner. The setup margin covers the
 # difference between the router's extraction and sign-off's.
 set hold_margin 0.1
 set setup_margin 0.1
 # Logic levels from an SRAM's read pins to its read register, buffers included.
 set read_path_depth 4
+# Read registers, eight 512x64 and four 256x32 macros, and the setup slack they keep besides the
+# core clock's uncertainty.
+set read_register_count [expr {8 * 64 + 4 * 32}]
+set core_setup_uncertainty 0.261
+set memory_margin 0.5
 
 # ROUTING
 # Metal2 and Metal3 carry the pin access and most short wires, so the estimate keeps more of
