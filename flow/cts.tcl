@@ -5,6 +5,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $results/2_place.odb
+set_placement_padding -masters $clock_gate_master -left $clock_gate_padding -right $clock_gate_padding
 source flow/scenes.tcl
 source flow/rc_corners.tcl
 source $rc_script

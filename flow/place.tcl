@@ -5,6 +5,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $results/1_3_pdn.odb
+set_placement_padding -masters $clock_gate_master -left $clock_gate_padding -right $clock_gate_padding
 read_sdc $constraints/func.sdc
 source $rc_script
 set_dont_use $dont_use

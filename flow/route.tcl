@@ -5,6 +5,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $results/3_cts.odb
+set_placement_padding -masters $clock_gate_master -left $clock_gate_padding -right $clock_gate_padding
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/memory_margin.tcl

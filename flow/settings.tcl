@@ -172,6 +172,11 @@ set clock_layers Metal2-Metal5
 # At 0.60 the clock gates of the tap file and the corners of the macro rows overflowed at global
 # route after the tree.
 set place_density 0.55
+# Clock gates bring a gated clock net and the net to their tree, so packed side by side they
+# crowded the routes around the tap file and the tap store. Each keeps four sites free on either
+# side, in every placement.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_padding 4
 set dont_use {sg13g2_IOPad* sg13g2_sighold}
 
 # SCAN
