@@ -581,3 +581,132 @@ to G10 are the result. Each row's fix is in the release (runs/r24 to r26).
        210 spare registers.
      - They take the figures of the release run, and ``make scan-map`` writes the chain table.
      - own checks (generated documents); reading for the rest
+
+Release 1.4 changes
+-------------------
+
+The changes of release 1.4, the 122.88 MHz grade, were read independently of their design, from
+the requirements, the specification, the constraints and the changes alone. These are the bounds
+of the constraints at 8.138 ns, the bypass cell of the read registers, the memory margin and the
+macro clock lead of the layout, and the grade's bench target. Cases were worked on the 1.4 RTL in
+the bench at 8.696 and 8.138 ns, and on two trial layouts at the grade built by the 1.4 flow, the
+later one with a placement padding of the clock gates that is not part of the release. The stages
+of the trials were timed by the flow's scripts outside the repository, and the final layout of the
+later one by sign-off's slack and clocks checks alone (setup +0.433 ns, hold +0.110 ns, clock slew
+at most 63 ps). Rows H1 to H7 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - minor
+     - Read registers off their pins. The timing-driven placement at 8.138 ns leaves an inverter
+       pair on a few read data nets of the tap store, in the final trial on bit 0 of tap store A
+       of channel 0 and bit 62 of tap store B of channel 3. The wrapper-buffer join of the
+       placement takes a buffer only when all its neighbours lie in one group, so neither
+       inverter of a pair ever joins, and the move to the pins skips a pin whose first load is
+       outside the group. The bypass mux and read register of such a bit stay where global
+       placement left them, 317 to 360 um along the strip (339 to 665 um for four bits in the
+       earlier trial). Repair keeps the pair, and the protected read nets hold it from the clock
+       tree on. The specification (Memory read-path margin) requires register and mux at the
+       pins with no buffer between. Bit 0 takes 0.31 ns from ``A_DOUT`` to D against 0.17 ns for
+       bit 5 at its pin, and keeps 0.931 ns of slack against 1.008 ns for the macro's next bit
+       only because that macro's clock leads its registers by 0.53 ns. At the earlier trial's
+       clock tree the same bit was the worst read path of the chip (0.718 ns, next bit of the
+       macro 0.993 ns), and 0.544 ns with the pair taken out.
+     - The join follows a chain of buffers and inverters and joins the whole chain when both of
+       its ends lie in one group, or the move to the pins follows ungrouped buffers and inverters
+       from a read pin. After legalization the placement stage fails when a read register or
+       bypass mux stands more than the strip depth (45 um) from its pin's x.
+     - open
+   * - H2
+     - minor
+     - ``make grade-bench`` cannot pass. Of the twelve runs on the 1.4 RTL at 8.138 ns, seven pass
+       (workload 24.00 cycles a symbol, seed latency 7) and five fail for reasons of the bench,
+       while all twelve pass at 8.696 ns. Keep and profiles stop in their phase search ("no
+       sample_clk edge lies at the first trial's offset from core_clk"). The bench's sample clock
+       has a period of 12.208 ns, so at 8.138 ns a phase returns every 4,069 sample periods
+       (every 1,087 at 8.696 ns), and the search gives up after 2,500. Resets runs into the 5 ms
+       watchdog, because ``mac_clk`` is exactly three core periods. A rising core edge then comes
+       4.069 ns after each falling ``mac_clk`` edge, inside the window that the ``rst_n`` pulse
+       needs free, so the pulse never starts. Bist fails its soft-reset trials (4 held, first
+       done at offset 2), and overload finds no overrun, because four lanes keep up at 24
+       cycles a symbol. At 8.136 ns keep gets past the search and fails on its trial offsets,
+       which are set in ns for 8.696 ns. The netlist bist run and the probed profiles run were
+       not run.
+     - The target judges at 8.138 ns only workload, strobes, errors, macstop, untrained, spi and
+       truncation. It lists keep, profiles, resets, bist (RTL and netlist) and overload as not
+       judged at the grade, with these reasons, and the E5 count as not available. Their cycle
+       behaviour does not change with the period and stays covered by the sign-off bench at
+       8.696 ns.
+     - open
+   * - H3
+     - minor
+     - The Interface specification still describes release 1.3. Its port table gives
+       ``core_clk`` as 115 MHz, and its BIST section (Session) runs ``core_clk`` at up to
+       115 MHz, 44.6 us a session. A tester that follows it never runs the BIST at the grade's
+       clock, so the memories of a 1.4 part are not tested at full speed. The integration notes
+       (115 MHz in every mode, 44.6 us) and the README keep the figures of 1.3.
+     - The Interface specification names release 1.4, gives ``core_clk`` up to 122.88 MHz and
+       runs the session at the grade's clock, 5,133 cycles or 41.8 us at 122.88 MHz. The
+       integration notes and the README take the grade's figures from its release run.
+     - open
+   * - H4
+     - minor
+     - Macro clock lead. The climb of the tap-store macros' clock buffers (3 to 5 levels in the
+       final trial) puts each macro's clock 0.21 to 0.53 ns ahead of its read registers, and the
+       paths into the macro lose what the read paths gain. The specification (Memory read-path
+       margin) counts the lead as margin of the read path only and gives the paths into the
+       macros over 3.4 ns at the grade. The memory-path script on the final trial, with sign-off's
+       parasitics, gives 3.011 ns into tap store B of channel 2, whose clock leads by 0.41 ns.
+       Nothing bounds the lead, since the tree's 0.3 ns skew bound ends below the macro buffers,
+       sign-off's clock check covers the registers on port paths, and the climb reads read slack
+       alone, up to 8 levels. Hold into the macros gains the lead, and hold from a macro to its
+       read registers loses it (1.6 ns left at the fast corner at the earlier trial's clock tree).
+     - The section states that a macro's clock lead comes off every path into it, functional and
+       BIST pins alike, with the figure of the release layout. The climb refuses a level at which
+       the worst path into the macro keeps less than 0.5 ns.
+     - memory-path script into the functional pins of the macros; the climb's bound is open
+   * - H5
+     - none shown
+     - Bounds from the core period. Each crossing bound of 8.138 ns lies below both periods of
+       its pair (12.207, 24.414 and 50 ns), so the bits of a Gray pointer still arrive within one
+       capture edge, and the FIFO words and SPI registers have two synchronizer cycles besides.
+       ``rst_n`` keeps its one period (0.55 ns of slack into the reset bypass of the data path
+       on the final trial, 0.05 ns at the earlier clock tree), and ``bist_done`` and
+       ``bist_fail`` two, which the timing views carry as 16.276 ns. The setup uncertainty of
+       0.261 ns is above 3% of 8.138 ns (0.244 ns). No other figure of the constraints, the flow
+       or the views follows from 8.696 ns. The limits keep 8.696 ns as the longest period, which
+       8.138 ns meets.
+     - None needed.
+     - sign-off slack on the final trial; sign-off sdc, constrained and exceptions checks were
+       not run on it
+   * - H6
+     - none shown
+     - Bypass cell. The kit mux passes ``A1`` whenever its select is 1, whatever ``A0`` holds, so
+       the macro's unknown output never reaches the read register in test mode. The register
+       keeps its reset from ``rst_n``, and the cell has none to lose. With ``test_mode``
+       unknown the cell gives an unknown unless both inputs agree, where the 1.3 RTL took the
+       functional input, which is more pessimistic and is not reached, since the bench drives
+       ``test_mode`` low from time 0. Repair may upsize the cell (one in the final trial), which
+       changes nothing.
+     - None needed.
+     - bench on the 1.4 RTL at 8.696 ns, all twelve runs; ``make scan-check`` on the final
+       trial (capture of all 640 read-register bits equal to their bypass, gated capture and
+       shift pass) and ``make reset-check``
+   * - H7
+     - none shown
+     - Memory margin of the layout. On the earlier trial's clock tree the margin raised the setup
+       uncertainty at a read register from 0.26 to 0.76 ns and left its hold uncertainty at
+       0.05 ns and the paths that it launches unchanged. It is set in ``func`` and ``bist``
+       only, so shift and capture keep their own timing. The flow's stage reports and sign-off
+       read the constraints without it, so their read slack is the real one.
+     - None needed.
+     - memory-path script with sign-off's parasitics on the final trial (0.687 ns, tap store A
+       of channel 3)
