@@ -552,9 +552,29 @@ def counts():
     return scenario.build(writeback=[(0, SATURATED_PROFILE)] + pairs, listed=())
 
 
+# The overload run of the testbench accepts a cut on any channel, where the truncation run accepts one only on
+# channels 2 and 3. On channels 0 and 1 a frame cuts the first burst 12 symbols into its payload, and two trained
+# bursts follow back to back. Both must end whole and be written back, so the cut must not reach them.
+def channel_cuts():
+    scenario = Scenario("more/overload", seed=207, train_thresh=0x40)
+    for channel in (0, 1):
+        profile = 104 + channel
+        scenario.modem(channel, profile, channel + 1, 120)
+        first = LEAD + 4 * channel
+        cut = 32 + 12
+        scenario.burst(channel, first, profile, channel, 16, 32, 32, sent=cut)
+        frame = scenario.burst(channel, first + 2 * cut, profile, channel + 2, 48, 32, 24)
+        scenario.burst(channel, frame, profile, 4 - channel, 80, 32, 24)
+
+    case = scenario.build(writeback=sorted(scenario.modems),
+                          listed=("DESC_DROP", "NO_DESC", "OVERDUE", "UNTRAINED", "FRAME_CNT"))
+    case.truncating = True
+    return case
+
+
 CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors,
          "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation, "keep": keep,
-         "counts": counts}
+         "counts": counts, "more/overload": channel_cuts}
 
 
 # EXPECTED RESULTS

@@ -106,6 +106,13 @@ reason = "in test mode every reset comes straight from rst_n through the bypass 
 name = ["u_pad_sym_*.u_cell/pad", "u_pad_desc_ready.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_bist_*.u_cell/pad"]
 reason = "the board loads each output with up to 10 pF, above the output pad's Liberty limit but inside its delay tables"
 
+# The overload run accepts a burst cut by a frame on any channel, so it carries the cuts on channels 0 and 1.
+[[extra_bench]]
+top = "hornsea_ubr_tb"
+files = ["tb/hornsea_ubr_tb.sv"]
+plusargs = ["+test=overload +cases=tests/cases/more"]
+timescale = "1ns/1ps"
+
 # The extra rules run on one core and take hours on a die of this size; a release leaves them out
 # over 10,000 cells.
 [decks]
