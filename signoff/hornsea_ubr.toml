@@ -23,6 +23,11 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Power is taken at the clock that func signs off, the 122.88 MHz grade, on the workload run at
+# that period.
+[power]
+workload = "test=workload +period_ns=8.138"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
