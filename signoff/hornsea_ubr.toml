@@ -118,6 +118,12 @@ files = ["tb/hornsea_ubr_tb.sv"]
 plusargs = ["+test=overload +cases=tests/cases/more"]
 timescale = "1ns/1ps"
 
+# One core cycle in test mode during the last March element makes every read register take its bypass.
+[[extra_bench]]
+top = "hornsea_ubr_test_mode_tb"
+files = ["tb/hornsea_ubr_test_mode_tb.sv"]
+timescale = "1ns/1ps"
+
 # The extra rules run on one core and take hours on a die of this size; a release leaves them out
 # over 10,000 cells.
 [decks]
