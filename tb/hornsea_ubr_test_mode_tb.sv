@@ -76,7 +76,7 @@ module hornsea_ubr_test_mode_tb;
   bit mac_running = 1;
   longint core_cycles = 0;
 
-  // the sample and MAC clocks stop low, so the test clock muxes switch between two low clocks
+  // the sample and MAC clocks stop low
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
@@ -172,6 +172,7 @@ module hornsea_ubr_test_mode_tb;
 
   // OUTPUT CHECKS
   bit checks_on = 0;
+  bit bist_fail_seen = 0;
 
   always @(posedge core_clk) begin
     if (checks_on) begin
@@ -179,8 +180,10 @@ module hornsea_ubr_test_mode_tb;
         fail("unknown output");
       if (sym_valid !== 1'b0)
         fail("sym_valid high with no traffic");
-      if (bist_fail !== 1'b0)
+      if (bist_fail !== 1'b0 && !bist_fail_seen) begin
+        bist_fail_seen = 1;
         fail("bist_fail high");
+      end
     end
   end
 
@@ -209,6 +212,8 @@ module hornsea_ubr_test_mode_tb;
     if (value[2] !== 1'b1) fail($sformatf("session %0d: STATUS 0x%02h, BIST not running", session, value));
 
     // one core cycle in test mode
+    // The Interface specification keeps test_mode static, so it is changed here only while core_clk and
+    // the stopped sample and MAC clocks are low. Every test clock mux then switches between low inputs.
     if (pulse) begin
       while (core_cycles < launch_cycle + PULSE_CYCLE - 4) @(posedge core_clk);
       sample_running = 0;
@@ -217,9 +222,12 @@ module hornsea_ubr_test_mode_tb;
       if (sample_clk !== 1'b0 || mac_clk !== 1'b0) fail("sample or MAC clock not stopped low");
       @(negedge core_clk);
       test_mode = 1;
+      @(posedge core_clk);
+      #1.0;
+      $display("session %0d: test_mode high on the rising core_clk edge %0d after bist_done fell",
+               session, core_cycles - launch_cycle);
       @(negedge core_clk);
       test_mode = 0;
-      $display("test_mode high across core cycle %0d of session %0d", core_cycles - launch_cycle, session);
       #(2 * MAC_PERIOD);
       sample_running = 1;
       mac_running = 1;
