@@ -188,25 +188,31 @@ module hornsea_ubr_test_mode_tb;
   end
 
   // SESSION
-  // Runs one session from its start write to the result registers and returns BIST_CYCLES.
+  // bist_done falls at the start of every session after the first
   longint launch_cycle;
+  bit launch_seen = 0;
 
+  always @(negedge bist_done) begin
+    launch_cycle = core_cycles;
+    launch_seen = 1;
+  end
+
+  // Runs one session from its start write to the result registers and returns BIST_CYCLES.
   task automatic run_session(input int session, input bit pulse, output int cycles);
     logic [7:0] value;
     logic [7:0] values [$];
     longint start_cycle;
 
     start_cycle = core_cycles;
-    fork
-      reg_write(ADDR_BIST_CTRL, 8'h01);
-      begin
-        // bist_done falls at the start of every session after the first
-        if (bist_done === 1'b1) begin
-          @(negedge bist_done);
-          launch_cycle = core_cycles;
-        end
+    launch_seen = 0;
+    reg_write(ADDR_BIST_CTRL, 8'h01);
+    if (pulse) begin
+      for (int i = 0; i < 1000 && !launch_seen; i++) @(posedge core_clk);
+      if (!launch_seen) begin
+        fail($sformatf("session %0d: bist_done did not fall after the start write", session));
+        end_run();
       end
-    join
+    end
     if (bist_done !== 1'b0) fail($sformatf("session %0d: bist_done high after the start write", session));
     reg_read(ADDR_STATUS, value);
     if (value[2] !== 1'b1) fail($sformatf("session %0d: STATUS 0x%02h, BIST not running", session, value));
