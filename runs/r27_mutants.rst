@@ -83,3 +83,11 @@ Not checked
 
 - The time limit of sign-off's analysis and the load at which it is missed were not measured.
 - Survivors 92 and 96 have neither a new case nor a shown reason.
+
+Later
+-----
+
+From release 1.4 the bench and its cases are locked as release 1.3 has them, so this change waits
+until the bench is unlocked. The release 1.4 RTL moved the draw, and two extra benches that
+sign-off counts outside a ``--release`` run catch the new draw's bypass mutant and a truncation
+mutant (r32).

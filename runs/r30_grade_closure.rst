@@ -2,9 +2,10 @@ Closure at the 122.88 MHz grade
 ===============================
 
 The layout of release 1.4 is the flow of record r29 with the clock gates padded again (commit
-3f7e0c4), and the release commit is 01f693a. ``make finish`` built it in about 25 minutes. The release run r32 built the
-same layout from a fresh checkout: its final DEF has the same sha256 as the candidate's. The
-figures below are the flow's own unless a line names sign-off.
+3f7e0c4). ``make finish`` built it in about 25 minutes. The first run of r32 built the same layout
+from a fresh checkout of 01f693a: its final DEF has the same sha256 as the candidate's. The
+figures below are the flow's own, and the last column is sign-off's and the memory-path script's
+on that run.
 
 Timing by class
 ---------------
@@ -12,12 +13,12 @@ Timing by class
 ==========================================  =============  =============  =============
 Flow, final extraction, slow corner         Unpadded       Padded         Sign-off r32
 ==========================================  =============  =============  =============
-Setup, func and bist (8.138 ns)             +0.352 ns      +0.434 ns      SETUP_R32
-Hold, fast corner                           +0.098 ns      +0.110 ns      HOLD_R32
-Shift setup and hold (40 ns)                +14.53, +0.11  +14.26, +0.12  SHIFT_R32
-Memory-path margin                          0.787 ns       0.687 ns       MEMORY_R32
+Setup, func and bist (8.138 ns)             +0.352 ns      +0.434 ns      +0.433 ns
+Hold, fast corner                           +0.098 ns      +0.110 ns      +0.110 ns
+Shift setup and hold (40 ns)                +14.53, +0.11  +14.26, +0.12  +14.26, +0.12
+Memory-path margin                          0.787 ns       0.687 ns       0.687 ns
 Failing endpoints at the start of the tree  335            38             -
-Routing violations after detailed routing   0              0              ROUTING_R32
+Routing violations after detailed routing   0              0              0
 ==========================================  =============  =============  =============
 
 The ECO stage buffered 4 nets near their slew limit on the routed database and left 0 routing
@@ -68,4 +69,10 @@ stays open in signoff/pending with 32 tracks at the first route as the best figu
 Other classes
 -------------
 
-OTHER_R32
+On the first run of r32: every standard cell within 200 um of a spare of each kind (farthest
+198.6 um), 113 clusters and 31,779 um² of spares and ties (1.86% of release 1.1's cell
+area) with the double drives in every cluster; eight chains of 1,845 and 1,846 flops, with shift,
+capture and gated capture passing; the reset check; slew, capacitance and fanout 28 of 28; DRC 0
+markers and LVS 25 of 25; utilization 51.72% at placement and 53.93% final, in the outline of
+release 1.3 (die 9,890,773 um²). IR drop was measured by a partial run on the same layout once
+power was taken at the grade: 0.398% worst, against 3%.

@@ -45,30 +45,50 @@ where all twelve pass. We traced each failure at 8.138 ns with observer modules 
 bench and with copies of the bench, changed as the table says, kept outside the repository. No
 failure is a fault of the design.
 
-===========  =====================================================  ===========================  =======  =======
-Run          Cause                                                  Copy that passes at 8.138    8.2 ns   8.0 ns
-===========  =====================================================  ===========================  =======  =======
-bist         The soft-reset sweep starts each SPI write a fixed     ``SOFT_LAST`` 5 to 6, or     pass     fail
-             797.824 ns before its target cycle. At 8.138 ns the    ``SOFT_LEAD`` one period
-             request meets commit cycle 1 one trial later, and      later (RTL; the first also
-             the sweep had no spare trial even at 8.696 ns.         on the netlist)
-resets       ``reset_pulse`` waits for a MAC clock fall with no     a 1.5 ns pulse               pass     pass
-             core edge within 0.5 ns. With ``mac_clk`` exactly
-             three core periods, a core edge lies 34.5 ps before
-             every fall, so the wait never ends.
-profiles     The counts case asks for a sample edge 5.268 ns       phase 5.269 ns and a longer  pass     fail
-             after a core edge. On the 8.138 ns grid every phase    search; bench passes, E5
-             is an odd number of picoseconds.                       pairs 0
-keep         The phase search stops after 2,500 sample edges,       longer search and the        fail     fail
-             sized for the 8.696 ns recurrence (8,138 edges here);  commit lead three periods
-             with a longer search the fixed commit lead lands       earlier
-             three cycles later, and the keep check fails at
-             offset -1.
-overload     At 24 cycles a symbol four channels training at once   none (the case underloads    fail     fail
-             no longer fall behind, so no strobe finds the seed     the lanes near 24 cycles)
-             bank full and nothing overruns (ring fill 5 to 6
-             samples against 197 at 8.696 ns).
-===========  =====================================================  ===========================  =======  =======
+.. list-table:: Causes of the failing runs at 8.138 ns
+   :header-rows: 1
+   :widths: 10 42 28 10 10
+
+   * - Run
+     - Cause
+     - Copy that passes at 8.138 ns
+     - 8.2 ns
+     - 8.0 ns
+   * - bist
+     - The soft-reset sweep starts each SPI write a fixed 797.824 ns before its target cycle.
+       At 8.138 ns the request meets commit cycle 1 one trial later, and the sweep had no spare
+       trial even at 8.696 ns.
+     - ``SOFT_LAST`` 5 to 6, or ``SOFT_LEAD`` one period later (RTL; the first also on the
+       netlist)
+     - pass
+     - fail
+   * - resets
+     - ``reset_pulse`` waits for a MAC clock fall with no core edge within 0.5 ns. With
+       ``mac_clk`` exactly three core periods, a core edge lies 34.5 ps before every fall, so
+       the wait never ends.
+     - a 1.5 ns pulse
+     - pass
+     - pass
+   * - profiles
+     - The counts case asks for a sample edge 5.268 ns after a core edge. On the 8.138 ns grid
+       every phase is an odd number of picoseconds.
+     - phase 5.269 ns and a longer search; the bench passes with 0 E5 pairs
+     - pass
+     - fail
+   * - keep
+     - The phase search stops after 2,500 sample edges, sized for the 8.696 ns recurrence
+       (8,138 edges here). With a longer search the fixed commit lead lands three cycles later,
+       and the keep check fails at offset -1.
+     - a longer search and the commit lead three periods earlier
+     - fail
+     - fail
+   * - overload
+     - At 24 cycles a symbol four channels training at once no longer fall behind, so no strobe
+       finds the seed bank full and nothing overruns (ring fill 5 to 6 samples against 197 at
+       8.696 ns).
+     - none: the case underloads the lanes near 24 cycles
+     - fail
+     - fail
 
 In the bist copy every trial was correct: the commit was whole, and soft reset took effect 5, 4, 3
 and 2 cycles after requests in commit cycles 1 to 4, as the register file waits for the tap store.

@@ -58,4 +58,16 @@ Band clusters         detail route   +0.112  0       +0.103   3, 6      0 router
 1.3 candidate         GDS            +0.126  0       +0.099   3, 6      0 router               113 clusters, 53.8% final  r28_release_1v3.rst
 Mutant verdicts       RTL mutants    -       -       -        -         -                      -                          r27_mutants.rst
 r28, release 1.3      sign-off       +0.126  0       +0.099   3, 6      0 router, 0 deck       51.7%, 113 clusters        r28_release_1v3.rst
+Trial at 8.138 ns     placement      +0.322  0       -        -         -                      75,087 synth cells         r29_grade_trial.rst
+Trial at 8.138 ns     clock tree     +0.133  0       +0.100   -         -                      read 0.353 ns              r29_grade_trial.rst
+Bypass mux, lead      clock tree     +0.001  0       +0.100   -         -                      read 0.718 ns              r29_grade_trial.rst
+Unpadded, grade       GDS            +0.352  0       +0.098   32, 30    0 router               read 0.787 ns              r30_grade_closure.rst
+Clock gates padded    GDS            +0.434  0       +0.110   32, 33    0 router               read 0.687 ns              r30_grade_closure.rst
+Tap file padded       global route   -       -       -        38        -                      -                          r30_grade_closure.rst
+One via column        global route   -       -       -        36        -                      -                          r30_grade_closure.rst
+Straps 120.96 um      global route   -       -       -        46        -                      -                          r30_grade_closure.rst
+Grade bench runs      RTL bench      -       -       -        -         -                      7 of 12 pass at 8.138      r31_grade_function.rst
+RTL compare points    sign-off rtl   -       -       -        -         -                      419 of 46,636 (1.4)        r33_equivalence_points.rst
+r32, first run        sign-off       +0.433  0       +0.110   32, 33    0 router, 0 deck       51.7%, 1,757,323 um²       r32_release_1v4.rst
+r32, release 1.4      sign-off       +0.433  0       +0.110   32, 33    0 router, 0 deck       51.7%, 1,757,323 um²       r32_release_1v4.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
