@@ -310,7 +310,10 @@ alone. Each change was also simulated against the 1.0 RTL. Rows E1 to E7 are the
        beat arrives in the slot's first cycle and the count reads 7.
      - Fixed by the timing of the change in E2. The count is status only.
      - bench profiles, counts case (from release 1.3, runs/r24): fails on the 1.0 RTL; the
-       bench probes hold its four pairs in the window (G6)
+       bench probes hold its four pairs in the window (G6), on the release 1.4 RTL too at
+       8.696 ns. At the 122.88 MHz grade the counts case does not run as placed, and moved in a
+       copy of the bench it leaves none of the four pairs in the window (runs/r31), so nothing
+       exercises this case at the grade
    * - E6
      - minor
      - Clock gating: registers written in the same block as gated ones must stay ungated where
@@ -624,7 +627,8 @@ at most 63 ps). Rows H1 to H7 are the result.
        its ends lie in one group, or the move to the pins follows ungrouped buffers and inverters
        from a read pin. After legalization the placement stage fails when a read register or
        bypass mux stands more than the strip depth (45 um) from its pin's x.
-     - open
+     - open in release 1.4, whose layout has the two bits of the final trial and keeps 0.687 ns
+       (runs/r30); ``make memory-check``
    * - H2
      - minor
      - ``make grade-bench`` cannot pass. Of the twelve runs on the 1.4 RTL at 8.138 ns, seven pass
@@ -640,12 +644,12 @@ at most 63 ps). Rows H1 to H7 are the result.
        cycles a symbol. At 8.136 ns keep gets past the search and fails on its trial offsets,
        which are set in ns for 8.696 ns. The netlist bist run and the probed profiles run were
        not run.
-     - The target judges at 8.138 ns only workload, strobes, errors, macstop, untrained, spi and
-       truncation. It lists keep, profiles, resets, bist (RTL and netlist) and overload as not
-       judged at the grade, with these reasons, and the E5 count as not available. Their cycle
-       behaviour does not change with the period and stays covered by the sign-off bench at
-       8.696 ns.
-     - open
+     - None. A target that skipped the failing runs would hide them, so it keeps failing on each
+       of them. The five RTL runs and the netlist bist run stay in, their causes were traced
+       with copies of the bench outside the repository, which pass once the leads, the search
+       and the pulse follow the period, and the misses are listed in the README and in
+       signoff/pending. Overload is the lane budget at 24 cycles a symbol, not a fault.
+     - ``make grade-bench`` (runs/r31), failing as listed; the sign-off bench at 8.696 ns
    * - H3
      - minor
      - The Interface specification still describes release 1.3. Its port table gives
@@ -656,7 +660,7 @@ at most 63 ps). Rows H1 to H7 are the result.
      - The Interface specification names release 1.4, gives ``core_clk`` up to 122.88 MHz and
        runs the session at the grade's clock, 5,133 cycles or 41.8 us at 122.88 MHz. The
        integration notes and the README take the grade's figures from its release run.
-     - open
+     - Interface specification, integration notes and README of release 1.4 (runs/r32)
    * - H4
      - minor
      - Macro clock lead. The climb of the tap-store macros' clock buffers (3 to 5 levels in the
@@ -672,7 +676,8 @@ at most 63 ps). Rows H1 to H7 are the result.
      - The section states that a macro's clock lead comes off every path into it, functional and
        BIST pins alike, with the figure of the release layout. The climb refuses a level at which
        the worst path into the macro keeps less than 0.5 ns.
-     - memory-path script into the functional pins of the macros; the climb's bound is open
+     - specification, Memory read-path margin, with the release layout's figure;
+       ``make memory-check`` into the functional pins of the macros; the climb's bound is open
    * - H5
      - none shown
      - Bounds from the core period. Each crossing bound of 8.138 ns lies below both periods of

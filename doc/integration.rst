@@ -7,12 +7,16 @@ is square and core-limited (see the specification, section Core and die size), w
 metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
 down-bonded to the exposed pad.
 
-The design is released as release 1.3 (commit a37feda). Its release run r28 rebuilt everything
-from a fresh checkout, and the figures below come from that build (run record Release run 1.3).
-Release 1.3 has the pins, modes and clocks of releases 1.1 and 1.2. Its RTL stops the profile's
-write-back count at 255 (Interface specification, section Profiles and staging), as release 1.2
-did by a metal-only change, and its clock gates take their test enable from ``scan_en`` (section
-Scan test below).
+The design is released as release 1.4 (commit 3958aae), the 122.88 MHz grade of release
+1.3. Its release run r32 rebuilt everything from a fresh checkout, and the figures below come from
+that build (run record Release run 1.4). It passed sign-off, but global-route
+overflow and the mutant bar of the locked bench alone are missed, so release 1.3 (a37feda) remains
+the signed-off release and release 1.4 is its 122.88 MHz build. Release 1.4 has the pins, pads, modes and function of
+release 1.3, and the latency at every port is unchanged in core cycles. The core clock may run at
+up to 122.88 MHz (8.138 ns) in func and bist; 115 MHz is the specification's clock, and the other
+clocks and every port budget are unchanged. The clock gates take their test enable from ``scan_en``
+(section Scan test below), and the write-back count stops at 255 (Interface specification, section
+Profiles and staging).
 
 .. list-table:: Figures of the release build
    :header-rows: 1
@@ -23,33 +27,34 @@ Scan test below).
      - Source
    * - Die
      - 3,144.96 um square (9.89 mm²), with seal ring and fill
-     - floorplan; sign-off goals, r28
+     - floorplan; sign-off goals, r32
    * - Core
-     - 2,419.2 um square (5.85 mm²), 53.8% utilized
-     - floorplan check, r28
+     - 2,419.2 um square (5.85 mm²), 53.9% utilized
+     - floorplan check, r32
    * - Pads
      - 71: 55 signal pads, 16 supply pads
-     - pad list, r28
+     - pad list, r32
    * - Leads
      - 63 of 80 used, 8 ground pads down-bonded
-     - pad list, r28
+     - pad list, r32
    * - Core clock
-     - 115 MHz in every mode, worst setup slack +0.126 ns (slow corner), worst hold slack
-       +0.099 ns (fast corner)
-     - sign-off slack, r28
+     - up to 122.88 MHz in func and bist, worst setup slack +0.433 ns at 8.138 ns (slow
+       corner), worst hold slack +0.110 ns (fast corner); scan shift at 25 MHz
+     - sign-off slack, r32
    * - Power
-     - 35.9 mW at the typical corner (1.2 V, 25 C), func workload at 115 MHz, 13.0 mW of it in
-       the clock network (36.1 mW in release 1.2)
-     - sign-off power, r28
+     - 39.1 mW at 122.88 MHz on the workload run, typical corner, 14.7 mW of it in the clock
+       network (35.9 mW at 115 MHz in release 1.3)
+     - sign-off power, r32
    * - Static IR drop
-     - 0.38% on VDD, 0.27% on VSS, against 3% a rail
-     - sign-off ir, r28
+     - 0.40% on VDD and 0.30% on VSS, at most 3% a rail
+     - sign-off ir, r32
    * - BIST session
-     - 5,133 core cycles (44.6 us at 115 MHz); the netlist session passes
-     - bench bist run and sign-off gatesim, r28
+     - 5,133 core cycles (41.8 us at 122.88 MHz, 44.6 us at 115 MHz); the netlist session
+       passes at 115 MHz
+     - bench bist run and sign-off gatesim, r32
    * - Spare cells
      - 113 clusters of 15 spares, every standard cell within 200 um of each kind
-     - floorplan check, r28
+     - floorplan check, r32
 
 Supplies
 ========
@@ -372,7 +377,7 @@ Clocks
      - Source
      - Note
    * - ``core_clk``
-     - board oscillator
+     - board oscillator, up to 122.88 MHz for a release 1.4 part (115 MHz the specification's)
      - carries ``scan_clk`` from the tester in scan test
    * - ``sample_clk``
      - the down-converter, forwarded with the sample bus
@@ -385,7 +390,10 @@ Clocks
      - runs only during transfers
 
 The frequencies are in the Interface specification, section Ports. The four clocks need no phase
-relation to each other.
+relation to each other. A headend that derives every clock from the 10.24 MHz DOCSIS master clock
+can run the core at 122.88 MHz, its twelfth multiple, where a channel's symbol takes 24 core cycles.
+The chip's function does not depend on that relation, but the bench runs that check it at that
+clock are listed under Not checked.
 
 Outputs and loads
 -----------------
@@ -455,12 +463,12 @@ capture.
 Spare cells and metal-only changes
 ==================================
 
-The base layers of release 1.3 carry 113 clusters of spare cells (the specification, section
+The base layers of releases 1.3 and 1.4 carry 113 clusters of spare cells (the specification, section
 Spare cells, gives the mix and where they stand), so a later fix can be made by changing metal
 alone. Every standard cell lies within 200 um of a spare of each kind, and every cluster holds a
 double-drive NAND2, NOR2 and AND2 and an eight-fold buffer. Release 1.2 was such a change on the
-release 1.2 base layout. Release 1.3 carries that change in its RTL, so none of its spares is
-used.
+release 1.2 base layout. Releases 1.3 and 1.4 carry that change in their RTL, so none of their
+spares is used.
 
 A register that a later change builds from a spare register is on no scan chain.
 
@@ -472,11 +480,16 @@ Not checked
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
   higher metal not counted as a driver) ran outside sign-off on a GDS of the release 1.3 DEF and
-  found 0 markers (run record Release run 1.3).
+  found 0 markers (run record Release run 1.3); it was not run on release 1.4.
 * Scan capture is checked with one random pattern (``make scan-check``), and no ATPG pattern set
   has been made.
 * The bench places four pairs of bursts so that a write-back is requested one to three cycles
   after a seed read of its profile (design review E5). The bench probes check that the pairs stay
-  in that window, but sign-off's bench does not.
+  in that window at 115 MHz, but sign-off's bench does not, and at 122.88 MHz none of the four
+  stays in it (run record Function at the 122.88 MHz grade).
+* At 122.88 MHz five of the twelve bench runs and the netlist BIST session fail on the bench's own
+  timing, which is set in nanoseconds for 115 MHz, or because the overload case no longer
+  overloads the lanes; copies of the bench with that timing moved pass (same record). The BIST
+  session itself is the same 5,133 cycles at both clocks.
 * The package outline, the wire limits and the ground bounce above are assumptions and an
   estimate. They have not been checked against an assembly house's rules or a package model.

@@ -8,8 +8,9 @@ MAC as soft symbols. A host configures the chip, loads the modem profiles and re
 over SPI. The down-converter frames each granted burst from the same MAP that the MAC uses,
 whether or not a modem transmits, and the MAC numbers its descriptors by the same frames.
 
-This document gives what is seen at the pins and registers of release 1.3. Releases 1.0 to 1.2
-behave the same except where a section names them. The clock periods, the arithmetic and the
+This document gives what is seen at the pins and registers of release 1.4. Release 1.4 is the
+122.88 MHz grade of release 1.3 and behaves the same at its pins. Releases 1.0 to 1.2 behave the
+same except where a section names them. The clock periods, the arithmetic and the
 internal structure are in the Hornsea-UBR specification.
 
 Ports
@@ -26,7 +27,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 115 MHz, and ``scan_clk`` in test mode
+     - core clock, 115 MHz (up to 122.88 MHz from release 1.4), and ``scan_clk`` in test mode
    * - ``sample_clk``
      - in
      -
@@ -919,7 +920,8 @@ Session
 -------
 
 On a tester a session runs as follows, with ``rst_n`` high and ``core_clk`` running at up to
-115 MHz:
+122.88 MHz (release 1.4; 115 MHz for releases 1.0 to 1.3). A part of release 1.4 is tested at
+the clock that it will run at, up to the grade's:
 
 1. Write CTRL = 0x00, so that no channel is enabled.
 2. Write BIST_CTRL = 0x01. Like every write, it takes effect in the core within 100 ns after the
@@ -930,6 +932,7 @@ On a tester a session runs as follows, with ``rst_n`` high and ``core_clk`` runn
 
 A session takes 5,133 core cycles from the start to ``bist_done`` (0x140D in BIST_CYCLES),
 against a limit of 6,000 (bench run bist, runs r07 and r15). The count does not depend on the data read,
-so every session of a good or a failing part reads the same value, 44.6 us at 115 MHz. A session
+so every session of a good or a failing part reads the same value, 44.6 us at 115 MHz and
+41.8 us at 122.88 MHz. A session
 leaves every word of every macro at 0. The host procedure, with the reload of the profiles
 afterwards, is in the Integration notes, section Memory BIST.

@@ -608,7 +608,9 @@ Memory read registers
 
 The read data of each macro is registered at the macro pins in the cycle it appears. With
 ``test_mode`` high these registers capture a bypass of the macro's inputs (the write data with the
-address folded in), and the macros are disabled, so no flop captures an unknown value.
+address folded in), and the macros are disabled, so no flop captures an unknown value. From
+release 1.4 the bypass is one kit mux a bit (``ubr_bypass_mux``), so the read path holds a
+single gate between the macro pin and its register.
 
 Memory BIST
 -----------
@@ -873,8 +875,9 @@ Budgets
        spare of each kind, a double-drive NAND2, NOR2 and AND2 and an eight-fold buffer in every
        cluster
      - floorplan check script
-   * - Global-route overflow before detailed routing, from release 1.2
-     - no more than release 1.2's 16 tracks (none is the aim)
+   * - Global-route overflow before detailed routing
+     - no more than release 1.2's 16 tracks from release 1.2, and release 1.3's 6 tracks from
+       release 1.4 (none is the aim)
      - routing stage
    * - Cell count
      - about 86,000 after the first synthesis (33,000 planned), 73,898 at the release 1.1
@@ -972,7 +975,8 @@ of the sample port itself. The margin left in each shared resource was measured 
 with the bench's internal probes (``make bench-probes``, run r12). The lanes are the resource that
 sets the sustained condition, busy in 99% of the cycles, so the headroom of the design is that
 1%; the buffers stay far from full. At the grade the job count leaves the lanes about 7% of their
-cycles on the same workload. The bench has not been run at 8.138 ns.
+cycles on the same workload. At 8.138 ns the workload run measures 24.00 cycles a symbol,
+the line rate (``make grade-bench``, record r31).
 
 .. list-table:: Headroom in the workload run
    :header-rows: 1
@@ -1020,8 +1024,8 @@ Release 1.3 (record r28) kept 0.995 ns of memory-path margin at 8.696 ns, so its
 took 1.695 - 0.995 = 0.70 ns after the macro. At the grade that path would keep
 0.995 - 0.558 = 0.437 ns, under the 0.5 ns, so the read paths must come down by 0.063 ns to about
 0.64 ns. The burst buffers' read paths and the paths into the macros kept over 2.2 ns and 4 ns in
-record r26, which leaves over 1.6 ns and 3.4 ns at the grade, so only the tap stores' read paths
-are near the limit.
+record r26, which would leave over 1.6 ns and 3.4 ns at the grade before the macro clock moves
+(below), so only the tap stores' read paths are near the limit.
 
 Three things decide the tap-store read path. The read register and its bypass mux must stand at
 the macro pins, with no buffer between. In record r26, timed on the flow's extraction, the paths
@@ -1052,11 +1056,19 @@ comes off the margin. We allow these shares (estimates from the kit's slow Liber
      - 0.62 ns
 
 The total fits in 0.637 ns with 17 ps to spare, so the read registers sit in the strips beside
-the pins and nothing else goes into that cycle. A lead of the macro's clock over its registers,
-which was 0.07 and 0.17 ns on the worst paths of record r26, is margin beyond the table. The
-macro's output delay also rises with load (6.56 ns at 64 fF), which is another reason to keep a
-single register on each output. The margin at the grade will be measured on the release 1.4
-layout, which has not been built.
+the pins and nothing else goes into that cycle. The macro's output delay also rises with load
+(6.56 ns at 64 fF), which is another reason to keep a single register on each output.
+
+The clock adds to this margin or takes from it. The registers of one macro hang on several leaf
+buffers, and their clock paths part from the macro's near the root, so 5% OCV on the unshared
+branches costs about 0.2 ns. In release 1.3 the A macros of the tap store were clocked 37 to
+85 ps after their earliest read register (record r29). The layout therefore feeds each macro's
+clock buffer from the level of the tree that gives its read paths the most slack, up to eight
+levels above the registers' leaf buffers, and its repair keeps the 0.5 ns on the read registers
+as extra setup uncertainty. A macro's lead comes off every path into it, through the functional
+and the BIST pins alike, and hold from the macro to its read registers loses it too. In the
+release 1.4 layout the leads are 0.21 to 0.53 ns, and the paths into the macros keep 3.011 ns at
+the least (tap store 2 B, record r30). Nothing in the flow bounds the lead yet.
 
 BIST cycle count
 ----------------
