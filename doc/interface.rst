@@ -165,7 +165,7 @@ interleave in any order. ``sample_frame`` is high on the I word of the first sam
 low on its Q word.
 
 The chip takes its pairing of I and Q words from the frames. Words that arrive after ``rst_n`` or
-a soft reset and before the first framed word (of any channel) are dropped, because nothing marks
+a soft reset and before the first framed word (of any channel, enabled or not) are dropped, because nothing marks
 which word of such a pair is I. The interpolator history of every channel is therefore zero up to
 that frame, and from then on every word feeds its channel's history, between bursts too.
 
@@ -321,9 +321,10 @@ Timing
 Registers
 =========
 
-Registers are 8 bits wide. ``rst_n`` alone resets them, and soft reset leaves them. Counters
-saturate at 255. RC means read, and cleared by a write of any value. Reads of write-only and
-unassigned addresses return 0.
+Registers are 8 bits wide. ``rst_n`` alone resets them, and soft reset leaves them. Event
+counters saturate at 255. RC means read, and cleared by a write of any value. Reads of write-only
+and unassigned addresses return 0. Bits that a register does not define read 0, and writes to them
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +355,7 @@ unassigned addresses return 0.
      - FLUSH
      - WO
      -
-     - [3:0] flush that channel's descriptor queue
+     - [3:0] flush that channel's descriptor queue, without counting the descriptors
    * - 0x04
      - MU
      - RW
@@ -445,7 +446,7 @@ unassigned addresses return 0.
      - FRAME_CNT[c]
      - RO
      - 0x00
-     - frame counter ``F[c]``
+     - frame counter ``F[c]``, wraps from 255 to 0
    * - 0x2C + c
      - OVERDUE[c]
      - RC
@@ -460,8 +461,7 @@ unassigned addresses return 0.
 The profile command is busy (STATUS[1]) from the PROF_CMD write until the command has finished.
 PROF_CMD takes its channel and PROF_NUM when it is written, and a commit copies the staging buffer
 when its slot runs. The host therefore waits for STATUS[1] = 0 before it writes STAGE_DATA,
-STAGE_PTR, PROF_NUM or PROF_CMD again. A PROF_CMD write while STATUS[1] is 1 replaces a command
-that has not started yet, and otherwise runs after the command in progress.
+STAGE_PTR, PROF_NUM or PROF_CMD again.
 
 MU, TRAIN_THRESH and PREAMBLE are changed while no burst is in progress. A change during a burst
 reaches its symbols at a point that is not specified.
@@ -535,6 +535,10 @@ What each reset does
    * - Queued descriptors
      - lost
      - dropped, not counted
+     - kept
+   * - Staging buffer
+     - cleared to 0
+     - kept
      - kept
    * - Descriptor partly received
      - lost
@@ -616,8 +620,8 @@ Requests that meet
      - The previous burst is truncated and counted in OVERRUN, with a filler if it output a symbol.
        It is not written back, even when its preamble trained.
    * - Frame while two bursts of its channel still take input
-     - The older burst is truncated and counted in OVERRUN, with a filler if it output a symbol.
-       It is not written back.
+     - The new burst is dropped and counted in OVERRUN, because the channel's seed bank is full.
+       The oldest burst completes.
    * - Frame whose channel's seed bank is full
      - The descriptor is popped, the burst is dropped and counted in OVERRUN.
    * - Consecutive bursts on one profile
@@ -637,6 +641,11 @@ Requests that meet
      - It stays pending (STATUS[1] = 1) and runs when the session ends.
    * - Channel enable written during a BIST session
      - The bit is stored, and the channel acts as disabled until the session ends.
+   * - Channel disabled with bursts in flight
+     - Pairing on the channel stops. Bursts already paired go on as on an enabled channel, and
+       the queue is kept, so the host flushes it before it enables the channel again.
+   * - FLUSH and a frame of that channel in the same cycle
+     - The frame is paired with the queue as it stood, and the queue is then emptied.
    * - FLUSH and a descriptor reaching the queue in the same cycle
      - The order is free. The host flushes a channel while the MAC sends nothing for it.
    * - Counter event and a clear of that counter in the same cycle
@@ -855,8 +864,9 @@ Registers
      - 0x00
      - core cycles of the last session, bits [15:8], the count stops at 0xFFFF
 
-A start clears done, fail, the fail bits and the cycle count. The results are written when the
-session ends and stay until the next start or ``rst_n``. The pins ``bist_done`` and ``bist_fail``
+A start clears done, fail and the fail bits and restarts BIST_CYCLES, which counts during the
+session and holds its count at the end. Done, fail and the fail bits are written when the session
+ends, and all of them stay until the next start or ``rst_n``. The pins ``bist_done`` and ``bist_fail``
 carry STATUS[3] and STATUS[4] and are low after ``rst_n``.
 
 .. list-table:: BIST fail bits

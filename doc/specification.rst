@@ -170,8 +170,7 @@ tail, because the down-converter frames bursts back to back. Input words then fe
 the old one until its tail is complete and the new one from its frame. A frame that arrives
 before the newest burst of its channel has received its own 2K input samples (``x[0]`` to
 ``x[2K-1]``) falls inside that burst and truncates it. The sample path feeds at most two bursts
-of a channel, and a frame that would make a third truncates the oldest. Both cases are described
-under Scheduler.
+of a channel. Both cases are described under Scheduler.
 
 Burst buffer
 ------------
@@ -378,14 +377,15 @@ the profile of each burst in flight for the commit rule. It records the largest 
 each channel in ``SEED_LAT[c]``.
 
 A burst is truncated, counted in ``OVERRUN[c]`` and closed with a filler where it had output
-symbols in three cases:
+symbols in two cases:
 
 * the ring is full when the interpolator must write one of its samples,
-* a frame arrives on its channel before the burst has received its own 2K input samples,
-* a frame arrives while this burst and a later one of its channel both still take input.
+* a frame arrives on its channel before the burst has received its own 2K input samples.
 
 A strobe that finds its channel's seed bank full pops its descriptor as usual and is then
-dropped and counted in ``OVERRUN[c]``. It produces no symbols.
+dropped and counted in ``OVERRUN[c]``. It produces no symbols. This is also the outcome of a frame
+that arrives while two bursts of its channel still take input, since the newer of them holds the
+seed bank, and the oldest burst then completes.
 
 Clocks, resets and modes
 ========================
