@@ -166,6 +166,28 @@ memory-check:
 	  tail -n 1 $(MEMORY_OUT)/$$mode.log; \
 	done
 
+# SOFT RESET ASSERTION
+# Setup and hold of the paths from the soft-reset register through the clear arcs of the data-path
+# registers into the registers that soft reset keeps, at the slow and the fast corner on the
+# parasitics that sign-off extracted.
+SOFT_RESET_NETLIST ?= build/pnr/6_final.v
+SOFT_RESET_PARASITICS ?= build/signoff/full/parasitics
+SOFT_RESET_OUT ?= build/soft_reset
+
+.PHONY: soft-reset-check
+
+soft-reset-check:
+	mkdir -p $(SOFT_RESET_OUT)
+	status=0; \
+	for corner in slow fast; do \
+	  spef=$$(ls $(SOFT_RESET_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -n 1); \
+	  if [ -z "$$spef" ]; then echo "soft-reset-check: no $$corner parasitics in $(SOFT_RESET_PARASITICS)"; status=1; continue; fi; \
+	  CORNER=$$corner NETLIST=$(SOFT_RESET_NETLIST) SPEF=$$spef SDC=constraints/func.sdc \
+	    $(TIMER) scripts/soft_reset_paths.tcl > $(SOFT_RESET_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|soft reset)' $(SOFT_RESET_OUT)/$$corner.log || { tail -n 5 $(SOFT_RESET_OUT)/$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
 # AREA AND POWER
 # Standard-cell area of the final netlist and sign-off's power, by unit and by structure. The totals must
 # meet sign-off's cell area and power within 0.1%.
@@ -203,7 +225,7 @@ bond-diagram:
 	  --notes doc/integration.rst $(BOND_LIMITS) --png doc/bond_diagram.png --table doc/bond_wires.rst
 
 # OWN CHECKS OF A FINISHED LAYOUT
-# Scan shift and capture, the reset run, memory-path margin, the floorplan and spare rules, the
+# Scan shift and capture, the reset run, memory-path margin, the soft-reset assertion, the floorplan and spare rules, the
 # views' read-back, and the generated pad list, bond diagram and scan chain table, which must equal
 # the committed documents. LAYOUT names the layout folder, CHECKED_SIGNOFF the sign-off run whose
 # parasitics and GDS it shares and CHECKED_VIEWS its views. The own checks all run even when one
@@ -219,6 +241,8 @@ own-checks:
 	$(MAKE) reset-check NETLIST=$(LAYOUT)/6_final.v NETLIST_CHECK_DIR=$(OWN_DIR) || status=1; \
 	$(MAKE) memory-check MEMORY_DEF=$(LAYOUT)/6_final.def MEMORY_SPEF=$(CHECKED_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  MEMORY_OUT=$(OWN_DIR)/memory || status=1; \
+	$(MAKE) soft-reset-check SOFT_RESET_NETLIST=$(LAYOUT)/6_final.v SOFT_RESET_PARASITICS=$(CHECKED_SIGNOFF)/parasitics \
+	  SOFT_RESET_OUT=$(OWN_DIR)/soft_reset || status=1; \
 	python3 scripts/check_floorplan.py --final --def $(LAYOUT)/6_final.def --settings flow/settings.tcl \
 	  || status=1; \
 	$(MAKE) views-check CHECKED_VIEWS=$(CHECKED_VIEWS) VIEW_CHECK_DIR=$(OWN_DIR)/views_check \

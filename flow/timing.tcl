@@ -88,13 +88,50 @@ foreach corner {slow fast} {
       [worst_slack_of ${mode}_$corner $side]]
   }
 }
+# SOFT RESET ASSERTION
+# Soft reset clears the data path one reset-tree delay after a core edge, and the registers that it
+# keeps go on sampling the cleared outputs. The timer counts those paths only through the clear
+# arcs, so they are enabled for this report alone. Registers that the data-path reset clears are
+# left out, since they hold their reset value until the release.
+set soft_reset_lines {}
+set soft_reset_source [get_pins -quiet -hierarchical u_regs.soft_reset_active*/CLK]
+set soft_reset_release [get_pins -quiet u_dp_reset_sync.u_bypass/X]
+if {$mode == "func" && [llength $soft_reset_source] == 1 && [llength $soft_reset_release] == 1} {
+  set sta_preset_clear_arcs_enabled 1
+  set cleared [dict create]
+  foreach pin [get_fanout -from $soft_reset_release -endpoints_only -flat] {
+    dict set cleared [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach {corner side} {slow max fast min} {
+    set worst none
+    set kept 0
+    foreach path [find_timing_paths -path_delay $side -scenes ${mode}_$corner -from $soft_reset_source \
+                    -through $soft_reset_release -group_path_count 100000 -endpoint_path_count 1] {
+      if {[dict exists $cleared [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]} {
+        continue
+      }
+      incr kept
+      set slack [get_property $path slack]
+      if {$worst == "none" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst != "none"} {
+      set worst [format %.3f $worst]
+    }
+    lappend soft_reset_lines [format "  soft_reset %s_%s_ns %s kept_registers %d" \
+      [expr {$side == "max" ? "setup" : "hold"}] $corner $worst $kept]
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
 set summary [open $results/${stage}_$mode.slack w]
 if {$memory != "none"} {
   set memory [format %.3f $memory]
 }
 puts $summary [format "stage %s mode %s %s tns_ns %.3f memory_read_ns %s" $stage $mode [join $figures] \
   [expr {[sta::total_negative_slack_cmd max] * 1e9}] $memory]
-foreach line $macro_lines {
+foreach line [concat $macro_lines $soft_reset_lines] {
   puts $summary $line
 }
 close $summary
