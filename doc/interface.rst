@@ -579,7 +579,9 @@ What each reset does
 
 No port accepts a transfer while the logic behind it is in reset. ``desc_ready`` is low, sample
 words are not turned into bursts, ``sym_valid`` stays 0 in reset of the ``mac_clk`` domain, and
-the SPI shift logic takes no bit while ``spi_cs_n`` is high.
+the SPI shift logic takes no bit while ``spi_cs_n`` is high. After ``rst_n`` the SPI shift logic also
+stays in reset until ``spi_cs_n`` has been high and falls again, so a transfer that ``rst_n``
+interrupts writes nothing.
 
 Soft reset starts when CTRL[0] is written 1, except that it waits for a tap-store write in
 progress to finish. STATUS[0] reads 1 while it is in effect. It ends when CTRL[0] is written 0.
@@ -587,8 +589,9 @@ progress to finish. STATUS[0] reads 1 while it is in effect. It ends when CTRL[0
 First access after a reset
 --------------------------
 
-* **After** ``rst_n``. The first rising SCK edge after ``spi_cs_n`` falls takes bit 7 of byte 0,
-  and a read returns the reset values. A descriptor byte offered in the first cycle in which
+* **After** ``rst_n``. The SPI port takes the first transfer whose ``spi_cs_n`` fall comes after
+  ``rst_n`` rises. Its first rising SCK edge takes bit 7 of byte 0, and a read returns the reset
+  values. A descriptor byte offered in the first cycle in which
   ``desc_ready`` is high is taken, but all channels are disabled, so a complete descriptor is
   dropped and counted in DESC_DROP. ``desc_ready`` rises no earlier than the fourth rising
   ``mac_clk`` edge after ``rst_n`` rises, because the release passes two synchronizer stages for
@@ -640,7 +643,12 @@ Requests that meet
    * - Profile command during a BIST session
      - It stays pending (STATUS[1] = 1) and runs when the session ends.
    * - Channel enable written during a BIST session
-     - The bit is stored, and the channel acts as disabled until the session ends.
+     - The bit is stored and CTRL reads it back. From the BIST_CTRL write until the session ends
+       the channel acts as disabled, so its descriptors are dropped and counted in DESC_DROP and
+       its frames are counted in FRAME_CNT only.
+   * - ``rst_n`` during an SPI transfer
+     - Nothing of the transfer is written. The port takes the next transfer once ``spi_cs_n`` has
+       risen and fallen again.
    * - Channel disabled with bursts in flight
      - Pairing on the channel stops. Bursts already paired go on as on an enabled channel, and
        the queue is kept, so the host flushes it before it enables the channel again.

@@ -423,8 +423,9 @@ Clocks
      - every register, in shift mode only
 
 The specification's core clock is 115 MHz (8.696 ns). Release 1.4 is the 122.88 MHz grade
-(8.138 ns), twelve times the 10.24 MHz DOCSIS master clock, and the core may run at any clock up
-to that. The ``func`` and ``bist`` constraints time ``core_clk`` at 8.138 ns. The testbench still
+(8.138 ns), twelve times the 10.24 MHz DOCSIS master clock, and the core may run at any clock from
+105 MHz up to that. Below 105 MHz the interpolator's skid buffers can drop sample words (see Lane
+and buffer budget). The ``func`` and ``bist`` constraints time ``core_clk`` at 8.138 ns. The testbench still
 runs the core at 8.696 ns, and the throughput goal of 22.5 cycles a symbol stays the line rate at
 115 MHz. Scan shift stays at 25 MHz (40 ns), so ``scan_en`` and the other tester inputs keep
 their shift timing, and in ``func`` and ``bist`` ``scan_en`` is held at 0. The sample, MAC and SPI
@@ -527,7 +528,7 @@ Resets
      - every domain
      - asynchronous assert, synchronous release per domain through ``ubr_reset_sync``
    * - SPI reset
-     - ``rst_n`` low or ``spi_cs_n`` high
+     - ``rst_n`` low or ``spi_cs_n`` high, and after ``rst_n`` until ``spi_cs_n`` has been high
      - SPI shift logic (bit counter, shift register, MISO)
      - at the fall of ``spi_cs_n`` with SCK low, so no SCK edge is needed to leave it
    * - Soft reset
@@ -546,6 +547,12 @@ runs, soft reset takes effect after the slot's four cycles. No new write starts 
 pending. A commit that is requested before or during soft reset is kept and runs after soft reset
 ends. The data-path reset is asserted once soft reset is pending and no tap-store write runs, and
 it is held until CTRL[0] is cleared. STATUS[0] shows when it is in effect.
+
+After ``rst_n`` a flag also holds the SPI reset. It is a kit flop with asynchronous set and reset
+(``ubr_set_reset_flag``) whose data input holds its own output. ``spi_cs_n`` high sets it, and
+``rst_n`` clears it while ``spi_cs_n`` is low. A ``rst_n`` that rises inside a transfer, at any
+SCK phase, therefore leaves the SPI logic in reset until the next fall of ``spi_cs_n``. The flag
+needs no clock and adds no minimum ``spi_cs_n`` high time.
 
 With ``test_mode`` high all resets come straight from ``rst_n`` through a mux in
 ``ubr_reset_sync``, and soft reset is gated off, so shifting never resets a register.
@@ -997,6 +1004,17 @@ the line rate (``make grade-bench``, record r31).
    * - Symbol FIFO
      - 16 words
      - 3 words
+
+The interpolator sets the lowest core clock. It takes two cycles a sample for each burst that the
+sample feeds, so a round of one sample on each of the four channels (97.66 ns, C = f x 97.66 ns
+core cycles) needs 8 cycles, and 16 in the n = 4 + s_old - s_new rounds (up to 7) after aligned
+frames, in which samples feed two bursts. With the offset-word wait of 3 cycles, a channel's skid
+buffer then peaks at about (16n + 3) / C - n samples. It stays within its 4 samples for n = 7 when
+C is at least 10.45, that is from about 105 MHz. In simulation of aligned frames whose skip falls
+from 3 to 0, words were lost up to 103.5 MHz and none from 104 MHz. Back-to-back bursts of K
+symbols also need C of at least 8 + 16/K, 92 MHz for bursts of 16 symbols. Below the lowest clock
+a lost word makes OVERRUN count every burst of its channel that the word fed, a completed one
+too.
 
 Three lanes are rejected. A job then takes four cycles, training needs 32 cycles a round and the
 lag grows by 9.54 cycles a symbol, 916 cycles (40.8 symbols) over a 96-symbol preamble. The
