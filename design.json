@@ -3,6 +3,7 @@
   "files": [
     "rtl/ubr_sync.sv",
     "rtl/ubr_reset_sync.sv",
+    "rtl/ubr_set_reset_flag.sv",
     "rtl/ubr_clock_mux.sv",
     "rtl/ubr_clock_gate.sv",
     "rtl/ubr_scan_mux.sv",

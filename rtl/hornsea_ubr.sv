@@ -203,8 +203,23 @@ module hornsea_ubr (
   );
 
   // The SPI logic leaves reset at the fall of spi_cs_n while SCK is low, so
-  // it needs no synchronizer and loses no bit of the first byte.
-  assign spi_transfer_rst_n = rst_n_in && !(spi_cs_n_in && !test_mode_in);
+  // it needs no synchronizer and loses no bit of the first byte. rst_n can
+  // rise inside a transfer at any SCK phase, so after rst_n the logic also
+  // waits for spi_cs_n to have been high, which the flag records.
+  wire spi_select_reset;
+  wire spi_armed;
+
+  assign spi_select_reset = spi_cs_n_in && !test_mode_in;
+
+  ubr_set_reset_flag u_spi_armed (
+    .clk     (clk_spi),
+    .scan_en (scan_en_in),
+    .set_n   (!spi_select_reset),
+    .reset_n (rst_n_in),
+    .q       (spi_armed)
+  );
+
+  assign spi_transfer_rst_n = rst_n_in && (test_mode_in || (spi_armed && !spi_cs_n_in));
 
   // SAMPLE PORT
   wire        smp_valid;

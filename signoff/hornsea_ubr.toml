@@ -99,7 +99,14 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_spi.*"]
 modes = ["func", "bist"]
-reason = "the SPI logic has no free-running clock: it is reset by rst_n or spi_cs_n high and released at the fall of spi_cs_n, while SCK is low, so no edge comes near the release"
+reason = "the SPI logic has no free-running clock. Its framing registers are reset by rst_n or spi_cs_n high, and after rst_n they also wait for spi_cs_n to have been high, so they are released at the fall of spi_cs_n, while SCK is low, and no edge comes near the release. No request issues while they are held, so the registers on rst_n alone keep their reset values, except the input shift register, which a transfer fills before it is read"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_armed.*"]
+modes = ["func", "bist"]
+reason = "rst_n clears this flag only while spi_cs_n is low, because spi_cs_n high sets it and the set wins. Its data and scan inputs take its own output, so an SCK edge near the release leaves it at 0"
 
 [[crossing]]
 scheme = "other"
