@@ -415,6 +415,13 @@ module hornsea_ubr (
     .cycles     (bist_cycles)
   );
 
+  // CHANNEL ENABLES
+  // The core sees every channel disabled from the start pulse to the end of
+  // a BIST session, while CTRL keeps the bits written meanwhile.
+  wire [3:0] core_chan_en;
+
+  assign core_chan_en = (bist_start || bist_running) ? 4'd0 : chan_en;
+
   // CORE
   ubr_core u_core (
     .clk                (clk_core),
@@ -430,7 +437,7 @@ module hornsea_ubr (
     .sym_wr             (sym_wr),
     .sym_word           (sym_word),
     .sym_full           (sym_full),
-    .chan_en            (chan_en),
+    .chan_en            (core_chan_en),
     .mu                 (mu),
     .train_thresh       (train_thresh),
     .preamble           (preamble),
