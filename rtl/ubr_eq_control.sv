@@ -283,7 +283,7 @@ module ubr_eq_control #(
     assign end_now[channel]    = end_normal[channel] || end_trunc[channel];
     // A commit that lands in the burst's last cycle counts as well.
     assign eligible[channel]   = current_preamble[channel] != 7'd0 && !untrained[channel]
-                                 && !trunc_current[channel] && !current_committed[channel]
+                                 && !trunc_current[channel] && !dropping[channel] && !current_committed[channel]
                                  && !commit_current[channel];
 
     // Truncation belongs to the oldest burst whose input is still arriving.
