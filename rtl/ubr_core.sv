@@ -131,6 +131,7 @@ module ubr_core #(
   logic [35:0]  ring_release;
   logic [35:0]  ring_base;
   logic [35:0]  avail;
+  logic [35:0]  used;
   logic [3:0]   trunc;
   logic [3:0]   buffer_overrun;
   logic         wr_valid;
@@ -179,6 +180,7 @@ module ubr_core #(
     .rst_n        (rst_n),
     .dp_rst_n     (dp_rst_n),
     .scan_en      (scan_en),
+    .bist_mode    (bist_mode),
     .smp_valid    (smp_valid),
     .smp_word     (smp_word),
     .frame_accept (frame_accept),
@@ -191,6 +193,7 @@ module ubr_core #(
     .seed_offset  (seed_offset),
     .burst_done   (burst_done),
     .ring_release (ring_release),
+    .ring_used    (used),
     .ring_base    (ring_base),
     .avail        (avail),
     .trunc        (trunc),
@@ -202,7 +205,6 @@ module ubr_core #(
   );
 
   // BURST BUFFER
-  logic [35:0]  used;
   logic         bb_rd_req;
   logic [1:0]   bb_rd_chan;
   logic [7:0]   bb_rd_addr;

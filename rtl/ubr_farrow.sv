@@ -4,6 +4,7 @@ module ubr_farrow (
   input  logic         rst_n,
   input  logic         dp_rst_n,
   input  logic         scan_en,
+  input  logic         bist_mode,
 
   // SAMPLE FIFO READ SIDE
   input  logic         smp_valid,
@@ -24,6 +25,7 @@ module ubr_farrow (
   // RING BOOKKEEPING
   input  logic [3:0]   burst_done,
   input  logic [35:0]  ring_release,
+  input  logic [35:0]  ring_used,
   output logic [35:0]  ring_base,
   output logic [35:0]  avail,
   output logic [3:0]   trunc,
@@ -373,6 +375,22 @@ module ubr_farrow (
         next_frac[c][pick] = seed_offset[28*c +: 8];
         next_skip[c][pick] = seed_offset[28*c+8 +: 2];
         next_gain[c][pick] = seed_offset[28*c+16 +: 12];
+      end
+
+      // BIST session
+      // The session takes the rings, so every burst that still needs a sample from its ring is truncated,
+      // and the equalizer is shown only the samples that it has read already.
+      if (bist_mode) begin
+        for (int k = 0; k < 2; k++) begin
+          next_written[c][k] = (1'(k) == head[c]) ? ring_used[9*c +: 9] : 9'd0;
+          load_written[c][k] = 1'b1;
+          if (next_used[c][k] && !next_trunc[c][k] && next_written[c][k] != next_length[c][k][8:0]) begin
+            next_trunc[c][k] = 1'b1;
+            next_active[c][k] = 1'b0;
+            next_started[c][k] = 1'b1;
+            overrun_new[c] = overrun_new[c] + 3'd1;
+          end
+        end
       end
 
       // truncation reaches the equalizer once it is the current burst

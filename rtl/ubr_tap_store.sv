@@ -180,7 +180,9 @@ module ubr_tap_store (
   logic wb_beat;
   logic command_start;
 
-  assign wb_wants = wb_valid && wb_index == 2'd0 && chan_ok[wb_chan] && !soft_reset_pending && !bist_mode;
+  // A write-back requested during a BIST session is taken and discarded like a cancelled one, so none
+  // waits for the macros and lands in a profile after the session.
+  assign wb_wants = wb_valid && wb_index == 2'd0 && chan_ok[wb_chan] && !soft_reset_pending;
   assign wb_start = wb_wants && !slot_active && !(command_pending && command_waited);
   assign wb_beat = slot_active && slot_kind == KIND_WRITE_BACK && wb_valid && wb_chan == slot_chan
                    && wb_index == slot_index;
@@ -442,7 +444,7 @@ module ubr_tap_store (
       slot_load_prof = wb_profile;
       slot_load_index = 2'd0;
       slot_load_kind = KIND_WRITE_BACK;
-      slot_load_discard = match_cancel;
+      slot_load_discard = match_cancel || bist_mode;
     end else if (command_start) begin
       slot_load = 1'b1;
       slot_load_chan = command_chan;
