@@ -78,8 +78,9 @@ module ubr_core #(
   // SCHEDULER
   logic         frame_accept;
   logic [3:0]   burst_start;
-  logic [48:0]  burst_info;
-  logic [8:0]   burst_base;
+  logic [3:0]   eq_start;
+  logic [3:0][48:0] burst_info;
+  logic [3:0][8:0]  burst_base;
   logic [3:0]   slot_free;
   logic [3:0]   seed_bank_full;
   logic [3:0]   seed_go;
@@ -108,6 +109,7 @@ module ubr_core #(
     .chan_en        (chan_en),
     .flush          (flush),
     .burst_start    (burst_start),
+    .eq_start       (eq_start),
     .burst_info     (burst_info),
     .burst_base     (burst_base),
     .slot_free      (slot_free),
@@ -301,8 +303,8 @@ module ubr_core #(
     .rst_n              (rst_n),
     .dp_rst_n           (dp_rst_n),
     .scan_en            (scan_en),
-    .burst_start        (burst_start),
-    .burst_info         ({4{burst_info}}),
+    .burst_start        (eq_start),
+    .burst_info         (burst_info),
     .seed_valid         (seed_valid),
     .seed_index         (seed_index),
     .seed_a             (seed_a),

@@ -13,8 +13,8 @@ module ubr_farrow (
 
   // BURST ANNOUNCEMENT
   input  logic [3:0]   burst_start,
-  input  logic [48:0]  burst_info,
-  input  logic [8:0]   burst_base,
+  input  logic [3:0][48:0] burst_info,
+  input  logic [3:0][8:0]  burst_base,
   output logic [3:0]   slot_free,
 
   // OFFSET WORD FROM SEED BEAT 0
@@ -299,9 +299,13 @@ module ubr_farrow (
   logic        write_done;
   logic        write_slot;
   logic        write_gen;
-  logic [17:0] info_length;
+  logic [17:0] info_length [4];
 
-  assign info_length = {({1'b0, burst_info[23:8]} + {10'd0, burst_info[30:24]}), 1'b0} + 18'd4;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      info_length[c] = {({1'b0, burst_info[c][23:8]} + {10'd0, burst_info[c][30:24]}), 1'b0} + 18'd4;
+    end
+  end
 
   always_comb begin
     logic pick;
@@ -411,8 +415,8 @@ module ubr_farrow (
         pick = head[c] ^ fill[c][0];
         next_used[c][pick] = 1'b1;
         next_gen[c][pick] = !slot_gen[c][pick];
-        next_base[c][pick] = burst_base;
-        next_length[c][pick] = info_length;
+        next_base[c][pick] = burst_base[c];
+        next_length[c][pick] = info_length[c];
         next_offset[c][pick] = 1'b0;
         next_started[c][pick] = skid_drop[c];
         next_active[c][pick] = 1'b0;

@@ -22,9 +22,10 @@ module ubr_scheduler (
   input  logic [3:0]   flush,
 
   // BURST ANNOUNCEMENT
-  output logic [3:0]   burst_start,
-  output logic [48:0]  burst_info,
-  output logic [8:0]   burst_base,
+  output logic [3:0]   burst_start,        // to the interpolator, at the strobe
+  output logic [3:0]   eq_start,           // to the equalizer, after the channel's previous seed
+  output logic [3:0][48:0] burst_info,
+  output logic [3:0][8:0]  burst_base,
   input  logic [3:0]   slot_free,
   input  logic [3:0]   seed_bank_full,
 
@@ -127,7 +128,7 @@ module ubr_scheduler (
   entry_t     head_entry;
   logic [1:0] head_slot;
   logic       paired;
-  logic       seed_open [4];
+  logic [3:0] seed_open;
   logic       accept_ok;
 
   always_comb begin
@@ -150,7 +151,7 @@ module ubr_scheduler (
   end
 
   assign paired = head_found && (head_entry[48:41] == strobe_number);
-  assign accept_ok = slot_free[strobe_chan] && !seed_bank_full[strobe_chan] && !seed_open[strobe_chan];
+  assign accept_ok = slot_free[strobe_chan] && !seed_bank_full[strobe_chan];
 
   logic active_strobe;
   logic take_head;
@@ -275,46 +276,68 @@ module ubr_scheduler (
   end
 
   // BURST ANNOUNCEMENT
-  logic [8:0]  next_base [4];
-  logic [15:0] symbol_sum;
-  logic [8:0]  burst_length;
+  // The interpolator takes a burst at once, so that its frame finds a slot. The equalizer routes each seed
+  // beat by the bursts that it has been told of, so a burst accepted while the channel's previous seed is
+  // still arriving is announced to it after that seed's fourth beat.
+  logic [3:0] fresh;
+  logic [3:0] open_ends;
+  logic [3:0] defer_now;
+  logic [3:0] eq_defer;
 
-  // Ring positions count modulo 512, so only the low bits of 2K + 4 matter.
-  assign symbol_sum = {9'd0, burst_info[30:24]} + burst_info[23:8];
-  assign burst_length = {symbol_sum[7:0], 1'b0} + 9'd4;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      fresh[c] = frame_accept && strobe_chan == 2'(c);
+      open_ends[c] = seed_valid[c] && seed_index[2*c +: 2] == 2'd3;
+      defer_now[c] = fresh[c] && seed_open[c] && !open_ends[c];
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       burst_start <= '0;
+      eq_start <= '0;
+      eq_defer <= '0;
     end else begin
-      burst_start <= '0;
-      if (frame_accept) begin
-        burst_start[strobe_chan] <= 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        burst_start[c] <= fresh[c];
+        eq_start[c] <= (fresh[c] && !defer_now[c]) || (eq_defer[c] && open_ends[c]);
+        eq_defer[c] <= defer_now[c] || (eq_defer[c] && !open_ends[c]);
       end
     end
   end
 
-  logic burst_clk;
+  // Each channel holds its own burst, because the equalizer may take it some cycles later.
+  logic [8:0]  next_base [4];
+  logic [40:0] burst_entry [4];
 
-  ubr_clock_gate u_burst_gate (
-    .clk         (clk),
-    .enable      (frame_accept),
-    .test_enable (scan_en),
-    .gated_clk   (burst_clk)
-  );
+  for (genvar c = 0; c < 4; c++) begin : g_burst
+    logic        burst_clk;
+    logic        base_clk;
+    logic [7:0]  symbol_sum;
+    logic [8:0]  burst_length;
 
-  always_ff @(posedge burst_clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      burst_info <= '0;
-      burst_base <= '0;
-    end else begin
-      burst_info <= {head_entry[40:0], next_base[strobe_chan][7:0]};
-      burst_base <= next_base[strobe_chan];
+    ubr_clock_gate u_burst_gate (
+      .clk         (clk),
+      .enable      (fresh[c]),
+      .test_enable (scan_en),
+      .gated_clk   (burst_clk)
+    );
+
+    always_ff @(posedge burst_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        burst_entry[c] <= '0;
+        burst_base[c] <= '0;
+      end else begin
+        burst_entry[c] <= head_entry[40:0];
+        burst_base[c] <= next_base[c];
+      end
     end
-  end
 
-  for (genvar c = 0; c < 4; c++) begin : g_next_base
-    logic base_clk;
+    assign burst_info[c] = {burst_entry[c], burst_base[c][7:0]};
+
+    // Ring positions count modulo 512, so only the low bits of 2K + 4 matter.
+    assign symbol_sum = 8'(burst_entry[c][22:16]) + burst_entry[c][7:0];
+    assign burst_length = {symbol_sum, 1'b0} + 9'd4;
 
     ubr_clock_gate u_base_gate (
       .clk         (clk),
@@ -327,38 +350,51 @@ module ubr_scheduler (
       if (!dp_rst_n) begin
         next_base[c] <= '0;
       end else begin
-        next_base[c] <= burst_base + burst_length;
+        next_base[c] <= burst_base[c] + burst_length;
       end
     end
   end
 
   // SEED ISSUE
-  // Every channel has its own seed path, so a seed waits only for a tap-store
-  // write slot on its own channel.
+  // Every channel has its own seed path, so a seed waits only for its own channel's macros. A seed
+  // accepted while the previous one waits or reads waits behind it, in later_wait.
   logic [3:0] wait_flag;
   logic [6:0] wait_prof [4];
+  logic [3:0] later_wait;
+  logic [3:0] take_fresh;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic fresh;
-
-      fresh = frame_accept && strobe_chan == 2'(c);
-      seed_go[c] = (wait_flag[c] || fresh) && !chan_busy[c];
-      seed_go_prof[7*c +: 7] = wait_flag[c] ? wait_prof[c] : head_entry[40:34];
+      seed_go[c] = (wait_flag[c] || later_wait[c] || fresh[c]) && !chan_busy[c];
+      take_fresh[c] = seed_go[c] && !wait_flag[c] && !later_wait[c];
+      if (wait_flag[c]) begin
+        seed_go_prof[7*c +: 7] = wait_prof[c];
+      end else if (later_wait[c]) begin
+        seed_go_prof[7*c +: 7] = burst_entry[c][40:34];
+      end else begin
+        seed_go_prof[7*c +: 7] = head_entry[40:34];
+      end
     end
   end
 
-  assign seed_wait = wait_flag;
+  assign seed_wait = wait_flag | later_wait;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       wait_flag <= '0;
+      later_wait <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (seed_go[c]) begin
+        if (seed_go[c] && wait_flag[c]) begin
           wait_flag[c] <= 1'b0;
-        end else if (frame_accept && strobe_chan == 2'(c)) begin
+        end else if (fresh[c] && !defer_now[c] && !take_fresh[c]) begin
           wait_flag[c] <= 1'b1;
+        end
+
+        if (seed_go[c] && !wait_flag[c] && later_wait[c]) begin
+          later_wait[c] <= 1'b0;
+        end else if (defer_now[c] && !take_fresh[c]) begin
+          later_wait[c] <= 1'b1;
         end
       end
     end
@@ -369,7 +405,7 @@ module ubr_scheduler (
 
     ubr_clock_gate u_wait_gate (
       .clk         (clk),
-      .enable      (!seed_go[c] && frame_accept && strobe_chan == 2'(c)),
+      .enable      (fresh[c] && !defer_now[c] && !take_fresh[c]),
       .test_enable (scan_en),
       .gated_clk   (wait_clk)
     );
@@ -384,21 +420,21 @@ module ubr_scheduler (
   end
 
   // SEED LATENCY
-  // A channel stays open from its strobe until its fourth beat, and a second
-  // strobe in that time is dropped because the seed bank state is not yet known.
+  // A channel stays open from its strobe until its seed's fourth beat. A burst accepted in that time is timed
+  // in later_latency and takes over the count at that beat. Its wait is bounded by the seed latency before
+  // it, so four bits hold it.
   logic [7:0] latency [4];
+  logic [3:0] later_latency [4];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        seed_open[c] <= 1'b0;
-      end
+      seed_open <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (frame_accept && strobe_chan == 2'(c)) begin
+        if (fresh[c]) begin
           seed_open[c] <= 1'b1;
-        end else if (seed_valid[c] && seed_index[2*c +: 2] == 2'd3) begin
-          seed_open[c] <= 1'b0;
+        end else if (open_ends[c]) begin
+          seed_open[c] <= eq_defer[c];
         end
       end
     end
@@ -406,15 +442,18 @@ module ubr_scheduler (
 
   for (genvar c = 0; c < 4; c++) begin : g_latency
     logic latency_start;
+    logic latency_handover;
     logic latency_count;
     logic latency_clk;
+    logic later_clk;
 
-    assign latency_start = frame_accept && strobe_chan == 2'(c);
-    assign latency_count = !(seed_valid[c] && seed_index[2*c +: 2] == 2'd3) && seed_open[c] && latency[c] != 8'hFF;
+    assign latency_start = fresh[c] && !defer_now[c];
+    assign latency_handover = open_ends[c] && eq_defer[c];
+    assign latency_count = !open_ends[c] && seed_open[c] && latency[c] != 8'hFF;
 
     ubr_clock_gate u_latency_gate (
       .clk         (clk),
-      .enable      (latency_start || latency_count),
+      .enable      (latency_start || latency_handover || latency_count),
       .test_enable (scan_en),
       .gated_clk   (latency_clk)
     );
@@ -424,8 +463,27 @@ module ubr_scheduler (
         latency[c] <= '0;
       end else if (latency_start) begin
         latency[c] <= 8'd1;
+      end else if (latency_handover) begin
+        latency[c] <= {4'd0, later_latency[c]} + 8'd1;
       end else begin
         latency[c] <= latency[c] + 8'd1;
+      end
+    end
+
+    ubr_clock_gate u_later_gate (
+      .clk         (clk),
+      .enable      (defer_now[c] || eq_defer[c]),
+      .test_enable (scan_en),
+      .gated_clk   (later_clk)
+    );
+
+    always_ff @(posedge later_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        later_latency[c] <= '0;
+      end else if (defer_now[c]) begin
+        later_latency[c] <= 4'd1;
+      end else begin
+        later_latency[c] <= later_latency[c] + 4'd1;
       end
     end
   end
@@ -444,8 +502,7 @@ module ubr_scheduler (
 
     ubr_clock_gate u_max_gate (
       .clk         (clk),
-      .enable      (seed_valid[c] && seed_index[2*c +: 2] == 2'd3 && seed_open[c]
-                    && measured[c] > seed_lat_max[8*c +: 8]),
+      .enable      (open_ends[c] && seed_open[c] && measured[c] > seed_lat_max[8*c +: 8]),
       .test_enable (scan_en),
       .gated_clk   (max_clk)
     );

@@ -146,8 +146,8 @@ module ubr_tap_store (
   end
 
   // SEED SEQUENCERS
-  // A channel's sequencer is always free at its seed_go, because the scheduler
-  // takes no new strobe on a channel before that channel's fourth beat.
+  // A channel's sequencer is always free at its seed_go, because chan_busy holds
+  // the scheduler's next seed on that channel until the four reads are issued.
   logic [3:0] seed_active;
   logic [6:0] seed_active_prof  [4];
   logic [1:0] seed_active_index [4];
@@ -195,7 +195,7 @@ module ubr_tap_store (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      chan_busy[c] = (slot_active && slot_chan == 2'(c)) || (wb_start && wb_chan == 2'(c))
+      chan_busy[c] = seed_active[c] || (slot_active && slot_chan == 2'(c)) || (wb_start && wb_chan == 2'(c))
                      || (command_start && command_chan == 2'(c));
     end
   end
