@@ -4,6 +4,7 @@ module ubr_farrow (
   input  logic         rst_n,
   input  logic         dp_rst_n,
   input  logic         scan_en,
+  input  logic         bist_mode,
 
   // SAMPLE FIFO READ SIDE
   input  logic         smp_valid,
@@ -12,8 +13,8 @@ module ubr_farrow (
 
   // BURST ANNOUNCEMENT
   input  logic [3:0]   burst_start,
-  input  logic [48:0]  burst_info,
-  input  logic [8:0]   burst_base,
+  input  logic [3:0][48:0] burst_info,
+  input  logic [3:0][8:0]  burst_base,
   output logic [3:0]   slot_free,
 
   // OFFSET WORD FROM SEED BEAT 0
@@ -24,6 +25,7 @@ module ubr_farrow (
   // RING BOOKKEEPING
   input  logic [3:0]   burst_done,
   input  logic [35:0]  ring_release,
+  input  logic [35:0]  ring_used,
   output logic [35:0]  ring_base,
   output logic [35:0]  avail,
   output logic [3:0]   trunc,
@@ -297,9 +299,13 @@ module ubr_farrow (
   logic        write_done;
   logic        write_slot;
   logic        write_gen;
-  logic [17:0] info_length;
+  logic [17:0] info_length [4];
 
-  assign info_length = {({1'b0, burst_info[23:8]} + {10'd0, burst_info[30:24]}), 1'b0} + 18'd4;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      info_length[c] = {({1'b0, burst_info[c][23:8]} + {10'd0, burst_info[c][30:24]}), 1'b0} + 18'd4;
+    end
+  end
 
   always_comb begin
     logic pick;
@@ -375,6 +381,22 @@ module ubr_farrow (
         next_gain[c][pick] = seed_offset[28*c+16 +: 12];
       end
 
+      // BIST session
+      // The session takes the rings, so every burst that still needs a sample from its ring is truncated,
+      // and the equalizer is shown only the samples that it has read already.
+      if (bist_mode) begin
+        for (int k = 0; k < 2; k++) begin
+          next_written[c][k] = (1'(k) == head[c]) ? ring_used[9*c +: 9] : 9'd0;
+          load_written[c][k] = 1'b1;
+          if (next_used[c][k] && !next_trunc[c][k] && next_written[c][k] != next_length[c][k][8:0]) begin
+            next_trunc[c][k] = 1'b1;
+            next_active[c][k] = 1'b0;
+            next_started[c][k] = 1'b1;
+            overrun_new[c] = overrun_new[c] + 3'd1;
+          end
+        end
+      end
+
       // truncation reaches the equalizer once it is the current burst
       if (slot_used[c][head[c]] && slot_trunc[c][head[c]] && !slot_reported[c][head[c]] && !inflight[c]) begin
         trunc_next[c] = 1'b1;
@@ -393,8 +415,8 @@ module ubr_farrow (
         pick = head[c] ^ fill[c][0];
         next_used[c][pick] = 1'b1;
         next_gen[c][pick] = !slot_gen[c][pick];
-        next_base[c][pick] = burst_base;
-        next_length[c][pick] = info_length;
+        next_base[c][pick] = burst_base[c];
+        next_length[c][pick] = info_length[c];
         next_offset[c][pick] = 1'b0;
         next_started[c][pick] = skid_drop[c];
         next_active[c][pick] = 1'b0;
