@@ -572,9 +572,29 @@ def channel_cuts():
     return case
 
 
+# Every channel is framed in the same round of the bus, so all four change bursts in the same cycles. Each channel
+# has its own profile, and all profiles have the same skip.
+ALIGNED_BURSTS = 12
+
+
+def aligned_workload():
+    scenario = Scenario("more/workload", seed=208, train_thresh=0xFF)
+    profiles = (3, 40, 77, 126)
+    fractions = (40, 100, 170, 230)
+    offsets = (0, 32, 64, 96)
+    for channel in range(CHANNELS):
+        scenario.modem(channel, profiles[channel], 1, fractions[channel])
+        frame = LEAD
+        for index in range(ALIGNED_BURSTS):
+            modulation = (index + channel) % 5
+            frame = scenario.burst(channel, frame, profiles[channel], modulation, offsets[channel], 96, 16)
+    return scenario.build(writeback=[(c, profiles[c]) for c in range(CHANNELS)])
+
+
 CASES = {"workload": workload, "strobes": strobes, "profiles": profiles, "untrained": untrained, "errors": errors,
          "resets": resets, "macstop": macstop, "overload": overload, "truncation": truncation, "keep": keep,
-         "counts": counts, "more/overload": channel_cuts}
+         "counts": counts, "more/overload": channel_cuts,
+         "more/workload": aligned_workload}
 
 
 # EXPECTED RESULTS

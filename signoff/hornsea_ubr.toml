@@ -118,6 +118,13 @@ files = ["tb/hornsea_ubr_tb.sv"]
 plusargs = ["+test=overload +cases=tests/cases/more"]
 timescale = "1ns/1ps"
 
+# All four channels framed in the same round of the bus, 96 + 16-symbol bursts back to back.
+[[extra_bench]]
+top = "hornsea_ubr_tb"
+files = ["tb/hornsea_ubr_tb.sv"]
+plusargs = ["+test=workload +cases=tests/cases/more"]
+timescale = "1ns/1ps"
+
 # One core cycle in test mode during the last March element makes every read register take its bypass.
 [[extra_bench]]
 top = "hornsea_ubr_test_mode_tb"
