@@ -147,6 +147,29 @@ bench-probes:
 	done; \
 	exit $$status
 
+# FAULT BENCH
+# The runs of tb/hornsea_ubr_faults_tb.sv in the simulator, two at a time. Every run goes ahead when
+# another fails, and the target then fails.
+FAULT_DIR := build/faults
+FAULT_JOBS := 2
+FAULT_RUNS := spi_reset bist_inflight bist_enable fifo_cut close_frames aligned
+
+.PHONY: fault-bench
+
+fault-bench: BENCH_SIM_BUILD_THREADS := 1
+fault-bench:
+	mkdir -p $(FAULT_DIR)
+	printf '%s\n' $(CELL_MODELS) $(SOURCES) tb/hornsea_ubr_faults_tb.sv > $(FAULT_DIR)/files.f
+	status=0; \
+	printf '%s\n' $(FAULT_RUNS) | xargs -P $(FAULT_JOBS) -I RUN sh -c \
+	  '$(call bench_sim_command,$(FAULT_DIR)/files.f,hornsea_ubr_faults_tb,+test=RUN) > $(FAULT_DIR)/RUN.log 2>&1' \
+	  || true; \
+	for run in $(FAULT_RUNS); do \
+	  grep -E 'BENCH (ERROR|PASS|FAIL)' $(FAULT_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	  test "$$(tail -n 1 $(FAULT_DIR)/$$run.log)" = "BENCH PASS" || status=1; \
+	done; \
+	exit $$status
+
 # MEMORY PATHS
 # Setup slack of every functional path into or out of a macro, at the slow corner on the parasitics
 # that sign-off extracted, in func and bist.
