@@ -452,17 +452,20 @@ module hornsea_ubr_faults_tb;
   // Descriptors of a long stream go out 192 words ahead of their frame word.
   logic [55:0] desc_list [$];
   int desc_word [$];
+  int desc_total = 0;
   bit desc_request = 0;
   int desc_next = 0;
 
   initial forever begin
-    wait (desc_request && desc_next < desc_list.size());
-    wait (word_index + 192 >= desc_word[desc_next] || !desc_request);
+    int frame_word;
+    wait (desc_request && desc_next < desc_total);
+    frame_word = desc_word[desc_next];
+    wait (word_index + 192 >= frame_word || !desc_request);
     if (desc_request) begin
       send_descriptor(desc_list[desc_next]);
-      if (stream_request && word_index + 16 > desc_word[desc_next])
+      if (stream_request && word_index + 16 > frame_word)
         fail($sformatf("descriptor %0d sent at word %0d, too late for its frame word %0d", desc_next, word_index,
-                       desc_word[desc_next]));
+                       frame_word));
       desc_next++;
     end
   end
@@ -685,7 +688,7 @@ module hornsea_ubr_faults_tb;
     int payload [4] = '{24, 24, 200, 200};
     int earlier [4];
     int zeros;
-    int cut_at;
+    int target;
 
     chip_reset();
     for (int c = 0; c < 4; c++) begin
@@ -702,12 +705,12 @@ module hornsea_ubr_faults_tb;
     stream_start();
 
     // the writes with no wait between them
-    wait (word_index >= word_of(0, INFLIGHT_WRITE));
+    target = word_of(0, INFLIGHT_WRITE);
+    wait (word_index >= target);
     for (int c = 0; c < 4; c++) earlier[c] = symbols_of(c);
     if (earlier[0] != 0 || earlier[1] != 0 || earlier[2] == 0 || earlier[3] == 0)
       fail($sformatf("bist_inflight: symbols out before the session %0d %0d %0d %0d, the bursts are not placed",
                      earlier[0], earlier[1], earlier[2], earlier[3]));
-    cut_at = symbols.size();
     reg_write(ADDR_CTRL, 8'h00);
     reg_write(ADDR_BIST_CTRL, 8'h01);
     $display("[%0t] CTRL = 0x00 and BIST_CTRL = 0x01 written, symbols out before: %0d %0d %0d %0d", $time,
@@ -1115,6 +1118,7 @@ module hornsea_ubr_faults_tb;
         desc_word.push_back(word_of(c, frame));
       end
     end
+    desc_total = desc_list.size();
     desc_next = 0;
     desc_request = 1;
     capture_on = 1;
