@@ -1076,9 +1076,10 @@ module hornsea_ubr_faults_tb;
   // ---------------------------------------------------------------------------------------------------
   // RUN aligned
   // Bursts of 96 + 16 symbols back to back on all four channels, framed in the same round of the bus.
-  // The delay from a burst's last input word to its last symbol must stay within ALIGNED_SPREAD over the
-  // bursts after the first, and the rate within 22.5 cycles a symbol at 8.696 ns (the same time at any
-  // other period).
+  // The delay from a burst's last input word (Q of x[2K+5+s]) to its last symbol must stay within
+  // ALIGNED_SPREAD over the bursts after the first, and the rate within 22.5 cycles a symbol at 8.696 ns
+  // (the same time at any other period). Every round is the same, so the delay moves only with the phase
+  // of sample_clk and mac_clk against core_clk, about 5 cycles, and the bound allows three times that.
   localparam int ALIGNED_BURSTS = 18;
   localparam int ALIGNED_SKIP = 1;
   localparam int ALIGNED_LEAD = 24;
