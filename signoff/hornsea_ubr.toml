@@ -125,10 +125,26 @@ files = ["tb/hornsea_ubr_tb.sv"]
 plusargs = ["+test=overload +cases=tests/cases/more"]
 timescale = "1ns/1ps"
 
+# All four channels framed in the same round of the bus, 96 + 16-symbol bursts back to back.
+[[extra_bench]]
+top = "hornsea_ubr_tb"
+files = ["tb/hornsea_ubr_tb.sv"]
+plusargs = ["+test=workload +cases=tests/cases/more"]
+timescale = "1ns/1ps"
+
 # One core cycle in test mode during the last March element makes every read register take its bypass.
 [[extra_bench]]
 top = "hornsea_ubr_test_mode_tb"
 files = ["tb/hornsea_ubr_test_mode_tb.sv"]
+timescale = "1ns/1ps"
+
+# Faults at the pins: SPI reset release, bursts in flight at a BIST start, enables during BIST, a burst cut by a
+# full symbol FIFO, close frames on one channel, and four channels framed together at 8.696 ns.
+[[extra_bench]]
+top = "hornsea_ubr_faults_tb"
+files = ["tb/hornsea_ubr_faults_tb.sv"]
+plusargs = ["+test=spi_reset", "+test=bist_inflight", "+test=bist_enable", "+test=fifo_cut", "+test=close_frames",
+            "+test=aligned"]
 timescale = "1ns/1ps"
 
 # The extra rules run on one core and take hours on a die of this size; a release leaves them out
