@@ -265,8 +265,8 @@ interleave between channels is free. An untrained burst still outputs its payloa
 A burst that is cut after it has output at least one symbol is closed by one filler symbol on its
 channel, with ``sym_data`` = 16'h8080 and ``sym_last`` = 1. The filler follows the cut as soon as
 the symbol FIFO has room and comes before any symbol of that channel's next burst. A burst is cut
-when the symbol FIFO fills because ``mac_clk`` stops or slows (SYM_DROP), by a buffer overrun or a
-truncating frame (OVERRUN) and by soft reset. A burst that output no symbol gets no filler, and
+when the symbol FIFO fills because ``mac_clk`` stops or slows (SYM_DROP), by a buffer overrun, a
+truncating frame or the start of a BIST session (OVERRUN) and by soft reset. A burst that output no symbol gets no filler, and
 ``rst_n`` leaves no filler.
 
 SPI
@@ -431,7 +431,8 @@ are ignored.
      - OVERRUN[c]
      - RC
      - 0x00
-     - bursts truncated or dropped by a full ring, a truncating frame or a full seed bank
+     - bursts truncated or dropped by a full ring, a truncating frame, a full seed bank or the
+       start of a BIST session
    * - 0x20 + c
      - SYM_DROP[c]
      - RC
@@ -640,6 +641,16 @@ Requests that meet
        waits for at most one write-back.
    * - Profile fetch and a write-back of that profile
      - A write-back already requested completes first and the fetch returns its result.
+   * - BIST session started with bursts in flight
+     - Every burst in flight on every channel, current, waiting in the seed bank or being seeded,
+       is truncated before the session takes the macros and counted in OVERRUN, with a filler if
+       it output a symbol. A burst that has already read all of its samples completes. No burst of
+       that time is written back, and a write-back not yet done is dropped. The descriptor queues
+       are kept.
+   * - Frame a few cycles after the previous frame of its channel
+     - The frame is accepted when the channel's seed bank is free, and its seed is read after the
+       previous one, within the seed-latency budget. The previous burst is truncated only when the
+       frame falls inside its 2K input samples.
    * - Profile command during a BIST session
      - It stays pending (STATUS[1] = 1) and runs when the session ends.
    * - Channel enable written during a BIST session
@@ -667,7 +678,7 @@ Requests that meet
        symbol, no write-back.
    * - Full symbol FIFO
      - Rest of the burst dropped and counted in SYM_DROP, filler when the FIFO has room, no
-       write-back.
+       write-back. The next burst on that profile is seeded from the profile as committed.
    * - Untrained burst
      - Payload output, counted in UNTRAINED when it has a preamble, no write-back.
    * - Soft reset during a tap-store write
@@ -948,7 +959,9 @@ the clock that it will run at, up to the grade's:
 4. Read ``bist_fail`` or STATUS[4] for the verdict, BIST_FAIL0 and BIST_FAIL1 for the failing
    macros, and BIST_CYCLES_LO and BIST_CYCLES_HI for the length of the session.
 
-A session takes 5,133 core cycles from the start to ``bist_done`` (0x140D in BIST_CYCLES),
+A session that starts while bursts are in flight truncates them first (see Requests that meet),
+so no symbol is computed from the macros' test contents and no write-back lands after the
+session. A session takes 5,133 core cycles from the start to ``bist_done`` (0x140D in BIST_CYCLES),
 against a limit of 6,000 (bench run bist, runs r07 and r15). The count does not depend on the data read,
 so every session of a good or a failing part reads the same value, 44.6 us at 115 MHz and
 41.8 us at 122.88 MHz. A session

@@ -322,7 +322,7 @@ specification, section Profiles and staging.
 
 * **Seed read.** Words 0 to 3 of A and B are read in parallel, word 0 first, so the offset word
   reaches the interpolator first.
-* **Write-back.** At the end of a trained burst the equalizer writes A words 0 to 3 and B words 1
+* **Write-back.** At the end of a trained burst that was not cut the equalizer writes A words 0 to 3 and B words 1
   to 3. B word 1, the status word, has adapted = 1, the write-back count incremented and the
   valid bit copied from the seed's status word. From release 1.2 the count stops at 255, so a
   profile that has adapted many times never reads as fresh (by metal in 1.2, in the RTL from
@@ -332,6 +332,9 @@ specification, section Profiles and staging.
   eight words into one profile of one channel in a single slot of four consecutive cycles (A and
   B in parallel), so a seed never mixes old and new words. A fetch reads a profile into the
   staging buffer.
+
+A write-back requested during a BIST session is discarded, as a cancelled one is, so none lands
+after the session.
 
 The accesses to one channel's macros are ordered by priority: seed reads first, then
 write-backs, then commits and fetches. A write-back or commit slot is not interrupted once
@@ -380,7 +383,13 @@ A burst is truncated, counted in ``OVERRUN[c]`` and closed with a filler where i
 symbols in two cases:
 
 * the ring is full when the interpolator must write one of its samples,
-* a frame arrives on its channel before the burst has received its own 2K input samples.
+* a frame arrives on its channel before the burst has received its own 2K input samples,
+* a BIST session starts while the burst still needs a sample from its ring.
+
+A strobe is dropped only when its channel's seed bank is full. A burst accepted while the previous
+seed of its channel is still arriving is given to the interpolator at once, and to the equalizer in
+the cycle after that seed's fourth beat. Its seed is read as soon as the previous one has issued
+its four reads, into the seed bank.
 
 A strobe that finds its channel's seed bank full pops its descriptor as usual and is then
 dropped and counted in ``OVERRUN[c]``. It produces no symbols. This is also the outcome of a frame
@@ -631,7 +640,11 @@ with a sticky fail bit. The controller runs March C- on all twelve macros at onc
 The 256-word collars hold ``A_BIST_MEN`` low while address bit 8 is set, so they do not revisit
 cells of the 512-word sweep. ``A_BIST_EN`` changes only with the macro idle in the cycle before
 and the cycle after, as the macro's datasheet requires. A session starts from SPI with all
-channels disabled. Results are read per macro over SPI and on the ``bist_done`` and ``bist_fail``
+channels disabled, and from the start until the session ends the core sees every channel
+disabled, whatever is written to CTRL[7:4] meanwhile. A start truncates every burst that still
+needs a sample from its ring: the interpolator shows the equalizer only the samples that it has
+already read, so no symbol is computed from the macros' test contents, and a write-back requested
+during the session is discarded, as a cancelled one is. Results are read per macro over SPI and on the ``bist_done`` and ``bist_fail``
 pins, which are static after a session. A session leaves all words of all macros at 0, so the
 tap store must be reloaded after it.
 
@@ -1123,10 +1136,11 @@ The budget is 13 cycles.
      - beats 1 to 3 written
 
 The fourth beat is written at the end of cycle 6, so the latency is 7 cycles, as the bench
-measures it. Release 1.0 held each beat in a register of the tap store for one more cycle and
-took 8. A write-back or commit slot that started before the seed read holds the channel's macros
-for up to four more cycles, which gives 11. No later slot can start, because seed reads go first.
-The margin is two cycles.
+measures it. A write-back or commit slot that started before the seed read holds the channel's
+macros for up to four more cycles, which gives 11. No later slot can start, because seed reads go
+first. A strobe that comes two cycles after the previous one on its channel, whose seed waited four
+cycles for a slot, has its seed read after that seed's four reads, which gives 13 cycles, the whole
+budget. No bench run reaches that case (the close-frame run reads 7 and 8).
 
 Each channel has its own seed path from its tap store into its tap registers, and the seeds of
 different channels do not wait for each other. A single path shared by all channels, one beat a
