@@ -643,8 +643,8 @@ and the cycle after, as the macro's datasheet requires. A session starts from SP
 channels disabled, and from the start until the session ends the core sees every channel
 disabled, whatever is written to CTRL[7:4] meanwhile. A start truncates every burst that still
 needs a sample from its ring: the interpolator shows the equalizer only the samples that it has
-already read, so no symbol is computed from the macros' test contents, and a write-back requested
-during the session is discarded, as a cancelled one is. Results are read per macro over SPI and on the ``bist_done`` and ``bist_fail``
+already read, so no symbol is computed from the macros' test contents (see Scheduler and Tap
+store). Results are read per macro over SPI and on the ``bist_done`` and ``bist_fail``
 pins, which are static after a session. A session leaves all words of all macros at 0, so the
 tap store must be reloaded after it.
 
