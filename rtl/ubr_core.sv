@@ -134,6 +134,7 @@ module ubr_core #(
   logic [35:0]  ring_base;
   logic [35:0]  avail;
   logic [35:0]  used;
+  logic [3:0]   read_all;
   logic [3:0]   trunc;
   logic [3:0]   buffer_overrun;
   logic         wr_valid;
@@ -196,6 +197,7 @@ module ubr_core #(
     .burst_done   (burst_done),
     .ring_release (ring_release),
     .ring_used    (used),
+    .ring_read_all (read_all),
     .ring_base    (ring_base),
     .avail        (avail),
     .trunc        (trunc),
@@ -312,6 +314,7 @@ module ubr_core #(
     .seed_bank_full     (seed_bank_full),
     .avail              (avail),
     .used               (used),
+    .read_all           (read_all),
     .burst_done         (burst_done),
     .trunc              (trunc),
     .bb_rd_req          (bb_rd_req),

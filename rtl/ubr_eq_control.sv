@@ -12,6 +12,7 @@ module ubr_eq_control #(
     output logic [3:0]      seed_bank_full,
     input  logic [3:0][8:0] avail,
     output logic [3:0][8:0] used,
+    output logic [3:0]      read_all,
     output logic [3:0]      burst_done,
     input  logic [3:0]      trunc,
     output logic            bb_rd_req,
@@ -828,6 +829,7 @@ module ubr_eq_control #(
 
     assign seed_bank_full[channel] = pending_valid[channel];
     assign used[channel]           = fetched[channel][8:0];
+    assign read_all[channel]       = current_active[channel] && fetched[channel] == current_total[channel];
   end
 
 endmodule

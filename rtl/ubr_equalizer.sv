@@ -17,6 +17,7 @@ module ubr_equalizer #(
 
     input  logic [3:0][8:0]  avail,
     output logic [3:0][8:0]  used,
+    output logic [3:0]       read_all,
     output logic [3:0]       burst_done,
     input  logic [3:0]       trunc,
 
@@ -103,6 +104,7 @@ module ubr_equalizer #(
       .seed_bank_full     (seed_bank_full),
       .avail              (avail),
       .used               (used),
+      .read_all           (read_all),
       .burst_done         (burst_done),
       .trunc              (trunc),
       .bb_rd_req          (bb_rd_req),

@@ -26,6 +26,7 @@ module ubr_farrow (
   input  logic [3:0]   burst_done,
   input  logic [35:0]  ring_release,
   input  logic [35:0]  ring_used,
+  input  logic [3:0]   ring_read_all,
   output logic [35:0]  ring_base,
   output logic [35:0]  avail,
   output logic [3:0]   trunc,
@@ -383,12 +384,14 @@ module ubr_farrow (
 
       // BIST session
       // The session takes the rings, so every burst that still needs a sample from its ring is truncated,
-      // and the equalizer is shown only the samples that it has read already.
+      // and the equalizer is shown only the samples that it has read already. Only the equalizer's current
+      // burst can have read all of its samples, and the full read count decides it, since the ring's
+      // 9-bit count repeats every 512 samples.
       if (bist_mode) begin
         for (int k = 0; k < 2; k++) begin
           next_written[c][k] = (1'(k) == head[c]) ? ring_used[9*c +: 9] : 9'd0;
           load_written[c][k] = 1'b1;
-          if (next_used[c][k] && !next_trunc[c][k] && next_written[c][k] != next_length[c][k][8:0]) begin
+          if (next_used[c][k] && !next_trunc[c][k] && !(1'(k) == head[c] && ring_read_all[c])) begin
             next_trunc[c][k] = 1'b1;
             next_active[c][k] = 1'b0;
             next_started[c][k] = 1'b1;
