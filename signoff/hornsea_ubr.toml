@@ -138,13 +138,14 @@ top = "hornsea_ubr_test_mode_tb"
 files = ["tb/hornsea_ubr_test_mode_tb.sv"]
 timescale = "1ns/1ps"
 
-# Faults at the pins: SPI reset release, bursts in flight at a BIST start, enables during BIST, a burst cut by a
-# full symbol FIFO, close frames on one channel, and four channels framed together at 8.696 ns.
+# Faults at the pins: SPI reset release, bursts in flight at a BIST start, a burst at a BIST start whose read
+# count matches its length modulo 512, enables during BIST, a burst cut by a full symbol FIFO, close frames on
+# one channel, and four channels framed together at 8.696 ns.
 [[extra_bench]]
 top = "hornsea_ubr_faults_tb"
 files = ["tb/hornsea_ubr_faults_tb.sv"]
-plusargs = ["+test=spi_reset", "+test=bist_inflight", "+test=bist_enable", "+test=fifo_cut", "+test=close_frames",
-            "+test=aligned"]
+plusargs = ["+test=spi_reset", "+test=bist_inflight", "+test=bist_wrap", "+test=bist_enable", "+test=fifo_cut",
+            "+test=close_frames", "+test=aligned"]
 timescale = "1ns/1ps"
 
 # The extra rules run on one core and take hours on a die of this size; a release leaves them out

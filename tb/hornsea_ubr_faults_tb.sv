@@ -349,6 +349,7 @@ module hornsea_ubr_faults_tb;
   int word_count = 0;
   int word_index = 0;
   bit streaming = 0;
+  int muted_channel = -1;                  // its words go out as the next channel's
   bit stream_request = 0;
   bit pair_second = 0;
   logic [1:0] idle_channel = 0;
@@ -368,6 +369,10 @@ module hornsea_ubr_faults_tb;
       sample_tag = idle_channel;
       sample_data = '0;
       if (pair_second) idle_channel = idle_channel + 2'd1;
+    end
+    if (int'(sample_tag) == muted_channel) begin
+      sample_frame = 0;
+      sample_tag = sample_tag + 2'd1;
     end
     pair_second = !pair_second;
   end
@@ -786,6 +791,75 @@ module hornsea_ubr_faults_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------
+  // RUN bist_wrap
+  // Channel 0 alone, one burst of 96 + P framed at sample WRAP_FRAME. From the CTRL write until bist_done
+  // the bus carries no word of channel 0, so the burst has read 134 samples when the session starts. Its
+  // length 2K + 4 is 646 for P = 225 and 1158 for P = 481, both 134 modulo 512, and P = 224 is the near miss.
+  localparam int WRAP_FRAME = 24;
+  localparam int WRAP_WRITE = 150;         // sample at which the writes start
+  localparam int WRAP_PROFILE = 20;
+
+  task automatic bist_wrap_case(input int payload);
+    logic [511:0] profile;
+    string name;
+    int target;
+    int zeros;
+
+    name = $sformatf("bist_wrap, payload %0d", payload);
+    chip_reset();
+    commit_profile(2'd0, 7'(WRAP_PROFILE), make_profile(0, 0, LEVEL_GAIN, 8'h10, 0));
+    reg_write(ADDR_CTRL, 8'h10);
+    symbols.delete();
+    symbol_cycle.delete();
+    build_stream(WRAP_FRAME + 2 * (96 + payload) + 100, LEVEL);
+    mark_frame(0, WRAP_FRAME);
+    send_descriptor(make_descriptor(0, 0, 0, WRAP_PROFILE, 96, payload));
+    capture_on = 1;
+    stream_start();
+
+    // session with channel 0 silent
+    target = word_of(0, WRAP_WRITE);
+    wait (word_index >= target);
+    if (symbols.size() != 0)
+      fail($sformatf("%s: %0d symbols out before the session, the burst is not in its preamble", name,
+                     symbols.size()));
+    reg_write(ADDR_CTRL, 8'h00);
+    muted_channel = 0;
+    reg_write(ADDR_BIST_CTRL, 8'h01);
+    wait_bist_done(name);
+    muted_channel = -1;
+    stream_finish();
+    #(30000.0);
+    wait_quiet(5000.0);
+
+    // the burst cut before it output a symbol, so no symbol and no filler
+    split_bursts();
+    read_counters();
+    zeros = 0;
+    foreach (symbols[i]) begin
+      if (symbols[i][15:0] == 16'h0000) zeros++;
+    end
+    $display("%s: %0d symbols after the session, OVERRUN[0] %0d", name, symbols.size(), counter(OVERRUN, 0));
+    if (burst_length[0].size() > 0)
+      fail($sformatf("%s: burst went on after the session, %0d symbols (%0d of 16'h0000), sym_last %b, filler %b",
+                     name, burst_length[0][0], zeros, symbols[burst_last[0][0]][16], burst_filler[0][0]));
+    if (counter(OVERRUN, 0) != 1)
+      fail($sformatf("%s: OVERRUN[0] reads %0d, expected 1 for the cut burst", name, counter(OVERRUN, 0)));
+
+    // the session leaves the profile at 0 and nothing is written back
+    fetch_profile(2'd0, 7'(WRAP_PROFILE), profile);
+    if (profile !== '0)
+      fail($sformatf("%s: profile %0d written after the session (status 0x%04h, %0d bytes not 0)", name,
+                     WRAP_PROFILE, profile[320 +: 16], bytes_differing(profile, '0)));
+  endtask
+
+  task automatic run_bist_wrap();
+    bist_wrap_case(224);
+    bist_wrap_case(225);
+    bist_wrap_case(481);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
   // RUN bist_enable
   localparam int ENABLE_FRAME = 40;
 
@@ -1186,6 +1260,7 @@ module hornsea_ubr_faults_tb;
     case (test_name)
       "spi_reset": run_spi_reset();
       "bist_inflight": run_bist_inflight();
+      "bist_wrap": run_bist_wrap();
       "bist_enable": run_bist_enable();
       "fifo_cut": run_fifo_cut();
       "close_frames": run_close_frames();
