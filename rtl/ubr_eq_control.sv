@@ -125,6 +125,7 @@ module ubr_eq_control #(
   logic [2:0]  primed [4];   // shifts since the burst start, 0 to 6
   logic [3:0]  window_ready;
   logic [3:0]  window_free;
+  logic [3:0]  ahead;        // sample supply has passed on to the pending burst
   logic [2:0]  in_flight [4];
   logic [3:0]  error_ready;
   logic [2:0]  hold [4];
@@ -161,6 +162,9 @@ module ubr_eq_control #(
   logic [3:0] beat_current;
   logic [3:0] beat_pending;
   logic [3:0] consume_now;
+  logic [3:0] supply_on;
+  logic [3:0] supply_keep;
+  logic [3:0] handoff;
   logic [3:0] shift_wanted;
   logic [3:0] shift_now;
   logic [3:0] ready_soon;
@@ -188,6 +192,7 @@ module ubr_eq_control #(
   logic [3:0] commit_current;
   job_t       job_current [4];
 
+  logic [7:0] supply_base [4];
   logic       slot_free;
   logic [1:0] filter_pointer;
   logic [1:0] read_pointer;
@@ -225,12 +230,15 @@ module ubr_eq_control #(
     logic        input_complete;
     logic [16:0] symbol;
     logic [17:0] check_from;
+    logic [17:0] pending_total;
+    logic [17:0] supply_total;
+    logic        window_held;
 
     assign symbol          = symbol_next[channel];
     assign pending_profile = pending_info[channel][48:42];
     assign avail_left      = avail_seen[channel] - fetched[channel][8:0];
     assign avail_total     = fetched[channel] + 18'(avail_left);
-    assign input_complete  = avail_total == current_total[channel];
+    assign input_complete  = ahead[channel] || avail_total == current_total[channel];
     assign payload         = symbol >= 17'(current_preamble[channel]);
     assign check_from      = 18'(symbol) + 18'd8;
 
@@ -249,22 +257,38 @@ module ubr_eq_control #(
     assign commit_current[channel] = commit_here[channel] && current_active[channel]
                                      && commit_prof == current_profile[channel] && current_beats[channel] != 3'd0;
 
+    // Sample supply
+    // Once the last filter job of a burst has issued, its samples are all in the window and the supply
+    // moves on to the pending burst. That burst's window is then primed while the last jobs drain and the
+    // write-back runs, so its first job can issue in the cycle after its start.
+    assign pending_total          = {17'(pending_info[channel][30:24]) + 17'(pending_info[channel][23:8]), 1'b0}
+                                    + 18'd4;
+    assign supply_total           = ahead[channel] ? pending_total : current_total[channel];
+    assign supply_base[channel]   = ahead[channel] ? pending_info[channel][7:0] : current_base[channel];
+    assign supply_on[channel]     = ahead[channel] ? pending_valid[channel] : current_active[channel];
+    assign supply_keep[channel]   = move_now[channel] && ahead[channel];
+    assign handoff[channel]       = issue_filter[channel] && job_current[channel].last
+                                    && !job_current[channel].training && !trunc_current[channel];
+    // The last job reads the window until its last step.
+    assign window_held            = ahead[channel] && op.valid && op.chan == 2'(channel) && op.step != LAST_STEP;
+
     // Window use
     assign consume_now[channel]  = op.valid && op.chan == 2'(channel) && op.step == LAST_STEP
                                    && (op.update || !op.training);
     // A burst starts with three shifts of zeros, for z[n] = 0 at n < 0, and three of its first samples.
     assign window_zero[channel]  = primed[channel] < 3'd3;
-    assign shift_wanted[channel] = current_active[channel]
+    assign shift_wanted[channel] = supply_on[channel]
                                    && (primed[channel] != 3'd6
-                                       || ((window_free[channel] || consume_now[channel])
+                                       || (!ahead[channel] && (window_free[channel] || consume_now[channel])
                                            && symbol != 17'(current_last[channel] + 17'd1)));
-    assign shift_now[channel]    = shift_wanted[channel] && (window_zero[channel] || staged[channel] == 2'd2);
+    assign shift_now[channel]    = shift_wanted[channel] && !window_held
+                                   && (window_zero[channel] || staged[channel] == 2'd2);
     assign window_shift[channel] = shift_now[channel];
     assign ready_soon[channel]   = window_ready[channel] || (shift_now[channel] && primed[channel] >= 3'd5);
 
     // Sample reads
-    assign read_want[channel] = current_active[channel] && guard[channel] == 2'd0
-                                && fetched[channel] != current_total[channel] && avail_left != 9'd0
+    assign read_want[channel] = supply_on[channel] && guard[channel] == 2'd0
+                                && fetched[channel] != supply_total && avail_left != 9'd0
                                 && ({1'b0, staged[channel]} + {1'b0, outstanding[channel]} < 3'd2
                                     || (shift_now[channel] && !window_zero[channel]));
 
@@ -274,7 +298,7 @@ module ubr_eq_control #(
                               || (delay_3.valid && delay_3.chan == 2'(channel))
                               || (delay_4.valid && delay_4.chan == 2'(channel));
     assign quiet[channel]   = in_flight[channel] == 3'd0 && !error_ready[channel] && hold[channel] == 3'd0
-                              && !in_pipe[channel] && outstanding[channel] == 2'd0;
+                              && !in_pipe[channel] && (outstanding[channel] == 2'd0 || ahead[channel]);
     assign end_normal[channel] = current_active[channel] && current_beats[channel] == 3'd4 && quiet[channel]
                                  && symbol == 17'(current_last[channel] + 17'd1);
     assign end_trunc[channel]  = current_active[channel] && current_beats[channel] == 3'd4 && quiet[channel]
@@ -294,7 +318,7 @@ module ubr_eq_control #(
     // Job readiness
     assign update_ready[channel] = error_ready[channel]
                                    || (result_valid && result_training && result_chan == 2'(channel));
-    assign filter_ready[channel] = current_active[channel] && current_beats[channel] == 3'd4
+    assign filter_ready[channel] = current_active[channel] && !ahead[channel] && current_beats[channel] == 3'd4
                                    && ready_soon[channel] && hold[channel] == 3'd0
                                    && !(payload && filler_pending[channel] && !dropping[channel]);
 
@@ -400,7 +424,7 @@ module ubr_eq_control #(
 
   assign bb_rd_req  = read_any;
   assign bb_rd_chan = read_pick;
-  assign bb_rd_addr = current_base[read_pick] + fetched[read_pick][7:0];
+  assign bb_rd_addr = supply_base[read_pick] + fetched[read_pick][7:0];
   assign read_grant = (read_any && bb_rd_gnt) ? (4'b0001 << read_pick) : 4'b0000;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -526,7 +550,7 @@ module ubr_eq_control #(
         wb_pending[channel]        <= 1'b0;
         burst_done[channel]        <= 1'b0;
       end else begin
-        burst_done[channel] <= end_now[channel];
+        burst_done[channel] <= handoff[channel] || (end_now[channel] && !ahead[channel]);
 
         if (beat_current[channel]) begin
           current_beats[channel] <= current_beats[channel] + 3'd1;
@@ -650,6 +674,7 @@ module ubr_eq_control #(
         primed[channel]       <= '0;
         window_ready[channel] <= 1'b0;
         window_free[channel]  <= 1'b0;
+        ahead[channel]        <= 1'b0;
         guard[channel]        <= '0;
         avail_seen[channel]   <= '0;
       end else begin
@@ -696,7 +721,17 @@ module ubr_eq_control #(
           guard[channel] <= AVAIL_GUARD;
         end
 
+        if (handoff[channel]) begin
+          ahead[channel]       <= 1'b1;
+          primed[channel]      <= '0;
+          window_free[channel] <= 1'b0;
+        end
+
         if (start_now[channel]) begin
+          ahead[channel] <= 1'b0;
+        end
+
+        if (start_now[channel] && !supply_keep[channel]) begin
           staged[channel]       <= '0;
           primed[channel]       <= '0;
           window_ready[channel] <= 1'b0;
@@ -710,7 +745,7 @@ module ubr_eq_control #(
 
     ubr_clock_gate u_fetch_gate (
         .clk        (clk),
-        .enable     (read_grant[channel] || burst_done[channel] || start_now[channel]),
+        .enable     (read_grant[channel] || burst_done[channel] || (start_now[channel] && !supply_keep[channel])),
         .test_enable(scan_en),
         .gated_clk  (fetch_clk)
     );
@@ -718,7 +753,7 @@ module ubr_eq_control #(
     always_ff @(posedge fetch_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
         fetched[channel] <= '0;
-      end else if (burst_done[channel] || start_now[channel]) begin
+      end else if (burst_done[channel] || (start_now[channel] && !supply_keep[channel])) begin
         fetched[channel] <= '0;
       end else begin
         fetched[channel] <= fetched[channel] + 18'd1;
