@@ -258,19 +258,23 @@ module ubr_eq_control #(
                                      && commit_prof == current_profile[channel] && current_beats[channel] != 3'd0;
 
     // Sample supply
-    // Once the last filter job of a burst has issued, its samples are all in the window and the supply
-    // moves on to the pending burst. That burst's window is then primed while the last jobs drain and the
-    // write-back runs, so its first job can issue in the cycle after its start.
+    // Once the last sample of a burst is shifted in, the supply moves on to the pending burst. That burst's
+    // samples are staged while the last job waits, and its window is primed while the last job drains and
+    // the write-back runs, so its first job can issue in the cycle after its start.
     assign pending_total          = {17'(pending_info[channel][30:24]) + 17'(pending_info[channel][23:8]), 1'b0}
                                     + 18'd4;
     assign supply_total           = ahead[channel] ? pending_total : current_total[channel];
     assign supply_base[channel]   = ahead[channel] ? pending_info[channel][7:0] : current_base[channel];
     assign supply_on[channel]     = ahead[channel] ? pending_valid[channel] : current_active[channel];
     assign supply_keep[channel]   = move_now[channel] && ahead[channel];
-    assign handoff[channel]       = issue_filter[channel] && job_current[channel].last
-                                    && !job_current[channel].training && !trunc_current[channel];
-    // The last job reads the window until its last step.
-    assign window_held            = ahead[channel] && op.valid && op.chan == 2'(channel) && op.step != LAST_STEP;
+    assign handoff[channel]       = shift_now[channel] && !window_zero[channel] && !ahead[channel]
+                                    && fetched[channel] == current_total[channel] && outstanding[channel] == 2'd0
+                                    && payload && !trunc_current[channel];
+    // The last job reads the window until its last step. A burst whose last symbol trains is not
+    // passed on early, because its update job reads the window as well.
+    assign window_held            = ahead[channel]
+                                    && (symbol != 17'(current_last[channel] + 17'd1)
+                                        || (op.valid && op.chan == 2'(channel) && op.step != LAST_STEP));
 
     // Window use
     assign consume_now[channel]  = op.valid && op.chan == 2'(channel) && op.step == LAST_STEP
@@ -318,7 +322,8 @@ module ubr_eq_control #(
     // Job readiness
     assign update_ready[channel] = error_ready[channel]
                                    || (result_valid && result_training && result_chan == 2'(channel));
-    assign filter_ready[channel] = current_active[channel] && !ahead[channel] && current_beats[channel] == 3'd4
+    assign filter_ready[channel] = current_active[channel] && current_beats[channel] == 3'd4
+                                   && !(ahead[channel] && symbol == 17'(current_last[channel] + 17'd1))
                                    && ready_soon[channel] && hold[channel] == 3'd0
                                    && !(payload && filler_pending[channel] && !dropping[channel]);
 
