@@ -193,6 +193,7 @@ module ubr_eq_control #(
   job_t       job_current [4];
 
   logic [7:0] supply_base [4];
+  logic [17:0] pending_total [4];   // 2K + 4 samples
   logic       slot_free;
   logic [1:0] filter_pointer;
   logic [1:0] read_pointer;
@@ -230,7 +231,6 @@ module ubr_eq_control #(
     logic        input_complete;
     logic [16:0] symbol;
     logic [17:0] check_from;
-    logic [17:0] pending_total;
     logic [17:0] supply_total;
     logic        window_held;
 
@@ -261,9 +261,9 @@ module ubr_eq_control #(
     // Once the last sample of a burst is shifted in, the supply moves on to the pending burst. That burst's
     // samples are staged while the last job waits, and its window is primed while the last job drains and
     // the write-back runs, so its first job can issue in the cycle after its start.
-    assign pending_total          = {17'(pending_info[channel][30:24]) + 17'(pending_info[channel][23:8]), 1'b0}
+    assign pending_total[channel] = {17'(pending_info[channel][30:24]) + 17'(pending_info[channel][23:8]), 1'b0}
                                     + 18'd4;
-    assign supply_total           = ahead[channel] ? pending_total : current_total[channel];
+    assign supply_total           = ahead[channel] ? pending_total[channel] : current_total[channel];
     assign supply_base[channel]   = ahead[channel] ? pending_info[channel][7:0] : current_base[channel];
     assign supply_on[channel]     = ahead[channel] ? pending_valid[channel] : current_active[channel];
     assign supply_keep[channel]   = move_now[channel] && ahead[channel];
