@@ -38,7 +38,7 @@ module ubr_eq_control #(
     output logic            tap_write,
     output logic [1:0]      tap_write_chan,
     output logic [1:0]      tap_write_step,
-    output logic [3:0]      window_zero,
+    output logic [1:0]      op_early,
     output logic [3:0]      window_shift,
     output logic            stage_write,
     output logic [1:0]      stage_chan,
@@ -88,6 +88,7 @@ module ubr_eq_control #(
     logic       last;
     logic [2:0] modulation;
     logic [7:0] preamble_index;
+    logic [1:0] early;            // symbol 0, 1 or 2 of its burst, else 3
   } job_t;
 
   job_t op;
@@ -122,7 +123,7 @@ module ubr_eq_control #(
   logic [17:0] fetched [4];
   logic [1:0]  staged [4];
   logic [1:0]  outstanding [4];
-  logic [2:0]  primed [4];   // shifts since the burst start, 0 to 6
+  logic [1:0]  primed [4];   // sample shifts since the burst start, 0 to 3
   logic [3:0]  window_ready;
   logic [3:0]  window_free;
   logic [3:0]  ahead;        // sample supply has passed on to the pending burst
@@ -178,6 +179,7 @@ module ubr_eq_control #(
   logic [3:0] trunc_to_current;
   logic [3:0] trunc_to_next;
   logic [3:0] update_ready;
+  logic [1:0] update_early [4];
   logic [3:0] filter_ready;
   logic [3:0] issue_filter;
   logic [3:0] issue_update;
@@ -267,7 +269,7 @@ module ubr_eq_control #(
     assign supply_base[channel]   = ahead[channel] ? pending_info[channel][7:0] : current_base[channel];
     assign supply_on[channel]     = ahead[channel] ? pending_valid[channel] : current_active[channel];
     assign supply_keep[channel]   = move_now[channel] && ahead[channel];
-    assign handoff[channel]       = shift_now[channel] && !window_zero[channel] && !ahead[channel]
+    assign handoff[channel]       = shift_now[channel] && !ahead[channel]
                                     && fetched[channel] == current_total[channel] && outstanding[channel] == 2'd0
                                     && payload && !trunc_current[channel];
     // The last job reads the window until its last step. A burst whose last symbol trains is not
@@ -279,22 +281,21 @@ module ubr_eq_control #(
     // Window use
     assign consume_now[channel]  = op.valid && op.chan == 2'(channel) && op.step == LAST_STEP
                                    && (op.update || !op.training);
-    // A burst starts with three shifts of zeros, for z[n] = 0 at n < 0, and three of its first samples.
-    assign window_zero[channel]  = primed[channel] < 3'd3;
+    // A burst starts with three shifts of its first samples. The lanes read the window positions that
+    // still hold the burst before as zeros.
     assign shift_wanted[channel] = supply_on[channel]
-                                   && (primed[channel] != 3'd6
+                                   && (primed[channel] != 2'd3
                                        || (!ahead[channel] && (window_free[channel] || consume_now[channel])
                                            && symbol != 17'(current_last[channel] + 17'd1)));
-    assign shift_now[channel]    = shift_wanted[channel] && !window_held
-                                   && (window_zero[channel] || staged[channel] == 2'd2);
+    assign shift_now[channel]    = shift_wanted[channel] && !window_held && staged[channel] == 2'd2;
     assign window_shift[channel] = shift_now[channel];
-    assign ready_soon[channel]   = window_ready[channel] || (shift_now[channel] && primed[channel] >= 3'd5);
+    assign ready_soon[channel]   = window_ready[channel] || (shift_now[channel] && primed[channel] >= 2'd2);
 
     // Sample reads
     assign read_want[channel] = supply_on[channel] && guard[channel] == 2'd0
                                 && fetched[channel] != supply_total && avail_left != 9'd0
                                 && ({1'b0, staged[channel]} + {1'b0, outstanding[channel]} < 3'd2
-                                    || (shift_now[channel] && !window_zero[channel]));
+                                    || shift_now[channel]);
 
     // Drain and end
     assign in_pipe[channel] = (op.valid && op.chan == 2'(channel)) || (delay_1.valid && delay_1.chan == 2'(channel))
@@ -320,6 +321,8 @@ module ubr_eq_control #(
                                        && (pending_valid[channel] || burst_start[channel]);
 
     // Job readiness
+    // An update follows its own filter job, so it belongs to the symbol before symbol_next.
+    assign update_early[channel] = (symbol < 17'd4) ? 2'(symbol - 17'd1) : 2'd3;
     assign update_ready[channel] = error_ready[channel]
                                    || (result_valid && result_training && result_chan == 2'(channel));
     assign filter_ready[channel] = current_active[channel] && current_beats[channel] == 3'd4
@@ -337,6 +340,7 @@ module ubr_eq_control #(
       job_current[channel].last           = symbol == current_last[channel];
       job_current[channel].modulation     = current_mod[channel];
       job_current[channel].preamble_index = current_offset[channel] + symbol[7:0];
+      job_current[channel].early          = (symbol < 17'd3) ? symbol[1:0] : 2'd3;
     end
   end
 
@@ -377,6 +381,7 @@ module ubr_eq_control #(
           op.valid  <= 1'b1;
           op.update <= 1'b1;
           op.chan   <= 2'(channel);
+          op.early  <= update_early[channel];
         end
       end
     end else begin
@@ -402,6 +407,7 @@ module ubr_eq_control #(
   assign op_first  = op.step == 2'd0;
   assign op_chan   = op.chan;
   assign op_step   = op.step;
+  assign op_early  = op.early;
 
   assign tap_write      = delay_4.valid && delay_4.update;
   assign tap_write_chan = delay_4.chan;
@@ -705,13 +711,11 @@ module ubr_eq_control #(
         end
 
         if (shift_now[channel]) begin
-          if (!window_zero[channel]) begin
-            staged[channel] <= '0;
+          staged[channel] <= '0;
+          if (primed[channel] != 2'd3) begin
+            primed[channel] <= primed[channel] + 2'd1;
           end
-          if (primed[channel] != 3'd6) begin
-            primed[channel] <= primed[channel] + 3'd1;
-          end
-          if (primed[channel] >= 3'd5) begin
+          if (primed[channel] >= 2'd2) begin
             window_ready[channel] <= 1'b1;
             window_free[channel]  <= 1'b0;
           end

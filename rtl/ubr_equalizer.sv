@@ -58,7 +58,7 @@ module ubr_equalizer #(
   logic                          tap_write;
   logic [1:0]                    tap_write_chan;
   logic [1:0]                    tap_write_step;
-  logic [3:0]                    window_zero;
+  logic [1:0]                    op_early;
   logic [3:0]                    window_shift;
   logic                          stage_write;
   logic [1:0]                    stage_chan;
@@ -129,7 +129,7 @@ module ubr_equalizer #(
       .tap_write          (tap_write),
       .tap_write_chan     (tap_write_chan),
       .tap_write_step     (tap_write_step),
-      .window_zero        (window_zero),
+      .op_early           (op_early),
       .window_shift       (window_shift),
       .stage_write        (stage_write),
       .stage_chan         (stage_chan),
@@ -189,13 +189,13 @@ module ubr_equalizer #(
       .rst_n       (dp_rst_n),
       .scan_en     (scan_en),
       .shift       (window_shift),
-      .shift_zero  (window_zero),
       .stage_write (stage_write),
       .stage_chan  (stage_chan),
       .stage_entry (stage_entry),
       .stage_data  (bb_rd_data),
       .read_chan   (op_chan),
       .read_step   (op_step),
+      .read_early  (op_early),
       .lane_sample (lane_sample)
   );
 

@@ -6,13 +6,13 @@ module ubr_window_file #(
     input  logic                   rst_n,
     input  logic                   scan_en,
     input  logic [3:0]             shift,
-    input  logic [3:0]             shift_zero,
     input  logic                   stage_write,
     input  logic [1:0]             stage_chan,
     input  logic                   stage_entry,
     input  logic [31:0]            stage_data,
     input  logic [1:0]             read_chan,
     input  logic [1:0]             read_step,
+    input  logic [1:0]             read_early,     // symbol 0, 1 or 2 of its burst, else 3
     output logic [LANES-1:0][31:0] lane_sample
 );
 
@@ -39,7 +39,7 @@ module ubr_window_file #(
       if (position < TAPS - 2) begin : g_inner
         assign shifted = window[channel][position + 2];
       end else begin : g_stage
-        assign shifted = shift_zero[channel] ? '0 : staging[channel][position - (TAPS - 2)];
+        assign shifted = staging[channel][position - (TAPS - 2)];
       end
 
       logic [31:0] window_register;
@@ -81,11 +81,14 @@ module ubr_window_file #(
   end
 
   // LANE OPERAND MUXES
+  // Symbol k of a burst reads positions below 6 - 2k as zeros, for z[n] = 0 at n < 0, because
+  // they still hold samples of the burst before.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     always_comb begin
       lane_sample[lane] = '0;
       for (int step = 0; step < 4; step++) begin
-        if (lane + LANES * step < TAPS && read_step == 2'(step)) begin
+        if (lane + LANES * step < TAPS && read_step == 2'(step)
+            && lane + LANES * step >= 6 - 2 * int'(read_early)) begin
           lane_sample[lane] = window[read_chan][lane + LANES * step];
         end
       end
