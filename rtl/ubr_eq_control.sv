@@ -39,7 +39,7 @@ module ubr_eq_control #(
     output logic            tap_write,
     output logic [1:0]      tap_write_chan,
     output logic [1:0]      tap_write_step,
-    output logic [3:0]      window_zero,
+    output logic [1:0]      op_early,
     output logic [3:0]      window_shift,
     output logic            stage_write,
     output logic [1:0]      stage_chan,
@@ -89,6 +89,7 @@ module ubr_eq_control #(
     logic       last;
     logic [2:0] modulation;
     logic [7:0] preamble_index;
+    logic [1:0] early;            // symbol 0, 1 or 2 of its burst, else 3
   } job_t;
 
   job_t op;
@@ -123,9 +124,10 @@ module ubr_eq_control #(
   logic [17:0] fetched [4];
   logic [1:0]  staged [4];
   logic [1:0]  outstanding [4];
-  logic [2:0]  primed [4];   // shifts since the burst start, 0 to 6
+  logic [1:0]  primed [4];   // sample shifts since the burst start, 0 to 3
   logic [3:0]  window_ready;
   logic [3:0]  window_free;
+  logic [3:0]  ahead;        // sample supply has passed on to the pending burst
   logic [2:0]  in_flight [4];
   logic [3:0]  error_ready;
   logic [2:0]  hold [4];
@@ -162,6 +164,9 @@ module ubr_eq_control #(
   logic [3:0] beat_current;
   logic [3:0] beat_pending;
   logic [3:0] consume_now;
+  logic [3:0] supply_on;
+  logic [3:0] supply_keep;
+  logic [3:0] handoff;
   logic [3:0] shift_wanted;
   logic [3:0] shift_now;
   logic [3:0] ready_soon;
@@ -175,6 +180,7 @@ module ubr_eq_control #(
   logic [3:0] trunc_to_current;
   logic [3:0] trunc_to_next;
   logic [3:0] update_ready;
+  logic [1:0] update_early [4];
   logic [3:0] filter_ready;
   logic [3:0] issue_filter;
   logic [3:0] issue_update;
@@ -189,6 +195,8 @@ module ubr_eq_control #(
   logic [3:0] commit_current;
   job_t       job_current [4];
 
+  logic [7:0] supply_base [4];
+  logic [17:0] pending_total [4];   // 2K + 4 samples
   logic       slot_free;
   logic [1:0] filter_pointer;
   logic [1:0] read_pointer;
@@ -226,12 +234,14 @@ module ubr_eq_control #(
     logic        input_complete;
     logic [16:0] symbol;
     logic [17:0] check_from;
+    logic [17:0] supply_total;
+    logic        window_held;
 
     assign symbol          = symbol_next[channel];
     assign pending_profile = pending_info[channel][48:42];
     assign avail_left      = avail_seen[channel] - fetched[channel][8:0];
     assign avail_total     = fetched[channel] + 18'(avail_left);
-    assign input_complete  = avail_total == current_total[channel];
+    assign input_complete  = ahead[channel] || avail_total == current_total[channel];
     assign payload         = symbol >= 17'(current_preamble[channel]);
     assign check_from      = 18'(symbol) + 18'd8;
 
@@ -250,24 +260,43 @@ module ubr_eq_control #(
     assign commit_current[channel] = commit_here[channel] && current_active[channel]
                                      && commit_prof == current_profile[channel] && current_beats[channel] != 3'd0;
 
+    // Sample supply
+    // Once the last sample of a burst is shifted in, the supply moves on to the pending burst. That burst's
+    // samples are staged while the last job waits, and its window is primed while the last job drains and
+    // the write-back runs, so its first job can issue in the cycle after its start.
+    assign pending_total[channel] = {17'(pending_info[channel][30:24]) + 17'(pending_info[channel][23:8]), 1'b0}
+                                    + 18'd4;
+    assign supply_total           = ahead[channel] ? pending_total[channel] : current_total[channel];
+    assign supply_base[channel]   = ahead[channel] ? pending_info[channel][7:0] : current_base[channel];
+    assign supply_on[channel]     = ahead[channel] ? pending_valid[channel] : current_active[channel];
+    assign supply_keep[channel]   = move_now[channel] && ahead[channel];
+    assign handoff[channel]       = shift_now[channel] && !ahead[channel]
+                                    && fetched[channel] == current_total[channel] && outstanding[channel] == 2'd0
+                                    && payload && !trunc_current[channel];
+    // The last job reads the window until its last step. A burst whose last symbol trains is not
+    // passed on early, because its update job reads the window as well.
+    assign window_held            = ahead[channel]
+                                    && (symbol != 17'(current_last[channel] + 17'd1)
+                                        || (op.valid && op.chan == 2'(channel) && op.step != LAST_STEP));
+
     // Window use
     assign consume_now[channel]  = op.valid && op.chan == 2'(channel) && op.step == LAST_STEP
                                    && (op.update || !op.training);
-    // A burst starts with three shifts of zeros, for z[n] = 0 at n < 0, and three of its first samples.
-    assign window_zero[channel]  = primed[channel] < 3'd3;
-    assign shift_wanted[channel] = current_active[channel]
-                                   && (primed[channel] != 3'd6
-                                       || ((window_free[channel] || consume_now[channel])
+    // A burst starts with three shifts of its first samples. The lanes read the window positions that
+    // still hold the burst before as zeros.
+    assign shift_wanted[channel] = supply_on[channel]
+                                   && (primed[channel] != 2'd3
+                                       || (!ahead[channel] && (window_free[channel] || consume_now[channel])
                                            && symbol != 17'(current_last[channel] + 17'd1)));
-    assign shift_now[channel]    = shift_wanted[channel] && (window_zero[channel] || staged[channel] == 2'd2);
+    assign shift_now[channel]    = shift_wanted[channel] && !window_held && staged[channel] == 2'd2;
     assign window_shift[channel] = shift_now[channel];
-    assign ready_soon[channel]   = window_ready[channel] || (shift_now[channel] && primed[channel] >= 3'd5);
+    assign ready_soon[channel]   = window_ready[channel] || (shift_now[channel] && primed[channel] >= 2'd2);
 
     // Sample reads
-    assign read_want[channel] = current_active[channel] && guard[channel] == 2'd0
-                                && fetched[channel] != current_total[channel] && avail_left != 9'd0
+    assign read_want[channel] = supply_on[channel] && guard[channel] == 2'd0
+                                && fetched[channel] != supply_total && avail_left != 9'd0
                                 && ({1'b0, staged[channel]} + {1'b0, outstanding[channel]} < 3'd2
-                                    || (shift_now[channel] && !window_zero[channel]));
+                                    || shift_now[channel]);
 
     // Drain and end
     assign in_pipe[channel] = (op.valid && op.chan == 2'(channel)) || (delay_1.valid && delay_1.chan == 2'(channel))
@@ -275,7 +304,7 @@ module ubr_eq_control #(
                               || (delay_3.valid && delay_3.chan == 2'(channel))
                               || (delay_4.valid && delay_4.chan == 2'(channel));
     assign quiet[channel]   = in_flight[channel] == 3'd0 && !error_ready[channel] && hold[channel] == 3'd0
-                              && !in_pipe[channel] && outstanding[channel] == 2'd0;
+                              && !in_pipe[channel] && (outstanding[channel] == 2'd0 || ahead[channel]);
     assign end_normal[channel] = current_active[channel] && current_beats[channel] == 3'd4 && quiet[channel]
                                  && symbol == 17'(current_last[channel] + 17'd1);
     assign end_trunc[channel]  = current_active[channel] && current_beats[channel] == 3'd4 && quiet[channel]
@@ -293,9 +322,12 @@ module ubr_eq_control #(
                                        && (pending_valid[channel] || burst_start[channel]);
 
     // Job readiness
+    // An update follows its own filter job, so it belongs to the symbol before symbol_next.
+    assign update_early[channel] = (symbol < 17'd4) ? 2'(symbol - 17'd1) : 2'd3;
     assign update_ready[channel] = error_ready[channel]
                                    || (result_valid && result_training && result_chan == 2'(channel));
     assign filter_ready[channel] = current_active[channel] && current_beats[channel] == 3'd4
+                                   && !(ahead[channel] && symbol == 17'(current_last[channel] + 17'd1))
                                    && ready_soon[channel] && hold[channel] == 3'd0
                                    && !(payload && filler_pending[channel] && !dropping[channel]);
 
@@ -309,6 +341,7 @@ module ubr_eq_control #(
       job_current[channel].last           = symbol == current_last[channel];
       job_current[channel].modulation     = current_mod[channel];
       job_current[channel].preamble_index = current_offset[channel] + symbol[7:0];
+      job_current[channel].early          = (symbol < 17'd3) ? symbol[1:0] : 2'd3;
     end
   end
 
@@ -349,6 +382,7 @@ module ubr_eq_control #(
           op.valid  <= 1'b1;
           op.update <= 1'b1;
           op.chan   <= 2'(channel);
+          op.early  <= update_early[channel];
         end
       end
     end else begin
@@ -374,6 +408,7 @@ module ubr_eq_control #(
   assign op_first  = op.step == 2'd0;
   assign op_chan   = op.chan;
   assign op_step   = op.step;
+  assign op_early  = op.early;
 
   assign tap_write      = delay_4.valid && delay_4.update;
   assign tap_write_chan = delay_4.chan;
@@ -401,7 +436,7 @@ module ubr_eq_control #(
 
   assign bb_rd_req  = read_any;
   assign bb_rd_chan = read_pick;
-  assign bb_rd_addr = current_base[read_pick] + fetched[read_pick][7:0];
+  assign bb_rd_addr = supply_base[read_pick] + fetched[read_pick][7:0];
   assign read_grant = (read_any && bb_rd_gnt) ? (4'b0001 << read_pick) : 4'b0000;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -527,7 +562,7 @@ module ubr_eq_control #(
         wb_pending[channel]        <= 1'b0;
         burst_done[channel]        <= 1'b0;
       end else begin
-        burst_done[channel] <= end_now[channel];
+        burst_done[channel] <= handoff[channel] || (end_now[channel] && !ahead[channel]);
 
         if (beat_current[channel]) begin
           current_beats[channel] <= current_beats[channel] + 3'd1;
@@ -651,6 +686,7 @@ module ubr_eq_control #(
         primed[channel]       <= '0;
         window_ready[channel] <= 1'b0;
         window_free[channel]  <= 1'b0;
+        ahead[channel]        <= 1'b0;
         guard[channel]        <= '0;
         avail_seen[channel]   <= '0;
       end else begin
@@ -676,13 +712,11 @@ module ubr_eq_control #(
         end
 
         if (shift_now[channel]) begin
-          if (!window_zero[channel]) begin
-            staged[channel] <= '0;
+          staged[channel] <= '0;
+          if (primed[channel] != 2'd3) begin
+            primed[channel] <= primed[channel] + 2'd1;
           end
-          if (primed[channel] != 3'd6) begin
-            primed[channel] <= primed[channel] + 3'd1;
-          end
-          if (primed[channel] >= 3'd5) begin
+          if (primed[channel] >= 2'd2) begin
             window_ready[channel] <= 1'b1;
             window_free[channel]  <= 1'b0;
           end
@@ -697,7 +731,17 @@ module ubr_eq_control #(
           guard[channel] <= AVAIL_GUARD;
         end
 
+        if (handoff[channel]) begin
+          ahead[channel]       <= 1'b1;
+          primed[channel]      <= '0;
+          window_free[channel] <= 1'b0;
+        end
+
         if (start_now[channel]) begin
+          ahead[channel] <= 1'b0;
+        end
+
+        if (start_now[channel] && !supply_keep[channel]) begin
           staged[channel]       <= '0;
           primed[channel]       <= '0;
           window_ready[channel] <= 1'b0;
@@ -711,7 +755,7 @@ module ubr_eq_control #(
 
     ubr_clock_gate u_fetch_gate (
         .clk        (clk),
-        .enable     (read_grant[channel] || burst_done[channel] || start_now[channel]),
+        .enable     (read_grant[channel] || burst_done[channel] || (start_now[channel] && !supply_keep[channel])),
         .test_enable(scan_en),
         .gated_clk  (fetch_clk)
     );
@@ -719,7 +763,7 @@ module ubr_eq_control #(
     always_ff @(posedge fetch_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
         fetched[channel] <= '0;
-      end else if (burst_done[channel] || start_now[channel]) begin
+      end else if (burst_done[channel] || (start_now[channel] && !supply_keep[channel])) begin
         fetched[channel] <= '0;
       end else begin
         fetched[channel] <= fetched[channel] + 18'd1;
