@@ -873,7 +873,8 @@ module ubr_eq_control #(
 
     assign seed_bank_full[channel] = pending_valid[channel];
     assign used[channel]           = fetched[channel][8:0];
-    assign read_all[channel]       = current_active[channel] && fetched[channel] == current_total[channel];
+    assign read_all[channel]       = ahead[channel] ? pending_valid[channel] && fetched[channel] == pending_total[channel]
+                                                    : current_active[channel] && fetched[channel] == current_total[channel];
   end
 
 endmodule
