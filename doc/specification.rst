@@ -194,8 +194,10 @@ Window and tap files
 --------------------
 
 The window file holds, per channel, the 12 most recent samples of the burst (12 x 32 bits). It
-shifts by two samples a symbol and is cleared at the start of a burst, so ``z[n]`` = 0 for
-n < 0.
+shifts by two samples a symbol. It is not cleared at the start of a burst: for the burst's first
+three symbols the lanes read the positions that still hold the burst before as zeros, so
+``z[n]`` = 0 for n < 0. The first samples of a burst are shifted in while the last jobs of the
+burst before drain (see Lane and buffer budget).
 
 The tap file holds, per channel, a working bank and a seed bank of 12 complex taps of 16 + 16
 bits. Together they are the channel's tap registers. A seed goes into the working bank when the
@@ -971,9 +973,29 @@ channels in payload need 4 x 3 = 12.
    * - Payload symbols that recover the preamble's lag
      - 148 / 10.46 = 14.1
      - none needed
-   * - Lanes busy with 96 + 16-symbol bursts back to back, by job count (estimate)
-     - 2,496 / 2,516 = 99.2%
-     - 2,496 / 2,688 = 92.9%
+   * - Input cycles a round of 96 + 16-symbol bursts back to back
+     - 2,516
+     - 2,688
+   * - Job cycles a round, four channels
+     - 2,496
+     - 2,496
+   * - Lane cycles lost at the burst boundaries of a round, frames aligned (measured)
+     - 10
+     - 10
+   * - Lanes busy, jobs and boundaries
+     - 2,506 / 2,516 = 99.6%
+     - 2,506 / 2,688 = 93.2%
+   * - Slack a round
+     - 10 cycles
+     - 182 cycles
+
+A burst boundary costs lane cycles that the job count leaves out. The equalizer reads the next
+burst's first samples and primes its window while the last jobs of the burst before drain and its
+write-back runs, and for a burst's first three symbols the lanes read the window positions that
+still hold the burst before as zeros. When all four channels change bursts in the same round, the
+lanes still lose about 10 cycles, set by the shared burst-buffer read port and the write-back of one
+channel at a time. With frames aligned on all four channels the lag from a burst's last sample to
+its last symbol stays within 131 cycles at 115 MHz (the aligned run of the fault bench).
 
 At 115 MHz back-to-back bursts on all four channels are sustained when payload plus guard is at
 least 16 symbols for every 96 preamble symbols. The workload bench run uses this worst case
@@ -990,7 +1012,7 @@ seed waiting, and one seed bank a channel is enough. Beyond the sustained condit
 would overrun its ring, or whose strobe finds the seed bank full, is truncated or dropped and
 counted.
 
-The workload bench run measures this case at 22.49 cycles a symbol against 22.5, which is the rate
+The workload bench run measures this case at 22.48 cycles a symbol against 22.5, which is the rate
 of the sample port itself. The margin left in each shared resource was measured in the same run
 with the bench's internal probes (``make bench-probes``, run r12). The lanes are the resource that
 sets the sustained condition, busy in 99% of the cycles, so the headroom of the design is that
