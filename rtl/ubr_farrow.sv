@@ -386,12 +386,13 @@ module ubr_farrow (
       // The session takes the rings, so every burst that still needs a sample from its ring is truncated,
       // and the equalizer is shown only the samples that it has read already. Only the equalizer's current
       // burst can have read all of its samples, and the full read count decides it, since the ring's
-      // 9-bit count repeats every 512 samples.
+      // 9-bit count repeats every 512 samples. The head slot that the equalizer frees in this cycle has
+      // read all of its samples, and its supply has already moved on.
       if (bist_mode) begin
         for (int k = 0; k < 2; k++) begin
           next_written[c][k] = (1'(k) == head[c]) ? ring_used[9*c +: 9] : 9'd0;
           load_written[c][k] = 1'b1;
-          if (next_used[c][k] && !next_trunc[c][k] && !(1'(k) == head[c] && ring_read_all[c])) begin
+          if (next_used[c][k] && !next_trunc[c][k] && !(1'(k) == head[c] && (ring_read_all[c] || burst_done[c]))) begin
             next_trunc[c][k] = 1'b1;
             next_active[c][k] = 1'b0;
             next_started[c][k] = 1'b1;
