@@ -715,3 +715,82 @@ at most 63 ps). Rows H1 to H7 are the result.
      - None needed.
      - memory-path script with sign-off's parasitics on the final trial (0.687 ns, tap store A
        of channel 3)
+
+The changes of release 1.5 mend seven faults found at the pins of release 1.4: the SPI reset
+release after ``rst_n``, bursts in flight at a BIST start, enables written during a session, the
+burst boundary with four channels framed together, the write-back of a burst cut by a full symbol
+FIFO, frames that come a few cycles after the previous one on their channel, and the untimed
+assertion of soft reset. The RTL changes were read independently of their design in two parts,
+the mends at the top, in the scheduler, interpolator and tap store, and the equalizer's burst
+boundary. Cases were worked in copies of the fault bench on the merged RTL at 8.696 ns and
+compared at the pins with the RTL before the change. Rows J1 to J5 are the result, and J6 is a disagreement found while the lowest core clock was measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - serious
+     - A BIST start missed a burst whose read count matched its length modulo 512. The
+       interpolator compared the ring's 9-bit read count with the burst length, which is 18 bits.
+       Channel 0 alone, one burst of 96 + 225 symbols (646 samples), CTRL = 0x00 and
+       BIST_CTRL = 0x01 after 134 samples had been read, and no word of channel 0 on the bus
+       during the session: after ``bist_done`` the burst output 225 symbols with ``sym_last``
+       and no filler, OVERRUN[0] read 0, and the profile was written back after the session.
+     - The equalizer gives a flag when the burst that its sample supply serves has read all of
+       its samples, from the full count, and every other burst in a used slot is cut.
+     - fault bench run bist_wrap (payloads 224, 225 and 481), fails on the RTL before the fix
+   * - J2
+     - minor
+     - A BIST start within a few core cycles of a burst's end counted the whole burst in OVERRUN.
+       In the cycle in which the equalizer frees the interpolator's head slot, the read-all flag
+       already describes the next burst, so the slot was cut and counted as it was freed. One
+       burst of 8 + 8 symbols, BIST_CTRL written 20 to 55 ns after CTRL = 0x00: all 8 symbols
+       with ``sym_last`` and OVERRUN[0] = 1.
+     - A head slot freed in the same cycle is not cut.
+     - fault bench run bist_last_read
+   * - J3
+     - minor
+     - Seed latency of a strobe that comes during the previous seed's beats. By the
+       specification's count (a slot that started before the seed read gives 11 cycles) the
+       second of two strobes two cycles apart, whose first seed waited for a write-back slot,
+       reaches 13 cycles, the whole budget. The tap store's own comment counts a slot that starts
+       in the strobe's cycle as 12, which would give 14. No bench run reaches either case; the
+       close-frame runs read 7 and 8.
+     - None made. The count is open until a run places a write-back slot and two strobes that
+       close together.
+     - open; fault bench run close_frames for the common case
+   * - J4
+     - none shown
+     - The burst boundary. Side-by-side runs against the RTL before the change gave equal symbols
+       and written-back profiles for bursts of 1 to 32 symbols, preamble 0, skip changes, the
+       keep rule, commits across the hand-over, truncating frames, a stopped ``mac_clk`` and soft
+       reset while the next window was primed. A payload of 0 is refused at the descriptor, so
+       no burst ends on a training symbol.
+     - None needed.
+     - locked bench, fault bench run aligned
+   * - J5
+     - none shown
+     - The SPI flag sets while ``spi_cs_n`` is high and clears only while it is low, so the SPI
+       logic leaves reset only at a fall of ``spi_cs_n``. ``rst_n`` and ``spi_cs_n`` released
+       together give either outcome, both of which the Interface specification allows. The
+       enables are masked from the start pulse to the session's end.
+     - None needed.
+     - fault bench runs spi_reset and bist_enable
+   * - J6
+     - not traced
+     - A case generated outside the model's accepted range, with four channels framed together,
+       bursts of 0 + 16 symbols back to back and the skip falling from 3 to 0 at each frame,
+       disagrees with the chip at the 16th symbol of each channel's first burst (the chip ends
+       the burst there with ``sym_last``, the case expects another symbol and a different
+       value), at 8.696 and 8.138 ns, on the RTL of releases 1.4 and 1.5. The same traffic with
+       the skip unchanged passes. The model refuses such back-to-back bursts under 16 symbols,
+       and the case was made by setting that check aside, so whether the case or the chip is
+       wrong is open.
+     - None made.
+     - open; no committed case
