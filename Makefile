@@ -152,7 +152,7 @@ bench-probes:
 # another fails, and the target then fails.
 FAULT_DIR := build/faults
 FAULT_JOBS := 2
-FAULT_RUNS := spi_reset bist_inflight bist_wrap bist_enable fifo_cut close_frames aligned
+FAULT_RUNS := spi_reset bist_inflight bist_wrap bist_enable fifo_cut close_frames aligned bist_last_read
 
 .PHONY: fault-bench
 

@@ -1248,6 +1248,101 @@ module hornsea_ubr_faults_tb;
     return symbol_cycle[burst_last[channel][burst]];
   endfunction
 
+  // ---------------------------------------------------------------------------------------------------
+  // RUN bist_last_read
+  // Channel 0 alone, one burst of 8 + 8 framed at LAST_READ_FRAME and nothing after it. CTRL = 0x00 is
+  // written from the word of sample LAST_READ_WRITE, and BIST_CTRL = 0x01 follows after a delay that
+  // steps across the burst's last sample read. A burst that read all of its samples before the session
+  // completes and is not counted, a burst cut by it counts once in OVERRUN.
+  localparam int LAST_READ_FRAME = 24;
+  localparam int LAST_READ_WRITE = 45;
+  localparam int LAST_READ_PROFILE = 20;
+  localparam int LAST_READ_STEPS = 11;
+  localparam real LAST_READ_STEP = 10.0;
+
+  task automatic bist_last_read_case(input real delay, output bit whole);
+    logic [15:0] status;
+    string name;
+    string ending;
+    int target;
+    int length;
+    bit filler;
+    bit last;
+
+    name = $sformatf("bist_last_read, BIST_CTRL %0.0f ns after CTRL", delay);
+    chip_reset();
+    commit_profile(2'd0, 7'(LAST_READ_PROFILE), make_profile(0, 0, LEVEL_GAIN, 8'h10, 0));
+    reg_write(ADDR_CTRL, 8'h10);
+    symbols.delete();
+    symbol_cycle.delete();
+    build_stream(LAST_READ_FRAME + 2 * 16 + 100, LEVEL);
+    mark_frame(0, LAST_READ_FRAME);
+    send_descriptor(make_descriptor(0, 0, 0, LAST_READ_PROFILE, 8, 8));
+    capture_on = 1;
+    stream_start();
+
+    // session near the last read
+    target = word_of(0, LAST_READ_WRITE);
+    wait (word_index >= target);
+    reg_write(ADDR_CTRL, 8'h00);
+    #(delay);
+    reg_write(ADDR_BIST_CTRL, 8'h01);
+    wait_bist_done(name);
+    stream_finish();
+    wait_quiet(5000.0);
+
+    split_bursts();
+    read_counters();
+    fetch_status(2'd0, 7'(LAST_READ_PROFILE), status);
+    check_values(0, LEVEL_SYMBOL, name);
+    length = burst_length[0].size() > 0 ? burst_length[0][0] : 0;
+    filler = burst_length[0].size() > 0 && burst_filler[0][0];
+    last = burst_length[0].size() > 0 && symbols[burst_last[0][0]][16];
+    whole = length == 8 && !filler && last;
+    ending = "";
+    if (filler) ending = " and a filler";
+    if (whole) ending = " with sym_last";
+    $display("%s: %0d symbols%s, OVERRUN[0] %0d", name, length, ending, counter(OVERRUN, 0));
+
+    // whole and not counted, or cut with a filler after any symbol and counted once
+    if (burst_length[0].size() > 1)
+      fail($sformatf("%s: channel 0 output %0d bursts, expected 1", name, burst_length[0].size()));
+    if (whole && counter(OVERRUN, 0) != 0)
+      fail($sformatf("%s: burst whole (8 symbols, sym_last) but OVERRUN[0] reads %0d, expected 0", name,
+                     counter(OVERRUN, 0)));
+    if (!whole && length > 0 && !filler)
+      fail($sformatf("%s: burst stopped after %0d symbols with no filler", name, length));
+    if (!whole && length == 0 && filler) fail($sformatf("%s: filler for a burst that output no symbol", name));
+    if (!whole && counter(OVERRUN, 0) != 1)
+      fail($sformatf("%s: burst cut after %0d symbols but OVERRUN[0] reads %0d, expected 1", name, length,
+                     counter(OVERRUN, 0)));
+    if (counter(SYM_DROP, 0) != 0 || counter(NO_DESC, 0) != 0)
+      fail($sformatf("%s: SYM_DROP[0] %0d NO_DESC[0] %0d, expected 0", name, counter(SYM_DROP, 0),
+                     counter(NO_DESC, 0)));
+
+    // the session clears the profile, and neither outcome writes it back
+    if (status !== 16'h0000)
+      fail($sformatf("%s: profile %0d written back after the session, status 0x%04h", name, LAST_READ_PROFILE,
+                     status));
+  endtask
+
+  task automatic run_bist_last_read();
+    int whole_count;
+    bit whole;
+
+    whole_count = 0;
+    for (int i = 0; i < LAST_READ_STEPS; i++) begin
+      bist_last_read_case(LAST_READ_STEP * i, whole);
+      if (whole) whole_count++;
+    end
+
+    // the sweep must straddle the last read
+    $display("bist_last_read: %0d of %0d cases whole", whole_count, LAST_READ_STEPS);
+    if (whole_count == 0 || whole_count == LAST_READ_STEPS)
+      fail($sformatf("bist_last_read: every case %s, so the sweep misses the burst's last read",
+                     whole_count == 0 ? "cut" : "whole"));
+  endtask
+
   // MAIN
   string test_name;
   real watchdog_us = 3000.0;
@@ -1265,6 +1360,7 @@ module hornsea_ubr_faults_tb;
       "fifo_cut": run_fifo_cut();
       "close_frames": run_close_frames();
       "aligned": run_aligned();
+      "bist_last_read": run_bist_last_read();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
