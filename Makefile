@@ -152,7 +152,7 @@ bench-probes:
 # another fails, and the target then fails.
 FAULT_DIR := build/faults
 FAULT_JOBS := 2
-FAULT_RUNS := spi_reset bist_inflight bist_wrap bist_enable fifo_cut close_frames aligned bist_last_read
+FAULT_RUNS := spi_reset bist_inflight bist_wrap bist_enable fifo_cut close_frames aligned bist_last_read soft_reset_ahead
 
 .PHONY: fault-bench
 

@@ -140,12 +140,13 @@ timescale = "1ns/1ps"
 
 # Faults at the pins: SPI reset release, bursts in flight at a BIST start, a burst at a BIST start whose read
 # count matches its length modulo 512, enables during BIST, a burst cut by a full symbol FIFO, close frames on
-# one channel, four channels framed together at 8.696 ns, and a BIST start stepped across a burst's last read.
+# one channel, four channels framed together at 8.696 ns, a BIST start stepped across a burst's last read, and a
+# soft reset stepped across the end of a burst whose successor is already framed.
 [[extra_bench]]
 top = "hornsea_ubr_faults_tb"
 files = ["tb/hornsea_ubr_faults_tb.sv"]
 plusargs = ["+test=spi_reset", "+test=bist_inflight", "+test=bist_wrap", "+test=bist_enable", "+test=fifo_cut",
-            "+test=close_frames", "+test=aligned", "+test=bist_last_read"]
+            "+test=close_frames", "+test=aligned", "+test=bist_last_read", "+test=soft_reset_ahead"]
 timescale = "1ns/1ps"
 
 # The extra rules run on one core and take hours on a die of this size; a release leaves them out

@@ -1343,6 +1343,135 @@ module hornsea_ubr_faults_tb;
                      whole_count == 0 ? "cut" : "whole"));
   endtask
 
+  // ---------------------------------------------------------------------------------------------------
+  // RUN soft_reset_ahead
+  // Channel 0 alone. Bursts A and B of 8 + 8 back to back, so that B is framed and seeded when A's last
+  // sample is shifted in. Soft reset is written from the word of sample AHEAD_WRITE plus a delay that steps
+  // across the end of A, and ended at once. Bursts C and D then follow on new descriptors, sent after soft
+  // reset ends, and must both be whole.
+  localparam int AHEAD_FRAME = 24;
+  localparam int AHEAD_SYMBOLS = 16;
+  localparam int AHEAD_PAYLOAD = 8;
+  localparam int AHEAD_AFTER = 150;        // frame sample of burst C
+  localparam int AHEAD_WRITE = 50;
+  localparam int AHEAD_PROFILE = 30;
+  localparam int AHEAD_STEPS = 64;
+  localparam real AHEAD_STEP = 25.0;
+
+  // whole, or cut with a filler after at least one symbol
+  function automatic bit burst_ok(int channel, int index);
+    bit whole;
+    whole = burst_length[channel][index] == AHEAD_PAYLOAD && !burst_filler[channel][index]
+            && symbols[burst_last[channel][index]][16];
+    return whole || (burst_filler[channel][index] && burst_length[channel][index] > 0);
+  endfunction
+
+  function automatic string burst_text(int channel, int index);
+    if (index >= burst_length[channel].size()) return "nothing";
+    return $sformatf("%0d%s", burst_length[channel][index], burst_filler[channel][index] ? "+filler" : "");
+  endfunction
+
+  task automatic soft_reset_ahead_case(input real delay, output bit a_whole);
+    logic [7:0] frames;
+    logic [18:0] captured [$];
+    string name;
+    int b_frame;
+    int c_frame;
+    int d_frame;
+    int split;
+    int cut_at;
+    int target;
+
+    name = $sformatf("soft_reset_ahead, soft reset %0.0f ns after sample %0d", delay, AHEAD_WRITE);
+    reg_read(ADDR_DESC_DROP + 7'(4 * FRAME_CNT), frames);
+    symbols.delete();
+    symbol_cycle.delete();
+    b_frame = AHEAD_FRAME + 2 * AHEAD_SYMBOLS;
+    c_frame = AHEAD_AFTER;
+    d_frame = c_frame + 2 * AHEAD_SYMBOLS;
+    build_stream(d_frame + 2 * AHEAD_SYMBOLS + 40, LEVEL);
+    mark_frame(0, AHEAD_FRAME);
+    mark_frame(0, b_frame);
+    mark_frame(0, c_frame);
+    mark_frame(0, d_frame);
+    send_descriptor(make_descriptor(0, 0, int'(frames), AHEAD_PROFILE, 8, AHEAD_PAYLOAD));
+    send_descriptor(make_descriptor(0, 0, int'(frames) + 1, AHEAD_PROFILE, 8, AHEAD_PAYLOAD));
+    stream_start();
+
+    // soft reset near the end of A
+    target = word_of(0, AHEAD_WRITE);
+    wait (word_index >= target);
+    #(delay);
+    reg_write(ADDR_CTRL, 8'h11);
+    reg_expect(ADDR_STATUS, 8'h01, 8'h01, {name, ": STATUS during soft reset"});
+    reg_write(ADDR_CTRL, 8'h10);
+
+    // C and D on descriptors sent after soft reset
+    send_descriptor(make_descriptor(0, 0, int'(frames) + 2, AHEAD_PROFILE, 8, AHEAD_PAYLOAD));
+    send_descriptor(make_descriptor(0, 0, int'(frames) + 3, AHEAD_PROFILE, 8, AHEAD_PAYLOAD));
+    target = word_of(0, c_frame);
+    if (word_index + 16 > target)
+      fail($sformatf("%s: descriptors of C and D sent at word %0d, too late for C's frame word %0d", name,
+                     word_index, target));
+    wait (word_index >= target);
+    split = symbols.size();
+    stream_finish();
+    wait_quiet(5000.0);
+
+    // A and B, each whole or cut with a filler, and nothing after a cut
+    captured = symbols;
+    symbols = captured[0:split - 1];
+    split_bursts();
+    check_values(0, LEVEL_SYMBOL, name);
+    a_whole = burst_length[0].size() > 0 && burst_ok(0, 0) && !burst_filler[0][0];
+    $display("%s: A %s, B %s", name, burst_text(0, 0), burst_text(0, 1));
+    if (burst_length[0].size() > 2)
+      fail($sformatf("%s: %0d bursts before C, expected A and B at most", name, burst_length[0].size()));
+    cut_at = -1;
+    for (int i = 0; i < burst_length[0].size(); i++) begin
+      if (!burst_ok(0, i))
+        fail($sformatf("%s: burst %s before C has %0d of %0d symbols%s", name, i == 0 ? "A" : "B", burst_length[0][i],
+                       AHEAD_PAYLOAD, burst_filler[0][i] ? " and a filler" : " and no filler"));
+      if (cut_at >= 0) fail($sformatf("%s: a burst output after A was cut", name));
+      if (burst_filler[0][i]) cut_at = i;
+    end
+
+    // C and D whole
+    symbols = captured[split:$];
+    split_bursts();
+    check_values(0, LEVEL_SYMBOL, {name, ", C and D"});
+    check_whole(0, 0, AHEAD_PAYLOAD, {name, ", burst C"});
+    check_whole(0, 1, AHEAD_PAYLOAD, {name, ", burst D"});
+    for (int i = 0; i < 2 && i < burst_length[0].size(); i++) begin
+      if (!symbols[burst_last[0][i]][16])
+        fail($sformatf("%s: burst %s ends with no sym_last", name, i == 0 ? "C" : "D"));
+    end
+    if (burst_length[0].size() != 2)
+      fail($sformatf("%s: %0d bursts from C on, expected C and D", name, burst_length[0].size()));
+  endtask
+
+  task automatic run_soft_reset_ahead();
+    int whole_count;
+    bit a_whole;
+
+    chip_reset();
+    commit_profile(2'd0, 7'(AHEAD_PROFILE), make_profile(0, 0, LEVEL_GAIN, 8'h00, 0));
+    reg_write(ADDR_CTRL, 8'h10);
+    capture_on = 1;
+
+    whole_count = 0;
+    for (int i = 0; i < AHEAD_STEPS; i++) begin
+      soft_reset_ahead_case(AHEAD_STEP * i, a_whole);
+      if (a_whole) whole_count++;
+    end
+
+    // the sweep must straddle the end of A
+    $display("soft_reset_ahead: A whole in %0d of %0d cases", whole_count, AHEAD_STEPS);
+    if (whole_count == 0 || whole_count == AHEAD_STEPS)
+      fail($sformatf("soft_reset_ahead: A %s in every case, so the sweep misses the end of A",
+                     whole_count == 0 ? "cut" : "whole"));
+  endtask
+
   // MAIN
   string test_name;
   real watchdog_us = 3000.0;
@@ -1361,6 +1490,7 @@ module hornsea_ubr_faults_tb;
       "close_frames": run_close_frames();
       "aligned": run_aligned();
       "bist_last_read": run_bist_last_read();
+      "soft_reset_ahead": run_soft_reset_ahead();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
