@@ -70,4 +70,10 @@ Grade bench runs      RTL bench      -       -       -        -         -       
 RTL compare points    sign-off rtl   -       -       -        -         -                      419 of 46,636 (1.4)        r33_equivalence_points.rst
 r32, first run        sign-off       +0.433  0       +0.110   32, 33    0 router, 0 deck       51.7%, 1,757,323 um²       r32_release_1v4.rst
 r32, release 1.4      sign-off       +0.433  0       +0.110   32, 33    0 router, 0 deck       51.7%, 1,757,323 um²       r32_release_1v4.rst
+1.4 rebuilt           GDS            +0.434  0       +0.110   -         0 router               soft reset -4.224 ns       r34_faults_at_the_pins.rst
+Faults 1,2,3,5,6      GDS            +0.063  0       +0.113   -         0 router               soft reset -6.770 ns       r34_faults_at_the_pins.rst
+Seven faults, first   GDS            +0.142  0       +0.090   19, 13    0 router               read 0.592 ns              r34_faults_at_the_pins.rst
+Seven faults, J2      GDS            +0.154  0       +0.097   1, 2      0 router               read 0.699 ns              r34_faults_at_the_pins.rst
+Grade bench, 1.5      RTL bench      -       -       -        -         -                      7 of 12 pass at 8.138      r35_release_1v5.rst
+r35, release 1.5      sign-off       +0.154  0       +0.097   1, 2      0 router, 0 deck       52.1%, 1,777,390 um²       r35_release_1v5.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================
