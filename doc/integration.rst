@@ -438,8 +438,10 @@ A session tests all twelve macros at once at the core clock, within the budget o
 specification, section BIST cycle count (about 52 us at most). The host runs it as follows:
 
 1. Write CTRL[7:4] = 0 to disable all channels. A start is ignored otherwise.
-2. Write BIST_CTRL[0] = 1. The start cuts every burst in flight: a burst that has output a symbol
-   is closed by a filler, each cut burst is counted in OVERRUN, and none is written back.
+2. Write BIST_CTRL[0] = 1. The start cuts every burst in flight that still needs a sample. A cut
+   burst is counted in OVERRUN and closed by a filler if it has output a symbol. A burst that has
+   already read all of its samples completes. No burst in flight at the start is written back
+   (Interface specification, section Requests that meet).
 3. Wait for STATUS[3] or for ``bist_done`` to rise.
 4. Read BIST_FAIL0 and BIST_FAIL1 (one bit a macro) and, if wanted, the cycle count.
 5. Reload the profiles in use and enable the channels again.

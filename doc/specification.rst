@@ -382,7 +382,7 @@ the profile of each burst in flight for the commit rule. It records the largest 
 each channel in ``SEED_LAT[c]``.
 
 A burst is truncated, counted in ``OVERRUN[c]`` and closed with a filler where it had output
-symbols in two cases:
+symbols in three cases:
 
 * the ring is full when the interpolator must write one of its samples,
 * a frame arrives on its channel before the burst has received its own 2K input samples,
