@@ -153,3 +153,4 @@ timescale = "1ns/1ps"
 # over 10,000 cells.
 [decks]
 extra_rules = false
+own = ["signoff/topmetal2_space.drc"]
