@@ -719,6 +719,11 @@ The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pin
 ring. The supply pads connect to the ring. Signals route on Metal1 to Metal5 only. Static IR drop
 must stay within 3% on each rail.
 
+The ring has a VDD and a VSS band 10 um wide on each top metal, 6 um outside the core. The bands
+stand 5 um apart, because a TopMetal2 line wider than 5 um needs 5 um of space over a parallel run
+of more than 50 um (SG13G2 Layout Rules, section TopMetal2, recommended rule TM2.bR). The ring
+then takes 31 um of the 40 um gap between the core and the pads.
+
 Spare cells
 -----------
 

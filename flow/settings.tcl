@@ -131,7 +131,9 @@ set strap5_pitch 37.8
 set top_strap_width 6.0
 set top_strap_pitch 60.48
 set ring_width 10.0
-set ring_spacing 3.0
+# The two rings' TopMetal2 sides run in parallel along the whole core, and a TopMetal2 line wider
+# than 5 um needs 5 um of space over a run of more than 50 um (the kit's recommended rule TM2.bR).
+set ring_spacing 5.0
 set ring_offset 6.0
 set rail_via_columns 2
 
