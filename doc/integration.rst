@@ -7,16 +7,17 @@ is square and core-limited (see the specification, section Core and die size), w
 metal fill. It has 71 pads, of which 63 are bonded to leads and the eight ground pads are
 down-bonded to the exposed pad.
 
-The design is released as release 1.4 (commit 3958aae), the 122.88 MHz grade of release
-1.3. Its release run r32 rebuilt everything from a fresh checkout, and the figures below come from
-that build (run record Release run 1.4). It passed sign-off, but global-route
-overflow and the mutant bar of the locked bench alone are missed, so release 1.3 (a37feda) remains
-the signed-off release and release 1.4 is its 122.88 MHz build. Release 1.4 has the pins, pads, modes and function of
-release 1.3, and the latency at every port is unchanged in core cycles. The core clock may run at
-up to 122.88 MHz (8.138 ns) in func and bist; 115 MHz is the specification's clock, and the other
-clocks and every port budget are unchanged. The clock gates take their test enable from ``scan_en``
-(section Scan test below), and the write-back count stops at 255 (Interface specification, section
-Profiles and staging).
+The design is released as release 1.6 (commit 3a92c41), the 122.88 MHz grade with the mends of
+release 1.5 and the core ring's bands 5 um apart, so that the ring meets the kit's TopMetal2 rule
+TM2.bR. Its release run r36 rebuilt everything from a fresh checkout, and the figures below come
+from that build (run record Release run 1.6). It passed sign-off, but the soft-reset assertion and
+the mutant bar of the locked bench alone are missed, so it is not signed off. Release 1.3
+(a37feda) was the last release signed off, and its core ring, like that of every release before
+1.6, breaks TM2.bR. Release 1.6 has the pins, pads and modes of release 1.3, with the function
+that the Interface specification states. The core clock may run at up to 122.88 MHz (8.138 ns) in
+func and bist; 115 MHz is the specification's clock, and the other clocks and every port budget
+are unchanged. The clock gates take their test enable from ``scan_en`` (section Scan test below),
+and the write-back count stops at 255 (Interface specification, section Profiles and staging).
 
 .. list-table:: Figures of the release build
    :header-rows: 1
@@ -27,34 +28,34 @@ Profiles and staging).
      - Source
    * - Die
      - 3,144.96 um square (9.89 mm²), with seal ring and fill
-     - floorplan; sign-off goals, r32
+     - floorplan; sign-off goals, r36
    * - Core
-     - 2,419.2 um square (5.85 mm²), 53.9% utilized
-     - floorplan check, r32
+     - 2,419.2 um square (5.85 mm²), 54.0% utilized
+     - floorplan check, r36
    * - Pads
      - 71: 55 signal pads, 16 supply pads
-     - pad list, r32
+     - pad list, r36
    * - Leads
      - 63 of 80 used, 8 ground pads down-bonded
-     - pad list, r32
+     - pad list, r36
    * - Core clock
-     - up to 122.88 MHz in func and bist, worst setup slack +0.433 ns at 8.138 ns (slow
-       corner), worst hold slack +0.110 ns (fast corner); scan shift at 25 MHz
-     - sign-off slack, r32
+     - up to 122.88 MHz in func and bist, worst setup slack +0.205 ns at 8.138 ns (slow
+       corner), worst hold slack +0.099 ns (fast corner); scan shift at 25 MHz
+     - sign-off slack, r36
    * - Power
-     - 39.1 mW at 122.88 MHz on the workload run, typical corner, 14.7 mW of it in the clock
+     - 38.4 mW at 122.88 MHz on the workload run, typical corner, 13.6 mW of it in the clock
        network (35.9 mW at 115 MHz in release 1.3)
-     - sign-off power, r32
+     - sign-off power, r36
    * - Static IR drop
-     - 0.40% on VDD and 0.30% on VSS, at most 3% a rail
-     - sign-off ir, r32
+     - 0.40% on VDD and 0.29% on VSS, at most 3% a rail
+     - sign-off ir, r36
    * - BIST session
      - 5,133 core cycles (41.8 us at 122.88 MHz, 44.6 us at 115 MHz); the netlist session
        passes at 115 MHz
-     - bench bist run and sign-off gatesim, r32
+     - bench bist run and sign-off gatesim, r36
    * - Spare cells
      - 113 clusters of 15 spares, every standard cell within 200 um of each kind
-     - floorplan check, r32
+     - floorplan check, r36
 
 Supplies
 ========
@@ -377,7 +378,7 @@ Clocks
      - Source
      - Note
    * - ``core_clk``
-     - board oscillator, up to 122.88 MHz for a release 1.4 part (115 MHz the specification's)
+     - board oscillator, up to 122.88 MHz for a part of release 1.4 or later (115 MHz the specification's)
      - carries ``scan_clk`` from the tester in scan test
    * - ``sample_clk``
      - the down-converter, forwarded with the sample bus
@@ -466,11 +467,11 @@ capture.
 Spare cells and metal-only changes
 ==================================
 
-The base layers of releases 1.3 and 1.4 carry 113 clusters of spare cells (the specification, section
-Spare cells, gives the mix and where they stand), so a later fix can be made by changing metal
+The base layers of releases 1.3 to 1.6 carry 113 clusters of spare cells (the specification,
+section Spare cells, gives the mix and where they stand), so a later fix can be made by changing metal
 alone. Every standard cell lies within 200 um of a spare of each kind, and every cluster holds a
 double-drive NAND2, NOR2 and AND2 and an eight-fold buffer. Release 1.2 was such a change on the
-release 1.2 base layout. Releases 1.3 and 1.4 carry that change in their RTL, so none of their
+release 1.2 base layout. Releases 1.3 to 1.6 carry that change in their RTL, so none of their
 spares is used.
 
 A register that a later change builds from a spare register is on no scan chain.
@@ -483,7 +484,10 @@ Not checked
   by the way the fill is laid and were checked on one clip of the layout only.
 * Antenna rules were checked in sign-off. The kit's deck with the stricter driver rule (joins by a
   higher metal not counted as a driver) ran outside sign-off on a GDS of the release 1.3 DEF and
-  found 0 markers (run record Release run 1.3); it was not run on release 1.4.
+  found 0 markers (run record Release run 1.3); it was not run on releases 1.4 to 1.6.
+* The kit's deck checks the wide-line spaces of every metal (M1.e, M1.f, Mn.e, Mn.f, TM2.bR)
+  shielded against a sized copy of the layer, which hides every pair of plain wide bars. Sign-off
+  runs an own rule for TM2.bR (run record Release run 1.6); the others rest on the kit's deck.
 * Scan capture is checked with one random pattern (``make scan-check``), and no ATPG pattern set
   has been made.
 * The bench places four pairs of bursts so that a write-back is requested one to three cycles

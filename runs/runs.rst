@@ -76,4 +76,7 @@ Seven faults, first   GDS            +0.142  0       +0.090   19, 13    0 router
 Seven faults, J2      GDS            +0.154  0       +0.097   1, 2      0 router               read 0.699 ns              r34_faults_at_the_pins.rst
 Grade bench, 1.5      RTL bench      -       -       -        -         -                      7 of 12 pass at 8.138      r35_release_1v5.rst
 r35, release 1.5      sign-off       +0.154  0       +0.097   1, 2      0 router, 0 deck       52.1%, 1,777,390 um²       r35_release_1v5.rst
+1.5 rebuilt, TM2.bR   sign-off drc   -       -       -        -         2 own rule             -                          r36_release_1v6.rst
+Grade bench, 1.6      RTL bench      -       -       -        -         -                      7 of 12 pass at 8.138      r36_release_1v6.rst
+r36, release 1.6      sign-off       +0.205  0       +0.099   1, 0      0 router, 0 deck       52.2%, 1,763,277 um²       r36_release_1v6.rst
 ====================  =============  ======  ======  =======  ========  =====================  =========================  =======================

@@ -12,10 +12,30 @@ macros, 71 pads, memory BIST and eight scan chains.
 
 ![Routed layout of hornsea_ubr](doc/hornsea_ubr_layout.png)
 
-The routed chip of release 1.5 (release run r35, runs/r35_release_1v5.rst), drawn without its
+The routed chip of release 1.6 (release run r36, runs/r36_release_1v6.rst), drawn without its
 supply straps: the four tap-store rows north and south, the burst buffers on the west side, the
 keep-out at the south-east corner. Its 113 spare-cell clusters are marked in
 [doc/spare_clusters.png](doc/spare_clusters.png).
+
+**Release 1.6.** Release 1.6 is release 1.5 with the core ring's VDD and VSS bands 5 um apart
+instead of 3 um. On the north and south sides, where they are TopMetal2, the 10 um bands broke the
+kit's rule TM2.bR (5 um of space beside a TopMetal2 line wider than 5 um over a run of more than
+50 um), as every release before did. Sign-off ran that rule and did not report it, because the
+kit's deck checks it shielded against a sized copy of the layer, which hides every pair of plain
+wide bars. Sign-off now also runs an own KLayout rule for it (`signoff/topmetal2_space.drc`), which
+fails on the release 1.5 layout with markers at (1572.48, 345.38) and (1572.48, 2799.58) and
+passes on release 1.6 (record r36). The RTL, pins, pads, outline and memories are those of release
+1.5. The placement and routing are new, because the changed grid led the placer to another result.
+
+Release 1.6 is commit 3a92c41. Its release run r36 (runs/r36_release_1v6.rst), `make signoff
+SIGNOFF_FLAGS=--record` in a fresh checkout of 3a92c41 beside the locked limits, bench and cases
+with an empty `build/`, gave SIGNOFF PASS with 29 checks passed and the lock compared. Every own
+check passed except the soft-reset assertion, which misses setup by 5.131 ns at the slow corner.
+`make grade-bench` in the same checkout failed as on releases 1.4 and 1.5. With that check failing
+and the mutant bar of the locked bench alone still missed (25 of 30, which a `--release` run
+applies), release 1.6 is not signed off. Release 1.3 (a37feda) remains the last release that was
+signed off, and its GDS has the same 3 um ring gap (see Closed and open). Later commits change
+only documents and records.
 
 **Release 1.5.** Release 1.5 mends seven faults found at the pins of release 1.4, in one new
 layout of the 122.88 MHz grade with the same pins, pads, outline, memories and locked limits
@@ -43,14 +63,9 @@ two faults that an independent review found in the first mends (design review J1
 Interface specification and specification state the repaired behaviour, the lowest core clock
 and the lane budget with the cost of a burst boundary.
 
-Release 1.5 is commit 92baf6f. Its release run r35 (runs/r35_release_1v5.rst), `make signoff
-SIGNOFF_FLAGS=--record` in a fresh checkout of 92baf6f beside the locked limits, bench and cases
-with an empty `build/`, gave SIGNOFF PASS with 29 checks passed and the lock compared. Every own
-check passed except the soft-reset assertion, which misses setup by 5.957 ns at the slow corner.
-`make grade-bench` in the same checkout failed as on release 1.4. With that check failing and the
-mutant bar of the locked bench alone still missed (25 of 30, which a `--release` run applies),
-release 1.5 is not signed off, and release 1.3 (a37feda) remains the signed-off release of the
-chip. Later commits change only documents and records.
+Release 1.5 is commit 92baf6f. Its release run r35 (runs/r35_release_1v5.rst) gave SIGNOFF PASS
+with 29 checks passed, and every own check passed except the soft-reset assertion (5.957 ns of
+setup missed at the slow corner). It was not signed off, for the same reasons as release 1.6.
 
 **Release 1.4.** Commit 3958aae is release 1.4, the 122.88 MHz grade of release 1.3 (release run
 r32). It was not signed off as the chip's release, because its global-route overflow (33 tracks)
@@ -79,44 +94,48 @@ builds its release as it was.
 
 **RTL freeze.** The RTL of releases 1.1 and 1.2 was frozen at commit 61b34ae: `LANES` = 4, 73,898
 cells at synthesis, a core of 2,419.2 um square (5.85 mm²) inside a die of 3,144.96 um square.
-Releases 1.3 to 1.5 keep the outline and change the RTL only as described above. Release 1.0 was frozen
+Releases 1.3 to 1.6 keep the outline and change the RTL only as described above. Release 1.0 was frozen
 at commit fc7239f with a core of 2,449.44 um.
 
 ## Targets and measured results
 
-Release 1.5 is measured on its release build and sign-off run r35, release 1.4 on r32, both at the
+Release 1.6 is measured on its release build and sign-off run r36, release 1.5 on r35, both at the
 122.88 MHz grade.
 
-| Target | Bound | Release 1.4 (r32) | Release 1.5 (r35) | Where |
+| Target | Bound | Release 1.5 (r35) | Release 1.6 (r36) | Where |
 |---|---|---|---|---|
-| Core clock at the slow corner, func and bist | setup and hold slack at least 0 | 122.88 MHz (8.138 ns): setup +0.433 ns, hold +0.110 ns | 122.88 MHz (8.138 ns): setup +0.154 ns, hold +0.097 ns | sign-off slack |
-| Scan shift at 25 MHz | setup and hold slack at least 0 | +14.26 ns, +0.120 ns | +13.54 ns, +0.119 ns | sign-off slack |
+| Core clock at the slow corner, func and bist | setup and hold slack at least 0 | 122.88 MHz (8.138 ns): setup +0.154 ns, hold +0.097 ns | 122.88 MHz (8.138 ns): setup +0.205 ns, hold +0.099 ns | sign-off slack |
+| Scan shift at 25 MHz | setup and hold slack at least 0 | +13.54 ns, +0.119 ns | +14.20 ns, +0.109 ns | sign-off slack |
 | Every mode at both corners | 63 items | 63 of 63 | 63 of 63 | sign-off slack |
-| Throughput, cycles per symbol per channel | at most 22.5 at 115 MHz | 22.49; four channels framed together 22.56, lag without bound | 22.48; four channels framed together 22.465, lag within 131 cycles | bench workload run; fault bench run aligned |
-| Seed in the tap registers after the strobe | at most 13 cycles | 7 | 7; 7 and 8 for frames during the previous seed | bench; fault bench run close_frames |
-| BIST session | at most 6,000 cycles | 5,133; netlist session passes | 5,133; netlist session passes at 8.696 ns, **fails** at 8.138 ns on the bench's own timing (open) | bench bist run, sign-off gatesim; `make grade-bench` |
-| Bench runs at the grade | all twelve pass | 7 of 12, **missed** | 7 of 12 pass, **missed** (open, r31) | `make grade-bench` |
-| Faults at the pins of release 1.4 | every fault-bench run passes | the six runs of the reported faults fail | 9 of 9 pass | `make fault-bench`, sign-off coverage |
-| Soft-reset assertion through the clear arcs | setup and hold slack at least 0 | not timed | setup -5.957 ns at the slow corner, **missed** (open, r34); hold +1.541 ns | `make soft-reset-check` |
-| Memory-path setup slack, func and bist | at least 0.5 ns | 0.687 ns at 8.138 ns | 0.699 ns at 8.138 ns | `make memory-check` |
-| Scan chains | 8 chains within 1%, shift and capture pass | 8 x 1,845 or 1,846 flops (0.05%) | 8 x 1,867 or 1,868 flops (0.05%); shift, capture and gated capture pass | `make scan-check` |
-| Core utilization at placement | 52% | 51.72% (53.93% final) | 52.06% (54.27% final) | floorplan check |
+| Throughput, cycles per symbol per channel | at most 22.5 at 115 MHz | 22.48; four channels framed together 22.465, lag within 131 cycles | 22.48; four channels framed together 22.465 | bench workload run; fault bench run aligned |
+| Seed in the tap registers after the strobe | at most 13 cycles | 7; 7 and 8 for frames during the previous seed | 7; 8 in the fault bench's close_frames run | bench; fault bench run close_frames |
+| BIST session | at most 6,000 cycles | 5,133; netlist session passes at 8.696 ns, **fails** at 8.138 ns on the bench's own timing (open) | 5,133; netlist session passes at 8.696 ns, **fails** at 8.138 ns on the bench's own timing (open) | bench bist run, sign-off gatesim; `make grade-bench` |
+| Bench runs at the grade | all twelve pass | 7 of 12 pass, **missed** (r31) | 7 of 12 pass, **missed** (open, r31) | `make grade-bench` |
+| Faults at the pins of release 1.4 | every fault-bench run passes | 9 of 9 pass | 9 of 9 pass | `make fault-bench`, sign-off coverage |
+| Soft-reset assertion through the clear arcs | setup and hold slack at least 0 | setup -5.957 ns at the slow corner, **missed** (r34); hold +1.541 ns | setup -5.131 ns at the slow corner, **missed** (open, r34); hold +1.155 ns | `make soft-reset-check` |
+| Memory-path setup slack, func and bist | at least 0.5 ns | 0.699 ns at 8.138 ns | 0.665 ns at 8.138 ns | `make memory-check` |
+| Scan chains | 8 chains within 1%, shift and capture pass | 8 x 1,867 or 1,868 flops (0.05%); shift, capture and gated capture pass | 8 x 1,867 or 1,868 flops (0.05%); shift, capture and gated capture pass | `make scan-check` |
+| Core utilization at placement | 52% | 52.06% (54.27% final) | 52.17% (54.03% final) | floorplan check |
 | Keep-out, pin sides, macro rows, layers | as planned | pass | pass | floorplan check |
-| Spare cells | 1% to 2% of 1.1's cell area; every cell within 200 um of a spare of each kind, with double drives | 113 clusters, 31,779 um² (1.86%), farthest cell 198.6 um | 113 clusters, 31,779 um² (1.86%), farthest cell 199.1 um | floorplan check |
+| Spare cells | 1% to 2% of 1.1's cell area; every cell within 200 um of a spare of each kind, with double drives | 113 clusters, 31,779 um² (1.86%), farthest cell 199.1 um | 113 clusters, 31,779 um² (1.86%), farthest cell 199.1 um | floorplan check |
 | Die area | at most 9,890,774 um² | 9,890,773 um² | 9,890,773 um² | sign-off goals |
-| Static IR drop | at most 3% a rail | 0.40% VDD, 0.30% VSS | 0.41% VDD, 0.30% VSS | sign-off ir |
-| Standard-cell area, release 1.1 | at most 1,571,700 um² | 1,757,323 um² with the spares, **missed** | 1,777,390 um² with the spares, **missed** (open) | sign-off `cell_area_um2` |
-| Workload power, typical corner | at most 68.2 mW | 39.1 mW at 122.88 MHz (clock 14.7) | 39.2 mW at 122.88 MHz (clock 14.3), on the workload run at 8.138 ns | sign-off power |
-| Cells | about 33,000 planned | 74,594 at synthesis (69,333 by sign-off's count) | 75,603 at synthesis (70,839 by sign-off's count) | sign-off size |
+| Static IR drop | at most 3% a rail | 0.41% VDD, 0.30% VSS | 0.40% VDD, 0.29% VSS | sign-off ir |
+| Standard-cell area, release 1.1 | at most 1,571,700 um² | 1,777,390 um² with the spares, **missed** | 1,763,277 um² with the spares, **missed** (open) | sign-off `cell_area_um2` |
+| Workload power, typical corner | at most 68.2 mW | 39.2 mW at 122.88 MHz (clock 14.3) | 38.4 mW at 122.88 MHz (clock 13.6), on the workload run at 8.138 ns | sign-off power |
+| Cells | about 33,000 planned | 75,603 at synthesis (70,839 by sign-off's count) | 75,603 at synthesis (70,839 by sign-off's count) | sign-off size |
 | Slew, capacitance, fanout | Liberty's limits | 28 of 28 items | 28 of 28 items | sign-off electrical |
 | DRC and LVS | clean | 0 markers; LVS 25 of 25 | 0 markers; LVS 25 of 25 | sign-off drc and lvs |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of the mutants | 97.8%, 97.0%; 27 of 30, 17 of 20; the locked bench alone 25 of 30, **missed** | 98.0%, 97.6%; 27 of 30, 16 of 20 with the extra benches; the locked bench alone 25 of 30, **missed** (open), and 16 of 20 | sign-off |
-| Equivalence, compare points on random cycles only | no more than 1.1's 418 | 419 of 46,626, **missed** | 417 of 47,172 | sign-off rtl |
-| Global-route overflow before detailed routing | no more than 1.3's 6 tracks | 32 at the first route, 33 at the last, **missed** | 1 at the first route, 2 at the last; 0 routing violations | routing stage |
+| TopMetal2 space beside wide lines (TM2.bR) | 5 um over a run of more than 50 um | 2 markers, the core ring's north and south sides, **missed** (found after the release) | 0 markers | sign-off's own rule, `signoff/topmetal2_space.drc` |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of the mutants | 98.0%, 97.6%; 27 of 30, 16 of 20 with the extra benches; the locked bench alone 25 of 30, **missed**, and 16 of 20 | 98.0%, 97.6%; 26 of 30, 16 of 20 with the extra benches; the locked bench alone 25 of 30, **missed** (open), and 16 of 20 | sign-off |
+| Equivalence, compare points on random cycles only | no more than 1.1's 418 | 417 of 47,172 | 419 of 47,184, **missed** (open) | sign-off rtl |
+| Global-route overflow before detailed routing | no more than 1.3's 6 tracks | 1 at the first route, 2 at the last; 0 routing violations | 1 at the first route, 0 at the last; 0 routing violations | routing stage |
 
-## Closed and open in release 1.5
+## Closed and open in release 1.6
 
-Closed in this release: the SPI reset after `rst_n`, bursts in flight at a BIST start, enables
+Closed in release 1.6: the space between the core ring's TopMetal2 bands (TM2.bR), with an own
+sign-off rule that fails on the layouts before it.
+
+Closed in release 1.5: the SPI reset after `rst_n`, bursts in flight at a BIST start, enables
 written during a session, throughput with four channels framed together, the write-back of a
 burst cut by a full symbol FIFO and frames close behind the previous frame of their channel, each
 with its fault-bench run; global-route overflow (1 and 2 tracks against release 1.3's 6); the
@@ -126,28 +145,42 @@ specification carry three corrections and nine missing rules, among them the low
 
 Open, noticed or not checked, each with its record:
 
-- **The soft-reset assertion misses setup by 5.957 ns** at the slow corner (`make
-  soft-reset-check`, r34, r35). The data-path reset reaches the registers one clock-to-output,
-  1.3 ns of synchronizer and 3 to 4.6 ns of reset tree after a core edge, and the registers that
-  soft reset keeps take near-critical functional logic from the cleared ones, so no layout of the
-  tree meets it. An RTL change that holds every kept register's loads off from the cycle before
+- **hornsea_ubr:drc:rule/TM2.bR on releases 1.0 to 1.5.** Every release before 1.6, the last
+  signed-off release 1.3 among them, has the core ring's bands 3 um apart. The own rule gave 2
+  markers on the layout rebuilt from release 1.5's sources, at (1572.48, 345.38) and (1572.48,
+  2799.58), 3 um against 5 um over the whole side (r36). Release 1.3 was not rebuilt to count its
+  markers. A part taken from those releases carries the fault; release 1.6 meets the rule.
+- **The kit's deck misses wide-line spaces between plain bars.** The same shielded check against a
+  sized copy of the layer stands in the kit's deck for the wide-line spaces of Metal1 to Metal5
+  (M1.e, M1.f, Mn.e, Mn.f). Sign-off's own rule covers TopMetal2 alone, and those spaces were not
+  checked beyond the kit's deck (r36).
+- **The soft-reset assertion misses setup by 5.131 ns** at the slow corner on release 1.6 and by
+  5.957 ns on release 1.5 (`make soft-reset-check`, r34, r35, r36). The data-path reset reaches
+  the registers one clock-to-output, 1.3 ns of synchronizer and 3 to 4.6 ns of reset tree after a
+  core edge, and the registers that soft reset keeps take near-critical functional logic from the
+  cleared ones, so no layout of the tree meets it. An RTL change that holds every kept register's loads off from the cycle before
   the assertion until the release, with a proof, would be needed. The row stands in
   signoff/pending.
 - **Five bench runs and the netlist BIST session fail at 8.138 ns** (`make grade-bench`, r31,
-  r35): bist, resets, profiles and keep on timing that the locked bench sets in nanoseconds for
+  r35, r36): bist, resets, profiles and keep on timing that the locked bench sets in nanoseconds for
   8.696 ns, and overload because four lanes keep up at 24 cycles a symbol. No fault of the design
   was found. The row stands in signoff/pending.
 - **The E5 window at the grade holds none of the counts case's four pairs** (r31). At 8.696 ns
   `make bench-probes` still finds all four (design review E5).
 - **Mutants by the locked bench alone miss the 85% bar**: 25 of 30 (83.3%), which a `--release`
-  run applies; with the extra benches 27 of 30. The bench is locked, so the row stands in
-  signoff/pending. Survivors 2, 7 and 19 keep the reasons of r27 and r32. Control survivor 92
+  run applies; with the extra benches 26 of 30 on release 1.6 and 27 on release 1.5. The bench is
+  locked, so the row stands in signoff/pending. Survivors 2, 7 and 19 keep the reasons of r27 and
+  r32. Survivor 22 of r36 is the BIST controller's command constant, which sign-off sets aside
+  when its analysis finishes in time (r27, r36). Control survivor 92
   (the equalizer's hand-over flag left out of the data-path reset) passes the fault bench's run of
   soft reset across the hand-over, because the next start clears the flag; this is argued, not
   proved (r35). Control survivors 94, 98 (the tap store's write-back records) and 105 (a seed beat
   count) have no shown reason.
 - **Standard-cell area of release 1.1 is missed**: 1,706,871 um², 7.7% below release 1.0 against
-  the 15% asked (r17 to r19); release 1.5 has 1,777,390 um² with its spares.
+  the 15% asked (r17 to r19); release 1.6 has 1,763,277 um² with its spares.
+- **Equivalence compare points on random cycles are 419**, against the bound of 418 kept from
+  release 1.1 (r36). The synthesized netlist is that of release 1.5 (417), so the two points come
+  with the new layout's changes to the final netlist; they were not traced (r33 gives their kind).
 - **Throughput margin**: with four channels framed together the lanes keep 10 cycles a round of
   slack at 115 MHz (r34), measured on one aligned stimulus. The interpolator loses sample words
   below 105 MHz, and back-to-back bursts shorter than 5 symbols on all four channels exceed
@@ -160,15 +193,17 @@ Open, noticed or not checked, each with its record:
   session start, which the pins do not show; a change of the sample path's latency could make it
   pass without reaching the case (r34).
 - Design review H1 and H4 of release 1.4 (read registers off their pins behind an inverter pair,
-  and the macro clock lead that nothing bounds) were not checked again on the release 1.5 layout.
+  and the macro clock lead that nothing bounds) were not checked again on the release 1.5 and 1.6
+  layouts.
 - Scan capture is checked with one random pattern, and the lockup latches that take a gated clock
   are not judged (r24). No ATPG pattern set has been made.
 - Spare registers, and any register that a later change builds from one, are on no scan chain
   (Interface specification, section Flops off the chains).
 - The kit's extra DRC rules are off for a design of this size (`decks.extra_rules = false`). The
-  stricter antenna deck was not run on release 1.5.
-- The locked bench's runs took 52 s in the release run, against the 40 s that sign-off advises,
-  and the extra benches add about 60 s to every coverage and mutant pass.
+  stricter antenna deck was not run on releases 1.5 and 1.6.
+- The locked bench's runs took 115 s in release run r36 on a loaded machine and 52 s in r35,
+  against the 40 s that sign-off advises, and the extra benches add about 60 s to every coverage
+  and mutant pass.
 - The macros' read registers take the SRAM model's unknown output until a word is first written;
   every reader waits for its valid flag (r11, tools/README.rst).
 - The ground bounce on the east edge is an estimate, and the package outline behind the bond
@@ -188,7 +223,7 @@ OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan, spare and scan checks, the floorplan check's and the bond diagram's own tests, equivalence of the placed netlist to the RTL, and the early sign-off checks. Through `.ci/run` it passed in a clean checkout of 87494bf, whose RTL and benches are those of release 1.5, in about 31 minutes beside the release run r35; the sign-off checks took 28 minutes of it, mutants 19 (release 1.4 took 14 minutes with the machine to itself). |
 | `make test` | The sign-off checks lock, design, bench, coverage and mutants alone (about ten minutes on eight cores). |
-| `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO and the spare cells included, and the hand-off views; then the full sign-off and the project's own checks on the final layout: scan shift and capture through every chain (the registers behind the clock gates included), the four-state reset simulation, memory-path setup margin, the soft-reset assertion through the clear arcs, the floorplan and spare rules, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About 45 minutes on this machine's 15 cores with sign-off running eight jobs and the machine to itself (release run r32); release run r35 took 75 minutes with a CI run beside it for its first half. Take it as a rough figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO and the spare cells included, and the hand-off views; then the full sign-off and the project's own checks on the final layout: scan shift and capture through every chain (the registers behind the clock gates included), the four-state reset simulation, memory-path setup margin, the soft-reset assertion through the clear arcs, the floorplan and spare rules, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About 45 minutes on this machine's 15 cores with sign-off running eight jobs and the machine to itself (release run r32); release run r35 took 75 minutes with a CI run beside it for its first half, and r36 115 minutes with a DRC run beside it for its first 50 minutes. Take it as a rough figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make spares-picture` | Draws the layout's spare clusters over its macros and pads into `doc/spare_clusters.png`. |
 | `make views` | The views in `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist, SPEF and the three SDC files. |
 | `make views-check` | Reads each view back: LEF and netlist in the router, Liberty and the netlist with its SPEF in OpenSTA, the GDS against the sign-off GDS by checksum. |
@@ -217,6 +252,6 @@ own timing is the flat timing of the chip.
 | `flow/` | floorplan, pad ring, power grid, scan, placement and spare cells, clock tree, routing, the ECO stage on the routed database, finishing and view stages |
 | `tools/` | tool-specific make include, synthesis script, equivalence job and tool notes |
 | `scripts/` | the project's own checks and the pad list, bond diagram and scan table generators |
-| `signoff/` | the sign-off configuration, the locked limits, and the pending list |
+| `signoff/` | the sign-off configuration, the own KLayout rule for TopMetal2 spaces, the locked limits, and the pending list |
 | `doc/` | specification, interface, integration notes, design review, and the generated pad list, bond diagram and scan chain table |
 | `runs/` | the table of runs and a record of each run that decided something |
