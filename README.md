@@ -221,7 +221,7 @@ OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan, spare and scan checks, the floorplan check's and the bond diagram's own tests, equivalence of the placed netlist to the RTL, and the early sign-off checks. Through `.ci/run` it passed in a clean checkout of 87494bf, whose RTL and benches are those of release 1.5, in about 31 minutes beside the release run r35; the sign-off checks took 28 minutes of it, mutants 19 (release 1.4 took 14 minutes with the machine to itself). |
+| `make ci` | The test command, which CI runs through `.ci/run`: the sign-off bench with coverage and mutants, the model's own tests and a check that the committed cases are what it generates, synthesis, floorplan and placement with the floorplan, spare and scan checks, the floorplan check's and the bond diagram's own tests, equivalence of the placed netlist to the RTL, and the early sign-off checks. Through `.ci/run` with an empty HOME it passed in a clean checkout of ede3cd4 (release 1.6 and its records) in 39 minutes, with a four-thread KLayout run beside it for its first 30 minutes; release 1.5's run took about 31 minutes beside the release run r35, and release 1.4's 14 minutes with the machine to itself. |
 | `make test` | The sign-off checks lock, design, bench, coverage and mutants alone (about ten minutes on eight cores). |
 | `make signoff` | Every stage from a clean checkout to the GDS with seal ring and fill, the slew ECO and the spare cells included, and the hand-off views; then the full sign-off and the project's own checks on the final layout: scan shift and capture through every chain (the registers behind the clock gates included), the four-state reset simulation, memory-path setup margin, the soft-reset assertion through the clear arcs, the floorplan and spare rules, the read-back of the views, and the pad list, bond diagram and scan chain table written again and compared with the committed ones. About 45 minutes on this machine's 15 cores with sign-off running eight jobs and the machine to itself (release run r32); release run r35 took 75 minutes with a CI run beside it for its first half, and r36 115 minutes with a DRC run beside it for its first 50 minutes. Take it as a rough figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make spares-picture` | Draws the layout's spare clusters over its macros and pads into `doc/spare_clusters.png`. |
