@@ -8,10 +8,10 @@ MAC as soft symbols. A host configures the chip, loads the modem profiles and re
 over SPI. The down-converter frames each granted burst from the same MAP that the MAC uses,
 whether or not a modem transmits, and the MAC numbers its descriptors by the same frames.
 
-This document gives what is seen at the pins and registers of release 1.4. Release 1.4 is the
-122.88 MHz grade of release 1.3 and behaves the same at its pins. Releases 1.0 to 1.2 behave the
-same except where a section names them. The clock periods, the arithmetic and the
-internal structure are in the Hornsea-UBR specification.
+This document gives what is seen at the pins and registers of release 1.6, which behaves at its
+pins as release 1.5. Releases 1.0 to 1.4 differ in the faults that release 1.5 mended (README,
+Release 1.5), and releases 1.0 to 1.2 also where a section names them. The clock periods, the
+arithmetic and the internal structure are in the Hornsea-UBR specification.
 
 Ports
 =====

@@ -17,15 +17,10 @@ corner. Each channel carries 5.12 Msym/s, so a channel delivers one symbol every
 cycles. The design holds about 74,000 cells with four lanes (86,000 in release 1.0), twelve SRAM
 macros and 71 pads in an 80-lead QFN.
 
-This specification describes release 1.3, the full build that follows the metal-only change of
-release 1.2. Its RTL stops the profile's write-back count at 255, as release 1.2 did in metal, and
-takes every clock gate's test enable from ``scan_en``. Its layout carries spare cells within reach
-of every cell by kind.
-
-Release 1.4 is a speed grade of the same chip. Its core is timed for up to 122.88 MHz, at which a
-channel delivers one symbol every 24 core cycles, and it keeps the function, pins, pads, outline,
-memories and floorplan of release 1.3. A figure that follows from the core period is given at
-both clocks (section Clocks).
+This specification describes release 1.6, which is the RTL of release 1.5 timed for up to
+122.88 MHz, with the core ring of section Power. At 122.88 MHz a channel delivers one symbol every
+24 core cycles. A figure that follows from the core period is given at both clocks (section
+Clocks).
 
 What is seen at the pins and registers is specified in the Interface specification.
 
